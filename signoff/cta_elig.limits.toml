@@ -1,0 +1,26 @@
+# Eligibility partition (cta_elig), placed once at the top.
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0667
+uncertainty_ns = [0.008, 0.032]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.032]
