@@ -81,34 +81,34 @@ Field layouts
 
 Cell sideband (``ign_cell_sb``, ``egn_cell_sb``, ``bfn_rd_sb``)
 
-==========  =========================================================================
-Bits        Field
-==========  =========================================================================
-``[4:0]``   egress port
-``[5]``     first cell of the packet (SOP)
-``[6]``     last cell of the packet (EOP)
-``[14:7]``  packet length in cells, 1 to 255, the same in every cell of the packet
-``[20:15]`` valid bytes of the last cell, 0 meaning 64
-``[31:21]`` carried unchanged for the pipelines
-==========  =========================================================================
+===========  =========================================================================
+Bits         Field
+===========  =========================================================================
+``[4:0]``    egress port
+``[5]``      first cell of the packet (SOP)
+``[6]``      last cell of the packet (EOP)
+``[14:7]``   packet length in cells, 1 to 255, the same in every cell of the packet
+``[20:15]``  valid bytes of the last cell, 0 meaning 64
+``[31:21]``  carried unchanged for the pipelines
+===========  =========================================================================
 
 Descriptor (``ign_desc``)
 
-==========  =========================================================================
-``[4:0]``   egress port
-``[7:5]``   ingress port within the pipeline, so the ingress port is ``n*8 + desc[7:5]``
-``[15:8]``  packet length in cells, 1 to 255
-``[63:16]`` not read by the arbiter
-==========  =========================================================================
+===========  =========================================================================
+``[4:0]``    egress port
+``[7:5]``    ingress port within the pipeline, so the ingress port is ``n*8 + desc[7:5]``
+``[15:8]``   packet length in cells, 1 to 255
+``[63:16]``  not read by the arbiter
+===========  =========================================================================
 
 Decision (``ign_dec``)
 
-==========  =========================================================================
-``[0]``     1 cut-through, 0 store-and-forward
-``[3:1]``   reason, the first condition that failed (table below), 0 for cut-through
-``[15:4]``  for store-and-forward, the packet's sequence number on its egress port;
-            0 for cut-through
-==========  =========================================================================
+===========  =========================================================================
+``[0]``      1 cut-through, 0 store-and-forward
+``[3:1]``    reason, the first condition that failed (table below), 0 for cut-through
+``[15:4]``   for store-and-forward, the packet's sequence number on its egress port;
+             0 for cut-through
+===========  =========================================================================
 
 ========  ===================================================================
 Reason    First failed condition, checked in this order
@@ -126,7 +126,8 @@ Reason    First failed condition, checked in this order
 ========  ===================================================================
 
 Speed codes (``IG_SPEED`` and ``EG_SPEED`` fields): 0 = 25, 1 = 50, 2 = 100, 3 = 200, 4 = 400 Gb/s.
-Codes 5 to 7 are stored and read back as written, and act as 400 Gb/s. In rate units of 25 Gb/s a
+Codes 5 to 7 are stored and read back as written, and act as 400 Gb/s: every formula below takes the
+code clamped to 4. In rate units of 25 Gb/s a
 speed code ``s`` is ``2**s`` (400 Gb/s is 16), and a slice streams at most 19 units (480 Gb/s is one
 cell per cycle at 937.5 MHz).
 
@@ -197,7 +198,7 @@ outside them.
   cycles after the cycle in which the packet's last cell is presented on ``egn_cell_*``, and for none
   presented four or more cycles before it.
 - The table entry and rate returned by an arrive notice are available to every descriptor presented two
-  or more cycles after the cycle in which the slice wrote the last cell, which without contention is three
+  or more cycles after the cycle in which the slice wrote the last cell, which without contention is two
   cycles after the cell was presented on ``ign_cell_*``.
 - A store-and-forward count decremented by a leave notice follows the same rule as the port release.
 
@@ -293,7 +294,8 @@ register, which the station drives straight from its select.
 
 ======================  ===  =====  ==========================================================
 ``ct_valid``            in   1      a cut-through cell from the broadcast station
-``ct_data`` ``ct_sb``   in   512,32 the cell
+``ct_data``             in   512    cell data
+``ct_sb``               in   32     cell sideband
 ``ct_ready``            out  1      the slice will accept a cell next cycle (register)
 ``ct_hungry``           out  8      local port has a started packet with fewer than two cells
 ``dn_valid``            in   4      decision notice lane per pipeline
@@ -306,7 +308,8 @@ register, which the station drives straight from its select.
 ``rel_leave_port``      out  3      its local port
 ``rel_leave_ct``        out  1      1 cut-through, 0 store-and-forward
 ``eg_valid``            out  1      egress cell
-``eg_data`` ``eg_sb``   out  512,32
+``eg_data``             out  512    egress cell data
+``eg_sb``               out  32     egress cell sideband
 ``eg_credit``           in   1      egress credit
 ``bf_req_valid``        out  1      prefetch request
 ``bf_req_port``         out  3      local port; the top adds the slice number

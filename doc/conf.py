@@ -1,0 +1,4 @@
+project = "Essequibo-CTA"
+root_doc = "index"
+exclude_patterns = []
+html_theme = "alabaster"
