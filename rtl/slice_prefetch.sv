@@ -1,0 +1,178 @@
+module slice_prefetch
+  import cta_pkg::*;
+(
+  input  logic            clk,
+  input  logic            reset_n,
+  input  logic [3:0]      notice_valid,
+  input  logic [11:0]     notice_port,
+  input  logic [3:0]      notice_ct,
+  input  logic [31:0]     notice_length,
+  input  logic [23:0]     speed,
+  input  logic [7:0]      saf_sent,
+  input  logic            saf_sent_last,
+  input  logic            saf_written,
+  input  logic            saf_written_first,
+  output logic [7:0][4:0] window,
+  output logic            fill_stalled,
+  output logic            request_valid,
+  output logic [2:0]      request_port
+);
+
+  // cells decided and not yet asked for, up to 4095 packets of 255 cells (the sequence number's range)
+  localparam int OWED_BITS = 20;
+  localparam int SHARE_BITS = $clog2(SAF_CELLS + 1);
+  localparam int ENTRY_BITS = $clog2(SAF_ENTRIES + 1);
+
+  logic [7:0][OWED_BITS-1:0] owed;
+  logic [7:0]                owed_any;
+  logic [7:0][4:0]           pending;
+  logic [SHARE_BITS-1:0]     share_used;
+  logic [ENTRY_BITS-1:0]     entries_used;
+  logic [SHARE_BITS-1:0]     in_transit;
+  logic [2:0]                pointer;
+
+  logic [7:0][9:0]           added;
+  logic [7:0][9:0]           added_held;
+  logic [1:0]                entries_freed;
+  logic [7:0][OWED_BITS-1:0] owed_kept;
+  logic [7:0][OWED_BITS-1:0] owed_asked;
+  logic [7:0]                eligible;
+  logic                      room;
+  logic                      grant_valid;
+  logic [2:0]                grant_index;
+  logic [7:0]                grant;
+
+  // prefetch window by speed code, codes 5 to 7 act as 400 Gb/s
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      case (speed[3*port +: 3])
+        3'd0:    window[port] = 5'd2;
+        3'd1:    window[port] = 5'd3;
+        3'd2:    window[port] = 5'd5;
+        3'd3:    window[port] = 5'd10;
+        default: window[port] = 5'd20;
+      endcase
+    end
+  end
+
+  // store-and-forward lengths noticed this cycle
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      added[port] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (notice_valid[lane] && !notice_ct[lane] && notice_port[3*lane +: 3] == 3'(port)) begin
+          added[port] = added[port] + 10'(notice_length[8*lane +: 8]);
+        end
+      end
+    end
+  end
+
+  // both outcomes of the request are summed before the rotation decides
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      owed_kept[port] = owed[port] + OWED_BITS'(added_held[port]);
+      owed_asked[port] = owed_kept[port] - OWED_BITS'(1);
+    end
+  end
+
+  // who may ask
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      eligible[port] = owed_any[port] && pending[port] < window[port];
+    end
+  end
+
+  assign room = share_used < SHARE_BITS'(SAF_CELLS) && entries_used < ENTRY_BITS'(SAF_ENTRIES);
+
+  // With every request answered and no room left, the leads being filled cannot grow. This only
+  // happens when the windows of the ports being fetched add up to more than the share (speeds over
+  // 480 Gb/s in total), and the release scheduler then starts those packets with what they have.
+  assign fill_stalled = !room && in_transit == '0;
+
+  slice_round_robin u_rotation (
+    .request     (eligible & {8{room}}),
+    .pointer     (pointer),
+    .grant_valid (grant_valid),
+    .grant_index (grant_index),
+    .grant       (grant)
+  );
+
+  // request register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_valid <= 1'b0;
+      request_port <= '0;
+      pointer <= '0;
+    end else begin
+      request_valid <= grant_valid;
+      request_port <= grant_index;
+      if (grant_valid) begin
+        pointer <= grant_index + 3'd1;
+      end
+    end
+  end
+
+  // lengths are summed one cycle before they reach the owed counts
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      added_held <= '0;
+    end else begin
+      added_held <= added;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      owed <= '0;
+      owed_any <= '0;
+      pending <= '0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        if (grant[port]) begin
+          owed[port] <= owed_asked[port];
+          owed_any[port] <= owed_asked[port] != '0;
+        end else begin
+          owed[port] <= owed_kept[port];
+          owed_any[port] <= owed_kept[port] != '0;
+        end
+        if (grant[port] && !saf_sent[port]) begin
+          pending[port] <= pending[port] + 5'd1;
+        end else if (!grant[port] && saf_sent[port]) begin
+          pending[port] <= pending[port] - 5'd1;
+        end
+      end
+    end
+  end
+
+  // an entry is reserved per request, kept by a packet's first cell and freed by its last
+  assign entries_freed = 2'(saf_written && !saf_written_first) + 2'(saf_sent_last);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      share_used <= '0;
+      entries_used <= '0;
+      in_transit <= '0;
+    end else begin
+      if (grant_valid && saf_sent == 8'd0) begin
+        share_used <= share_used + SHARE_BITS'(1);
+      end else if (!grant_valid && saf_sent != 8'd0) begin
+        share_used <= share_used - SHARE_BITS'(1);
+      end
+
+      case ({grant_valid, entries_freed})
+        3'b100:  entries_used <= entries_used + ENTRY_BITS'(1);
+        3'b001:  entries_used <= entries_used - ENTRY_BITS'(1);
+        3'b010:  entries_used <= entries_used - ENTRY_BITS'(2);
+        3'b110:  entries_used <= entries_used - ENTRY_BITS'(1);
+        default: entries_used <= entries_used;
+      endcase
+
+      if (grant_valid && !saf_written) begin
+        in_transit <= in_transit + SHARE_BITS'(1);
+      end else if (!grant_valid && saf_written) begin
+        in_transit <= in_transit - SHARE_BITS'(1);
+      end
+    end
+  end
+
+endmodule
