@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# each step runs even when an earlier one failed; the summary line counts them
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local started=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - started)) s"
+  fi
+}
+
+# a signoff verdict other than PASS, OPEN or PARTIAL fails the step
+signoff_step() {
+  local log
+  log=$(mktemp)
+  signoff run "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  local verdict
+  verdict=$(tail -n 1 "$log")
+  rm -f "$log"
+  [[ $status -eq 0 && $verdict =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
+}
+
+# model and generated cases
+step model-tests python3 -m pytest -q tests
+step cases python3 model/gen_cases.py --check
+
+# function at every level
+for level in cta_slice cta_elig cta_top; do
+  step "function-$level" signoff_step "signoff/$level.toml" --only lock,design,bench
+done
+step mutants signoff_step signoff/cta_top.toml --only mutants
+
+# the main partition through global placement, its floorplan check, and early sign-off
+step slice-global-place make --no-print-directory ci-flow
+step slice-floorplan-check python3 scripts/check_floorplan.py cta_slice build/flow/cta_slice/global_place.odb
+step floorplan-check-fails bash scripts/check_floorplan_fails.sh
+step early-cta_slice signoff_step signoff/cta_slice.toml --early build/flow/cta_slice/global_place.odb
+step early-cta_elig signoff_step signoff/cta_elig.toml --early build/flow/cta_elig/synth.v
+step early-cta_top signoff_step signoff/cta_top.toml --early build/flow/cta_top/synth.v
+
+echo
+if ((failed > 0)); then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
