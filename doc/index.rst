@@ -12,5 +12,6 @@ egress slice ``cta_slice``, placed four times, and the eligibility partition ``c
 
    specification
    interface
+   protocol_models
    design_review
    integration
