@@ -48,10 +48,10 @@
    "rtl/top_register_file.sv",
    "rtl/cta_top.sv",
    "tb/cta_tb_pkg.sv",
+   "tb/cta_scoreboard_pkg.sv",
    "tb/cta_pipeline_pkg.sv",
    "tb/cta_buffer_pkg.sv",
    "tb/cta_egress_pkg.sv",
-   "tb/cta_scoreboard_pkg.sv",
    "tb/cta_env_pkg.sv",
    "tb/cta_ahb_master.sv",
    "tb/cta_tb.sv"
@@ -64,7 +64,7 @@
   "plusargs": [
    "+test=workload",
    "+test=latency",
-   "+test=decisions",
+   "+test=decisions +cases=arrive_then_leave,back_to_back,ct_disabled,decision_leave_same_cycle,held_port,merge_credit_boundary,queued_by_count,queued_by_state,rate_boundary,saf_share_split,same_port_rotation,slow_candidate_need,speed_boundary,table_entry_wait,threshold_boundary,waiting_same_port,withheld_egress",
    "+test=collide",
    "+test=saf",
    "+test=limits",
@@ -72,7 +72,7 @@
    "+test=reset",
    "+test=credits",
    "+test=mixing",
-   "+test=random +seed=7"
+   "+test=random"
   ],
   "instance": "dut.u_elig"
  },

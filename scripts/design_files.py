@@ -2,6 +2,7 @@
 """Writes designs/*.json from the RTL and bench file lists (python3 scripts/design_files.py; --check compares)."""
 import glob
 import json
+import os
 import sys
 
 COMMON = ["rtl/cta_pkg.sv", "rtl/cta_clock_gate.sv"]
@@ -10,10 +11,11 @@ OWN = {
     "cta_elig": ["rtl/cta_sram_64x64.sv"] + sorted(glob.glob("rtl/elig_*.sv")) + ["rtl/cta_elig.sv"],
     "cta_top": ["rtl/cta_sync.sv", "rtl/cta_reset_sync.sv"] + sorted(glob.glob("rtl/top_*.sv")) + ["rtl/cta_top.sv"],
 }
-BENCH = ["tb/cta_tb_pkg.sv", "tb/cta_pipeline_pkg.sv", "tb/cta_buffer_pkg.sv", "tb/cta_egress_pkg.sv",
-         "tb/cta_scoreboard_pkg.sv", "tb/cta_env_pkg.sv", "tb/cta_ahb_master.sv", "tb/cta_tb.sv"]
-RUNS = ["+test=workload", "+test=latency", "+test=decisions", "+test=collide", "+test=saf", "+test=limits",
-        "+test=config", "+test=reset", "+test=credits", "+test=mixing", "+test=random +seed=7"]
+BENCH = ["tb/cta_tb_pkg.sv", "tb/cta_scoreboard_pkg.sv", "tb/cta_pipeline_pkg.sv", "tb/cta_buffer_pkg.sv",
+         "tb/cta_egress_pkg.sv", "tb/cta_env_pkg.sv", "tb/cta_ahb_master.sv", "tb/cta_tb.sv"]
+CASES = sorted(os.path.basename(name)[:-4] for name in glob.glob("tests/cases/*.hex"))
+RUNS = ["+test=workload", "+test=latency", "+test=decisions +cases=" + ",".join(CASES), "+test=collide", "+test=saf", "+test=limits",
+        "+test=config", "+test=reset", "+test=credits", "+test=mixing", "+test=random"]
 CLOCKS = {
     "cta_top": [{"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667},
                 {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}],

@@ -1,0 +1,1709 @@
+module cta_tb;
+
+  import cta_tb_pkg::*;
+  import cta_env_pkg::*;
+
+  localparam int CYCLE_LIMIT = 60000;
+
+  // clocks and resets
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  real period_ns;
+  real hclk_period_ns;
+
+  // core pins
+  logic ig_cell_valid [PIPES];
+  logic [511:0] ig_cell_data [PIPES];
+  logic [31:0] ig_cell_sb [PIPES];
+  logic ig_cell_credit [PIPES];
+  logic ig_desc_valid [PIPES];
+  logic [63:0] ig_desc [PIPES];
+  logic ig_dec_valid [PIPES];
+  logic [15:0] ig_dec [PIPES];
+  logic eg_cell_valid [SLICES];
+  logic [511:0] eg_cell_data [SLICES];
+  logic [31:0] eg_cell_sb [SLICES];
+  logic eg_credit [SLICES];
+  logic bf_req_valid [SLICES];
+  logic [31:0] bf_req_addr [SLICES];
+  logic bf_rd_valid [SLICES];
+  logic [511:0] bf_rd_data [SLICES];
+  logic [31:0] bf_rd_sb [SLICES];
+  logic [63:0] bf_state;
+
+  // AHB-Lite and scan pins
+  logic hsel;
+  logic [31:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [2:0] hburst;
+  logic [3:0] hprot;
+  logic [31:0] hwdata;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic scan_en;
+  logic [24:0] scan_in;
+  logic [24:0] scan_out;
+
+  cta_top dut (
+    .ig0_cell_valid(ig_cell_valid[0]),
+    .ig0_cell_data(ig_cell_data[0]),
+    .ig0_cell_sb(ig_cell_sb[0]),
+    .ig0_cell_credit(ig_cell_credit[0]),
+    .ig0_desc_valid(ig_desc_valid[0]),
+    .ig0_desc(ig_desc[0]),
+    .ig0_dec_valid(ig_dec_valid[0]),
+    .ig0_dec(ig_dec[0]),
+    .ig1_cell_valid(ig_cell_valid[1]),
+    .ig1_cell_data(ig_cell_data[1]),
+    .ig1_cell_sb(ig_cell_sb[1]),
+    .ig1_cell_credit(ig_cell_credit[1]),
+    .ig1_desc_valid(ig_desc_valid[1]),
+    .ig1_desc(ig_desc[1]),
+    .ig1_dec_valid(ig_dec_valid[1]),
+    .ig1_dec(ig_dec[1]),
+    .ig2_cell_valid(ig_cell_valid[2]),
+    .ig2_cell_data(ig_cell_data[2]),
+    .ig2_cell_sb(ig_cell_sb[2]),
+    .ig2_cell_credit(ig_cell_credit[2]),
+    .ig2_desc_valid(ig_desc_valid[2]),
+    .ig2_desc(ig_desc[2]),
+    .ig2_dec_valid(ig_dec_valid[2]),
+    .ig2_dec(ig_dec[2]),
+    .ig3_cell_valid(ig_cell_valid[3]),
+    .ig3_cell_data(ig_cell_data[3]),
+    .ig3_cell_sb(ig_cell_sb[3]),
+    .ig3_cell_credit(ig_cell_credit[3]),
+    .ig3_desc_valid(ig_desc_valid[3]),
+    .ig3_desc(ig_desc[3]),
+    .ig3_dec_valid(ig_dec_valid[3]),
+    .ig3_dec(ig_dec[3]),
+    .eg0_cell_valid(eg_cell_valid[0]),
+    .eg0_cell_data(eg_cell_data[0]),
+    .eg0_cell_sb(eg_cell_sb[0]),
+    .eg0_credit(eg_credit[0]),
+    .eg1_cell_valid(eg_cell_valid[1]),
+    .eg1_cell_data(eg_cell_data[1]),
+    .eg1_cell_sb(eg_cell_sb[1]),
+    .eg1_credit(eg_credit[1]),
+    .eg2_cell_valid(eg_cell_valid[2]),
+    .eg2_cell_data(eg_cell_data[2]),
+    .eg2_cell_sb(eg_cell_sb[2]),
+    .eg2_credit(eg_credit[2]),
+    .eg3_cell_valid(eg_cell_valid[3]),
+    .eg3_cell_data(eg_cell_data[3]),
+    .eg3_cell_sb(eg_cell_sb[3]),
+    .eg3_credit(eg_credit[3]),
+    .bf0_req_valid(bf_req_valid[0]),
+    .bf0_req_addr(bf_req_addr[0]),
+    .bf0_rd_valid(bf_rd_valid[0]),
+    .bf0_rd_data(bf_rd_data[0]),
+    .bf0_rd_sb(bf_rd_sb[0]),
+    .bf1_req_valid(bf_req_valid[1]),
+    .bf1_req_addr(bf_req_addr[1]),
+    .bf1_rd_valid(bf_rd_valid[1]),
+    .bf1_rd_data(bf_rd_data[1]),
+    .bf1_rd_sb(bf_rd_sb[1]),
+    .bf2_req_valid(bf_req_valid[2]),
+    .bf2_req_addr(bf_req_addr[2]),
+    .bf2_rd_valid(bf_rd_valid[2]),
+    .bf2_rd_data(bf_rd_data[2]),
+    .bf2_rd_sb(bf_rd_sb[2]),
+    .bf3_req_valid(bf_req_valid[3]),
+    .bf3_req_addr(bf_req_addr[3]),
+    .bf3_rd_valid(bf_rd_valid[3]),
+    .bf3_rd_data(bf_rd_data[3]),
+    .bf3_rd_sb(bf_rd_sb[3]),
+    .bf_state(bf_state),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // a single slave on the bus
+  assign hready = hreadyout;
+
+  cta_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  cta_env env;
+  string test_name;
+  int unsigned seed;
+  logic [63:0] case_words [0:4095];
+
+  // clocks
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0667;
+    end
+    forever begin
+      #(period_ns * 0.5ns);
+      clk = ~clk;
+    end
+  end
+
+  // the fabric clock starts out of phase with the core clock
+  initial begin
+    hclk = 0;
+    hclk_period_ns = 2.0;
+    #(0.37ns);
+    forever begin
+      #(hclk_period_ns * 0.5ns);
+      hclk = ~hclk;
+    end
+  end
+
+  // every model works at the rising edge and drives the pins at the falling edge
+  always @(posedge clk) begin
+    if (env != null) begin
+      sample_edge();
+    end
+  end
+
+  task automatic sample_edge();
+    env.rst_n_seen = rst_n;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      env.obs_cell_credit[pipe] = ig_cell_credit[pipe];
+      env.obs_dec_valid[pipe] = ig_dec_valid[pipe];
+      env.obs_dec[pipe] = ig_dec[pipe];
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.obs_eg_valid[slice] = eg_cell_valid[slice];
+      env.obs_eg_data[slice] = eg_cell_data[slice];
+      env.obs_eg_sb[slice] = eg_cell_sb[slice];
+      env.obs_req_valid[slice] = bf_req_valid[slice];
+      env.obs_req_addr[slice] = bf_req_addr[slice];
+    end
+    check_pins();
+    env.tick();
+    if (now > CYCLE_LIMIT) begin
+      fail("watchdog: cycle limit reached");
+      finish_run();
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (env != null) begin
+      drive_pins();
+    end
+  end
+
+  task automatic drive_pins();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      ig_cell_valid[pipe] <= env.pipes[pipe].cell_valid;
+      ig_cell_data[pipe] <= env.pipes[pipe].cell_payload;
+      ig_cell_sb[pipe] <= env.pipes[pipe].cell_sb;
+      ig_desc_valid[pipe] <= env.pipes[pipe].desc_valid;
+      ig_desc[pipe] <= env.pipes[pipe].desc;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      eg_credit[slice] <= env.egress[slice].credit;
+      bf_rd_valid[slice] <= env.buffer.rd_valid[slice];
+      bf_rd_data[slice] <= env.buffer.rd_data[slice];
+      bf_rd_sb[slice] <= env.buffer.rd_sb[slice];
+    end
+    bf_state <= env.buffer.state;
+  endtask
+
+  // outputs: known after reset, and quiet from the second edge of a core reset on
+  int reset_edges;
+  bit core_was_reset;
+
+  function automatic void check_pins();
+    if (!rst_n) begin
+      reset_edges++;
+      core_was_reset = 1;
+      if (reset_edges >= 3) begin
+        for (int n = 0; n < 4; n++) begin
+          if (ig_cell_credit[n] !== 1'b0 || ig_dec_valid[n] !== 1'b0 || eg_cell_valid[n] !== 1'b0 ||
+              bf_req_valid[n] !== 1'b0) begin
+            fail($sformatf("pipeline or slice %0d output active %0d edges into rst_n", n, reset_edges - 1));
+          end
+        end
+      end
+      return;
+    end
+    reset_edges = 0;
+    if (!core_was_reset || env.released < 3) begin
+      return;
+    end
+    for (int n = 0; n < 4; n++) begin
+      if ($isunknown(ig_cell_credit[n]) || $isunknown(ig_dec_valid[n]) || $isunknown(eg_cell_valid[n]) ||
+          $isunknown(bf_req_valid[n])) begin
+        fail($sformatf("unknown valid or credit output of pipeline or slice %0d", n));
+      end
+      if (ig_dec_valid[n] === 1'b1 && $isunknown(ig_dec[n])) begin
+        fail($sformatf("ig%0d_dec unknown", n));
+      end
+      if (eg_cell_valid[n] === 1'b1 && ($isunknown(eg_cell_sb[n]) || $isunknown(eg_cell_data[n]))) begin
+        fail($sformatf("eg%0d cell unknown", n));
+      end
+      if (bf_req_valid[n] === 1'b1 && $isunknown(bf_req_addr[n])) begin
+        fail($sformatf("bf%0d_req_addr unknown", n));
+      end
+    end
+    if (hresetn === 1'b1 && ($isunknown(hreadyout) || $isunknown(hresp))) begin
+      fail("hreadyout or hresp unknown");
+    end
+    if ($isunknown(scan_out)) begin
+      fail("scan_out unknown");
+    end
+  endfunction
+
+  // hclk edges that first sample each reset high
+  longint core_ready_edge;
+  longint bus_release_edge;
+  logic rst_n_in_hclk;
+  logic hresetn_in_hclk;
+
+  always @(posedge hclk) begin
+    if (rst_n && !rst_n_in_hclk) begin
+      core_ready_edge = ahb.hclk_edges + 1;
+    end
+    if (hresetn && !hresetn_in_hclk) begin
+      bus_release_edge = ahb.hclk_edges + 1;
+    end
+    rst_n_in_hclk = rst_n;
+    hresetn_in_hclk = hresetn;
+  end
+
+  // common steps
+  task automatic cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic until_edge(input longint edge_number);
+    while (now < edge_number) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_idle(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!env.idle() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!env.idle()) begin
+      fail($sformatf("traffic did not drain within %0d cycles (%s)", limit, what));
+      report_stuck();
+    end
+    cycles(4);
+  endtask
+
+  function automatic void report_stuck();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (!env.pipes[pipe].idle()) begin
+        $display("  pipeline %0d: %0d to present, %0d awaiting decisions, %0d streaming, %0d cell credits", pipe,
+                 env.pipes[pipe].pending.size(), env.pipes[pipe].waiting.size(), env.pipes[pipe].streams.size(),
+                 env.pipes[pipe].cell_credits);
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (env.board.order[port].size() != 0) begin
+        $display("  port %0d: %0d packets to leave, first %s with %0d of its cells out", port,
+                 env.board.order[port].size(), env.board.order[port][0].name(), env.board.order[port][0].received);
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      $display("  slice %0d: %0d egress cells outstanding, %0d buffer requests outstanding", slice,
+               env.egress[slice].outstanding, env.buffer.outstanding[slice]);
+    end
+  endfunction
+
+  // both resets together, then wait until every core port takes transfers and the bus answers
+  task automatic reset_all(input int length = 8);
+    #(0.21ns);
+    rst_n = 0;
+    hresetn = 0;
+    cycles(length);
+    #(0.13ns);
+    hresetn = 1;
+    #(0.41ns);
+    rst_n = 1;
+    while (env.released < 3) begin
+      @(negedge clk);
+    end
+    while (ahb.hclk_edges < core_ready_edge + 3 || ahb.hclk_edges < bus_release_edge + 3) begin
+      @(negedge hclk);
+    end
+  endtask
+
+  task automatic bus(input bit write, input logic [31:0] address, input logic [31:0] data, output logic [31:0] read_data,
+                     output bit error, input logic [2:0] size = 3'd2, input longint end_edge = 0);
+    bit aborted;
+    if (write) begin
+      env.config_begin(address, data);
+    end
+    ahb.access(write, address, data, size, read_data, error, aborted, end_edge);
+    if (aborted) begin
+      fail($sformatf("AHB-Lite access to 0x%08h cut short by hresetn", address));
+    end
+    if (write) begin
+      env.config_end(address, data, !error && !aborted && size == 3'd2);
+    end
+  endtask
+
+  task automatic reg_write(input logic [31:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    bus(1, address, data, read_data, error);
+    if (error) begin
+      fail($sformatf("write of 0x%08h to 0x%02h answered ERROR", data, address));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [31:0] address, input logic [31:0] expected);
+    logic [31:0] read_data;
+    bit error;
+    bus(0, address, 0, read_data, error);
+    if (error) begin
+      fail($sformatf("read of 0x%02h answered ERROR", address));
+    end else if (read_data !== expected) begin
+      fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address, read_data, expected));
+    end
+  endtask
+
+  function automatic logic [31:0] speed_word(int codes[8]);
+    logic [31:0] word;
+    word = '0;
+    for (int i = 0; i < 8; i++) begin
+      word[i*4 +: 4] = codes[i][3:0];
+    end
+    return word;
+  endfunction
+
+  task automatic set_ig_speeds(input int pipe, input int codes[8]);
+    reg_write(REG_IG_SPEED + pipe * 4, speed_word(codes));
+  endtask
+
+  task automatic set_eg_speeds(input int slice, input int codes[8]);
+    reg_write(REG_EG_SPEED + slice * 4, speed_word(codes));
+  endtask
+
+  task automatic all_speeds(input int code);
+    for (int group = 0; group < 4; group++) begin
+      reg_write(REG_IG_SPEED + group * 4, {8{code[3:0]}});
+      reg_write(REG_EG_SPEED + group * 4, {8{code[3:0]}});
+    end
+  endtask
+
+  task automatic finish_run();
+    if (ahb.failures != 0) begin
+      errors += ahb.failures;
+    end
+    $display("decisions %0d (cut-through %0d), cells out %0d, buffer answers %0d, late answers %0d, resets %0d",
+             env.pipes[0].decisions + env.pipes[1].decisions + env.pipes[2].decisions + env.pipes[3].decisions,
+             env.board.reason_count[0], env.egress[0].cells + env.egress[1].cells + env.egress[2].cells +
+             env.egress[3].cells, env.buffer.answers, env.buffer.late_answers, env.resets);
+    $display("checked decisions %0d, reasons 1..7: %0d %0d %0d %0d %0d %0d %0d", env.board.checked_decisions,
+             env.board.reason_count[1], env.board.reason_count[2], env.board.reason_count[3],
+             env.board.reason_count[4], env.board.reason_count[5], env.board.reason_count[6],
+             env.board.reason_count[7]);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // sustained workload
+  task automatic run_workload();
+    int codes[8];
+    longint measured;
+    reset_all();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      codes = '{4, 1, 0, 0, 1, 1, 1, 1};
+      set_ig_speeds(pipe, codes);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      codes = '{4, 4, 4, 4, 1, 1, 0, 0};
+      set_eg_speeds(slice, codes);
+    end
+    env.workload_prepare();
+    cycles(8);
+    env.workload_on = 1;
+    env.window_from = now + 400;
+    env.window_to = env.window_from + 3000;
+    until_edge(env.window_to);
+    env.workload_on = 0;
+    wait_idle(2000, "workload");
+    measured = env.window_to - env.window_from;
+    $display("FIGURE cell_rate %0.3f", real'(env.window_cells) / real'(measured));
+    $display("FIGURE desc_rate %0.3f", real'(env.window_decisions) / real'(measured));
+    $display("FIGURE cycles %0d", now);
+    $display("workload: %0d cut-through streams planned, %0d fillers skipped", env.workload_planned,
+             env.filler_skipped);
+    $display("workload: rate admission bounds cut-through cells at 4 x 19 x 5 / 96 = %0.3f per cycle",
+             4.0 * cta_pkg::RATE_LIMIT * 5.0 / 96.0);
+  endtask
+
+  // isolated packets at 50G and at 400G
+  task automatic run_latency();
+    int codes[8];
+    reset_all();
+    env.measure_latency = 1;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        for (int group = 0; group < 4; group++) begin
+          codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+          set_ig_speeds(group, codes);
+          set_eg_speeds(group, codes);
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        cta_packet packet;
+        packet = env.send(i % 4, (i * 9 + round * 5) % 32, i % 8, 1 + i % 4);
+        env.expect_decision(packet, 1, 0, 0);
+        wait_idle(400, "isolated packet");
+        cycles(20);
+      end
+    end
+    $display("FIGURE decision_latency %0d", env.decision_latency_max);
+    $display("FIGURE cut_through_latency %0d", env.cut_through_latency_max);
+    if (env.decision_latency_max != 5 || env.decision_latency_min != 5) begin
+      fail($sformatf("decision latency %0d to %0d edges, specified 5", env.decision_latency_min,
+                     env.decision_latency_max));
+    end
+    if (env.cut_through_latency_max != 6 || env.cut_through_latency_min != 6) begin
+      fail($sformatf("cut-through latency %0d to %0d edges, specified 6", env.cut_through_latency_min,
+                     env.cut_through_latency_max));
+    end
+  endtask
+
+  // directed cases written by the reference model
+  task automatic run_decisions();
+    string list;
+    string names[$];
+    string name;
+    if (!$value$plusargs("cases=%s", list)) begin
+      list = "";
+    end
+    name = "";
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        if (name.len() != 0) begin
+          names.push_back(name);
+        end
+        name = "";
+      end else begin
+        name = {name, string'(list[i])};
+      end
+    end
+    if (name.len() != 0) begin
+      names.push_back(name);
+    end
+    if (names.size() == 0) begin
+      fail("no directed case given (+cases=NAME,...)");
+      return;
+    end
+    foreach (names[i]) begin
+      play_case(names[i]);
+    end
+  endtask
+
+  task automatic play_case(input string name);
+    string path;
+    int file;
+    logic [63:0] words[$];
+    longint base;
+    longint end_edge;
+    int errors_before;
+    if (!$value$plusargs("case_dir=%s", path)) begin
+      path = "tests/cases";
+    end
+    path = {path, "/", name, ".hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case file %s not found", path));
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < 4096; i++) begin
+      case_words[i] = '1;
+    end
+    $readmemh(path, case_words);
+    for (int i = 0; i < 4096 && case_words[i] !== '1; i++) begin
+      if ($isunknown(case_words[i])) begin
+        fail($sformatf("case %s word %0d unreadable", name, i));
+        return;
+      end
+      words.push_back(case_words[i]);
+    end
+    if (words.size() == 4096) begin
+      fail($sformatf("case %s has no end word", name));
+      return;
+    end
+
+    errors_before = errors;
+    reset_all();
+    env.buffer.case_state = 1;
+    foreach (words[i]) begin
+      if (words[i][63:56] == 8'h03) begin
+        reg_write(words[i][55:32], words[i][31:0]);
+      end
+    end
+    base = now + 2;
+    env.load_case(words, base, end_edge);
+    if (end_edge < 0) begin
+      fail($sformatf("case %s has no end of case word", name));
+      return;
+    end
+    until_edge(end_edge);
+    env.release_everything();
+    wait_idle(20000, name);
+    if (!env.expectations_done()) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (env.board.case_expect[pipe].size() != 0) begin
+          fail($sformatf("case %s: %0d expected decisions of pipeline %0d never came", name,
+                         env.board.case_expect[pipe].size(), pipe));
+        end
+      end
+    end
+    $display("case %s: %0d words, %s", name, words.size(), (errors == errors_before) ? "passed" : "FAILED");
+  endtask
+
+  // common steps of the directed runs
+  function automatic int rotation();
+    return int'(env.board.decision_edges % 4);
+  endfunction
+
+  task automatic force_queued(input int port, input bit value);
+    env.buffer.force_queued[port] = value;
+    cycles(6);
+  endtask
+
+  // until no decision has come for the given number of cycles
+  task automatic quiet_decisions(input int count);
+    longint last;
+    int still;
+    still = 0;
+    last = env.board.decision_edges;
+    while (still < count) begin
+      @(negedge clk);
+      still++;
+      if (env.board.decision_edges != last) begin
+        last = env.board.decision_edges;
+        still = 0;
+      end
+    end
+  endtask
+
+  task automatic wait_decided(input cta_packet packet, input int limit);
+    int waited;
+    waited = 0;
+    while (!packet.decided && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!packet.decided) begin
+      fail($sformatf("no decision for %s within %0d cycles", packet.name(), limit));
+    end
+  endtask
+
+  task automatic set_port_speeds(input int port, input int ig, input int eg);
+    logic [31:0] word;
+    int group;
+    group = port / 8;
+    word = '0;
+    for (int i = 0; i < 8; i++) begin
+      word[i*4 +: 4] = env.ig_code[group * 8 + i][3:0];
+    end
+    word[(port % 8) * 4 +: 4] = ig[3:0];
+    reg_write(REG_IG_SPEED + group * 4, word);
+    for (int i = 0; i < 8; i++) begin
+      word[i*4 +: 4] = env.eg_code[group * 8 + i][3:0];
+    end
+    word[(port % 8) * 4 +: 4] = eg[3:0];
+    reg_write(REG_EG_SPEED + group * 4, word);
+  endtask
+
+  task automatic set_ig_code(input int port, input int code);
+    logic [31:0] word;
+    int group;
+    group = port / 8;
+    for (int i = 0; i < 8; i++) begin
+      word[i*4 +: 4] = env.ig_code[group * 8 + i][3:0];
+    end
+    word[(port % 8) * 4 +: 4] = code[3:0];
+    reg_write(REG_IG_SPEED + group * 4, word);
+  endtask
+
+  task automatic set_eg_code(input int port, input int code);
+    logic [31:0] word;
+    int group;
+    group = port / 8;
+    for (int i = 0; i < 8; i++) begin
+      word[i*4 +: 4] = env.eg_code[group * 8 + i][3:0];
+    end
+    word[(port % 8) * 4 +: 4] = code[3:0];
+    reg_write(REG_EG_SPEED + group * 4, word);
+  endtask
+
+  // one descriptor from every pipeline in the same cycle
+  task automatic same_cycle(input int ports[4], input int iports[4], input int length, output cta_packet packets[4],
+                            input bit hold = 0);
+    longint at_edge;
+    at_edge = now + 3;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      packets[pipe] = env.send(pipe, ports[pipe], iports[pipe], length, hold, at_edge);
+    end
+  endtask
+
+  // same-port collisions, rotation, four candidates for one free table entry, release and decision on one port
+  task automatic run_collide();
+    cta_packet packets[4];
+    int ports[4];
+    int iports[4];
+    int seq[PORTS];
+    reset_all();
+    for (int port = 0; port < PORTS; port++) begin
+      seq[port] = 0;
+    end
+    iports = '{0, 0, 0, 0};
+
+    // one port from all four pipelines, over four rotations
+    for (int round = 0; round < 4; round++) begin
+      int first;
+      int port;
+      port = round * 8 + 5;
+      first = rotation();
+      ports = '{port, port, port, port};
+      same_cycle(ports, iports, 2, packets);
+      for (int rank = 0; rank < 4; rank++) begin
+        int pipe;
+        pipe = (first + rank) % 4;
+        if (rank == 0) begin
+          env.expect_decision(packets[pipe], 1, 0, 0, packets[pipe].at_edge + 4);
+        end else begin
+          env.expect_decision(packets[pipe], 0, (rank == 1) ? 4 : 2, seq[port], packets[pipe].at_edge + 4);
+          seq[port]++;
+        end
+      end
+      wait_idle(3000, "collision round");
+    end
+
+    // a single decision moves the rotation by one
+    begin
+      cta_packet single;
+      single = env.send(2, 3, 1, 1);
+      env.expect_decision(single, 1, 0, 0);
+      wait_idle(500, "single");
+    end
+
+    // the first request is slower than its port: the rest follow as queued
+    begin
+      int first;
+      int port;
+      port = 14;
+      first = rotation();
+      set_ig_code(first * 8 + 6, 0);
+      ports = '{port, port, port, port};
+      iports = '{6, 6, 6, 6};
+      same_cycle(ports, iports, 1, packets);
+      env.expect_decision(packets[first], 0, 1, seq[port]);
+      seq[port]++;
+      for (int rank = 1; rank < 4; rank++) begin
+        env.expect_decision(packets[(first + rank) % 4], 0, 2, seq[port]);
+        seq[port]++;
+      end
+      wait_idle(3000, "slow first request");
+      set_ig_code(first * 8 + 6, 1);
+    end
+
+    // two ports of one slice, two requests each
+    begin
+      int first;
+      first = rotation();
+      ports[first] = 20;
+      ports[(first + 1) % 4] = 21;
+      ports[(first + 2) % 4] = 20;
+      ports[(first + 3) % 4] = 21;
+      iports = '{2, 2, 2, 2};
+      same_cycle(ports, iports, 3, packets);
+      env.expect_decision(packets[first], 1, 0, 0);
+      env.expect_decision(packets[(first + 1) % 4], 1, 0, 0);
+      env.expect_decision(packets[(first + 2) % 4], 0, 4, seq[20]);
+      env.expect_decision(packets[(first + 3) % 4], 0, 4, seq[21]);
+      seq[20]++;
+      seq[21]++;
+      wait_idle(3000, "two ports");
+    end
+
+    // queued by the buffer state, and cut-through disabled
+    begin
+      int first;
+      force_queued(30, 1);
+      first = rotation();
+      ports = '{30, 30, 30, 30};
+      iports = '{3, 3, 3, 3};
+      same_cycle(ports, iports, 1, packets);
+      for (int rank = 0; rank < 4; rank++) begin
+        env.expect_decision(packets[(first + rank) % 4], 0, 2, seq[30]);
+        seq[30]++;
+      end
+      wait_decided(packets[(first + 3) % 4], 100);
+      env.buffer.force_queued[30] = 0;
+      wait_idle(3000, "queued port");
+      reg_write(REG_CTRL, 0);
+      first = rotation();
+      ports = '{7, 15, 7, 23};
+      same_cycle(ports, iports, 1, packets);
+      for (int rank = 0; rank < 4; rank++) begin
+        int pipe;
+        pipe = (first + rank) % 4;
+        env.expect_decision(packets[pipe], 0, 7, seq[ports[pipe]]);
+        seq[ports[pipe]]++;
+      end
+      wait_idle(3000, "cut-through disabled");
+      reg_write(REG_CTRL, 1);
+    end
+
+    collide_table_wait(seq);
+    collide_release_and_decision(seq);
+  endtask
+
+  // three held cut-through packets take all but one table entry of slice 2; four candidates arrive together
+  task automatic collide_table_wait(inout int seq[PORTS]);
+    cta_packet held[4];
+    cta_packet packets[4];
+    cta_packet behind;
+    int ports[4];
+    int iports[4];
+    int first;
+    int waiters[$];
+    for (int k = 0; k < cta_pkg::CT_ENTRIES - 1; k++) begin
+      held[k] = env.send(k % 4, 16 + k, 4, 4, 1);
+      env.expect_decision(held[k], 1, 0, 0);
+      wait_decided(held[k], 100);
+      cycles(3);
+    end
+    cycles(10);
+    first = rotation();
+    ports = '{19, 20, 21, 22};
+    iports = '{5, 5, 5, 5};
+    same_cycle(ports, iports, 3, packets, 1);
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      env.expect_decision(packets[pipe], 1, 0, 0);
+    end
+    behind = env.send((first + 1) % 4, 2, 5, 2);
+    env.expect_decision(behind, 1, 0, 0);
+
+    // the waiting pipeline fills its 64 descriptor credits behind the candidate
+    for (int k = 0; k < cta_pkg::DESC_QUEUE_DEPTH + 8; k++) begin
+      cta_packet queued;
+      queued = env.send((first + 1) % 4, 2, 5, 1);
+      env.expect_reasons(queued, 8'b0001_0100);
+    end
+    wait_decided(packets[first], 100);
+    if (packets[first].dec_edge != packets[first].desc_edge + 4) begin
+      fail("the candidate with the last table entry did not decide at once");
+    end
+    cycles(cta_pkg::DESC_QUEUE_DEPTH + 40);
+    for (int rank = 1; rank < 4; rank++) begin
+      if (packets[(first + rank) % 4].decided) begin
+        fail($sformatf("pipeline %0d decided without a free table entry", (first + rank) % 4));
+      end
+      waiters.push_back((first + rank) % 4);
+    end
+    if (behind.decided) begin
+      fail("a descriptor was decided ahead of the waiting candidate of its pipeline");
+    end
+    if (env.pipes[(first + 1) % 4].waiting.size() != cta_pkg::DESC_QUEUE_DEPTH) begin
+      fail($sformatf("pipeline %0d holds %0d undecided descriptors, expected all %0d credits used", (first + 1) % 4,
+                     env.pipes[(first + 1) % 4].waiting.size(), cta_pkg::DESC_QUEUE_DEPTH));
+    end
+
+    // each release returns one entry, to the waiter first in the rotation of that cycle
+    for (int k = 0; k < 3; k++) begin
+      int rp;
+      int winner;
+      int best;
+      rp = rotation();
+      winner = -1;
+      best = 5;
+      foreach (waiters[i]) begin
+        int rank;
+        rank = (waiters[i] - rp + 4) % 4;
+        if (rank < best) begin
+          best = rank;
+          winner = i;
+        end
+      end
+      env.pipes[held[k].pipe].release_port(held[k].port);
+      wait_decided(packets[waiters[winner]], 400);
+      for (int i = 0; i < waiters.size(); i++) begin
+        if (i != winner && packets[waiters[i]].decided) begin
+          fail($sformatf("pipeline %0d took the returned table entry ahead of pipeline %0d", waiters[i],
+                         waiters[winner]));
+        end
+      end
+      waiters.delete(winner);
+      quiet_decisions(10);
+    end
+    env.release_everything();
+    wait_idle(3000, "table wait");
+  endtask
+
+  // a store-and-forward packet leaves while another descriptor for its port is judged, swept over the window
+  task automatic collide_release_and_decision(inout int seq[PORTS]);
+    longint offset;
+    longint leave;
+    cta_packet first;
+    cta_packet second;
+    cta_packet after;
+    set_ig_code(8 * 0 + 7, 0);
+
+    // calibration
+    first = env.send(0, 11, 7, 1);
+    env.expect_decision(first, 0, 1, seq[11]);
+    seq[11]++;
+    wait_idle(1000, "calibration");
+    leave = first.leave_edge - first.desc_edge;
+
+    for (offset = leave - 5; offset <= leave + 2; offset++) begin
+      longint start;
+      start = now + 3;
+      first = env.send(0, 11, 7, 1, 0, start);
+      env.expect_decision(first, 0, 1, seq[11]);
+      seq[11]++;
+      second = env.send(1, 11, 0, 1, 0, start + offset);
+      wait_idle(1000, "release and decision");
+      if (!second.ct) begin
+        seq[11]++;
+      end
+      $display("release and decision: descriptor %0d edges after the leave, decision 0x%04h",
+               second.desc_edge - first.leave_edge, decision_word(second.ct, second.reason, second.seq));
+      after = env.send(2, 11, 0, 2);
+      env.expect_decision(after, 1, 0, 0);
+      wait_idle(1000, "after release and decision");
+    end
+    set_ig_code(7, 1);
+  endtask
+
+  // store-and-forward traffic through the buffer model
+  task automatic run_saf();
+    int codes[8];
+    reset_all();
+
+    // mixed store-and-forward over every port
+    for (int port = 0; port < PORTS; port++) begin
+      env.buffer.force_queued[port] = 1;
+    end
+    cycles(6);
+    env.random_port_allowed = '{default: 1};
+    env.random_percent = 30;
+    env.random_max_length = 64;
+    env.random_iport_max = 7;
+    env.random_on = 1;
+    cycles(1500);
+    env.random_on = 0;
+    wait_idle(6000, "store-and-forward mix");
+    for (int port = 0; port < PORTS; port++) begin
+      env.buffer.force_queued[port] = 0;
+    end
+
+    // short packets at line rate, one 400G port per slice
+    for (int group = 0; group < 4; group++) begin
+      codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+      set_ig_speeds(group, codes);
+      codes = '{4, 1, 1, 1, 1, 1, 1, 1};
+      set_eg_speeds(group, codes);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      env.buffer.force_queued[slice * 8] = 1;
+    end
+    cycles(6);
+    begin
+      longint start;
+      longint cells_before;
+      longint cells_after;
+      start = now;
+      cells_before = env.egress[0].cells + env.egress[1].cells + env.egress[2].cells + env.egress[3].cells;
+      for (int k = 0; k < 240; k++) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          cta_packet packet;
+          packet = env.send(pipe, ((pipe + k) % 4) * 8, k % 8, 1 + (k + pipe) % 2);
+          env.expect_reason(packet, 2);
+        end
+        cycles(2);
+      end
+      wait_idle(3000, "short packets");
+      cells_after = env.egress[0].cells + env.egress[1].cells + env.egress[2].cells + env.egress[3].cells;
+      $display("short store-and-forward packets: %0d cells in %0d cycles over four 400G ports",
+               cells_after - cells_before, now - start);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      env.buffer.force_queued[slice * 8] = 0;
+    end
+
+    // a packet still entering the buffer: its port waits, another port of the slice does not
+    begin
+      cta_packet slow;
+      cta_packet others[$];
+      int first_seq;
+      set_port_speeds(8 * 0 + 1, 2, 4);
+      set_eg_code(3, 4);
+      set_eg_code(4, 2);
+      slow = env.send(0, 3, 1, 144);
+      env.expect_decision(slow, 0, 1, env.board.next_seq[3]);
+      wait_decided(slow, 50);
+      env.buffer.force_queued[4] = 1;
+      first_seq = env.board.next_seq[4];
+      for (int k = 0; k < 6; k++) begin
+        cta_packet packet;
+        packet = env.send(1 + k % 3, 4, 0, 8);
+        env.expect_decision(packet, 0, 2, (first_seq + k) % SEQ_MODULUS);
+        others.push_back(packet);
+        cycles(1);
+      end
+      cycles(6);
+      env.buffer.force_queued[4] = 0;
+      wait_idle(3000, "packet entering the buffer");
+      foreach (others[i]) begin
+        if (others[i].leave_edge > slow.whole_edge) begin
+          fail($sformatf("%s left only after port 3's packet was whole in the buffer", others[i].name()));
+        end
+      end
+    end
+
+    // held in the buffer while another port of the slice goes on
+    begin
+      cta_packet held[$];
+      cta_packet others[$];
+      env.buffer.hold[12] = 1;
+      env.buffer.force_queued[12] = 1;
+      env.buffer.force_queued[13] = 1;
+      set_eg_code(12, 4);
+      set_eg_code(13, 3);
+      for (int k = 0; k < 4; k++) begin
+        cta_packet packet;
+        packet = env.send(k, 12, 2, 40);
+        env.expect_reason(packet, 2);
+        held.push_back(packet);
+        packet = env.send(k, 13, 3, 20);
+        env.expect_reason(packet, 2);
+        others.push_back(packet);
+      end
+      cycles(400);
+      foreach (others[i]) begin
+        if (others[i].leave_edge < 0) begin
+          fail($sformatf("%s waits behind port 12's held packets", others[i].name()));
+        end
+      end
+      env.buffer.hold[12] = 0;
+      env.buffer.force_queued[12] = 0;
+      env.buffer.force_queued[13] = 0;
+      wait_idle(3000, "held port");
+    end
+  endtask
+
+  // merge-credit and rate boundaries, the 200G stream among 50G streams, and a full prefetch share
+  task automatic run_limits();
+    int codes[8];
+    reset_all();
+
+    // merge credits: 400G to 100G piles up length - length/4 cells
+    set_port_speeds(0 * 8 + 0, 4, 2);
+    set_eg_code(1, 3);
+    begin
+      cta_packet fits;
+      cta_packet over;
+      cta_packet started;
+      env.buffer.force_queued[1] = 1;
+      started = env.send(1, 1, 3, 120);
+      env.expect_decision(started, 0, 1, 0);
+      cycles(60);
+      env.buffer.force_queued[1] = 0;
+      fits = env.send(0, 0, 0, 125);
+      env.expect_decision(fits, 1, 0, 0);
+      wait_idle(4000, "merge credit boundary, fits");
+      over = env.send(0, 0, 0, 126);
+      env.expect_decision(over, 0, 5, 0);
+      wait_idle(4000, "merge credit boundary, over");
+    end
+
+    // rate: 16 + 2 + 1 units cut through, one more unit does not
+    begin
+      cta_packet top_stream;
+      cta_packet middle_stream;
+      cta_packet low_stream;
+      cta_packet extra;
+      codes = '{4, 1, 0, 0, 1, 1, 1, 1};
+      set_ig_speeds(1, codes);
+      codes = '{4, 1, 0, 0, 1, 1, 1, 1};
+      set_eg_speeds(3, codes);
+      top_stream = env.send(1, 24, 0, 30, 1);
+      env.expect_decision(top_stream, 1, 0, 0);
+      cycles(3);
+      middle_stream = env.send(1, 25, 1, 6, 1);
+      env.expect_decision(middle_stream, 1, 0, 0);
+      cycles(3);
+      low_stream = env.send(1, 26, 2, 3, 1);
+      env.expect_decision(low_stream, 1, 0, 0);
+      cycles(3);
+      extra = env.send(1, 27, 3, 2);
+      env.expect_decision(extra, 0, 6, 0);
+      wait_decided(extra, 100);
+      env.release_everything();
+      wait_idle(4000, "rate boundary");
+
+      // 200G and 400G inputs together exceed the slice
+      codes = '{3, 4, 1, 0, 1, 1, 1, 1};
+      set_ig_speeds(2, codes);
+      codes = '{3, 4, 1, 0, 1, 1, 1, 1};
+      set_eg_speeds(2, codes);
+      top_stream = env.send(2, 16, 0, 40, 1);
+      env.expect_decision(top_stream, 1, 0, 0);
+      cycles(3);
+      extra = env.send(2, 17, 1, 40);
+      env.expect_decision(extra, 0, 6, 0);
+      wait_decided(extra, 100);
+      env.release_everything();
+      wait_idle(4000, "200G and 400G");
+    end
+
+    // a 200G stream beside three 50G streams in one slice
+    begin
+      cta_packet packets[4];
+      codes = '{3, 1, 1, 1, 1, 1, 1, 1};
+      set_eg_speeds(1, codes);
+      codes = '{3, 1, 1, 1, 1, 1, 1, 1};
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        set_ig_speeds(pipe, codes);
+      end
+      for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+        longint at_edge;
+        at_edge = now + 3;
+        packets[0] = env.send(0, 8, 0, 120, 0, at_edge);
+        packets[1] = env.send(1, 9, 1, 16, 0, at_edge);
+        packets[2] = env.send(2, 10, 2, 16, 0, at_edge);
+        packets[3] = env.send(3, 11, 3, 16, 0, at_edge);
+        for (int pipe = 0; pipe < 4; pipe++) begin
+          env.expect_decision(packets[pipe], 1, 0, 0, at_edge + 4);
+        end
+        wait_idle(4000, "200G beside 50G");
+      end
+    end
+
+    // every port of slice 1 at 400G with store-and-forward work while the egress holds its credits
+    begin
+      codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+      set_eg_speeds(1, codes);
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        set_ig_speeds(pipe, codes);
+      end
+      for (int port = 8; port < 16; port++) begin
+        env.buffer.force_queued[port] = 1;
+      end
+      cycles(6);
+      env.egress[1].withhold = 1;
+      for (int k = 0; k < 16; k++) begin
+        cta_packet packet;
+        packet = env.send(k % 4, 8 + k % 8, k % 8, 30);
+        env.expect_reason(packet, 2);
+      end
+      cycles(400);
+      env.egress[1].withhold = 0;
+      for (int port = 8; port < 16; port++) begin
+        env.buffer.force_queued[port] = 0;
+      end
+      wait_idle(4000, "full prefetch share");
+    end
+  endtask
+
+  // registers, threshold and speed boundaries, changes under traffic
+  task automatic run_config();
+    logic [31:0] read_data;
+    bit error;
+    reset_all();
+
+    // reset values and read-back
+    reg_expect(REG_CTRL, 32'h1);
+    reg_expect(REG_THRESHOLD, 32'h7FFFF);
+    for (int group = 0; group < 4; group++) begin
+      reg_expect(REG_IG_SPEED + group * 4, 32'h11111111);
+      reg_expect(REG_EG_SPEED + group * 4, 32'h11111111);
+    end
+    reg_expect(REG_CT_COUNT, 0);
+    reg_expect(REG_SAF_COUNT, 0);
+    reg_expect(REG_STATUS, 1);
+    reg_write(REG_THRESHOLD, 32'hFFFF_FFFF);
+    reg_expect(REG_THRESHOLD, 32'h7FFFF);
+    reg_write(REG_THRESHOLD, 32'h0001_2345);
+    reg_expect(REG_THRESHOLD, 32'h0001_2345);
+    reg_expect(32'h0000_0104, 32'h0001_2345);
+    reg_expect(32'hABCD_EF04, 32'h0001_2345);
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, 0);
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 1);
+    reg_write(REG_IG_SPEED + 4, 32'hFEDC_BA98);
+    reg_expect(REG_IG_SPEED + 4, 32'h7654_3210);
+    reg_write(REG_EG_SPEED + 8, 32'h0123_4567);
+    reg_expect(REG_EG_SPEED + 8, 32'h0123_4567);
+    reg_write(REG_STATUS, 0);
+    reg_expect(REG_STATUS, 1);
+    for (int address = 32'h34; address < 32'h100; address += 32'h44) begin
+      bus(0, address, 0, read_data, error);
+      if (!error) begin
+        fail($sformatf("read of unmapped address 0x%02h answered OKAY", address));
+      end
+      bus(1, address, 32'hFFFF_FFFF, read_data, error);
+      if (!error) begin
+        fail($sformatf("write to unmapped address 0x%02h answered OKAY", address));
+      end
+    end
+    bus(0, REG_THRESHOLD, 0, read_data, error, 3'd1);
+    if (!error) begin
+      fail("halfword read answered OKAY");
+    end
+    bus(1, REG_THRESHOLD, 32'h5, read_data, error, 3'd0);
+    if (!error) begin
+      fail("byte write answered OKAY");
+    end
+    reg_expect(REG_THRESHOLD, 32'h0001_2345);
+    all_speeds(1);
+    reg_write(REG_THRESHOLD, 32'h7FFFF);
+
+    // threshold boundary
+    env.buffer.occupancy_override = 1000;
+    reg_write(REG_THRESHOLD, 1001);
+    cycles(8);
+    begin
+      cta_packet packet;
+      packet = env.send(0, 2, 0, 2);
+      env.expect_decision(packet, 1, 0, 0);
+      wait_idle(1000, "under threshold");
+      reg_write(REG_THRESHOLD, 1000);
+      packet = env.send(1, 2, 0, 2);
+      env.expect_decision(packet, 0, 3, 0);
+      wait_idle(1000, "at threshold");
+      env.buffer.occupancy_override = 999;
+      cycles(8);
+      packet = env.send(2, 2, 0, 2);
+      env.expect_decision(packet, 1, 0, 0);
+      wait_idle(1000, "under threshold again");
+      env.buffer.occupancy_override = 32'h7FFFF;
+      reg_write(REG_THRESHOLD, 32'h7FFFF);
+      cycles(8);
+      packet = env.send(3, 2, 0, 2);
+      env.expect_decision(packet, 0, 3, 1);
+      wait_idle(1000, "full occupancy");
+      env.buffer.occupancy_override = -1;
+      cycles(8);
+    end
+
+    // speed pairs around ingress = egress, codes 5 to 7 as 400G
+    begin
+      int pairs[][2];
+      int seq;
+      pairs = '{'{0, 0}, '{0, 1}, '{1, 0}, '{1, 1}, '{1, 2}, '{2, 1}, '{2, 2}, '{2, 3}, '{3, 2}, '{3, 3}, '{3, 4},
+                '{4, 3}, '{4, 4}, '{5, 4}, '{4, 7}, '{7, 6}, '{3, 5}, '{6, 3}};
+      seq = 0;
+      foreach (pairs[i]) begin
+        cta_packet packet;
+        bit slower;
+        set_ig_code(1 * 8 + 4, pairs[i][0]);
+        set_eg_code(6, pairs[i][1]);
+        packet = env.send(1, 6, 4, 3);
+        slower = speed_units(pairs[i][0]) < speed_units(pairs[i][1]);
+        if (slower) begin
+          env.expect_decision(packet, 0, 1, seq);
+          seq++;
+        end else begin
+          env.expect_decision(packet, 1, 0, 0);
+        end
+        wait_idle(2000, "speed pair");
+      end
+      all_speeds(1);
+    end
+
+    // counters
+    reg_expect(REG_CT_COUNT, env.board.ct_decisions);
+    reg_expect(REG_SAF_COUNT, env.board.saf_decisions);
+    reg_write(REG_CT_COUNT, 32'h1234);
+    reg_expect(REG_CT_COUNT, 0);
+    reg_expect(REG_SAF_COUNT, env.board.saf_decisions);
+    reg_write(REG_SAF_COUNT, 0);
+    reg_expect(REG_SAF_COUNT, 0);
+
+    // changes under traffic on slices 0 and 1
+    env.random_port_allowed = '{default: 0};
+    for (int port = 0; port < 16; port++) begin
+      env.random_port_allowed[port] = 1;
+    end
+    env.random_percent = 20;
+    env.random_max_length = 48;
+    env.random_iport_max = 7;
+    env.random_on = 1;
+    cycles(200);
+    reg_write(REG_CTRL, 0);
+    cycles(150);
+    reg_write(REG_THRESHOLD, 0);
+    cycles(150);
+    reg_write(REG_CTRL, 1);
+    cycles(150);
+    reg_write(REG_THRESHOLD, 32'h7FFFF);
+    reg_write(REG_EG_SPEED + 8, 32'h44444444);
+    reg_write(REG_IG_SPEED, 32'h22222222);
+    cycles(200);
+    reg_write(REG_EG_SPEED, 32'h22222222);
+    cycles(200);
+    reg_write(REG_EG_SPEED + 4, 32'h00000000);
+    cycles(200);
+    env.random_on = 0;
+    wait_idle(8000, "configuration under traffic");
+    reg_expect(REG_CT_COUNT, env.board.ct_decisions);
+    reg_expect(REG_SAF_COUNT, env.board.saf_decisions);
+  endtask
+
+  // each reset alone in mid-traffic, transfers and accesses in the first cycle after each, accesses during each
+  task automatic start_random(input int percent);
+    env.random_port_allowed = '{default: 1};
+    env.random_percent = percent;
+    env.random_max_length = 40;
+    env.random_iport_max = 7;
+    env.random_on = 1;
+  endtask
+
+  task automatic run_reset();
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    longint first_edge;
+    reset_all();
+
+    // rst_n during an access and during traffic
+    reg_write(REG_THRESHOLD, 32'h7FFFF);
+    start_random(25);
+    cycles(400);
+    fork
+      begin
+        ahb.access(0, REG_CT_COUNT, 0, 3'd2, read_data, error, aborted);
+        if (!error) begin
+          fail("a read waiting for its acknowledge across rst_n answered OKAY");
+        end
+      end
+      begin
+        repeat (5) @(posedge hclk);
+        #(0.3ns);
+        rst_n = 0;
+      end
+    join
+    repeat (4) @(posedge hclk);
+    ahb.access(1, REG_THRESHOLD, 32'h55, 3'd2, read_data, error, aborted);
+    if (!error) begin
+      fail("a write during rst_n answered OKAY");
+    end
+    ahb.access(0, REG_CTRL, 0, 3'd2, read_data, error, aborted);
+    if (!error) begin
+      fail("a read during rst_n answered OKAY");
+    end
+    cycles(10);
+    env.inject_early = 1;
+    #(0.29ns);
+    rst_n = 1;
+
+    // the first cycle in which the core takes transfers
+    while (env.released < 1) begin
+      @(negedge clk);
+    end
+    first_edge = env.release_edge + 3;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      cta_packet packet;
+      packet = env.send(pipe, pipe * 8 + 1, 0, 2, 0, first_edge);
+      env.expect_decision(packet, 1, 0, 0, first_edge + 4);
+    end
+    begin
+      longint ready_edge;
+      while (core_ready_edge == 0 || rst_n_in_hclk != 1) begin
+        @(negedge hclk);
+      end
+      ready_edge = core_ready_edge;
+      bus(0, REG_THRESHOLD, 0, read_data, error, 3'd2, ready_edge + 3);
+      if (error || read_data != 32'h7FFFF) begin
+        fail($sformatf("first access after rst_n: error %0d, THRESHOLD 0x%08h", error, read_data));
+      end
+    end
+    wait_idle(2000, "after rst_n");
+    start_random(25);
+    cycles(300);
+
+    // a one-cycle pulse
+    #(0.2ns);
+    rst_n = 0;
+    @(posedge clk);
+    #(0.2ns);
+    rst_n = 1;
+    cycles(5);
+    start_random(25);
+    cycles(300);
+
+    // hresetn alone during a write, traffic going on
+    fork
+      begin
+        ahb.access(1, REG_THRESHOLD, 32'h7FFF0, 3'd2, read_data, error, aborted);
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        #(0.4ns);
+        hresetn = 0;
+      end
+    join
+    env.config_begin(REG_THRESHOLD, 32'h7FFF0);
+    repeat (10) @(posedge hclk);
+    #(0.3ns);
+    hresetn = 1;
+    while (bus_release_edge == 0 || hresetn_in_hclk != 1) begin
+      @(negedge hclk);
+    end
+    bus(0, REG_THRESHOLD, 0, read_data, error, 3'd2, bus_release_edge + 3);
+    if (error) begin
+      fail("first access after hresetn answered ERROR");
+    end else if (read_data != 32'h7FFF0 && read_data != 32'h7FFFF) begin
+      fail($sformatf("THRESHOLD 0x%08h after a write cut short by hresetn", read_data));
+    end
+    env.config_end(REG_THRESHOLD, read_data, 1);
+    cycles(300);
+    env.random_on = 0;
+    wait_idle(6000, "after hresetn");
+    reg_expect(REG_CTRL, 1);
+    reg_expect(REG_CT_COUNT, env.board.ct_decisions);
+  endtask
+
+  // egress credits withheld, a congested slow port, a slow port beside a fast one
+  task automatic run_credits();
+    int codes[8];
+    reset_all();
+
+    // cut-through then store-and-forward on one port while the slice holds no egress credit
+    begin
+      cta_packet open_packet;
+      cta_packet queued[$];
+      codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+      for (int group = 0; group < 4; group++) begin
+        set_ig_speeds(group, codes);
+        set_eg_speeds(group, codes);
+      end
+      env.egress[0].withhold = 1;
+      open_packet = env.send(0, 5, 0, 120);
+      env.expect_decision(open_packet, 1, 0, 0);
+      cycles(3);
+      for (int k = 0; k < 4; k++) begin
+        cta_packet packet;
+        packet = env.send(1 + k % 3, 5, 1, 30);
+        env.expect_decision(packet, 0, (k == 0) ? 4 : 2, k);
+        queued.push_back(packet);
+      end
+      cycles(600);
+      env.egress[0].withhold = 0;
+      wait_idle(4000, "withheld egress credits");
+    end
+
+    // one congested 25G port above the threshold beside full-rate traffic to the other ports
+    begin
+      longint worst;
+      cta_packet packets[$];
+      all_speeds(1);
+      set_eg_code(9, 0);
+      env.buffer.occupancy_override = 5000;
+      reg_write(REG_THRESHOLD, 100);
+      cycles(8);
+      for (int k = 0; k < 8; k++) begin
+        cta_packet packet;
+        packet = env.send(k % 4, 9, k % 8, 12);
+        env.expect_reasons(packet, 8'b0000_1100);
+      end
+      for (int k = 0; k < 600; k++) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          int port;
+          cta_packet packet;
+          port = random_range(0, 31);
+          if (port == 9) begin
+            port = 10;
+          end
+          packet = env.send(pipe, port, random_range(0, 7), random_range(1, 3));
+          env.expect_reasons(packet, 8'b0000_1100);
+          packets.push_back(packet);
+        end
+        cycles(1);
+      end
+      cycles(20);
+      worst = 0;
+      foreach (packets[i]) begin
+        if (packets[i].decided && packets[i].dec_edge - packets[i].desc_edge + 1 > worst) begin
+          worst = packets[i].dec_edge - packets[i].desc_edge + 1;
+        end
+      end
+      if (worst != 5) begin
+        fail($sformatf("decisions beside a congested port took up to %0d edges", worst));
+      end
+      env.buffer.occupancy_override = -1;
+      reg_write(REG_THRESHOLD, 32'h7FFFF);
+      wait_idle(8000, "congested slow port");
+    end
+
+    // a queued 25G port fills with store-and-forward packets while other ports keep cutting through at once
+    begin
+      cta_packet congested[$];
+      cta_packet streams[$];
+      all_speeds(1);
+      set_eg_code(9, 0);
+      env.buffer.force_queued[9] = 1;
+      cycles(6);
+      for (int k = 0; k < 40; k++) begin
+        cta_packet packet;
+        if (k < 8) begin
+          packet = env.send(k % 4, 9, 1, 6);
+          env.expect_reason(packet, 2);
+          congested.push_back(packet);
+        end
+        packet = env.send((k + 1) % 4, 16 + k % 16, 2, 4);
+        env.expect_decision(packet, 1, 0, 0);
+        streams.push_back(packet);
+        cycles(12);
+      end
+      env.buffer.force_queued[9] = 0;
+      wait_idle(4000, "queued slow port");
+      foreach (streams[i]) begin
+        if (streams[i].dec_edge - streams[i].desc_edge != 4) begin
+          fail($sformatf("%s waited %0d edges for its decision beside a congested port", streams[i].name(),
+                         streams[i].dec_edge - streams[i].desc_edge + 1));
+        end
+      end
+    end
+
+    // a 25G port and a 400G port of one slice, both streaming
+    begin
+      cta_packet slow;
+      cta_packet fast[$];
+      codes = '{0, 4, 1, 1, 1, 1, 1, 1};
+      set_eg_speeds(2, codes);
+      codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+      set_ig_speeds(0, codes);
+      set_ig_speeds(1, codes);
+      slow = env.send(0, 16, 0, 24);
+      env.expect_decision(slow, 1, 0, 0);
+      env.buffer.force_queued[17] = 1;
+      cycles(6);
+      for (int k = 0; k < 6; k++) begin
+        cta_packet packet;
+        packet = env.send(1, 17, 1, 60);
+        env.expect_reason(packet, 2);
+        fast.push_back(packet);
+      end
+      cycles(10);
+      env.buffer.force_queued[17] = 0;
+      wait_idle(6000, "slow beside fast");
+    end
+  endtask
+
+  // the slice's writes under pressure from both paths
+  task automatic run_mixing();
+    int codes[8];
+    reset_all();
+
+    // a started store-and-forward packet among cut-through streams into slice 3
+    begin
+      cta_packet saf;
+      cta_packet streams[3];
+      codes = '{2, 1, 0, 3, 1, 1, 1, 1};
+      set_eg_speeds(3, codes);
+      codes = '{4, 1, 0, 3, 1, 1, 1, 1};
+      for (int group = 0; group < 4; group++) begin
+        set_ig_speeds(group, codes);
+      end
+      env.buffer.force_queued[27] = 1;
+      cycles(6);
+      saf = env.send(3, 27, 3, 200);
+      env.expect_decision(saf, 0, 2, 0);
+      wait_decided(saf, 50);
+      env.buffer.force_queued[27] = 0;
+      while (saf.received < 20) begin
+        @(negedge clk);
+      end
+      streams[0] = env.send(0, 24, 0, 120);
+      streams[1] = env.send(1, 25, 1, 24);
+      streams[2] = env.send(2, 26, 2, 12);
+      for (int k = 0; k < 3; k++) begin
+        env.expect_decision(streams[k], 1, 0, 0);
+      end
+      wait_idle(6000, "store-and-forward among cut-through");
+    end
+
+    // a store-and-forward packet in progress when a pile-up takes the whole cut-through share
+    begin
+      cta_packet saf;
+      cta_packet pile;
+      codes = '{4, 0, 1, 1, 1, 1, 1, 1};
+      set_eg_speeds(0, codes);
+      codes = '{4, 4, 1, 1, 1, 1, 1, 1};
+      for (int group = 0; group < 4; group++) begin
+        set_ig_speeds(group, codes);
+      end
+      env.buffer.force_queued[0] = 1;
+      cycles(6);
+      saf = env.send(1, 0, 1, 250);
+      env.expect_decision(saf, 0, 2, 0);
+      wait_decided(saf, 50);
+      env.buffer.force_queued[0] = 0;
+      while (saf.received < 10) begin
+        @(negedge clk);
+      end
+      pile = env.send(0, 1, 0, 100);
+      env.expect_decision(pile, 1, 0, 0);
+      wait_idle(6000, "pile-up beside store-and-forward");
+    end
+
+    // a port held by a packet still in the merge buffer
+    begin
+      cta_packet first;
+      cta_packet second;
+      cta_packet third;
+      set_eg_code(12, 0);
+      first = env.send(0, 12, 0, 40);
+      env.expect_decision(first, 1, 0, 0);
+      wait_decided(first, 50);
+      while (first.sent < first.length) begin
+        @(negedge clk);
+      end
+      cycles(20);
+      second = env.send(1, 12, 0, 3);
+      env.expect_decision(second, 0, 4, 0);
+      wait_decided(second, 50);
+      third = env.send(2, 12, 0, 3);
+      env.expect_decision(third, 0, 2, 1);
+      if (first.leave_edge >= 0) begin
+        fail("setup: the first packet left before the second was decided");
+      end
+      wait_idle(6000, "port held by the merge buffer");
+    end
+  endtask
+
+  // random traffic over random speeds, with credit and buffer holds
+  task automatic run_random();
+    reset_all();
+    for (int group = 0; group < 4; group++) begin
+      logic [31:0] ig;
+      logic [31:0] eg;
+      for (int i = 0; i < 8; i++) begin
+        ig[i*4 +: 4] = random_range(0, 4);
+        eg[i*4 +: 4] = random_range(0, 4);
+      end
+      reg_write(REG_IG_SPEED + group * 4, ig);
+      reg_write(REG_EG_SPEED + group * 4, eg);
+    end
+    start_random(12);
+    env.random_max_length = 48;
+    for (int phase = 0; phase < 12; phase++) begin
+      int slice;
+      int port;
+      slice = random_range(0, 3);
+      port = random_range(0, 31);
+      env.egress[slice].withhold = 1;
+      env.buffer.hold[port] = 1;
+      cycles(random_range(20, 120));
+      env.egress[slice].withhold = 0;
+      env.buffer.hold[port] = 0;
+      cycles(random_range(50, 200));
+    end
+    env.random_on = 0;
+    wait_idle(10000, "random traffic");
+  endtask
+
+  initial begin
+    rst_n = 0;
+    hresetn = 0;
+    scan_en = 0;
+    scan_in = '0;
+    rst_n_in_hclk = 0;
+    hresetn_in_hclk = 0;
+    core_ready_edge = 0;
+    bus_release_edge = 0;
+    for (int n = 0; n < 4; n++) begin
+      ig_cell_valid[n] = 0;
+      ig_cell_data[n] = '0;
+      ig_cell_sb[n] = '0;
+      ig_desc_valid[n] = 0;
+      ig_desc[n] = '0;
+      eg_credit[n] = 0;
+      bf_rd_valid[n] = 0;
+      bf_rd_data[n] = '0;
+      bf_rd_sb[n] = '0;
+    end
+    bf_state = '0;
+    reset_edges = 0;
+    core_was_reset = 0;
+    now = 0;
+    errors = 0;
+    notes = 0;
+    next_packet_id = 0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_seed(seed);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    env = new();
+    if (!$value$plusargs("trace_port=%d", env.trace_port)) begin
+      env.trace_port = -1;
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "decisions": run_decisions();
+      "collide": run_collide();
+      "saf": run_saf();
+      "limits": run_limits();
+      "config": run_config();
+      "reset": run_reset();
+      "credits": run_credits();
+      "mixing": run_mixing();
+      "random": run_random();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
