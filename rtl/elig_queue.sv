@@ -1,0 +1,110 @@
+module elig_queue
+  import cta_pkg::*;
+#(
+  localparam int NEED_WIDTH = $clog2(CT_CELLS + 2),
+  localparam int TERM_WIDTH = NEED_WIDTH + 17
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  in_valid,
+  input  logic [TERM_WIDTH-1:0] in_terms,
+  input  logic                  take,
+  output logic                  head_valid,
+  output logic [TERM_WIDTH-1:0] head_terms
+);
+
+  localparam int ADDRESS_WIDTH = $clog2(DESC_QUEUE_DEPTH);
+  localparam int STAGES = 3;
+
+  logic [ADDRESS_WIDTH-1:0]          write_pointer;
+  logic [ADDRESS_WIDTH-1:0]          read_pointer;
+  logic                              read_pending;
+  logic [STAGES-1:0][TERM_WIDTH-1:0] stage;
+  logic [1:0]                        stage_head;
+  logic [1:0]                        stage_count;
+  logic [1:0]                        stage_tail;
+  logic [1:0]                        stage_after_tail;
+  logic [1:0]                        in_slot;
+  logic [2:0]                        stage_fill;
+  logic                              array_empty;
+  logic                              array_write;
+  logic                              array_read;
+  logic                              in_to_stage;
+  logic                              in_counted;
+  logic                              stage_pop;
+  logic [1:0]                        stage_push;
+  logic [63:0]                       read_data;
+  logic [63-TERM_WIDTH:0]            unused_read_data;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  // occupancy, all from registers
+  assign array_empty = (write_pointer == read_pointer);
+  assign stage_fill = {1'b0, stage_count} + {2'b0, read_pending};
+  assign stage_after_tail = next_slot(stage_tail);
+
+  // Reads run ahead into the staging slots whenever the slots and the read in flight
+  // leave room, so the staging head is always a register when the candidate takes it.
+  assign array_read = !array_empty && (stage_fill < 3'(STAGES));
+
+  // A new descriptor bypasses the array only while nothing older is in it or on its way
+  // out of it, and the staging slots can take it behind the read in flight.
+  assign in_to_stage = in_valid && array_empty && (stage_fill < 3'(STAGES));
+  assign array_write = in_valid && !in_to_stage;
+  assign in_slot = read_pending ? stage_after_tail : stage_tail;
+
+  // head of the queue
+  assign head_valid = (stage_count != 2'd0) || in_valid;
+  assign head_terms = (stage_count != 2'd0) ? stage[stage_head] : in_terms;
+
+  // occupancy updates, the only use of the late take
+  assign stage_pop = take && (stage_count != 2'd0);
+  assign in_counted = in_to_stage && !(take && (stage_count == 2'd0));
+  assign stage_push = {1'b0, read_pending} + {1'b0, in_counted};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      read_pending <= 1'b0;
+      stage_head <= 2'd0;
+      stage_tail <= 2'd0;
+      stage_count <= 2'd0;
+    end else begin
+      write_pointer <= write_pointer + ADDRESS_WIDTH'(array_write);
+      read_pointer <= read_pointer + ADDRESS_WIDTH'(array_read);
+      read_pending <= array_read;
+      stage_head <= stage_pop ? next_slot(stage_head) : stage_head;
+      stage_tail <= (stage_push == 2'd2) ? next_slot(stage_after_tail)
+                  : (stage_push == 2'd1) ? stage_after_tail
+                  : stage_tail;
+      stage_count <= stage_count + stage_push - 2'(stage_pop);
+    end
+  end
+
+  // staging slots
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < STAGES; slot++) begin
+      if (read_pending && (stage_tail == 2'(slot))) begin
+        stage[slot] <= read_data[TERM_WIDTH-1:0];
+      end else if (in_to_stage && (in_slot == 2'(slot))) begin
+        stage[slot] <= in_terms;
+      end
+    end
+  end
+
+  cta_sram_64x64 u_array (
+    .clk           (clk),
+    .write_enable  (array_write),
+    .write_address (write_pointer),
+    .write_data    (64'(in_terms)),
+    .read_enable   (array_read),
+    .read_address  (read_pointer),
+    .read_data     (read_data)
+  );
+
+  assign unused_read_data = read_data[63:TERM_WIDTH];
+
+endmodule
