@@ -1,0 +1,26 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# own rows: M1 and M2 rails, M5 straps in the column and the channels
+# M6 and M7 straps run over the partitions too. The pitch of 10.8 um keeps over 90% of both layers free for the
+# clock tree and the buffer returns.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen packs V6 cuts 34 nm apart and the rule deck wants 45 nm
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# partitions: their M5 supply pins meet the top's M6 straps
+define_pdn_grid -name partitions -macro -cells {cta_slice cta_elig} -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen
