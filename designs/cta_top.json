@@ -84,7 +84,9 @@
  "model": "model/cta_model.py",
  "macros": [
   "fakeregfile_128x64",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "cta_slice",
+  "cta_elig"
  ],
  "platform": "asap7",
  "flow": {

@@ -22,11 +22,13 @@ step() {
   fi
 }
 
-# a signoff verdict other than PASS, OPEN or PARTIAL fails the step
+# a signoff verdict other than PASS, OPEN or PARTIAL fails the step; each run has its own folder
 signoff_step() {
+  local out=$1
+  shift
   local log
   log=$(mktemp)
-  signoff run "$@" 2>&1 | tee "$log"
+  signoff run --out "build/signoff/ci/$out" "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   local verdict
   verdict=$(tail -n 1 "$log")
@@ -37,20 +39,25 @@ signoff_step() {
 # model and generated cases
 step model-tests python3 -m pytest -q tests
 step cases python3 model/gen_cases.py --check
+step design-files python3 scripts/design_files.py --check
 
 # function at every level
 for level in cta_slice cta_elig cta_top; do
-  step "function-$level" signoff_step "signoff/$level.toml" --only lock,design,bench
+  step "function-$level" signoff_step "function-$level" "signoff/$level.toml" --only lock,design,bench
 done
-step mutants signoff_step signoff/cta_top.toml --only mutants
+step mutants signoff_step mutants signoff/cta_top.toml --only mutants
 
 # the main partition through global placement, its floorplan check, and early sign-off
 step slice-global-place make --no-print-directory ci-flow
 step slice-floorplan-check python3 scripts/check_floorplan.py cta_slice build/flow/cta_slice/global_place.odb
-step floorplan-check-fails bash scripts/check_floorplan_fails.sh
-step early-cta_slice signoff_step signoff/cta_slice.toml --early build/flow/cta_slice/global_place.odb
-step early-cta_elig signoff_step signoff/cta_elig.toml --early build/flow/cta_elig/synth.v
-step early-cta_top signoff_step signoff/cta_top.toml --early build/flow/cta_top/synth.v
+step project-checks-fail bash tests/faults/run.sh
+step four-state bash scripts/four_state.sh
+step slice-netlist openroad -exit -no_init -no_splash scripts/write_netlist.tcl
+step slice-scan-shift python3 scripts/scan_shift.py cta_slice build/flow/cta_slice/global_place.v
+step slice-vt-share python3 scripts/vt_share.py build/flow/cta_slice/global_place.odb
+step early-cta_slice signoff_step early-cta_slice signoff/cta_slice.toml --early build/flow/cta_slice/global_place.odb
+step early-cta_elig signoff_step early-cta_elig signoff/cta_elig.toml --early build/flow/cta_elig/synth.v
+step early-cta_top signoff_step early-cta_top signoff/cta_top.toml --early build/flow/cta_top/synth.v
 
 echo
 if ((failed > 0)); then

@@ -22,7 +22,7 @@ CLOCKS = {
     "cta_slice": [{"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667}],
     "cta_elig": [{"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667}],
 }
-MACROS = {"cta_top": ["fakeregfile_128x64", "fakeregfile_64x64"], "cta_slice": ["fakeregfile_128x64"],
+MACROS = {"cta_top": ["fakeregfile_128x64", "fakeregfile_64x64", "cta_slice", "cta_elig"], "cta_slice": ["fakeregfile_128x64"],
           "cta_elig": ["fakeregfile_64x64"]}
 INSTANCE = {"cta_slice": "dut.u_slice0", "cta_elig": "dut.u_elig"}
 
