@@ -1,0 +1,53 @@
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+source $root/flow/common/scan.tcl
+source $root/flow/common/reports.tcl
+set stage $::env(STAGE)
+
+read_db $build/floorplan.odb
+set block [ord::get_db_block]
+load_corners {ss ff}
+read_mode func
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# one tie cell per constant pin, placed beside it
+foreach tie {TIEHIx1 TIELOx1} {
+  foreach pin [get_lib_pins */${tie}_ASAP7_75t_[lindex $vts 0]/*] {
+    if {[get_property $pin direction] eq "output"} {
+      repair_tie_fanout -separation 0 $pin
+    }
+  }
+}
+
+# global placement, then chains by location so that they cost little wire
+global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+stitch_scan_chains $block $scan_chains
+require_constrained func
+
+# CI stops here, legalized so that the keep-outs can be judged
+if {$stage eq "global_place"} {
+  detailed_placement
+  require_power_grid
+  estimate_parasitics -placement
+  report_stage $stage
+  write_stage global_place
+  exit
+}
+
+# slew, capacitance and fanout, then legal rows
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_stage repaired
+
+# setup repair against both corners
+repair_timing -setup -repair_tns 100 -max_utilization 80
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+require_power_grid
+
+estimate_parasitics -placement
+report_stage $stage
+write_stage place

@@ -1,0 +1,65 @@
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+source $root/flow/common/floorplan.tcl
+source $root/flow/common/pins.tcl
+source $root/flow/common/power.tcl
+source $root/flow/common/scan.tcl
+
+read_db $::env(SYNTH_DIR)/1_synth.odb
+set block [ord::get_db_block]
+
+# outline from the synthesized area, then the scan flops
+size_core $block
+swap_scan_flops $block
+free_scan_outputs $block $scan_chains
+
+# descriptor queues, pipeline 0 to 3 from west to east in the west part, next to the descriptor pins
+set srams [sram_instances $block]
+if {[llength $srams] != $sram_count} {
+  error "macros: [llength $srams] $sram_master found, $sram_count expected"
+}
+set core [$block getCoreArea]
+set core_west [to_um $block [$core xMin]]
+set core_east [to_um $block [$core xMax]]
+set core_south [to_um $block [$core yMin]]
+set core_north [to_um $block [$core yMax]]
+set sram_width [to_um $block [[[lindex $srams 0] getMaster] getWidth]]
+set queue_span [expr {$core_west + $sram_count * 2 * ($sram_width + $sram_halo + $sram_pin_channel)}]
+place_sram_row $block $srams $core_west $queue_span
+sram_keep_outs $block $srams
+
+place_taps
+build_power_grid
+
+# west: configuration and buffer state at the south end, each pipeline's descriptor and decision
+# together above the clock, pipeline 0 at the north as at the top's ingress edge
+set die_north [to_um $block [[$block getDieArea] yMax]]
+set middle [lindex [edge_tracks $block $pin_layer_side west [expr {$die_north / 2 - 0.03}] [expr {$die_north / 2 + 0.03}]] 0]
+place_one_pin $block clk west $pin_layer_side $middle
+set clock_window [list [list [expr {$middle - 0.3}] [expr {$middle + 0.3}]]]
+set west [ports_of $block {scan_out scan_in scan_en rst_n cfg_ct_enable cfg_threshold cfg_ig_speed cfg_eg_speed bst_occupancy bst_queued}]
+for {set pipeline 3} {$pipeline >= 0} {incr pipeline -1} {
+  foreach bus {dec_data dec_valid desc_len desc_iport desc_port desc_valid} {
+    lappend west {*}[lreverse [quarter_bits $block $bus $pipeline]]
+  }
+}
+spread_pins $block $west west $pin_layer_side $core_south $core_north $clock_window
+
+# notices: slices 0 and 1 stand north of this partition and slices 2 and 3 south, and their notice pins
+# are on their west edges, so each pair's lanes leave from the west end of the edge that faces it
+set straps [strap_windows $block]
+set notice_span [expr {$core_west + 40}]
+foreach {side slices} {north {0 1} south {2 3}} {
+  set ports {}
+  foreach slice $slices {
+    foreach bus {dn_valid dn_port dn_ct dn_len} {
+      lappend ports {*}[quarter_bits $block $bus $slice]
+    }
+    foreach bus {rel_arrive_valid rel_arrive_port rel_leave_valid rel_leave_port rel_leave_ct} {
+      lappend ports {*}[quarter_bits $block $bus $slice]
+    }
+  }
+  spread_pins $block $ports $side $pin_layer_end $core_west $notice_span $straps
+}
+
+require_power_grid -floorplanning
+write_floorplan $block

@@ -1,0 +1,57 @@
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+source $root/flow/common/floorplan.tcl
+source $root/flow/common/pins.tcl
+source $root/flow/common/power.tcl
+source $root/flow/common/scan.tcl
+
+read_db $::env(SYNTH_DIR)/1_synth.odb
+set block [ord::get_db_block]
+
+# outline from the synthesized area, then the scan flops
+size_core $block
+swap_scan_flops $block
+free_scan_outputs $block $scan_chains
+
+# merge buffer: bit slice i of the cell in SRAM i, the sideband in the last, west to east
+set srams [sram_instances $block]
+if {[llength $srams] != $sram_count} {
+  error "macros: [llength $srams] $sram_master found, $sram_count expected"
+}
+set core [$block getCoreArea]
+set core_west [to_um $block [$core xMin]]
+set core_east [to_um $block [$core xMax]]
+set core_south [to_um $block [$core yMin]]
+set core_north [to_um $block [$core yMax]]
+set shares [place_sram_row $block $srams $core_west $core_east]
+sram_keep_outs $block $srams
+
+place_taps
+build_power_grid
+
+# west: control at the south end, then the landing bus, with the clock at the middle
+set die_north [to_um $block [[$block getDieArea] yMax]]
+set middle [lindex [edge_tracks $block $pin_layer_side west [expr {$die_north / 2 - 0.03}] [expr {$die_north / 2 + 0.03}]] 0]
+place_one_pin $block clk west $pin_layer_side $middle
+set clock_window [list [list [expr {$middle - 0.3}] [expr {$middle + 0.3}]]]
+set control [ports_of $block {scan_out scan_in scan_en rst_n cfg_eg_speed rel_leave_ct rel_leave_port rel_leave_valid rel_arrive_port rel_arrive_valid dn_len dn_ct dn_port dn_valid}]
+set landing [ports_of $block {ct_hungry ct_ready ct_valid ct_sb ct_data}]
+spread_pins $block [concat $control $landing] west $pin_layer_side $core_south $core_north $clock_window
+
+# east: the egress register's bus
+spread_pins $block [ports_of $block {eg_credit eg_valid eg_sb eg_data}] east $pin_layer_side $core_south $core_north
+
+# north: each 64-bit slice of the returns above its SRAM, sideband and requests above the last
+set straps [strap_windows $block]
+for {set slice 0} {$slice < 8} {incr slice} {
+  set bits {}
+  for {set bit [expr {64 * $slice}]} {$bit < 64 * ($slice + 1)} {incr bit} {
+    lappend bits "bf_rd_data\[$bit\]"
+  }
+  lassign [lindex $shares $slice] lo hi
+  spread_pins $block $bits north $pin_layer_end $lo $hi $straps
+}
+lassign [lindex $shares 8] lo hi
+spread_pins $block [ports_of $block {bf_rd_valid bf_rd_sb bf_req_valid bf_req_port}] north $pin_layer_end $lo $hi $straps
+
+require_power_grid -floorplanning
+write_floorplan $block
