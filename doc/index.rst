@@ -12,6 +12,7 @@ egress slice ``cta_slice``, placed four times, and the eligibility partition ``c
 
    specification
    interface
+   budgets
    protocol_models
    design_review
    integration

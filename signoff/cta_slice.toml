@@ -27,3 +27,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after synthesis"
+
+# port budgets of the partition, derived from the top's in the specification
+[[timing.port]]
+name = ["ct_valid", "ct_data*", "ct_sb*"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["eg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = ["bf_*"]
+modes = ["func"]
+input_ns = [0.0, 0.787]
+output_ns = [0.0, 0.787]
+
+[[timing.port]]
+name = ["ct_ready", "ct_hungry*", "dn_*", "rel_*", "cfg_*", "rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.766]
+output_ns = [0.0, 0.766]
+
+# port budgets, scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# drivers and loads, every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
