@@ -101,7 +101,7 @@ ci-flow: $(cta_slice_BUILD)/global_place.odb $(cta_slice_BUILD)/modes.checked
 
 # the floorplan check, seen to fail on a slice whose first SRAM is rotated
 .PHONY: check-floorplan-refuses
-check-floorplan-refuses: $(cta_slice_BUILD)/place.odb
+check-floorplan-refuses: $(cta_slice_BUILD)/global_place.odb
 	LAYOUT=$< BAD_DEF=$(cta_slice_BUILD)/rotated.def $(OPENROAD) -exit -no_init $(PROJECT_ROOT)/flow/common/rotate_sram.tcl
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py cta_slice $(cta_slice_BUILD)/rotated.def > $(cta_slice_BUILD)/rotated.check; \
 	  status=$$?; cat $(cta_slice_BUILD)/rotated.check; \

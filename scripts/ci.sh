@@ -48,16 +48,18 @@ done
 step mutants signoff_step mutants signoff/cta_top.toml --only mutants
 
 # the main partition through global placement, its floorplan check, and early sign-off
-step slice-global-place make --no-print-directory ci-flow
-step slice-floorplan-check python3 scripts/check_floorplan.py cta_slice build/flow/cta_slice/global_place.odb
+step slice-global-place make --no-print-directory PARTITION_THREADS=8 ci-flow
+step floorplan-check-refuses make --no-print-directory check-floorplan-refuses
 step project-checks-fail bash tests/faults/run.sh
 step four-state bash scripts/four_state.sh
 step slice-netlist openroad -exit -no_init -no_splash scripts/write_netlist.tcl
 step slice-scan-shift python3 scripts/scan_shift.py cta_slice build/flow/cta_slice/global_place.v
 step slice-vt-share python3 scripts/vt_share.py build/flow/cta_slice/global_place.odb
 step early-cta_slice signoff_step early-cta_slice signoff/cta_slice.toml --early build/flow/cta_slice/global_place.odb
-step early-cta_elig signoff_step early-cta_elig signoff/cta_elig.toml --early build/flow/cta_elig/synth.v
-step early-cta_top signoff_step early-cta_top signoff/cta_top.toml --early build/flow/cta_top/synth.v
+step elig-floorplan make --no-print-directory PARTITION_THREADS=8 cta_elig-floorplan
+step early-cta_elig signoff_step early-cta_elig signoff/cta_elig.toml --early build/flow/cta_elig/results/asap7/cta_elig/base/1_2_yosys.v
+step top-synth make --no-print-directory TOP_THREADS=8 top-synth
+step early-cta_top signoff_step early-cta_top signoff/cta_top.toml --early build/flow/cta_top/1_synth.v
 
 echo
 if ((failed > 0)); then
