@@ -41,6 +41,7 @@ module slice_release
   logic [7:0]             grant;
 
   logic [7:0][8:0]        earned;
+  logic [7:0][8:0]        reach;
   logic [7:0][7:0]        allowance_held;
   logic [7:0][7:0]        allowance_sent;
   logic [7:0][6:0]        current_head;
@@ -49,10 +50,9 @@ module slice_release
   logic [7:0]             start_again;
   logic [7:0]             ready_held;
   logic [7:0]             ready_sent;
-  logic [7:0]             urgent_held;
-  logic [7:0]             urgent_sent;
   logic [7:0]             ready_next;
-  logic [7:0]             urgent_next;
+  logic [7:0][2:0]        rank;
+  logic [7:0]             outranked;
   logic                   credit_next;
 
   // egress credits left after this cycle
@@ -82,8 +82,11 @@ module slice_release
         default: earning = 9'd80;
       endcase
       earned[port] = 9'(allowance[port]) + earning;
+      reach[port] = earned[port] + earning;
       allowance_held[port] = (earned[port] > ALLOWANCE_CAP) ? 8'(ALLOWANCE_CAP) : 8'(earned[port]);
-      allowance_sent[port] = (earned[port] - CELL_ALLOWANCE > ALLOWANCE_CAP) ? 8'(ALLOWANCE_CAP) : 8'(earned[port] - CELL_ALLOWANCE);
+
+      // a speed lowered under a ready port can leave it short of a cell once
+      allowance_sent[port] = (earned[port] < CELL_ALLOWANCE) ? 8'd0 : 8'(earned[port] - CELL_ALLOWANCE);
 
       // the open cut-through packet goes first
       current_head[port] = ct_current[port] ? head_address[port] : head_address[8 + port];
@@ -95,7 +98,7 @@ module slice_release
                           || (fill_stalled && saf_count != 8'd0));
       start_again[port] = saf_count > 8'(window[port]) || whole_packets[port] > 6'd1;
 
-      // ready next cycle, with and without a cell sent now
+      // ready next cycle on that cycle's earning, with and without a cell sent now
       if (ct_current[port]) begin
         held_cell = ct_count != 8'd0 || ct_written;
         sent_cell = !current_last[port] && (ct_count > 8'd1 || ct_written);
@@ -103,20 +106,25 @@ module slice_release
         held_cell = (saf_started[port] || start_now[port]) && (saf_count != 8'd0 || saf_written);
         sent_cell = current_last[port] ? start_again[port] : (saf_count > 8'd1 || saf_written);
       end
-      ready_held[port] = held_cell && earned[port] >= CELL_ALLOWANCE && credit_next;
-      ready_sent[port] = sent_cell && earned[port] >= ALLOWANCE_CAP && credit_next;
-
-      // a port that is passed over next cycle would lose allowance at the cap
-      urgent_held[port] = 10'(earned[port]) + 10'(earning) > 10'(ALLOWANCE_CAP);
-      urgent_sent[port] = 10'(earned[port]) + 10'(earning) > 10'(ALLOWANCE_CAP) + 10'(CELL_ALLOWANCE);
+      ready_held[port] = held_cell && reach[port] >= CELL_ALLOWANCE && credit_next;
+      ready_sent[port] = sent_cell && reach[port] >= ALLOWANCE_CAP && credit_next;
     end
   end
 
-  // ports that would lose allowance go first, then the rotation over all ready ports
+  // Faster ports go first, and the rotation only orders ports of one speed. A ready port overflows its
+  // allowance after one period of its own speed, 1.2 cycles at 400 Gb/s but 19.2 at 25 Gb/s.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
+      rank[port] = (speed[3*port +: 3] > 3'd4) ? 3'd4 : speed[3*port +: 3];
       ready_next[port] = grant[port] ? ready_sent[port] : ready_held[port];
-      urgent_next[port] = grant[port] ? ready_sent[port] && urgent_sent[port] : ready_held[port] && urgent_held[port];
+    end
+    for (int port = 0; port < 8; port++) begin
+      outranked[port] = 1'b0;
+      for (int other = 0; other < 8; other++) begin
+        if (ready_next[other] && rank[other] > rank[port]) begin
+          outranked[port] = 1'b1;
+        end
+      end
     end
   end
 
@@ -189,7 +197,7 @@ module slice_release
       end else if (!credit_return && grant_valid) begin
         credits <= credits - CREDIT_BITS'(1);
       end
-      request <= (urgent_next != 8'd0) ? urgent_next : ready_next;
+      request <= ready_next & ~outranked;
       if (grant_valid) begin
         pointer <= grant_index + 3'd1;
       end
