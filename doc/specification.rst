@@ -336,8 +336,11 @@ Release and pacing
 
 For each port, packets leave in decision order: the open cut-through packet first, then the
 store-and-forward packets in sequence order. Cells of one packet leave in order and do not interleave
-with another packet of the same port. The release scheduler picks one ready port per cycle by rotation,
-and needs an egress credit and the port's pacing allowance. The slice sends ``cta_elig`` an arrive notice
+with another packet of the same port. The release scheduler picks one ready port per cycle, the fastest
+first and by rotation among ports of equal speed, and needs an egress credit and the port's pacing
+allowance. A port is ready in the first cycle in which its allowance, with that cycle's earning, covers a
+cell. Serving the fastest port first matters because it overflows the two-cell cap soonest: a ready
+400 Gb/s port loses allowance after 1.2 cycles, a 25 Gb/s port after 19.2. The slice sends ``cta_elig`` an arrive notice
 when a cut-through packet's last cell is written and a leave notice when any packet's last cell leaves.
 
 ``EG_CREDITS`` comes from the egress credit loop. A credit spent on a cell presented in cycle t comes
