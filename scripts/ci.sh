@@ -41,9 +41,16 @@ step model-tests python3 -m pytest -q tests
 step cases python3 model/gen_cases.py --check
 step design-files python3 scripts/design_files.py --check
 
-# function at every level
+# function at every level, side by side, each with its own log
 for level in cta_slice cta_elig cta_top; do
-  step "function-$level" signoff_step "function-$level" "signoff/$level.toml" --only lock,design,bench
+  signoff_step "function-$level" "signoff/$level.toml" --only lock,design,bench,coverage -j 4 \
+    > "build/ci-function-$level.log" 2>&1 &
+  eval "function_$level=$!"
+done
+for level in cta_slice cta_elig cta_top; do
+  eval "pid=\$function_$level"
+  step "function-$level" wait "$pid"
+  cat "build/ci-function-$level.log"
 done
 step mutants signoff_step mutants signoff/cta_top.toml --only mutants
 
