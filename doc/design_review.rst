@@ -9,9 +9,9 @@ later, as the design went on, were worked through in the same way and are number
 after the first round and again after each later case. The fixes stand in the *Interface* chapter and in
 the *Specification*.
 
-Tests named below are runs of the top-level testbench (workload, latency and decisions, and directed runs
-that are planned but not yet listed), the Murphi models ``messages`` and ``claim``, the global route of
-the top, the floorplan check, and the project's clock reports.
+Tests named below are runs of the top-level testbench, directed decision cases of the reference model
+(replayed by the bench run ``decisions``), the Murphi models ``messages`` and ``claim``, the global route
+of the top, the floorplan check, and the project's clock reports. Entries marked planned have no run yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ the top, the floorplan check, and the project's clock reports.
        cut-through packet's next cell finds no space, and the slice and the pipeline stop for good.
      - The prefetcher draws only on its own 32-cell share, within each port's window. The 96-cell
        cut-through share is reserved at the claim and is never available to the prefetcher.
-     - directed run (planned, egress credits withheld then released), ``messages`` (deadlock)
+     - bench run ``credits`` (egress credits withheld, then released, behind a cut-through packet), case ``withheld_egress``, ``messages`` (deadlock)
    * - O2
      - high
      - Four pipelines send 24-cell packets to a 25 Gb/s port above the occupancy threshold. Every
@@ -38,7 +38,7 @@ the top, the floorplan check, and the project's clock reports.
      - Store-and-forward decisions take no table entry. Waiting store-and-forward packets are a count
        per port and are fetched from the buffer's per-port queue. The table holds cut-through packets
        while they stream in and store-and-forward packets from their first returned cell.
-     - workload, directed run (planned, one congested port with full-rate traffic elsewhere)
+     - bench runs ``credits`` (a congested 25 Gb/s port beside full-rate traffic) and ``workload``
    * - O3
      - high
      - A store-and-forward packet is requested while its pipeline is still writing it into the buffer at
@@ -46,7 +46,7 @@ the top, the floorplan check, and the project's clock reports.
        packet underruns.
      - The buffer answers a request only once the packet that holds the cell is whole, within 12 cycles.
        The lead and the prefetch windows are derived from that latency and the write arbitration's wait.
-     - directed run (planned, buffer model holding incomplete packets), ``messages``
+     - bench run ``saf`` (buffer model holding a 144-cell packet until it is whole), ``messages``
    * - O4
      - high
      - Two cut-through packets offer 1.67 cells per cycle to one slice. The landing takes every write for
@@ -54,14 +54,14 @@ the top, the floorplan check, and the project's clock reports.
      - Writes go by need: a started packet with fewer than two cells in the merge buffer first, then the
        landing, then the return FIFO. ``ct_ready`` falls two cycles ahead of a write that the landing
        must give up. The rate limit of B2 keeps the offered rate within one cell per cycle.
-     - directed run (planned, with the underrun check)
+     - bench run ``mixing`` (a started store-and-forward packet among cut-through streams), with the underrun check
    * - O5
      - medium
      - Port 0 at 200 Gb/s and ports 1 to 3 at 50 Gb/s all cut through from 400 Gb/s inputs. Equal
        rotation gives each stream a quarter of the writes, and port 0's packet runs 38 cycles short.
      - Admission by rate sum (B2), and the broadcast station rotates first among heads whose port is
        hungry.
-     - decisions (rate boundary), directed run (planned)
+     - bench run ``limits`` (200 Gb/s beside three 50 Gb/s streams), with the underrun check
    * - L1
      - high
      - ``rst_n`` pulses for 10 cycles in mid-traffic. A pipeline whose FIFO was full is left with no
@@ -69,7 +69,7 @@ the top, the floorplan check, and the project's clock reports.
        egress pipeline still holds cells.
      - ``rst_n`` resets the whole core domain with the neighbours. Credit counts on both sides of every
        core interface return to their reset values together, and transfers in flight are discarded.
-     - directed run (planned, ``rst_n`` in mid-traffic and a transfer in the first cycle after it)
+     - bench run ``reset`` (``rst_n`` in mid-traffic with the neighbour models resetting, transfers at R+2 ignored and at R+3 taken)
    * - L2
      - high
      - The merge buffer is one pool without reservation. A 144-cell cut-through packet from 400 to
@@ -77,7 +77,7 @@ the top, the floorplan check, and the project's clock reports.
        about 2,600 cycles.
      - A cut-through packet needs merge credits for its pile-up, ``L - (L >> (i - e))``, plus 2, or it
        goes store-and-forward (reason 5).
-     - decisions (merge-credit boundary), directed run (planned)
+     - bench run ``limits`` (merge-credit boundary beside a started store-and-forward packet), case ``merge_credit_boundary``
    * - L3
      - high
      - Port 5's store-and-forward count is 1 when a leave notice and a store-and-forward decision for the
@@ -85,7 +85,7 @@ the top, the floorplan check, and the project's clock reports.
        port never cuts through again or cuts through behind a queued packet.
      - One write per port per cycle, combining the cycle's decisions and notices. Candidates are judged
        against the state from the start of the cycle.
-     - decisions (decision and release on one port in one cycle), ``claim``
+     - bench run ``collide`` (release and decision on one port swept across the notice window), case ``decision_leave_same_cycle``, ``claim``
    * - L4
      - medium
      - A counter read is in flight when ``rst_n`` is asserted for 1 us. No acknowledge comes,
@@ -94,8 +94,7 @@ the top, the floorplan check, and the project's clock reports.
      - ``rst_n`` is synchronized into ``hclk`` as core ready, and while it is low the slave raises no
        request and answers ERROR. ``hresetn`` is synchronized into ``clk``. The held address and data
        registers have no reset.
-     - directed run (planned, each reset alone during an access and an access in the first cycle
-       after it), sign-off crossings check
+     - bench run ``reset`` (each reset alone during an access, and an access in the first cycle after each), sign-off crossings check (planned with the layout)
    * - B1
      - high
      - With ``u_elig`` in the west column, a cut at mid-height is crossed by 4 x 545 = 2,180 FIFO head
@@ -103,21 +102,21 @@ the top, the floorplan check, and the project's clock reports.
      - ``u_elig`` is the middle strip of the stack, and the outline is re-derived near 1.3:1 (about 237 x
        308 um). The west column carries the heads on about 60% of its vertical tracks. Grouping the
        stations with the FIFOs would halve the cut.
-     - global route of the top (west column congestion), floorplan check
+     - global route of the top with the west column's cut report (``runs/``), floorplan check in CI
    * - B2
      - high
      - Rotation over four heads gives a 200 Gb/s cut-through packet 120 Gb/s while three streams from
        400 Gb/s inputs take the rest, and it underruns by its second cell.
      - A packet cuts through only if the summed ingress rate of the slice's streaming cut-through
        packets, its own included, is at most 19 units of 25 Gb/s (reason 6).
-     - decisions (rate boundary), directed run (planned)
+     - bench run ``limits`` (rate boundary of 19 units, 200 plus 400 Gb/s), case ``rate_boundary``
    * - B3
      - medium
      - A slice tree at 340 ps and ``u_elig``'s at 230 ps both meet a 350 ps cap, yet with the 20 ps tap
        spread their registers are 130 ps apart. The insertion budget also added up to 550 ps, not 595 ps.
      - The H-tree takes at most 245 ps to a tap, and every tree below a tap lies in one window from 270
        to 350 ps, with the faster trees padded at their roots.
-     - clock reports (insertion and skew at SS and FF)
+     - the project's clock report of insertion and skew at SS and FF (planned with the clock tree)
    * - B4
      - medium
      - With the slice's clock pin on one edge, reaching ``u_slice1`` and ``u_slice3`` from taps at the
@@ -125,7 +124,7 @@ the top, the floorplan check, and the project's clock reports.
        does not, so the 20 ps spread fails at one corner.
      - Every partition's clock pin is at the middle of its west edge, and the H-tree's ends lie in the
        west column level with channels A and C.
-     - clock reports (tap spread at SS and FF)
+     - the project's tap-spread report at SS and FF (planned with the H-tree)
    * - R1
      - high
      - A slice requests a cell of a port whose packet is still entering the buffer. Returns came back in
@@ -133,7 +132,7 @@ the top, the floorplan check, and the project's clock reports.
        started packets on those ports run dry.
      - The buffer answers the requests of one port in order and those of different ports in any order,
        so a request waits only for its own port's queue.
-     - directed run (planned), ``messages``
+     - bench run ``saf`` (a packet still entering the buffer does not block another port)
    * - R2
      - high
      - A cut-through packet's last cell has arrived and the port's claim is released while its cells are
@@ -143,8 +142,7 @@ the top, the floorplan check, and the project's clock reports.
      - The claim is held until the last cell has left on the egress, and the leave notice returns the
        merge need, so a port has at most one open cut-through packet. The table entry and the rate
        still return when the last cell is written.
-     - ``messages`` (one open cut-through packet per port), decisions (held port), directed run
-       (planned)
+     - bench run ``mixing`` (a port held while its packet is still in the merge buffer: reason 4, then 2), case ``back_to_back``
    * - R3
      - medium
      - A port receives one-cell store-and-forward packets. Each packet is fetched only after the
@@ -152,7 +150,7 @@ the top, the floorplan check, and the project's clock reports.
        18 cycles, and the port runs far below line rate.
      - Requests run by credit per port against the port's prefetch window, across packet boundaries, and
        a request may wait in the buffer while the port's queue is empty.
-     - directed run (planned)
+     - bench run ``saf`` (one-cell store-and-forward packets at line rate on 400 Gb/s ports)
    * - R4
      - high
      - Four candidates for different ports of one slice arrive in one cycle with one free table entry.
@@ -160,7 +158,7 @@ the top, the floorplan check, and the project's clock reports.
        merge credits are overspent.
      - Each candidate is judged after the table entry, merge need and rate of every higher-priority
        candidate of the same slice, granted or not, are subtracted.
-     - decisions (four candidates for one slice with one free entry), ``claim``
+     - bench run ``collide`` (four same-cycle candidates with one free table entry), case ``table_entry_wait``, ``claim``
    * - R5
      - high
      - Store-and-forward cells fill part of the merge buffer while ``cta_elig`` still counts all 128 cells
@@ -168,7 +166,7 @@ the top, the floorplan check, and the project's clock reports.
        a started packet.
      - The merge buffer is split into a 96-cell cut-through share, which ``cta_elig`` accounts for, and a
        32-cell store-and-forward share, which the prefetcher keeps.
-     - directed run (planned), ``messages``
+     - bench run ``mixing`` (a 96-cell pile-up admitted beside a store-and-forward packet), cases ``saf_share_split`` and ``merge_credit_boundary``
    * - R6
      - high
      - A 25 Gb/s port and a 400 Gb/s port share a slice. The slow port is sent cells faster than it
@@ -176,7 +174,7 @@ the top, the floorplan check, and the project's clock reports.
        port's started packet underruns.
      - Each port is paced at its configured speed with at most two cells of allowance, and the egress
        pipeline returns a credit when it moves a cell into the port's own buffer of at least 8 cells.
-     - directed run (planned)
+     - bench runs ``credits`` (a 25 Gb/s port beside a 400 Gb/s port) and ``workload``, with the pacing and underrun checks
 
 The first round also recomputed these and found them to hold: the decision latency of 5 cycles against 6
 and the cut-through latency of 6 against 8, the 4-cell and 8-credit loops, the time left inside for the
