@@ -66,7 +66,7 @@ step early-cta_slice signoff_step early-cta_slice signoff/cta_slice.toml --early
 step elig-floorplan make --no-print-directory PARTITION_THREADS=8 cta_elig-floorplan
 step early-cta_elig signoff_step early-cta_elig signoff/cta_elig.toml --early build/flow/cta_elig/results/asap7/cta_elig/base/1_2_yosys.v
 step top-synth make --no-print-directory TOP_THREADS=8 top-synth
-step early-cta_top signoff_step early-cta_top signoff/cta_top.toml --early build/flow/cta_top/1_synth.v
+step early-cta_top signoff_step early-cta_top signoff/cta_top.toml -D views=early --early build/flow/cta_top/1_synth.v
 
 echo
 if ((failed > 0)); then

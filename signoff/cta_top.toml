@@ -1,4 +1,5 @@
-include = "signoff/cta_top.limits.toml"
+include = ["signoff/cta_top.limits.toml", "signoff/cta_top.$views.toml"]
+
 design = "designs/cta_top.json"
 
 [files]
@@ -13,16 +14,6 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
-[[macro]]
-name = "cta_slice"
-lef = "build/flow/cta_slice/abstract/cta_slice.lef"
-lib = { slow = "build/flow/cta_slice/abstract/cta_slice_ss.lib", fast = "build/flow/cta_slice/abstract/cta_slice_ff.lib" }
-
-[[macro]]
-name = "cta_elig"
-lef = "build/flow/cta_elig/abstract/cta_elig.lef"
-lib = { slow = "build/flow/cta_elig/abstract/cta_elig_ss.lib", fast = "build/flow/cta_elig/abstract/cta_elig_ff.lib" }
-
 [[mode]]
 name = "func"
 sdc = ["constraints/cta_top.func.sdc"]
@@ -36,3 +27,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after synthesis"
+
+# the partitions' views: "final" from their routed databases, "early" none (ports from the RTL, no arcs)
+[vars]
+views = "final"

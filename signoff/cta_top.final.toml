@@ -1,0 +1,10 @@
+# the partitions as hardened blocks, with their routed abstracts and timing views
+[[macro]]
+name = "cta_slice"
+lef = "build/flow/cta_slice/abstract/cta_slice.lef"
+lib = { slow = "build/flow/cta_slice/abstract/cta_slice_final_ss.lib", fast = "build/flow/cta_slice/abstract/cta_slice_final_ff.lib" }
+
+[[macro]]
+name = "cta_elig"
+lef = "build/flow/cta_elig/abstract/cta_elig.lef"
+lib = { slow = "build/flow/cta_elig/abstract/cta_elig_final_ss.lib", fast = "build/flow/cta_elig/abstract/cta_elig_final_ff.lib" }
