@@ -72,7 +72,8 @@
    "+test=reset",
    "+test=credits",
    "+test=mixing",
-   "+test=random"
+   "+test=random",
+   "+test=merge"
   ],
   "instance": "dut.u_slice0"
  },

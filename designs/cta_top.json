@@ -77,7 +77,8 @@
    "+test=reset",
    "+test=credits",
    "+test=mixing",
-   "+test=random"
+   "+test=random",
+   "+test=merge"
   ]
  },
  "spec": "doc/specification.rst",

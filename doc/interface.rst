@@ -272,8 +272,11 @@ merge buffer (its lead), or all of them. A window covers 24 cycles of the port's
 18 cycles from a request to the merge write (one cycle to the buffer, 12 in it, the return register, the
 return FIFO and at most two cycles of write arbitration), so a started packet never runs dry.
 
-Writes to the merge buffer (one per cycle) go first to a started packet whose cells in the merge buffer
-are fewer than two, then to the landing register, then to the return FIFO. ``ct_ready`` is a register.
+Writes to the merge buffer (one per cycle) go first to the return of a started store-and-forward packet
+whose cells in the merge buffer are fewer than its floor, then to the landing register, then to the
+return FIFO. The floor is about four cycles of the port's speed, because a write slot freed by lowering
+``ct_ready`` reaches the merge buffer two cycles later: one cell at 100 Gb/s or less, two at 200 Gb/s
+and four at 400 Gb/s. ``ct_ready`` is a register.
 If it is high in cycle ``t``, the slice accepts a cell presented on its ``ct_valid`` in that cycle and
 writes it in cycle ``t+1``. The slice lowers ``ct_ready`` when the cut-through share is full, and two
 cycles ahead of a cycle in which the return FIFO must take the write.

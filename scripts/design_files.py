@@ -15,7 +15,7 @@ BENCH = ["tb/cta_tb_pkg.sv", "tb/cta_scoreboard_pkg.sv", "tb/cta_pipeline_pkg.sv
          "tb/cta_egress_pkg.sv", "tb/cta_env_pkg.sv", "tb/cta_ahb_master.sv", "tb/cta_tb.sv"]
 CASES = sorted(os.path.basename(name)[:-4] for name in glob.glob("tests/cases/*.hex"))
 RUNS = ["+test=workload", "+test=latency", "+test=decisions +cases=" + ",".join(CASES), "+test=collide", "+test=saf", "+test=limits",
-        "+test=config", "+test=reset", "+test=credits", "+test=mixing", "+test=random"]
+        "+test=config", "+test=reset", "+test=credits", "+test=mixing", "+test=random", "+test=merge"]
 CLOCKS = {
     "cta_top": [{"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667},
                 {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}],

@@ -165,6 +165,10 @@ module cta_tb;
   int unsigned seed;
   logic [63:0] case_words [0:4095];
 
+  // local ports of one slice's buffer requests, in order
+  int log_slice = -1;
+  int request_log[$];
+
   // clocks
   initial begin
     clk = 0;
@@ -208,6 +212,9 @@ module cta_tb;
       env.obs_eg_sb[slice] = eg_cell_sb[slice];
       env.obs_req_valid[slice] = bf_req_valid[slice];
       env.obs_req_addr[slice] = bf_req_addr[slice];
+    end
+    if (log_slice >= 0 && bf_req_valid[log_slice] === 1'b1) begin
+      request_log.push_back(bf_req_addr[log_slice][2:0]);
     end
     check_pins();
     env.tick();
@@ -799,6 +806,33 @@ module cta_tb;
 
     collide_table_wait(seq);
     collide_release_and_decision(seq);
+    collide_neighbour_leaves();
+  endtask
+
+  // store-and-forward packets leave on two ports of each slice, then every port of the slice must still be free
+  task automatic collide_neighbour_leaves();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.buffer.force_queued[slice * 8] = 1;
+      env.buffer.force_queued[slice * 8 + 1] = 1;
+      cycles(6);
+      for (int k = 0; k < 4; k++) begin
+        cta_packet packet;
+        packet = env.send(k, slice * 8 + k % 2, k, 1 + k % 3);
+        env.expect_reason(packet, 2);
+      end
+      wait_idle(2000, "leaves beside other ports");
+      env.buffer.force_queued[slice * 8] = 0;
+      env.buffer.force_queued[slice * 8 + 1] = 0;
+      cycles(6);
+      for (int half = 0; half < 2; half++) begin
+        for (int k = 0; k < 4; k++) begin
+          cta_packet packet;
+          packet = env.send(k, slice * 8 + half * 4 + k, 4, 2);
+          env.expect_decision(packet, 1, 0, 0);
+        end
+        wait_idle(2000, "ports after neighbouring leaves");
+      end
+    end
   endtask
 
   // three held cut-through packets take all but one table entry of slice 2; four candidates arrive together
@@ -1099,6 +1133,34 @@ module cta_tb;
       wait_decided(extra, 100);
       env.release_everything();
       wait_idle(4000, "200G and 400G");
+    end
+
+    // every ingress speed gives its rate units back at arrive, so each slice again takes 16 + 2 + 1 units
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cta_packet streams[3];
+      cta_packet extra;
+      codes = '{0, 1, 2, 3, 4, 4, 4, 4};
+      set_ig_speeds(2, codes);
+      codes = '{0, 0, 0, 0, 0, 0, 0, 0};
+      set_eg_speeds(slice, codes);
+      for (int code = 0; code < 5; code++) begin
+        cta_packet packet;
+        packet = env.send(2, slice * 8 + code, code, 2);
+        env.expect_decision(packet, 1, 0, 0);
+        wait_idle(1000, "rate returned by arrive");
+      end
+      streams[0] = env.send(2, slice * 8 + 5, 4, 4, 1);
+      streams[1] = env.send(2, slice * 8 + 6, 1, 2, 1);
+      streams[2] = env.send(2, slice * 8 + 7, 0, 2, 1);
+      for (int k = 0; k < 3; k++) begin
+        env.expect_decision(streams[k], 1, 0, 0);
+      end
+      extra = env.send(2, slice * 8 + 4, 0, 2);
+      env.expect_decision(extra, 0, 6, 0);
+      wait_decided(extra, 100);
+      env.release_everything();
+      wait_idle(2000, "rate after every speed");
+      all_speeds(1);
     end
 
     // a 200G stream beside three 50G streams in one slice
@@ -1619,6 +1681,83 @@ module cta_tb;
     end
   endtask
 
+  // each slice in turn: every merge buffer cell in use, the prefetch rotation, a full store-and-forward table
+  task automatic run_merge();
+    int codes[8];
+    reset_all();
+    codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+      set_eg_speeds(group, codes);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      merge_full(slice);
+      saf_table_full(slice);
+    end
+  endtask
+
+  // The egress holds its credits while a cut-through packet lands on every port, the last one beyond the
+  // cut-through share, and a store-and-forward packet behind each fills the store-and-forward share.
+  task automatic merge_full(input int slice);
+    cta_packet open[8];
+    env.egress[slice].withhold = 1;
+    for (int local_port = 0; local_port < 8; local_port++) begin
+      open[local_port] = env.send(local_port % 4, slice * 8 + local_port, local_port, (local_port == 7) ? 60 : 12);
+      env.expect_decision(open[local_port], 1, 0, 0);
+      wait_decided(open[local_port], 100);
+      if (local_port < 7) begin
+        while (open[local_port].sent < open[local_port].length) begin
+          @(negedge clk);
+        end
+        cycles(6);
+      end
+    end
+
+    // requests rotate over the eight ports, each asking in turn
+    request_log.delete();
+    log_slice = slice;
+    for (int local_port = 0; local_port < 8; local_port++) begin
+      cta_packet packet;
+      packet = env.send(local_port % 4, slice * 8 + local_port, local_port, 6);
+      env.expect_reason(packet, 4);
+    end
+    cycles(200);
+    log_slice = -1;
+    for (int i = 1; i < request_log.size() && i < 24; i++) begin
+      if (request_log[i] != (request_log[i - 1] + 1) % 8) begin
+        fail($sformatf("bf%0d request %0d for local port %0d after local port %0d, out of rotation", slice, i,
+                       request_log[i], request_log[i - 1]));
+        break;
+      end
+    end
+    if (request_log.size() != cta_pkg::SAF_CELLS) begin
+      fail($sformatf("bf%0d made %0d requests with eight ports owed cells and no egress credit, expected %0d", slice,
+                     request_log.size(), cta_pkg::SAF_CELLS));
+    end
+    env.egress[slice].withhold = 0;
+    wait_idle(4000, "full merge buffer");
+  endtask
+
+  // single-cell store-and-forward packets on every port while the egress holds its credits
+  task automatic saf_table_full(input int slice);
+    for (int port = slice * 8; port < slice * 8 + 8; port++) begin
+      env.buffer.force_queued[port] = 1;
+    end
+    cycles(6);
+    env.egress[slice].withhold = 1;
+    for (int k = 0; k < 40; k++) begin
+      cta_packet packet;
+      packet = env.send(k % 4, slice * 8 + k % 8, k % 8, 1);
+      env.expect_reason(packet, 2);
+    end
+    cycles(150);
+    env.egress[slice].withhold = 0;
+    for (int port = slice * 8; port < slice * 8 + 8; port++) begin
+      env.buffer.force_queued[port] = 0;
+    end
+    wait_idle(4000, "full store-and-forward table");
+  endtask
+
   // random traffic over random speeds, with credit and buffer holds
   task automatic run_random();
     reset_all();
@@ -1701,6 +1840,7 @@ module cta_tb;
       "credits": run_credits();
       "mixing": run_mixing();
       "random": run_random();
+      "merge": run_merge();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
