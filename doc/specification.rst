@@ -425,31 +425,33 @@ Floorplan
 ---------
 
 The outline is fixed at RTL freeze from the partitions' synthesized areas at 56% utilization, counting
-cells and macros over the core. In the plan the slice is 182 x 57 um (10,374 um2, of which 2,528 um2 are
-its nine macros) and ``u_elig`` is 182 x 39 um (7,098 um2, of which 936 um2 are macros). At 56% these
-leave 3,281 um2 for the slice's cells and 3,039 um2 for ``u_elig``'s, about 0.15 um2 per cell at the
-estimated counts.
+cells and macros over the core. The plan estimated the slice at 182 x 57 um and ``u_elig`` at 182 x 39 um.
+The trial synthesis (run record *Trial synthesis and the in-flight table depth*) gave larger partitions:
+the slice holds 3,685 um2 of cells and 2,480 um2 of macros, 11,009 um2 of core at 56%, and ``u_elig``
+2,920 um2 and 917 um2, 6,852 um2 of core.
 
-The five strips share one width ``w``. With four channels of 10 um and a west column of 55 um, a die of
-1.3:1 needs ``48,594 / w + 40 = 1.3 (w + 55)``, which gives ``w`` = 182 um and a die of about 237 x 308
-um. The synthesized areas replace the estimates at RTL freeze, and the run records keep the derivation
-with the measured figures.
+The five strips share one width ``w``. Each partition adds a margin of 1.08 um at its east and west core
+edges and 2.16 um at its north and south ones, and the die takes four channels of 8 um and a west column of
+55 um. A die of 1.3:1 then needs a strip width near 193 um, so each partition's core is 190.836 um wide
+(3,534 sites). That gives strips of 193.0 x 62.64 um (slice) and 193.0 x 40.5 um (``u_elig``), and a die
+of 252.3 x 326.4 um with margins of rows east of the strips and north of ``u_slice0`` for the port buffers,
+1.29:1.
 
 =========================  ===========
 Row, north to south        Height (um)
 =========================  ===========
-``u_slice0``               57
-channel A                  10 at most
-``u_slice1``               57
-channel above ``u_elig``   10 at most
-``u_elig``                 39
-channel below ``u_elig``   10 at most
-``u_slice2``               57
-channel C                  10 at most
-``u_slice3``               57
+``u_slice0``               62.64
+channel A                  8
+``u_slice1``               62.64
+channel above ``u_elig``   8
+``u_elig``                 40.5
+channel below ``u_elig``   8
+``u_slice2``               62.64
+channel C                  8
+``u_slice3``               62.64
 =========================  ===========
 
-Every strip is 182 um wide. The strips stand in the east in the same orientation, and every strip touches
+Every strip is 193 um wide. The strips stand in the east in the same orientation, and every strip touches
 the east edge. Channels are plain, with repeaters and hold buffers only. ``u_elig`` stands in the middle
 strip, near the descriptor pins and every slice. In the west column it would have left the FIFO heads
 about 1,491 tracks beside and over it for their 2,180 wires.
@@ -460,16 +462,21 @@ west end, and the AHB-Lite slave and the clock root at the south. Its width is s
 cells. The four FIFO heads, 4 x 545 = 2,180 wires, cross its mid-height cut. M3, M5 and M7 give 27.8,
 20.8 and 15.6 vertical tracks per um, 64.2 together, so the heads need 57 um at 60% of the tracks. The
 plan takes about 55 um (62%). The top's cells take about a quarter of the column's 16,940 um2, most of it
-in the 8,720 flops of the cell FIFOs. If global route finds the column congested, the first alternative
-is to group the broadcast stations with the FIFOs and send each slice only its selected 545 bits, which
-halves the cut.
+in the 8,720 flops of the cell FIFOs. Global route found the column congested with each pipeline's cell pins in one band, at 73% of the
+tracks on the worst cut, because each slice's station selects among all four heads, so a cut between two
+pipelines' bands carries all four heads wherever the stations stand. Grouping the stations and FIFOs in one
+region beside the descriptor pins made it worse (86%). What halves the cut is to order the west cell pins
+by bit: bit ``b`` of the four pipelines' cells stand side by side, with the descriptors in the middle, so
+each bit's FIFO slots, head multiplexers and the four stations' selects are placed together and only each
+slice's selected 545 bits run along the column. The worst cut then carries 1,620 wires, 46% of its
+tracks (run record *Top level: congestion of the west column*).
 
 ===========  =================================================  =====  ========================
 Edge         Ports                                              Pins   Layers
 ===========  =================================================  =====  ========================
 west         ``ig0_`` to ``ig3_``: descriptors and decisions    2,512  M4, M6 as tracks need
              at ``u_elig``'s height, cell pins around them,
-             each pipeline grouped
+             ordered by bit across the four pipelines
 east         ``eg0_`` to ``eg3_``, each at its slice's height   2,184  M4, M6 as tracks need
 north        ``bf0_`` to ``bf3_``, ``bf_state``                 2,376  M5, M7 as tracks need
 south        AHB-Lite, ``clk`` at the middle, ``rst_n``,        168    M5, M7
