@@ -7,6 +7,7 @@ LEVELS := cta_slice cta_elig cta_top
 
 -include flow/partition.mk
 -include flow/top.mk
+-include flow/backend.mk
 
 .PHONY: help test model cases bench ci early signoff
 

@@ -64,12 +64,21 @@ set_output_delay {*}$core -max 587 $buffer_out
 set_output_delay {*}$core -min 0 $buffer_out
 
 # scan ports in functional mode
-set scan_in [get_ports {scan_en scan_in[*]}]
+# chains 0 to 23 hold clk registers, chain 24 the hclk registers of the AHB-Lite slave
+set core_chains {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  lappend core_chains $chain
+}
+set scan_in [get_ports [concat scan_en [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]]
 set_input_delay {*}$core -max 427 $scan_in
 set_input_delay {*}$core -min 0 $scan_in
-set scan_out [get_ports {scan_out[*]}]
+set scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
 set_output_delay {*}$core -max 480 $scan_out
 set_output_delay {*}$core -min 0 $scan_out
+set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[24]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[24]}]
+set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[24]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[24]}]
 
 # AHB-Lite
 set fabric_in [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]

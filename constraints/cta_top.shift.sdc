@@ -38,18 +38,25 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # core ports
-set core_in [get_ports {ig*_cell_valid ig*_cell_data[*] ig*_cell_sb[*] ig*_desc_valid ig*_desc[*] eg*_credit bf*_rd_valid bf*_rd_data[*] bf*_rd_sb[*] bf_state[*] scan_en scan_in[*]}]
+# chains 0 to 23 hold clk registers, chain 24 the hclk registers of the AHB-Lite slave
+set core_chains {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  lappend core_chains $chain
+}
+set core_in [get_ports [concat {ig*_cell_valid ig*_cell_data[*] ig*_cell_sb[*] ig*_desc_valid ig*_desc[*] eg*_credit
+  bf*_rd_valid bf*_rd_data[*] bf*_rd_sb[*] bf_state[*] scan_en} [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]]
 set_input_delay {*}$core -max 2000 $core_in
 set_input_delay {*}$core -min 0 $core_in
-set core_out [get_ports {ig*_cell_credit ig*_dec_valid ig*_dec[*] eg*_cell_valid eg*_cell_data[*] eg*_cell_sb[*] bf*_req_valid bf*_req_addr[*] scan_out[*]}]
+set core_out [get_ports [concat {ig*_cell_credit ig*_dec_valid ig*_dec[*] eg*_cell_valid eg*_cell_data[*] eg*_cell_sb[*]
+  bf*_req_valid bf*_req_addr[*]} [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]]
 set_output_delay {*}$core -max 2000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # AHB-Lite
-set fabric_in [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+set fabric_in [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[24]}]
 set_input_delay {*}$fabric -max 2000 $fabric_in
 set_input_delay {*}$fabric -min 0 $fabric_in
-set fabric_out [get_ports {hrdata[*] hreadyout hresp}]
+set fabric_out [get_ports {hrdata[*] hreadyout hresp scan_out[24]}]
 set_output_delay {*}$fabric -max 2000 $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 

@@ -2,15 +2,22 @@ TOP_BUILD ?= build/flow/cta_top
 TOP_RTL_DIR ?= rtl
 TOP_SLICE_ABSTRACT ?= build/flow/cta_slice/abstract
 TOP_ELIG_ABSTRACT ?= build/flow/cta_elig/abstract
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 
 TOP_FLOW := flow/cta_top
 TOP_SDC := constraints/cta_top.func.sdc
 # the partitions enter synthesis as their port declarations only, and stay black boxes
 TOP_VERILOG_FILES = $(addprefix $(TOP_RTL_DIR)/,cta_pkg.sv cta_sync.sv cta_reset_sync.sv cta_clock_gate.sv cta_top.sv) \
 	$(wildcard $(TOP_RTL_DIR)/top_*.sv) $(TOP_BUILD)/ports/cta_slice.sv $(TOP_BUILD)/ports/cta_elig.sv
-TOP_PARTITION_LEFS = $(TOP_SLICE_ABSTRACT)/cta_slice.lef $(TOP_ELIG_ABSTRACT)/cta_elig.lef
-TOP_PARTITION_LIBS = $(wildcard $(TOP_SLICE_ABSTRACT)/cta_slice_ss.lib $(TOP_ELIG_ABSTRACT)/cta_elig_ss.lib)
+# the partitions' final views once their back end has written them, else the placed abstracts
+top_view = $(firstword $(wildcard $(addprefix $(1)/$(2),$(3))) $(1)/$(2)$(4))
+TOP_PARTITION_LEFS = $(call top_view,$(TOP_SLICE_ABSTRACT),cta_slice,_final.lef,.lef) \
+	$(call top_view,$(TOP_ELIG_ABSTRACT),cta_elig,_final.lef,.lef)
+TOP_PARTITION_LIBS = $(call top_view,$(TOP_SLICE_ABSTRACT),cta_slice,_final_ss.lib _final_slow.lib,_ss.lib) \
+	$(call top_view,$(TOP_ELIG_ABSTRACT),cta_elig,_final_ss.lib _final_slow.lib,_ss.lib)
+TOP_SLICE_GDS ?= build/flow/cta_slice/final.gds
+TOP_ELIG_GDS ?= build/flow/cta_elig/final.gds
+TOP_PARTITION_GDS = $(TOP_SLICE_GDS) $(TOP_ELIG_GDS)
 TOP_ORFS = $(TOP_BUILD)/orfs
 TOP_ORFS_RESULTS = $(TOP_ORFS)/results/asap7/cta_top/base
 
@@ -23,11 +30,19 @@ TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -exit -threads $(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-congestion top-early top-clean top-force
+.PHONY: top-synth top-floorplan top-place top-congestion top-cts top-global-route top-route top-timing top-gds \
+	top-picture top top-early top-clean top-force
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-congestion: $(TOP_BUILD)/3_congestion.rpt
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-global-route: $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/final.odb
+top-timing: $(TOP_TIMING_REPORTS)
+top-gds: $(TOP_BUILD)/final.gds
+top-picture: $(TOP_BUILD)/final.png
+top: top-timing top-gds top-picture
 
 # synthesis
 $(TOP_BUILD)/ports/%.sv: $(TOP_RTL_DIR)/%.sv
@@ -35,7 +50,8 @@ $(TOP_BUILD)/ports/%.sv: $(TOP_RTL_DIR)/%.sv
 	sed -n '1,/^);/p' $< > $@
 	echo endmodule >> $@
 
-TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_FLOW)/config.mk $(TOP_PARTITION_LEFS) $(TOP_PARTITION_LIBS)
+# the partitions are black boxes here, so their changing views do not start synthesis again
+TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_FLOW)/config.mk
 
 $(TOP_BUILD)/sum/synth: $(TOP_SYNTH_INPUTS) top-force
 	@$(call top_sum,$(TOP_SYNTH_INPUTS),$(TOP_VERILOG_FILES))
@@ -54,7 +70,8 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/sum/synth
 
 # floorplan: outline, partitions, rows, taps, pins, power grid
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/1_synth.v $(TOP_PARTITION_LEFS) \
-	$(TOP_FLOW)/load.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl
+	$(TOP_FLOW)/load.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/scan.tcl \
+	flow/common/scan.tcl
 
 $(TOP_BUILD)/sum/floorplan: $(TOP_FLOORPLAN_INPUTS) top-force
 	@$(call top_sum,$(TOP_FLOORPLAN_INPUTS))
@@ -74,7 +91,7 @@ $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/sum/global_place
 
 # port buffers, electrical and timing repair, legal placement
 TOP_PLACE_INPUTS = $(TOP_BUILD)/3_1_global_place.odb $(TOP_SDC) $(TOP_PARTITION_LIBS) $(TOP_FLOW)/load.tcl \
-	$(TOP_FLOW)/place.tcl
+	$(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl
 
 $(TOP_BUILD)/sum/place: $(TOP_PLACE_INPUTS) top-force
 	@$(call top_sum,$(TOP_PLACE_INPUTS))
@@ -91,6 +108,61 @@ $(TOP_BUILD)/sum/congestion: $(TOP_CONGESTION_INPUTS) top-force
 $(TOP_BUILD)/3_congestion.rpt: $(TOP_BUILD)/sum/congestion
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_congestion.log $(TOP_FLOW)/congestion.tcl > $(TOP_BUILD)/logs/3_congestion.out 2>&1
 	sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/3_congestion.log >> $@
+
+# H-tree and the top's own trees, then padding and repair with the tree built
+TOP_CTS_INPUTS = $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_PARTITION_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/htree.tcl \
+	$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/clock_report.tcl
+
+$(TOP_BUILD)/sum/cts: $(TOP_CTS_INPUTS) top-force
+	@$(call top_sum,$(TOP_CTS_INPUTS))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/sum/cts
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts.log $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/4_1_cts.out 2>&1
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_2_post_cts.log $(TOP_FLOW)/post_cts.tcl > $(TOP_BUILD)/logs/4_2_post_cts.out 2>&1
+
+# global route and repair on its estimate
+TOP_GRT_INPUTS = $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl
+
+$(TOP_BUILD)/sum/global_route: $(TOP_GRT_INPUTS) top-force
+	@$(call top_sum,$(TOP_GRT_INPUTS))
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/sum/global_route
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_FLOW)/global_route.tcl > $(TOP_BUILD)/logs/5_1_grt.out 2>&1
+
+# detailed route, fill and the final database, DEF and netlist
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl
+
+$(TOP_BUILD)/sum/route: $(TOP_ROUTE_INPUTS) top-force
+	@$(call top_sum,$(TOP_ROUTE_INPUTS))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/sum/route
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log $(TOP_FLOW)/detail_route.tcl > $(TOP_BUILD)/logs/5_2_route.out 2>&1
+
+# extracted timing, one session for each mode and corner
+TOP_TIMING_REPORTS = $(foreach mode,func shift,$(foreach corner,ss ff,$(TOP_BUILD)/reports/6_final_$(mode)_$(corner).rpt))
+
+$(TOP_BUILD)/reports/6_final_%.rpt: $(TOP_BUILD)/final.odb $(TOP_FLOW)/final_timing.tcl
+	env TOP_MODE=$(word 1,$(subst _, ,$*)) TOP_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final_$*.log $(TOP_FLOW)/final_timing.tcl > $(TOP_BUILD)/logs/6_final_$*.out 2>&1
+
+# the assembled GDS: the top's own cells and wires with the partitions' final layouts
+TOP_KLAYOUT_LEFS = $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef $(addprefix $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_,L_1x_220121a.lef \
+	R_1x_220121a.lef SL_1x_220121a.lef) $(TOP_PARTITION_LEFS)
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+TOP_CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
+
+$(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $@ --lef-files $(abspath $(TOP_KLAYOUT_LEFS)) --reference-dir $(abspath $(TOP_BUILD))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_PARTITION_GDS)
+	cd $(TOP_BUILD) && klayout -zz -rd design_name=cta_top -rd in_def=final.def \
+		-rd in_files="$(TOP_CELL_GDS) $(abspath $(TOP_PARTITION_GDS))" -rd seal_file="" -rd out_file=final.gds \
+		-rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1
+
+# picture of the routed top for the README
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.gds $(TOP_FLOW)/final_picture.py
+	klayout -zz -r $(TOP_FLOW)/final_picture.py -rd gds=$(TOP_BUILD)/final.gds -rd image=$@ > $(TOP_BUILD)/logs/6_picture.log 2>&1
 
 # constraints and taps before routing
 top-early: $(TOP_BUILD)/3_place.odb

@@ -64,20 +64,23 @@ proc net_driver {net} {
   return NULL
 }
 
-# each SRAM clock pin joins the nearest leaf net
-proc attach_sram_clocks {block pins} {
+# each SRAM gets a buffer of its own beside its clock pins, driven from the net that feeds the
+# nearest leaf buffer, so that it sits at the level of the registers around it
+proc attach_sram_clocks {block pins buffer} {
   set leaves {}
   foreach net [leaf_clock_nets $block] {
     set driver [net_driver $net]
-    if {$driver ne "NULL"} {
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
       lappend leaves $driver
     }
   }
   if {![llength $leaves]} {
     error "clock: the tree has no leaf buffers"
   }
-  foreach iterm $pins {
-    lassign [pin_center $iterm] x y
+  set master [[ord::get_db] findMaster $buffer]
+  set index 0
+  foreach {read write} $pins {
+    lassign [pin_center $read] x y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -88,9 +91,19 @@ proc attach_sram_clocks {block pins} {
         set best_distance $distance
       }
     }
-    $iterm connect [$best getNet]
-    puts [format "clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-      [[$best getNet] getName] [to_um $block $best_distance]]
+    set parent [[[$best getInst] findITerm A] getNet]
+    set inst [odb::dbInst_create $block $master clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $parent
+    [$inst findITerm Y] connect $net
+    $read connect $net
+    $write connect $net
+    $inst setLocation [expr {$x - [um $block 3.0]}] $y
+    $inst setPlacementStatus PLACED
+    puts [format "clock: %s on %s beside %s, %.1f um away" [[$read getInst] getName] [$inst getName] \
+      [[$best getInst] getName] [to_um $block $best_distance]]
+    incr index
   }
 }
 

@@ -14,6 +14,12 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M5
 
+# the case analysis keeps the resizer off scan_en, which reaches every scan flop: buffered here
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # tree of the first flavour's BUFx12, the SRAMs off it while it is built
 set clock_flavour [lindex $vts 0]
 set tree_buffer BUFx12_ASAP7_75t_$clock_flavour
@@ -21,7 +27,7 @@ set sram_pins [detach_sram_clocks $block]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets \
   -dont_use_dummy_load
-attach_sram_clocks $block $sram_pins
+attach_sram_clocks $block $sram_pins $tree_buffer
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -38,12 +44,26 @@ set ::clock_tree_built 1
 read_mode func
 estimate_parasitics -placement
 report_stage cts_tree
+write_stage cts_tree
 
 # setup, then hold at both corners with room for the top's flat timing
 set setup_margin 0
 set hold_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization 85
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15 -max_utilization 85
+
+# the delay cells that synthesis bars are freed for hold: one of them replaces three or four buffers
+# on the port and SRAM input paths
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
+# hold with scan_en free covers both modes: the shift paths into SI, and the flops behind clock gates,
+# which pass no edge with SE held at 1
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -max_utilization 85
+set_case_analysis 0 [get_ports scan_en]
+
+# hold buffers at the ports take setup slack that the input budgets leave thin: win it back by sizing,
+# keeping the buffers
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization 85 -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -32,20 +32,27 @@ set elig [partitions cta_elig]
 if {[llength $slices] != 4 || [llength $elig] != 1} {
   error "expected four cta_slice and one cta_elig, found [llength $slices] and [llength $elig]"
 }
-set strip_width [microns [[[lindex $slices 0] getMaster] getWidth]]
-if {[microns [[[lindex $elig 0] getMaster] getWidth]] != $strip_width} {
-  error "cta_elig and cta_slice differ in width"
+# The strips may differ in width while the partitions are resized. Each stays flush with the east margin,
+# and the column is measured west of the widest.
+set strip_width 0.0
+foreach inst [concat $slices $elig] {
+  set strip_width [expr {max($strip_width, [microns [[$inst getMaster] getWidth]])}]
 }
-set die_width [expr {$column + $strip_width}]
+
+# Rows east of the strips and north of u_slice0 take the buffers of the egress and buffer ports, which
+# meet their partition pins edge to edge. The margins include the 1.08 and 0.54 um tap halos.
+set east_margin 4.32
+set north_margin 3.24
+set die_width [expr {$column + $strip_width + $east_margin}]
 
 set strips_height 0.0
 foreach inst [concat $slices $elig] {
   set strips_height [expr {$strips_height + [microns [[$inst getMaster] getHeight]]}]
 }
-set channel [expr {min($max_channel, ($die_height - $strips_height) / 4)}]
+set channel [expr {min($max_channel, ($die_height - $north_margin - $strips_height) / 4)}]
 if {$channel < $min_channel} {
   set channel $min_channel
-  set die_height [expr {ceil(($strips_height + 4 * $channel) / 0.27) * 0.27}]
+  set die_height [expr {ceil(($strips_height + 4 * $channel + $north_margin) / 0.27) * 0.27}]
   puts [format "outline grown to a height of %.3f um" $die_height]
 }
 
@@ -64,7 +71,7 @@ set below ""
 foreach inst [lreverse $stack] {
   set width [microns [[$inst getMaster] getWidth]]
   set height [microns [[$inst getMaster] getHeight]]
-  set x [expr {$die_width - $width}]
+  set x [expr {floor(($die_width - $east_margin - $width) / $grid) * $grid}]
   $inst setOrient R0
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
@@ -75,7 +82,7 @@ foreach inst [lreverse $stack] {
   set below_top [expr {$y + $height}]
   set y [expr {floor(($below_top + $channel) / $grid) * $grid}]
 }
-if {$below_top > $die_height} {
+if {$below_top + $north_margin > $die_height} {
   error [format "the strips need %.3f um, more than the outline's %.3f" $below_top $die_height]
 }
 puts [format "die %.3f x %.3f um, north margin %.3f um" $die_width $die_height [expr {$die_height - $below_top}]]
@@ -89,5 +96,10 @@ tapcell -distance 25 \
 
 source $::env(TOP_FLOW)/pdn.tcl
 source $::env(TOP_FLOW)/pins.tcl
+
+# scan flops in place of the plain ones, before placement sizes the column
+source $::env(TOP_FLOW)/scan.tcl
+swap_scan_flops [ord::get_db_block]
+free_top_scan_outputs [ord::get_db_block] {20 21 22 23 24}
 
 write_db $build/2_floorplan.odb

@@ -123,26 +123,25 @@ proc instance_box {name} {
 }
 
 # west edge: ingress
-# Descriptor and decision pins face u_elig, pipeline 0 to the north. Each pipeline's cell pins form one band,
-# pipelines 0 and 1 above u_elig and 2 and 3 below it, so every cell FIFO sits beside its own pins.
-lassign [instance_box u_elig] - elig_bottom - elig_top
+# Bit b of the four pipelines' cells stand side by side, so each bit's FIFO slots, head multiplexers and
+# the four stations' selects for it are placed together, and only each slice's selected 545 bits run
+# along the column. The descriptor and decision pins sit in the middle, at u_elig's height.
 set descriptor_pins {}
 for {set n 0} {$n < 4} {incr n} {
   lappend descriptor_pins ig${n}_desc_valid {*}[bus ig${n}_desc 64] ig${n}_dec_valid {*}[bus ig${n}_dec 16]
 }
-spread west $descriptor_pins [edge_slots {M4 M6} [expr {$elig_bottom + 0.5}] [expr {$elig_top - 0.5}]]
-
-set upper_middle [expr {($elig_top + $die_top) / 2}]
-set lower_middle [expr {$elig_bottom / 2}]
-set bands [list \
-  0 [list $upper_middle [expr {$die_top - 0.5}]] \
-  1 [list [expr {$elig_top + 0.5}] $upper_middle] \
-  2 [list $lower_middle [expr {$elig_bottom - 0.5}]] \
-  3 [list 0.5 $lower_middle]]
-foreach {n band} $bands {
-  set names [list ig${n}_cell_valid ig${n}_cell_credit {*}[bus ig${n}_cell_sb 32] {*}[bus ig${n}_cell_data 512]]
-  spread west $names [edge_slots {M4 M6} {*}$band]
+set cell_bits [list cell_valid cell_credit {*}[bus cell_sb 32] {*}[bus cell_data 512]]
+set west_pins {}
+set middle [expr {[llength $cell_bits] / 2}]
+for {set bit 0} {$bit < [llength $cell_bits]} {incr bit} {
+  if {$bit == $middle} {
+    lappend west_pins {*}$descriptor_pins
+  }
+  for {set n 0} {$n < 4} {incr n} {
+    lappend west_pins ig${n}_[lindex $cell_bits $bit]
+  }
 }
+spread west $west_pins [edge_slots {M4 M6} 0.5 [expr {$die_top - 0.5}]]
 
 # east edge: egress
 # Each egress pin faces its slice's own pin on the same M4 track, so the connection is a stub.

@@ -4,12 +4,25 @@ read_timing
 read_sdc $::env(TOP_SDC)
 set_top_rc
 elapsed "loaded"
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set_dont_use [get_lib_cells $dont_use]
+set block [ord::get_db_block]
+
+# scan chains by location
+source $::env(TOP_FLOW)/scan.tcl
+stitch_top_chains $block
 
 # port buffers and electrical repair
-# Buffers for pins over the strips, and repeaters over them, move to the nearest channel or column row.
+# Buffers for pins over the strips, and repeaters over them, move to the nearest channel, margin or column row.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# buffer_ports leaves scan_en alone under case analysis. The enable is then freed for the rest of the
+# flow, so that its tree is built and the shift paths get hold repair.
+set scan_enable_box [[$block findBTerm scan_en] getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_enable_port \
+  -location [list [ord::dbu_to_microns [$scan_enable_box xMin]] 1.0]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_design
 detailed_placement -max_displacement {200 80}
 improve_placement

@@ -1,0 +1,90 @@
+BACKEND_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BACKEND_BUILD ?= $(BACKEND_ROOT)/build/flow
+BACKEND_THREADS ?= 4
+BACKEND_PYTHON ?= python3
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+# the synthesis list; the stages below free the hold cells themselves where they need them
+BACKEND_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+BACKEND_COMMON = $(addprefix $(BACKEND_ROOT)/flow/common/,setup.tcl checks.tcl reports.tcl run_stage.py)
+BACKEND_CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+BACKEND_CELL_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: BACKEND_FORCE
+BACKEND_FORCE:
+
+# $(1) level, $(2) its SRAM
+define backend_rules
+$(1)_BACKEND = $(BACKEND_BUILD)/$(1)
+$(1)_BACKEND_SDC = $(BACKEND_ROOT)/constraints/$(1).func.sdc $(BACKEND_ROOT)/constraints/$(1).shift.sdc
+$(1)_BACKEND_RUN = mkdir -p $$($(1)_BACKEND) && cd $$($(1)_BACKEND) && env LEVEL=$(1) BUILD_DIR=$$($(1)_BACKEND) \
+  PROJECT_ROOT=$(BACKEND_ROOT) PARTITION_THREADS=$(BACKEND_THREADS) DONT_USE="$(BACKEND_DONT_USE)" \
+  $(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/run_stage.py
+
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-report $(1)-gds $(1)-final-views $(1)-backend
+$(1)-cts: $$($(1)_BACKEND)/cts.odb
+$(1)-route: $$($(1)_BACKEND)/route.odb
+$(1)-final: $$($(1)_BACKEND)/final.odb
+$(1)-report: $$($(1)_BACKEND)/reports/final_func.clock $$($(1)_BACKEND)/reports/final_shift.clock
+$(1)-gds: $$($(1)_BACKEND)/final.gds
+$(1)-final-views: $$($(1)_BACKEND)/abstract/$(1)_final_ss.lib $$($(1)_BACKEND)/abstract/$(1)_final_ff.lib \
+  $$($(1)_BACKEND)/abstract/$(1)_final.lef
+$(1)-backend: $(1)-report $(1)-gds $(1)-final-views
+
+# clock tree with the SRAMs on the register tree, then repair at both corners
+$$($(1)_BACKEND)/cts.sha: $$($(1)_BACKEND)/place.odb BACKEND_FORCE
+	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $$($(1)_BACKEND_SDC) \
+	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/clock.tcl \
+	  $(BACKEND_ROOT)/flow/common/cts.tcl --text "$(BACKEND_DONT_USE)"
+
+$$($(1)_BACKEND)/cts.odb: $$($(1)_BACKEND)/cts.sha
+	$$($(1)_BACKEND_RUN) cts $(BACKEND_ROOT)/flow/common/cts.tcl $$@
+
+# global and detailed route, fill
+$$($(1)_BACKEND)/route.sha: $$($(1)_BACKEND)/cts.odb BACKEND_FORCE
+	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $$($(1)_BACKEND_SDC) \
+	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/route.tcl \
+	  --text "$(BACKEND_DONT_USE) $(BACKEND_THREADS)"
+
+$$($(1)_BACKEND)/route.odb: $$($(1)_BACKEND)/route.sha
+	$$($(1)_BACKEND_RUN) route $(BACKEND_ROOT)/flow/common/route.tcl $$@
+
+# final database, DEF, netlist and parasitics
+$$($(1)_BACKEND)/final.sha: $$($(1)_BACKEND)/route.odb BACKEND_FORCE
+	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $(BACKEND_COMMON) \
+	  $(BACKEND_ROOT)/flow/common/finish.tcl
+
+$$($(1)_BACKEND)/final.odb $$($(1)_BACKEND)/final.def $$($(1)_BACKEND)/final.spef &: $$($(1)_BACKEND)/final.sha
+	$$($(1)_BACKEND_RUN) final $(BACKEND_ROOT)/flow/common/finish.tcl $$($(1)_BACKEND)/final.odb \
+	  $$($(1)_BACKEND)/final.def $$($(1)_BACKEND)/final.v $$($(1)_BACKEND)/final.spef
+
+# routed timing, one session a mode
+$$($(1)_BACKEND)/reports/final_%.clock: $$($(1)_BACKEND)/final.odb $$($(1)_BACKEND)/final.spef \
+  $(BACKEND_ROOT)/constraints/$(1).%.sdc $(BACKEND_ROOT)/flow/common/timing_final.tcl $(BACKEND_ROOT)/flow/common/clock.tcl
+	$$($(1)_BACKEND_RUN) timing_$$* $(BACKEND_ROOT)/flow/common/timing_final.tcl $$@
+
+# stream with the platform's layer map; the LEF paths of the technology file count from the DEF's folder
+$$($(1)_BACKEND)/final.gds: $$($(1)_BACKEND)/final.def
+	$(BACKEND_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $$($(1)_BACKEND)/final.lyt --lef-files $(BACKEND_CELL_LEFS) $(ASAP7)/lef/$(2).lef \
+	  --reference-dir $$($(1)_BACKEND)
+	cd $$($(1)_BACKEND) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=final.def \
+	  -rd in_files="$(BACKEND_CELL_GDS)" -rd seal_file= -rd out_file=final.part.gds -rd tech_file=final.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+	mv $$($(1)_BACKEND)/final.part.gds $$@
+
+# abstract and timing views of the routed partition, each in a session of its own
+$$($(1)_BACKEND)/abstract/$(1)_final_%.lib: $$($(1)_BACKEND)/final.odb $$($(1)_BACKEND)/final.spef \
+  $(BACKEND_ROOT)/constraints/$(1).func.sdc $(BACKEND_ROOT)/flow/common/views_final.tcl
+	$$($(1)_BACKEND_RUN) view_final_$$* $(BACKEND_ROOT)/flow/common/views_final.tcl $$@
+
+$$($(1)_BACKEND)/abstract/$(1)_final.lef: $$($(1)_BACKEND)/final.odb $(BACKEND_ROOT)/flow/common/views_final.tcl
+	$$($(1)_BACKEND_RUN) view_final_lef $(BACKEND_ROOT)/flow/common/views_final.tcl $$@
+endef
+
+$(eval $(call backend_rules,cta_slice,fakeregfile_128x64))
+$(eval $(call backend_rules,cta_elig,fakeregfile_64x64))
+
+.PHONY: partitions-backend
+partitions-backend: cta_slice-backend cta_elig-backend

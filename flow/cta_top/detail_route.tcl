@@ -1,0 +1,22 @@
+source $::env(TOP_FLOW)/load.tcl
+read_db $build/5_1_grt.odb
+read_guides $build/5_1_route.guide
+elapsed "loaded"
+
+# the thread count is the session's own (-threads)
+set_routing_layers -signal M2-M7 -clock M6-M7
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+elapsed "detailed route"
+write_db $build/5_2_route.odb
+
+# fill every free site of the rows
+filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+global_connect
+check_placement -verbose
+elapsed "fill"
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells [get_lib_cells {FILLER* DECAP* TAPCELL*}] $build/final.v

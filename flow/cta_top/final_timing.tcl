@@ -1,0 +1,20 @@
+source $::env(TOP_FLOW)/load.tcl
+read_db $build/final.odb
+set mode $::env(TOP_MODE)
+set corner $::env(TOP_CORNER)
+read_timing $corner
+set ::clock_tree_built 1
+read_sdc constraints/cta_top.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# parasitics from the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final_$corner.spef
+elapsed "extracted"
+
+set report $build/reports/6_final_${mode}_$corner.rpt
+report_summary $report $corner
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

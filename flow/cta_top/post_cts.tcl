@@ -1,0 +1,106 @@
+source $::env(TOP_FLOW)/load.tcl
+source $::env(TOP_FLOW)/clock_report.tcl
+read_db $build/4_1_cts.odb
+read_timing {ss ff}
+set_top_rc
+set_wire_rc -clock -layer M6
+set_dont_use [get_lib_cells $dont_use]
+set block [ord::get_db_block]
+elapsed "loaded"
+
+# port budgets follow the tree's mean arrival
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set ::htree_taps [list u_slice0/clk u_slice1/clk u_elig/clk u_slice2/clk u_slice3/clk clock_top_root/A]
+set htree_insts [lmap inst [$block getInsts] {
+  if {![string match clock_root [$inst getName]] && ![string match clock_center [$inst getName]] &&
+      ![string match clock_branch_* [$inst getName]] && ![string match clock_end_* [$inst getName]] &&
+      [$inst getName] ne "clock_top_root"} continue
+  set inst
+}]
+file mkdir $build/reports
+report_taps $build/reports/4_cts_taps_built.rpt {ss ff}
+
+# The top's own tree is padded at its root into the window of 270 to 350 ps below its tap. The aim sits
+# below the middle, because routed wires add to it.
+set target 300.0
+set root_net [[[$block findInst clock_top_root] findITerm Y] getNet]
+set pad_x [ord::dbu_to_microns [[[$block findInst clock_top_root] getBBox] xMin]]
+set pad_y [ord::dbu_to_microns [[[$block findInst clock_top_root] getBBox] yMin]]
+proc own_insertion {} {
+  lassign [own_tree_summary ss] - - mean
+  return [expr {$mean - [pin_arrival clock_top_root/A ss]}]
+}
+set mean [own_insertion]
+set step 0.0
+set added 0
+while {$mean + $step / 2 < $target && $added < 12} {
+  set before $mean
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root_net getName] -location [list $pad_x $pad_y] \
+    -buffer_name clock_top_pad_$added
+  incr added
+  estimate_parasitics -placement
+  set mean [own_insertion]
+  set step [expr {$mean - $before}]
+}
+puts [format "clock: %d pad buffers below clock_top_root, own tree %.1f ps from its tap at ss" $added $mean]
+detailed_placement
+estimate_parasitics -placement
+report_taps $build/reports/4_cts_taps.rpt {ss ff}
+elapsed "taps"
+
+# setup, then hold at both corners
+# The H-tree stays as drawn.
+foreach inst $htree_insts {
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach tap_net [lmap inst $htree_insts {[$inst findITerm Y] getNet}] {
+  set_dont_touch [get_nets [$tap_net getName]]
+}
+report_summary $build/reports/4_cts_timing_built.rpt
+report_checks -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max 0 -format end \
+  > $build/reports/4_cts_hold_endpoints.rpt
+
+# The ingress cells enter at the mean clock arrival with no minimum delay, and 5% of a 540 ps clock path
+# on either side leaves the FIFO slots about 50 ps short of hold. Each cell input's port buffer becomes a
+# delay cell, one for its four slots, in place of a hold buffer at every slot.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set delayed 0
+foreach bterm [$block getBTerms] {
+  if {![string match ig*_cell_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster $delay_master
+      incr delayed
+    }
+  }
+}
+puts "hold: $delayed ingress port buffers are delay cells"
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 20
+elapsed "setup repair"
+# hold buffers stay within a tenth of the cells, as the clock plan allows; what is left is reported
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -allow_setup_violations} message]} {
+  puts "hold repair stopped: $message"
+}
+elapsed "hold repair"
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build/4_cts.odb
+elapsed "written"
+
+# reports
+estimate_parasitics -placement
+report_taps $build/reports/4_cts_taps.rpt {ss ff}
+report_summary $build/reports/4_cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/reports/4_cts_hold.rpt
+report_design_area > $build/reports/4_cts_area.rpt

@@ -1,0 +1,14 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,commit_or_state,note
+cta_elig_backend_1,cta_elig,cts_tree,-166.1,-15192.7,-68.8,,,,96d6756 with the flow uncommitted,clock-gate enables of the candidate registers after the tree; worst slack before repair
+cta_slice_backend_1.1,cta_slice,cts,,,,,,,96d6756 with the flow uncommitted,hold repair stopped at the buffer cap (RSZ-0060) after 4489 buffers; port and SRAM input paths
+cta_slice_backend_1.2,cta_slice,cts,-57.1,-429.5,4.0,,,,96d6756 with the flow uncommitted,hold met with HB4xp67; its delay at SS broke setup on bf_rd_data and cfg inputs
+cta_slice_backend_1.3,cta_slice,cts,6.3,0.0,0.7,,,4912.6,96d6756 with the flow uncommitted,setup repaired again after hold with the hold buffers kept; 5411 HB4xp67 (11.1% of cell area)
+cta_slice_backend_2,cta_slice,global_route,-552.0,-502103.8,-79.3,6596,,,96d6756 with the flow uncommitted,adjustment 0.05 and 3 extra iterations; 6104 overflows at 0.10 after 5; horizontal demand of the egress bus on M2 and M4
+cta_top_1,cta_top,place,19.6,0,5.9,,,6400,ab73f6c + working tree,partition synthesis settings; scan flops; port buffers; SS ideal clocks; scan_in/out[24] constraint error fixed after
+cta_top_2a,cta_top,global route,0,0,11.7,3014,,6400,ab73f6c + working tree,pins in pipeline bands; chains in 2.7 um bands; worst cut 2588 of 3530 tracks
+cta_top_2b,cta_top,global route,,,,19719,,6400,ab73f6c + working tree,pipeline bands closed up at u_elig and stations in a region (rejected); worst cut 3049
+cta_top_2c,cta_top,global route,0,0,10.5,482,,6390,ab73f6c + working tree,west pins ordered by bit (kept); worst cut 1620 of 3530 tracks
+cta_elig_backend_2,cta_elig,cts,-120.9,-20853.8,-1.7,,,3561.9,96d6756 with the flow uncommitted,claim-stage paths and candidate clock gates stall the repair; 1382 hold cells (4.0% of cell area)
+cta_elig_backend_3,cta_elig,global_route,-341.6,-143054.0,-25.4,5261,,,96d6756 with the flow uncommitted,adjustment 0.05; overflow on M2 in the middle third while M4 is a third used and M5 7%
+cta_slice_backend_3,cta_slice,detailed_route,,,,6596,39280,,96d6756 with the flow uncommitted,stopped in the first pass of the detailed router at 60% (40 minutes on 4 threads)
+cta_elig_backend_4,cta_elig,detailed_route,,,,5261,10721,,96d6756 with the flow uncommitted,stopped in the first pass at 40% (10 minutes on 4 threads) to try the graded reserve
