@@ -62,7 +62,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/sum/synth
 	TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 		DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP_ORFS)) NUM_CORES=$(TOP_THREADS) \
 		TOP_VERILOG_FILES="$(abspath $(TOP_VERILOG_FILES))" TOP_RTL_DIR=$(abspath $(TOP_RTL_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
-		TOP_PARTITION_LEFS="$(abspath $(TOP_PARTITION_LEFS))" TOP_PARTITION_LIBS="$(abspath $(TOP_PARTITION_LIBS))" \
+		TOP_PARTITION_LEFS="$(abspath $(TOP_PARTITION_LEFS))" TOP_PARTITION_LIBS="$(abspath $(wildcard $(TOP_PARTITION_LIBS)))" \
 		DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
 		$(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.v > $(TOP_BUILD)/logs/1_synth.log 2>&1
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@

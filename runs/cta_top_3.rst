@@ -21,19 +21,21 @@ buffer was added.
 ======================  ============  ============
 Tap                     SS (ps)       FF (ps)
 ======================  ============  ============
-``u_slice0/clk``        239.8         159.9
-``u_slice1/clk``        240.4         160.5
+``u_slice0/clk``        239.7         159.8
+``u_slice1/clk``        239.7         159.8
 ``u_elig/clk``          235.2         155.7
 ``u_slice2/clk``        239.7         159.8
 ``u_slice3/clk``        240.1         160.2
 ``clock_top_root/A``    229.3         149.6
-spread                  11.1          10.9
+spread                  10.8          10.7
 ======================  ============  ============
 
-Below its tap the top's core tree reached its 9,254 registers in 288.5 to 412.2 ps at SS (mean 312.4)
-and 166.5 to 266.1 ps at FF. One register (``u_input1.g_slot[1].sb[0]``) is 62 ps past the window's
-350 ps, and the next four are at 334 ps. These figures use placement parasitics with M6 for the clock
-nets, before routing.
+Below its tap the top's core tree reached its 9,254 registers in 290.3 to 384.4 ps at SS (mean 312.6)
+and 167.7 to 229.5 ps at FF, with ``-balance_levels``. Without it the range was 288.5 to 412.2 ps. One
+register (``u_input1.g_slot[1].data[66]``) is 34 ps past the window's 350 ps, and the next four are at
+340 ps. The taps lie 5 to 16 ps under the 245 ps budget. These figures use placement parasitics with M6
+for the clock nets, before routing. ``clock_top_root`` is 10 ps earlier than the partitions' pins, since
+its stub ends in a buffer input and theirs in the views' 2 fF.
 
 The partitions' views of this run are their placed abstracts. Their clock and scan enable pins carried
 the whole unbuffered nets (1.78 pF at the slice), which put the stubs at 3.5 ns, so the top read them from

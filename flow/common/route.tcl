@@ -12,12 +12,10 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M5
 
-# global route: the cells' pins crowd M2, so most of its tracks are held back and horizontal wires go
-# up to M4; a flat 0.05 left 5,261 overflows in cta_elig, two thirds on M2, with M4 a third used
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4 0.1
-set_global_routing_layer_adjustment M5 0.1
+# global route: both partitions are short of horizontal tracks on M2 and M4, so the platform's quarter
+# of reserve is cut to 0.05 and the detailed router takes the overflow; a graded reserve (0.5 on M2 down to
+# 0.1 on M4 and M5) doubled the overflow of cta_elig and gave its detailed router 40% more violations
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.05
 global_route -congestion_report_file $build/reports/route.congestion -congestion_iterations 3 -verbose \
   -allow_congestion
 estimate_parasitics -global_routing

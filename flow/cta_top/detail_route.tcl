@@ -13,7 +13,7 @@ write_db $build/5_2_route.odb
 # fill every free site of the rows
 filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
-global_connect
+connect_supplies
 check_placement -verbose
 elapsed "fill"
 

@@ -8,6 +8,8 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 elapsed "loaded"
 
+connect_supplies
+
 # M1 to M7 over the column and channels, M6 and M7 over the partitions. The clock nets that drive no
 # register, the H-tree and the upper levels of the top's own tree, use M6 and M7 only.
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -26,6 +28,7 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 20
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -allow_setup_violations
 detailed_placement
+connect_supplies
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
 elapsed "repair"
 

@@ -98,3 +98,19 @@ proc read_flow_constraints {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
 }
+
+# Supplies of the cells added since the floorplan. The H-tree's buffers are held against repair, which also
+# keeps global_connect off them, so they are freed for it.
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}

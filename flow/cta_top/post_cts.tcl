@@ -92,7 +92,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -allow_se
 elapsed "hold repair"
 detailed_placement
 check_placement -verbose
-global_connect
+connect_supplies
 
 write_db $build/4_cts.odb
 elapsed "written"

@@ -7,7 +7,8 @@ in decision order. The block is a top level, `cta_top`, with two hardened partit
 placed four times with nine 128 x 64 SRAMs each, and the eligibility partition `cta_elig` with four 64 x 64 SRAMs.
 
 **Status: not signed off.** The design is at its trial netlist: RTL, testbench, protocol models and the flow
-through placement at every level are in place; clock trees, routing and the whole sign-off run are the next work.
+through placement at every level are in place, and every level has its clock tree; routing and the whole sign-off run
+are the next work.
 Figures below name the commit or run that made them.
 
 ![Placed cta_top](doc/images/cta_top_placed.png)
@@ -82,8 +83,8 @@ and Rumur for `make model`. Only `signoff run` giving SIGNOFF PASS counts as sig
 
 ## Open items
 
-The trial netlist is complete. The physical flow is past placement at every level and past the tree at the
-top; what stands open is listed here and in `signoff/pending`.
+The trial netlist is complete. The physical flow is past the clock tree at every level, with routing started and
+stopped on overflow in the partitions; what stands open is listed here and in `signoff/pending`.
 
 - **Cell rate.** The workload run measures 3.831 cells per cycle against the limit of 4.0. The specification's
   rate admission lets a slice stream at most 19 units of 25 Gb/s (475 Gb/s), which caps four slices at 3.958
@@ -96,7 +97,11 @@ top; what stands open is listed here and in `signoff/pending`.
 - **cta_elig after the tree.** The candidate registers' clock gates take the whole claim decision as their
   enable, and the tree's balancing of gated branches costs about 170 ps on that check (-166 ps,
   `runs/cta_elig_backend_1.rst`). The enable needs to leave the claim path in the RTL.
-- **Hold buffers.** The slice's first hold repair used 11.1% of cell area, over the 10% target.
+- **Top after the tree.** Repair with the tree built reads -93 ps of setup at SS on the broadcast stations'
+  select (``ct_hungry`` from the slice through the rotation and a five-level select into ``ct_data``) and
+  -29.3 ps of hold with hold repair at its 10% cap (`runs/cta_top_4.rst`).
+- **Hold buffers.** The slice's first hold repair used 11.1% of cell area, over the 10% target, most of it on
+  ports whose minimum input delay is 0 against the mean clock arrival.
 - **Not yet run.** Routing and GDS of every level, the whole sign-off run, flat timing across the levels, the
   insertion and skew report of the flat tree, static IR drop, DRC and LVS.
 - **Known weaknesses.** The random stress of the slice with store-and-forward mixed in still shows cut-through
