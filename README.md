@@ -18,7 +18,7 @@ column's global-route usage from green (low) to red (high). Drawn by `flow/cta_t
 
 ## Targets and measured results
 
-Figures are from the runs named, on commit `d24b409` (bench, mutants, coverage) and on the flow runs recorded
+Figures are from the runs named, on commit `d41d20e` (bench, mutants, coverage, from the CI script) and on the flow runs recorded
 in `runs/` (placement). Nothing below is signed off: no level has been through a whole `signoff run` yet.
 
 | Target | Limit | Measured | Run | State |
@@ -29,8 +29,8 @@ in `runs/` (placement). Nothing below is signed off: no level has been through a
 | Decision latency | 6 cycles | 5 | bench `latency` | met |
 | Cut-through latency | 8 cycles | 6 | bench `latency` | met |
 | Bench runs passing | all 12 | 12 at every level | `signoff --only bench` | met |
-| Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff --only coverage` | met |
-| Mutants, all and control | 26 of 30, 14 of 20 | 26 and 17 | `signoff --only mutants` | met |
+| Coverage, lines and branches | 90% | 100% and 99.7% | `signoff --only coverage` | met |
+| Mutants, all and control | 26 of 30, 14 of 20 | 26 and 17 (default draw; 22 of 30 with `--seed 2`) | `signoff --only mutants` | met |
 | Placed setup at SS, 937.5 MHz, 5% OCV | -53 ps (this stage) | slice +27.5, cta_elig -51.6, top +19.6 ps | placement runs | met for this stage |
 | Setup and hold, routed, SS and FF | 0 ps | not reached | | open |
 | Outline near 1.3:1 | 1.3:1 | 252.3 x 326.4 um, 1.29:1 | `cta_top_1` | met |
@@ -47,7 +47,7 @@ in `runs/` (placement). Nothing below is signed off: no level has been through a
 
 ## Using the repository
 
-Test command (what CI runs, about 40 minutes on 15 cores):
+Test command (what CI runs, about 20 minutes on 15 idle cores):
 
     make test
 
