@@ -15,3 +15,4 @@ cta_elig_backend_4,cta_elig,detailed_route,,,,5261,10721,,96d6756 with the flow 
 cta_elig_backend_5,cta_elig,detailed_route,-319.3,-154715.8,-32.6,13191,14963,,d41d20e,timing at global route; graded reserve 0.5/0.2/0.1/0.1 on 8 threads; worse than the flat 0.05 at 40% of the first pass; flat reserve restored; runs 1.1 to 1.3 of the slice are in record cta_slice_backend_1 and runs 4 and 5 of cta_elig in cta_elig_backend_3
 cta_top_3,cta_top,cts,-262.4,-133497.5,-109.3,,,,ab73f6c + working tree,H-tree taps 229.3-240.1 ps SS (spread 10.8) and 149.6-160.2 FF (10.7); own tree 290-384 ps from its tap; partition views are run-time copies of the placed abstracts
 cta_top_4,cta_top,cts repair,-93.0,-11026.0,-29.3,,,,ab73f6c + working tree,scan links by clock net; ingress port buffers as HB4xp67; setup repair stopped after 20 passes on the station select (ct_hungry to ct_data); hold repair at its 10% cap
+cta_top_5,cta_top,global route,,,,open,,,d41d20e + working tree,stopped in extra pass 25 of 30 after 32 min; overflow not cleared; no detailed route

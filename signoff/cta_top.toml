@@ -3,8 +3,9 @@ include = ["signoff/cta_top.limits.toml", "signoff/cta_top.$views.toml"]
 design = "designs/cta_top.json"
 
 [files]
-synth = "build/flow/cta_top/results/asap7/cta_top/base/1_2_yosys.v"
-odb = "build/flow/cta_top/place.odb"
+synth = "build/flow/cta_top/1_synth.v"
+odb = "build/flow/cta_top/final.odb"
+gds = "build/flow/cta_top/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
