@@ -34,6 +34,9 @@ module cta_elig
   localparam int MERGE_WIDTH = $clog2(CT_CELLS + 1);
   localparam int RATE_WIDTH = $clog2(RATE_LIMIT + 1);
   localparam int TERM_WIDTH = NEED_WIDTH + 17;
+  localparam int ENTRY_BASE_WIDTH = ENTRY_WIDTH + 1;
+  localparam int MERGE_BASE_WIDTH = NEED_WIDTH + 2;
+  localparam int RATE_BASE_WIDTH = RATE_WIDTH + 2;
 
   logic                             reset_n;
   logic [3:0]                       desc_valid_q;
@@ -64,10 +67,17 @@ module cta_elig
   logic [3:0][4:0]                  cand_rate;
   logic [3:0][2:0]                  cand_rate_code;
   logic [3:0]                       cand_speed_ok;
+  logic [3:0][ENTRY_BASE_WIDTH-1:0] entry_base;
+  logic [3:0][MERGE_BASE_WIDTH-1:0] merge_base;
+  logic [3:0][RATE_BASE_WIDTH-1:0]  rate_base;
 
   logic [3:0][4:0]                  head_port;
-  logic [3:0][3:0]                  ahead_slice;
+  logic [3:0][NEED_WIDTH-1:0]       head_need;
+  logic [3:0][4:0]                  head_rate;
   logic [3:0][3:0]                  ahead_port;
+  logic [3:0][3:0][1:0]             pair_entries;
+  logic [3:0][3:0][NEED_WIDTH:0]    pair_need;
+  logic [3:0][3:0][5:0]             pair_rate;
   logic [3:0]                       lead;
   logic [3:0]                       cut_through;
   logic [3:0]                       store_forward;
@@ -81,12 +91,9 @@ module cta_elig
   logic [31:0][3:0]                 sequence_pending;
   logic [31:0][NEED_WIDTH-1:0]      port_need;
   logic [31:0][2:0]                 port_rate_code;
-  logic [3:0][ENTRY_WIDTH-1:0]      entries_free;
-  logic [3:0][MERGE_WIDTH-1:0]      merge_free;
-  logic [3:0][RATE_WIDTH-1:0]       rate_free;
-  logic [3:0][3:0]                  pending_grant;
-  logic [3:0][3:0][NEED_WIDTH-1:0]  pending_need;
-  logic [3:0][3:0][4:0]             pending_rate;
+  logic [3:0][ENTRY_WIDTH-1:0]      entries_next;
+  logic [3:0][MERGE_WIDTH-1:0]      merge_next;
+  logic [3:0][RATE_WIDTH-1:0]       rate_next;
 
   logic [3:0]                       unused_scan_in;
 
@@ -150,10 +157,16 @@ module cta_elig
     elig_candidate u_candidate (
       .clk            (clk),
       .reset_n        (reset_n),
-      .scan_en        (scan_en),
       .take           (take[p]),
+      .granted        (cut_through[p]),
       .head_valid     (head_valid[p]),
       .head_terms     (head_terms[p]),
+      .entries_next   (entries_next),
+      .merge_next     (merge_next),
+      .rate_next      (rate_next),
+      .head_port      (head_port[p]),
+      .head_need      (head_need[p]),
+      .head_rate      (head_rate[p]),
       .cand_valid     (cand_valid[p]),
       .cand_port      (cand_port[p]),
       .cand_onehot    (cand_onehot[p]),
@@ -162,7 +175,10 @@ module cta_elig
       .cand_need      (cand_need[p]),
       .cand_rate      (cand_rate[p]),
       .cand_rate_code (cand_rate_code[p]),
-      .cand_speed_ok  (cand_speed_ok[p])
+      .cand_speed_ok  (cand_speed_ok[p]),
+      .entry_base     (entry_base[p]),
+      .merge_base     (merge_base[p]),
+      .rate_base      (rate_base[p])
     );
   end
 
@@ -171,21 +187,24 @@ module cta_elig
   // claim stage
   assign port_queued = port_busy | bst_queued_q;
 
-  for (genvar p = 0; p < 4; p++) begin : g_head_port
-    assign head_port[p] = head_terms[p][4:0];
-  end
-
   elig_order u_order (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .decided     (decided),
-    .take        (take),
-    .cand_valid  (cand_valid),
-    .cand_port   (cand_port),
-    .head_valid  (head_valid),
-    .head_port   (head_port),
-    .ahead_slice (ahead_slice),
-    .ahead_port  (ahead_port)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .decided      (decided),
+    .cut_through  (cut_through),
+    .take         (take),
+    .cand_valid   (cand_valid),
+    .cand_port    (cand_port),
+    .cand_need    (cand_need),
+    .cand_rate    (cand_rate),
+    .head_valid   (head_valid),
+    .head_port    (head_port),
+    .head_need    (head_need),
+    .head_rate    (head_rate),
+    .ahead_port   (ahead_port),
+    .pair_entries (pair_entries),
+    .pair_need    (pair_need),
+    .pair_rate    (pair_rate)
   );
 
   elig_claim u_claim (
@@ -193,21 +212,17 @@ module cta_elig
     .above_threshold  (above_threshold),
     .cand_valid       (cand_valid),
     .cand_onehot      (cand_onehot),
-    .cand_slice       (cand_slice),
-    .cand_need        (cand_need),
-    .cand_rate        (cand_rate),
     .cand_speed_ok    (cand_speed_ok),
     .port_claim       (port_claim),
     .port_queued      (port_queued),
     .sequence_base    (sequence_base),
     .sequence_pending (sequence_pending),
-    .entries_free     (entries_free),
-    .merge_free       (merge_free),
-    .rate_free        (rate_free),
-    .pending_grant    (pending_grant),
-    .pending_need     (pending_need),
-    .pending_rate     (pending_rate),
-    .ahead_slice      (ahead_slice),
+    .entry_base       (entry_base),
+    .merge_base       (merge_base),
+    .rate_base        (rate_base),
+    .pair_entries     (pair_entries),
+    .pair_need        (pair_need),
+    .pair_rate        (pair_rate),
     .ahead_port       (ahead_port),
     .lead             (lead),
     .decided          (decided),
@@ -266,12 +281,9 @@ module cta_elig
       .arrive_rate_code (port_rate_code[{2'(s), arrive_port_q[s]}]),
       .leave            (leave_valid_q[s] && leave_ct_q[s]),
       .leave_need       (port_need[{2'(s), leave_port_q[s]}]),
-      .entries_free     (entries_free[s]),
-      .merge_free       (merge_free[s]),
-      .rate_free        (rate_free[s]),
-      .pending_grant    (pending_grant[s]),
-      .pending_need     (pending_need[s]),
-      .pending_rate     (pending_rate[s])
+      .entries_next     (entries_next[s]),
+      .merge_next       (merge_next[s]),
+      .rate_next        (rate_next[s])
     );
   end
 
@@ -295,7 +307,7 @@ module cta_elig
 
     // data fields are zero without a decision, so nothing unknown leaves after reset
     always_ff @(posedge clk) begin
-      data_q <= decided[p] ? decision[p] : 16'd0;
+      data_q <= decision[p];
       port_q <= decided[p] ? cand_port[p][2:0] : 3'd0;
       len_q <= decided[p] ? cand_len[p] : 8'd0;
     end

@@ -1,56 +1,90 @@
-module elig_order (
-  input  logic            clk,
-  input  logic            reset_n,
-  input  logic [3:0]      decided,
-  input  logic [3:0]      take,
-  input  logic [3:0]      cand_valid,
-  input  logic [3:0][4:0] cand_port,
-  input  logic [3:0]      head_valid,
-  input  logic [3:0][4:0] head_port,
-  output logic [3:0][3:0] ahead_slice,
-  output logic [3:0][3:0] ahead_port
+module elig_order
+  import cta_pkg::*;
+#(
+  localparam int NEED_WIDTH = $clog2(CT_CELLS + 2)
+) (
+  input  logic                          clk,
+  input  logic                          reset_n,
+  input  logic [3:0]                    decided,
+  input  logic [3:0]                    cut_through,
+  input  logic [3:0]                    take,
+  input  logic [3:0]                    cand_valid,
+  input  logic [3:0][4:0]               cand_port,
+  input  logic [3:0][NEED_WIDTH-1:0]    cand_need,
+  input  logic [3:0][4:0]               cand_rate,
+  input  logic [3:0]                    head_valid,
+  input  logic [3:0][4:0]               head_port,
+  input  logic [3:0][NEED_WIDTH-1:0]    head_need,
+  input  logic [3:0][4:0]               head_rate,
+  output logic [3:0][3:0]               ahead_port,
+  output logic [3:0][3:0][1:0]          pair_entries,
+  output logic [3:0][3:0][NEED_WIDTH:0] pair_need,
+  output logic [3:0][3:0][5:0]          pair_rate
 );
 
-  logic [1:0]      rotation;
-  logic [1:0]      rotation_next;
-  logic            advance;
-  logic [3:0][1:0] rank;
-  logic [3:0][1:0] rank_next;
+  function automatic logic [3:0] served_first(input int p, input int q);
+    served_first = '0;
+    for (int step = 1; step <= (p - q + 4) % 4; step++) begin
+      served_first[(q + step) % 4] = 1'b1;
+    end
+  endfunction
 
-  // rotation pointer
+  logic [3:0]                 rotation;
+  logic [3:0]                 rotation_next;
+  logic                       advance;
+  logic [3:0][NEED_WIDTH:0]   need_both;
+  logic [3:0][5:0]            rate_both;
+
+  // rotation pointer, one-hot
   assign advance = |decided;
-  assign rotation_next = rotation + 2'd1;
+  assign rotation_next = {rotation[2:0], rotation[3]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      rotation <= 2'd0;
+      rotation <= 4'b0001;
     end else if (advance) begin
       rotation <= rotation_next;
     end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_rank
-    assign rank[p] = 2'(p) - rotation;
-    assign rank_next[p] = 2'(p) - rotation_next;
+  // the leaving candidate's pending grant and the new one's claim, for one operand
+  for (genvar p = 0; p < 4; p++) begin : g_both
+    assign need_both[p] = (NEED_WIDTH + 1)'(cand_need[p]) + (NEED_WIDTH + 1)'(head_need[p]);
+    assign rate_both[p] = 6'(cand_rate[p]) + 6'(head_rate[p]);
   end
 
-  // Pair relations of the next cycle's candidates, kept in registers so that the claim
-  // stage starts from them. Each is formed for the four ways the two candidate registers
-  // can load and for both rotations, and the late decisions only pick one.
+  // Pair relations and operands of the next cycle's candidates, kept in registers so
+  // that the claim stage starts from them. Each is formed for the four ways the two
+  // candidate registers can load and for both rotations, and the late decisions only
+  // pick one. Candidate q is charged for p with p's grant of this cycle when that is
+  // for q's next slice, and with p's next claim when p is ahead of q in that slice.
   for (genvar q = 0; q < 4; q++) begin : g_candidate
     for (genvar p = 0; p < 4; p++) begin : g_other
       if (p == q) begin : g_self
-        assign ahead_slice[q][p] = 1'b0;
         assign ahead_port[q][p] = 1'b0;
+        assign pair_entries[q][p] = '0;
+        assign pair_need[q][p] = '0;
+        assign pair_rate[q][p] = '0;
       end else begin : g_pair
-        logic [3:0] same_slice;
-        logic [3:0] same_port;
-        logic       higher;
-        logic       higher_next;
-        logic [1:0] choice;
-        logic       higher_chosen;
-        logic       slice_q;
-        logic       port_q;
+        // p is served before q while the pointer lies after q, up to p going round
+        localparam logic [3:0] SERVED_FIRST = served_first(p, q);
+
+        logic [3:0]              same_slice;
+        logic [3:0]              same_port;
+        logic                    higher;
+        logic                    higher_next;
+        logic [1:0]              choice;
+        logic                    higher_chosen;
+        logic                    ahead_kept;
+        logic                    ahead_loaded;
+        logic                    grant_chosen;
+        logic                    pick_both;
+        logic                    pick_cand;
+        logic                    pick_head;
+        logic                    port_q;
+        logic [1:0]              entries_q;
+        logic [NEED_WIDTH:0]     need_q;
+        logic [5:0]              rate_q;
 
         // index bit 1 selects the head of pipeline p, bit 0 the head of pipeline q
         assign same_slice[0] = cand_valid[p] && cand_valid[q] && (cand_port[p][4:3] == cand_port[q][4:3]);
@@ -61,24 +95,42 @@ module elig_order (
         assign same_port[1] = same_slice[1] && (cand_port[p][2:0] == head_port[q][2:0]);
         assign same_port[2] = same_slice[2] && (head_port[p][2:0] == cand_port[q][2:0]);
         assign same_port[3] = same_slice[3] && (head_port[p][2:0] == head_port[q][2:0]);
-        assign higher = (rank[p] < rank[q]);
-        assign higher_next = (rank_next[p] < rank_next[q]);
+
+        assign higher = |(rotation & SERVED_FIRST);
+        assign higher_next = |(rotation_next & SERVED_FIRST);
 
         assign choice = {take[p], take[q]};
         assign higher_chosen = advance ? higher_next : higher;
 
+        // one pick of three operands, zero for none
+        assign ahead_kept = higher_chosen && same_slice[{1'b0, take[q]}];
+        assign ahead_loaded = higher_chosen && same_slice[{1'b1, take[q]}];
+        assign grant_chosen = cut_through[p] && same_slice[{1'b0, take[q]}];
+        assign pick_both = grant_chosen && ahead_loaded;
+        assign pick_cand = take[p] ? (grant_chosen && !ahead_loaded) : ahead_kept;
+        assign pick_head = take[p] && ahead_loaded && !grant_chosen;
+
         always_ff @(posedge clk) begin
           if (!reset_n) begin
-            slice_q <= 1'b0;
             port_q <= 1'b0;
+            entries_q <= '0;
+            need_q <= '0;
+            rate_q <= '0;
           end else begin
-            slice_q <= higher_chosen && same_slice[choice];
             port_q <= higher_chosen && same_port[choice];
+            entries_q <= {pick_both, pick_cand || pick_head};
+            need_q <= ({(NEED_WIDTH + 1){pick_both}} & need_both[p])
+                    | ({(NEED_WIDTH + 1){pick_cand}} & (NEED_WIDTH + 1)'(cand_need[p]))
+                    | ({(NEED_WIDTH + 1){pick_head}} & (NEED_WIDTH + 1)'(head_need[p]));
+            rate_q <= ({6{pick_both}} & rate_both[p]) | ({6{pick_cand}} & 6'(cand_rate[p]))
+                    | ({6{pick_head}} & 6'(head_rate[p]));
           end
         end
 
-        assign ahead_slice[q][p] = slice_q;
         assign ahead_port[q][p] = port_q;
+        assign pair_entries[q][p] = entries_q;
+        assign pair_need[q][p] = need_q;
+        assign pair_rate[q][p] = rate_q;
       end
     end
   end

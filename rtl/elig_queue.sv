@@ -30,9 +30,13 @@ module elig_queue
   logic                              array_write;
   logic                              array_read;
   logic                              in_to_stage;
-  logic                              in_counted;
-  logic                              stage_pop;
-  logic [1:0]                        stage_push;
+  logic [1:0]                        stage_push_kept;
+  logic [1:0]                        stage_push_taken;
+  logic [1:0]                        stage_tail_kept;
+  logic [1:0]                        stage_tail_taken;
+  logic [1:0]                        stage_count_kept;
+  logic [1:0]                        stage_count_taken;
+  logic [1:0]                        stage_head_taken;
   logic [63:0]                       read_data;
   logic [63-TERM_WIDTH:0]            unused_read_data;
 
@@ -59,10 +63,19 @@ module elig_queue
   assign head_valid = (stage_count != 2'd0) || in_valid;
   assign head_terms = (stage_count != 2'd0) ? stage[stage_head] : in_terms;
 
-  // occupancy updates, the only use of the late take
-  assign stage_pop = take && (stage_count != 2'd0);
-  assign in_counted = in_to_stage && !(take && (stage_count == 2'd0));
-  assign stage_push = {1'b0, read_pending} + {1'b0, in_counted};
+  // Both next occupancies are formed, the one with the head taken and the one without,
+  // and the late take only picks one.
+  assign stage_push_kept = {1'b0, read_pending} + {1'b0, in_to_stage};
+  assign stage_push_taken = {1'b0, read_pending} + {1'b0, in_to_stage && (stage_count != 2'd0)};
+  assign stage_tail_kept = (stage_push_kept == 2'd2) ? next_slot(stage_after_tail)
+                         : (stage_push_kept == 2'd1) ? stage_after_tail
+                         : stage_tail;
+  assign stage_tail_taken = (stage_push_taken == 2'd2) ? next_slot(stage_after_tail)
+                          : (stage_push_taken == 2'd1) ? stage_after_tail
+                          : stage_tail;
+  assign stage_count_kept = stage_count + stage_push_kept;
+  assign stage_count_taken = stage_count + stage_push_taken - 2'(stage_count != 2'd0);
+  assign stage_head_taken = (stage_count != 2'd0) ? next_slot(stage_head) : stage_head;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -76,11 +89,9 @@ module elig_queue
       write_pointer <= write_pointer + ADDRESS_WIDTH'(array_write);
       read_pointer <= read_pointer + ADDRESS_WIDTH'(array_read);
       read_pending <= array_read;
-      stage_head <= stage_pop ? next_slot(stage_head) : stage_head;
-      stage_tail <= (stage_push == 2'd2) ? next_slot(stage_after_tail)
-                  : (stage_push == 2'd1) ? stage_after_tail
-                  : stage_tail;
-      stage_count <= stage_count + stage_push - 2'(stage_pop);
+      stage_head <= take ? stage_head_taken : stage_head;
+      stage_tail <= take ? stage_tail_taken : stage_tail_kept;
+      stage_count <= take ? stage_count_taken : stage_count_kept;
     end
   end
 

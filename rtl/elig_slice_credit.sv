@@ -15,23 +15,27 @@ module elig_slice_credit
   input  logic [2:0]                 arrive_rate_code,
   input  logic                       leave,
   input  logic [NEED_WIDTH-1:0]      leave_need,
-  output logic [ENTRY_WIDTH-1:0]     entries_free,
-  output logic [MERGE_WIDTH-1:0]     merge_free,
-  output logic [RATE_WIDTH-1:0]      rate_free,
-  output logic [3:0]                 pending_grant,
-  output logic [3:0][NEED_WIDTH-1:0] pending_need,
-  output logic [3:0][4:0]            pending_rate
+  output logic [ENTRY_WIDTH-1:0]     entries_next,
+  output logic [MERGE_WIDTH-1:0]     merge_next,
+  output logic [RATE_WIDTH-1:0]      rate_next
 );
 
-  logic [ENTRY_WIDTH-1:0] pending_entries;
-  logic [MERGE_WIDTH-1:0] pending_merge;
-  logic [RATE_WIDTH-1:0]  pending_rate_sum;
-  logic [NEED_WIDTH-1:0]  returned_need;
-  logic [4:0]             returned_rate;
+  logic [ENTRY_WIDTH-1:0]     entries_free;
+  logic [MERGE_WIDTH-1:0]     merge_free;
+  logic [RATE_WIDTH-1:0]      rate_free;
+  logic [3:0]                 pending_grant;
+  logic [3:0][NEED_WIDTH-1:0] pending_need;
+  logic [3:0][4:0]            pending_rate;
+  logic [ENTRY_WIDTH-1:0]     pending_entries;
+  logic [MERGE_WIDTH-1:0]     pending_merge;
+  logic [RATE_WIDTH-1:0]      pending_rate_sum;
+  logic [NEED_WIDTH-1:0]      returned_need;
+  logic [4:0]                 returned_rate;
 
   // This cycle's grants are held, masked, for one cycle and taken from the free counts
-  // in the next, so the sums stay out of the claim loop. The claim stage subtracts the
-  // pending grants itself, so it still judges on the exact state.
+  // in the next, so the sums stay out of the claim loop. The candidate registers are
+  // charged with the same grants as they load, so the claim stage still judges on the
+  // exact state.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pending_grant <= 4'd0;
@@ -58,15 +62,20 @@ module elig_slice_credit
   assign returned_need = leave ? leave_need : '0;
   assign returned_rate = arrive ? (5'd1 << arrive_rate_code) : 5'd0;
 
+  // the next counts are read ahead by the candidate registers
+  assign entries_next = entries_free + ENTRY_WIDTH'(arrive) - pending_entries;
+  assign merge_next = merge_free + MERGE_WIDTH'(returned_need) - pending_merge;
+  assign rate_next = rate_free + RATE_WIDTH'(returned_rate) - pending_rate_sum;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entries_free <= ENTRY_WIDTH'(CT_ENTRIES);
       merge_free <= MERGE_WIDTH'(CT_CELLS);
       rate_free <= RATE_WIDTH'(RATE_LIMIT);
     end else begin
-      entries_free <= entries_free + ENTRY_WIDTH'(arrive) - pending_entries;
-      merge_free <= merge_free + MERGE_WIDTH'(returned_need) - pending_merge;
-      rate_free <= rate_free + RATE_WIDTH'(returned_rate) - pending_rate_sum;
+      entries_free <= entries_next;
+      merge_free <= merge_next;
+      rate_free <= rate_next;
     end
   end
 

@@ -20,9 +20,10 @@ module elig_terms
   logic [2:0]                 ig_code;
   logic [2:0]                 eg_code;
   logic [2:0]                 ig_effective;
-  logic [2:0]                 eg_effective;
-  logic [4:0]                 shift;
+  logic [4:0]                 eg_onehot;
+  logic [4:0]                 slower;
   logic [4:0][NEED_WIDTH-1:0] need_by_shift;
+  logic [4:0][NEED_WIDTH-1:0] need_by_egress;
 
   assign port = desc[4:0];
   assign len = desc[15:8];
@@ -31,14 +32,8 @@ module elig_terms
   assign ig_code = ig_speed[desc[7:5]];
   assign eg_code = eg_speed[port];
   assign ig_effective = (ig_code > 3'd4) ? 3'd4 : ig_code;
-  assign eg_effective = (eg_code > 3'd4) ? 3'd4 : eg_code;
-  assign speed_ok = (ig_effective >= eg_effective);
+  assign eg_onehot = eg_code[2] ? 5'b10000 : (5'd1 << eg_code[1:0]);
   assign rate_code = ig_effective;
-
-  // The shift is one-hot so that only a pick follows the 32-way speed read, and the
-  // needs for every shift are formed beside it. A slower ingress gets a shift of zero,
-  // and so the bare two cells, because it is still charged to its slice.
-  assign shift = speed_ok ? (5'd1 << (ig_effective - eg_effective)) : 5'd1;
 
   // needs above the merge credits are clipped, which changes no comparison
   for (genvar distance = 0; distance < 5; distance++) begin : g_need
@@ -48,12 +43,26 @@ module elig_terms
     assign need_by_shift[distance] = (full > 9'(NEED_CLIP)) ? NEED_CLIP : full[NEED_WIDTH-1:0];
   end
 
+  // The need and the speed check are formed for every egress speed beside the 32-way
+  // speed read, which is then followed by a one-hot pick only. A slower ingress gets a
+  // shift of zero, and so the bare two cells, because it is still charged to its slice.
+  for (genvar egress = 0; egress < 5; egress++) begin : g_egress
+    if (egress == 0) begin : g_slowest
+      assign slower[egress] = 1'b0;
+    end else begin : g_faster
+      assign slower[egress] = (ig_effective < 3'(egress));
+    end
+    assign need_by_egress[egress] = slower[egress] ? need_by_shift[0] : need_by_shift[ig_effective - 3'(egress)];
+  end
+
   always_comb begin
     need = '0;
-    for (int distance = 0; distance < 5; distance++) begin
-      need = need | ({NEED_WIDTH{shift[distance]}} & need_by_shift[distance]);
+    for (int egress = 0; egress < 5; egress++) begin
+      need = need | ({NEED_WIDTH{eg_onehot[egress]}} & need_by_egress[egress]);
     end
   end
+
+  assign speed_ok = !(|(eg_onehot & slower));
 
   // the same layout is unpacked at the candidate register
   assign terms = {speed_ok, rate_code, need, len, port};
