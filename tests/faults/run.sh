@@ -64,6 +64,35 @@ echo "not a database" >"$scratch/unreadable.odb"
 expect hold-buffer-unreadable 2 "cannot read" -- \
   python3 scripts/hold_buffer_share.py "$scratch/unreadable.odb"
 
+# flat timing: a path through the partitions longer than the period, a SPEF that is not there,
+# and SPEFs that miss most nets and name one that the netlist lacks
+flat=(python3 scripts/flat_timing.py --top tests/faults/flat_top.v --slice tests/faults/flat_partitions.v
+  --elig tests/faults/flat_partitions.v --sdc func=tests/faults/flat_tiny.sdc --modes func --corners ss)
+expect flat-timing-negative 1 "FAIL func ss setup WNS -47.2 ps" "u_slice0/landing_reg/D" -- \
+  "${flat[@]}" --no-spef --out "$scratch/flat_negative"
+expect flat-timing-missing-spef 2 "missing SPEF of u_elig" -- \
+  "${flat[@]}" --out "$scratch/flat_missing" --spef top=tests/faults/flat_top.spef \
+  --spef u_slice0=tests/faults/flat_partition.spef --spef u_slice1=tests/faults/flat_partition.spef \
+  --spef u_slice2=tests/faults/flat_partition.spef --spef u_slice3=tests/faults/flat_partition.spef \
+  --spef u_elig=tests/faults/absent.spef
+expect flat-timing-spef 2 "SPEF lines not read" "net chain_16 not found" "42 of 43 drivers without parasitics" -- \
+  "${flat[@]}" --out "$scratch/flat_spef" --spef top=tests/faults/flat_top.spef \
+  --spef u_slice0=tests/faults/flat_partition.spef --spef u_slice1=tests/faults/flat_partition.spef \
+  --spef u_slice2=tests/faults/flat_partition.spef --spef u_slice3=tests/faults/flat_partition.spef \
+  --spef u_elig=tests/faults/flat_partition.spef
+
+# clock arrivals: u_slice3 clocked two buffers below the other taps
+expect clock-arrivals-spread 1 "FAIL ss tap spread 37.9 ps" "tap u_slice3/clk" -- \
+  "${flat[@]}" --no-spef --out "$scratch/flat_spread"
+
+# channels: 12 um between u_slice1 and u_elig, and a file that is no database
+expect channel-widths-wide 1 "FAIL channel u_slice1 to u_elig: 12.000 um" -- \
+  python3 scripts/channel_widths.py tests/faults/wide_channel.def \
+  "$flow_home/platforms/asap7/lef/asap7_tech_1x_201209.lef" \
+  "$flow_home/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef" tests/faults/strips.lef
+expect channel-widths-unreadable 2 "cannot read" -- \
+  python3 scripts/channel_widths.py "$scratch/unreadable.odb"
+
 if ((missed > 0)); then
   echo "faults: $missed of the checks did not fail as expected"
   exit 1
