@@ -24,3 +24,6 @@ cases:
 
 test:
 	bash scripts/ci.sh
+
+signoff:
+	bash scripts/signoff.sh

@@ -42,9 +42,13 @@ set releases [get_ports {rel_arrive_valid[*] rel_arrive_port[*] rel_leave_valid[
 set_input_delay {*}$outside -max $registered $releases
 set_input_delay {*}$outside -min 0 $releases
 
-# buffer state, configuration, reset and scan
-set control [get_ports {bst_queued[*] bst_occupancy[*] cfg_ct_enable cfg_threshold[*] cfg_ig_speed[*] cfg_eg_speed[*] rst_n scan_en scan_in[*]}]
+# buffer state, configuration, reset and scan; the top's registers drive buffer state, configuration and
+# reset straight, and change no earlier than their fast clock-to-output
+set control [get_ports {bst_queued[*] bst_occupancy[*] cfg_ct_enable cfg_threshold[*] cfg_ig_speed[*] cfg_eg_speed[*] rst_n}]
 set_input_delay {*}$outside -max $registered $control
-set_input_delay {*}$outside -min 0 $control
+set_input_delay {*}$outside -min 20 $control
+set scan [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $registered $scan
+set_input_delay {*}$outside -min 0 $scan
 set_output_delay {*}$outside -max $registered [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

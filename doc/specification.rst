@@ -491,11 +491,21 @@ edges. The top routes to M7 over the partitions, and the clock H-tree uses M6 an
 for ``u_slice1`` to ``u_slice3`` cross the strips above them on M7 and drop into the channel above their
 slice, where their repeaters are. Over ``u_slice0`` these are 1,737 wires on 2,578 M7 tracks.
 
-A slice's clock pin is at the middle of its west edge, and its ``ct_*``, notice, configuration, reset and
-scan pins are on the west edge, ``eg_*`` on the east and ``bf_*`` on the north. The nine SRAMs of a slice
-stand in one row flush with a core edge, unrotated (R0 or MY), taking 75.2 um of its width before the
-gaps and 33.6 um of its height. Each macro has a pin-access gap on its pin side (west in R0, east in MY)
-with room for hold buffers at its pins. ``cta_elig``'s four SRAMs are placed the same way.
+A slice's clock pin is at the middle of its west edge. Its station handshake (``ct_valid``, ``ct_ready``,
+``ct_hungry``), notice, configuration, reset and scan pins are on the west edge, and every data bus is on
+the north edge. The nine SRAMs of a slice stand in one row flush with the south core edge, unrotated (R0),
+taking 75.2 um of its width and 33.6 um of its 58.3 um core height. They obstruct M1 to M4, so every
+horizontal wire of the slice passes in the band of about 22 um above them. The landing bus, the buffer
+returns and the egress bus would cross that band with about 576 wires at every cut, beside some 400 of
+the slice's own nets, against about 1,050 M2 and M4 tracks. Each 64-bit slice of ``ct_data``,
+``bf_rd_data`` and ``eg_data`` therefore has its pins above its own SRAM, and the sidebands, the buffer
+requests and the egress control are above the sideband SRAM at the east end. The top carries the landing
+and egress buses over the slice on M6, where at any cut their bits sum to about 576 of its 978 tracks.
+Each macro has a pin-access gap on its west side with room for hold buffers at its pins.
+
+``cta_elig``'s four SRAMs, 28 um tall in a 36.2 um core, leave only a band of about 7 um above them, so
+they stand side by side at the east end of the strip, which has no pins. Each queue's logic is placed in
+the gap west of its SRAM, and the claim logic has the rest of the strip without a wall across it.
 
 Clock tree
 ----------

@@ -22,13 +22,16 @@ $(1)_BACKEND_RUN = mkdir -p $$($(1)_BACKEND) && cd $$($(1)_BACKEND) && env LEVEL
   PROJECT_ROOT=$(BACKEND_ROOT) PARTITION_THREADS=$(BACKEND_THREADS) DONT_USE="$(BACKEND_DONT_USE)" \
   $(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/run_stage.py
 
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-report $(1)-gds $(1)-final-views $(1)-backend
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final $(1)-report $(1)-gds $(1)-final-views $(1)-backend
 $(1)-cts: $$($(1)_BACKEND)/cts.odb
+$(1)-global-route: $$($(1)_BACKEND)/global_route.odb
 $(1)-route: $$($(1)_BACKEND)/route.odb
+$(1)-eco: $$($(1)_BACKEND)/eco.odb
 $(1)-final: $$($(1)_BACKEND)/final.odb
 $(1)-report: $$($(1)_BACKEND)/reports/final_func.clock $$($(1)_BACKEND)/reports/final_shift.clock
 $(1)-gds: $$($(1)_BACKEND)/final.gds
-$(1)-final-views: $$($(1)_BACKEND)/abstract/$(1)_final_ss.lib $$($(1)_BACKEND)/abstract/$(1)_final_ff.lib \
+$(1)-final-views: $$($(1)_BACKEND)/abstract/$(1)_final_ss.lib $$($(1)_BACKEND)/abstract/$(1)_final_tt.lib \
+  $$($(1)_BACKEND)/abstract/$(1)_final_ff.lib \
   $$($(1)_BACKEND)/abstract/$(1)_final.lef
 $(1)-backend: $(1)-report $(1)-gds $(1)-final-views
 
@@ -41,17 +44,35 @@ $$($(1)_BACKEND)/cts.sha: $$($(1)_BACKEND)/place.odb BACKEND_FORCE
 $$($(1)_BACKEND)/cts.odb: $$($(1)_BACKEND)/cts.sha
 	$$($(1)_BACKEND_RUN) cts $(BACKEND_ROOT)/flow/common/cts.tcl $$@
 
-# global and detailed route, fill
-$$($(1)_BACKEND)/route.sha: $$($(1)_BACKEND)/cts.odb BACKEND_FORCE
+# global route, judged before the detailed router starts
+$$($(1)_BACKEND)/global_route.sha: $$($(1)_BACKEND)/cts.odb BACKEND_FORCE
 	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $$($(1)_BACKEND_SDC) \
-	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/route.tcl \
+	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/global_route.tcl \
 	  --text "$(BACKEND_DONT_USE) $(BACKEND_THREADS)"
 
+$$($(1)_BACKEND)/global_route.odb: $$($(1)_BACKEND)/global_route.sha
+	$$($(1)_BACKEND_RUN) global_route $(BACKEND_ROOT)/flow/common/global_route.tcl $$@
+
+# detailed route and fill
+$$($(1)_BACKEND)/route.sha: $$($(1)_BACKEND)/global_route.odb BACKEND_FORCE
+	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< \
+	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/detail_route.tcl \
+	  --text "$(BACKEND_THREADS)"
+
 $$($(1)_BACKEND)/route.odb: $$($(1)_BACKEND)/route.sha
-	$$($(1)_BACKEND_RUN) route $(BACKEND_ROOT)/flow/common/route.tcl $$@
+	$$($(1)_BACKEND_RUN) route $(BACKEND_ROOT)/flow/common/detail_route.tcl $$@
+
+# the last repairs on the routed database
+$$($(1)_BACKEND)/eco.sha: $$($(1)_BACKEND)/route.odb BACKEND_FORCE
+	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $$($(1)_BACKEND_SDC) \
+	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/eco.tcl \
+	  --text "$(BACKEND_DONT_USE) $(BACKEND_THREADS)"
+
+$$($(1)_BACKEND)/eco.odb: $$($(1)_BACKEND)/eco.sha
+	$$($(1)_BACKEND_RUN) eco $(BACKEND_ROOT)/flow/common/eco.tcl $$@
 
 # final database, DEF, netlist and parasitics
-$$($(1)_BACKEND)/final.sha: $$($(1)_BACKEND)/route.odb BACKEND_FORCE
+$$($(1)_BACKEND)/final.sha: $$($(1)_BACKEND)/eco.odb BACKEND_FORCE
 	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $(BACKEND_COMMON) \
 	  $(BACKEND_ROOT)/flow/common/finish.tcl
 

@@ -37,10 +37,11 @@ $(1): $(1)-place $(1)-views
 $(1)-summary:
 	@$(PYTHON) $(PROJECT_ROOT)/flow/common/summary.py $$($(1)_BUILD)
 
-# synthesis by ORFS, redone from scratch when the RTL or the settings change
+# synthesis by ORFS, redone from scratch when the RTL or the settings change; it maps without ABC and takes
+# its period from config.mk, so the constraints' loads and budgets do not enter it
 $$($(1)_BUILD)/synth.sha: FORCE
 	@$(PYTHON) $(PROJECT_ROOT)/flow/common/stamp.py $$@ $$($(1)_RTL_FILES) $(PROJECT_ROOT)/flow/$(1)/config.mk \
-	  $(PROJECT_ROOT)/constraints/$(1).func.sdc --text "$(PARTITION_DONT_USE)"
+	  --text "$(PARTITION_DONT_USE)"
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_BUILD)/synth.sha
 	+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \

@@ -121,9 +121,11 @@ module cta_slice (
   end
 
   // landing register
+  // Loaded whenever the slice is ready: its contents are used only in the cycle after a valid cell, and
+  // ct_valid comes from the station's select too late for the gate's enable.
   cta_clock_gate u_landing_gate (
     .clk       (clk),
-    .enable    (ct_valid && ct_ready),
+    .enable    (ct_ready),
     .scan_en   (scan_en),
     .gated_clk (landing_clk)
   );

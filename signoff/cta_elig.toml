@@ -3,7 +3,8 @@ design = "designs/cta_elig.json"
 
 [files]
 synth = "build/flow/cta_elig/results/asap7/cta_elig/base/1_2_yosys.v"
-odb = "build/flow/cta_elig/place.odb"
+odb = "build/flow/cta_elig/final.odb"
+gds = "build/flow/cta_elig/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -35,10 +36,15 @@ modes = ["func"]
 output_ns = [0.0, 0.580]
 
 [[timing.port]]
-name = ["desc_*", "dn_*", "rel_*", "bst_*", "cfg_*", "rst_n", "scan_*"]
+name = ["desc_*", "dn_*", "rel_*", "scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.766]
 output_ns = [0.0, 0.766]
+
+[[timing.port]]
+name = ["bst_*", "cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.020, 0.766]
 
 # port budgets, scan shift
 [[timing.port]]

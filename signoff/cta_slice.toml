@@ -3,7 +3,8 @@ design = "designs/cta_slice.json"
 
 [files]
 synth = "build/flow/cta_slice/results/asap7/cta_slice/base/1_2_yosys.v"
-odb = "build/flow/cta_slice/place.odb"
+odb = "build/flow/cta_slice/final.odb"
+gds = "build/flow/cta_slice/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -30,15 +31,20 @@ reason = "scan flops are swapped in and chains stitched by location after synthe
 
 # port budgets of the partition, derived from the top's in the specification
 [[timing.port]]
-name = ["ct_valid", "ct_data*", "ct_sb*"]
+name = ["ct_valid"]
 modes = ["func"]
 input_ns = [0.0, 0.640]
 
 [[timing.port]]
+name = ["ct_data*", "ct_sb*"]
+modes = ["func"]
+input_ns = [0.0, 0.787]
+
+[[timing.port]]
 name = ["eg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.580]
-output_ns = [0.0, 0.580]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = ["bf_*"]
@@ -47,10 +53,15 @@ input_ns = [0.0, 0.787]
 output_ns = [0.0, 0.787]
 
 [[timing.port]]
-name = ["ct_ready", "ct_hungry*", "dn_*", "rel_*", "cfg_*", "rst_n", "scan_*"]
+name = ["ct_ready", "ct_hungry*", "dn_*", "rel_*", "scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.766]
 output_ns = [0.0, 0.766]
+
+[[timing.port]]
+name = ["cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.020, 0.766]
 
 # port budgets, scan shift
 [[timing.port]]
@@ -64,3 +75,12 @@ output_ns = [0.0, 2.5]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# outputs that the top carries over the strips, and the station handshake that its select fans out
+[[timing.port]]
+name = ["eg_valid", "eg_data*", "eg_sb*", "bf_req_valid", "bf_req_port*"]
+load_ff = 40.0
+
+[[timing.port]]
+name = ["ct_ready", "ct_hungry*"]
+load_ff = 20.0

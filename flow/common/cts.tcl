@@ -1,6 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 source $root/flow/common/reports.tcl
 source $root/flow/common/clock.tcl
+source $root/flow/common/scan.tcl
 set stage $::env(STAGE)
 
 read_db $build/place.odb
@@ -14,12 +15,6 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M5
 
-# the case analysis keeps the resizer off scan_en, which reaches every scan flop: buffered here
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-
 # tree of the first flavour's BUFx12, the SRAMs off it while it is built
 set clock_flavour [lindex $vts 0]
 set tree_buffer BUFx12_ASAP7_75t_$clock_flavour
@@ -29,6 +24,7 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_cluster
   -dont_use_dummy_load
 attach_sram_clocks $block $sram_pins $tree_buffer
 set_propagated_clock [all_clocks]
+restitch_by_clock $block $scan_chains
 detailed_placement
 
 # insertion into the window of 270 to 350 ps of the clock plan, padded at the root; the aim sits
@@ -57,7 +53,10 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # hold with scan_en free covers both modes: the shift paths into SI, and the flops behind clock gates,
 # which pass no edge with SE held at 1
+# scan_en itself is static in both modes of sign-off (0 in func, 1 through a shift), so its own hold
+# checks to the SE pins exist in neither and are left out of this repair
 unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -max_utilization 85
 set_case_analysis 0 [get_ports scan_en]
 

@@ -1,6 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # database, DEF and netlist first: extraction drops the router's patches

@@ -107,3 +107,4 @@ proc write_floorplan {block} {
   write_stage floorplan
   write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
 }
+

@@ -34,9 +34,12 @@ if {$stage eq "global_place"} {
   exit
 }
 
-# slew, capacitance and fanout, then legal rows
+# slew, capacitance and fanout, then legal rows; the case analysis would keep the resizer off scan_en,
+# which reaches every scan flop
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 report_stage repaired

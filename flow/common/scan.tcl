@@ -188,3 +188,93 @@ proc drive_scan_out {block name net} {
   }
   $bterm connect $net
 }
+
+# After the tree, each chain is stitched again with the flops of one leaf clock net next to each other, so
+# that a link crosses between branches only where one leaf's flops end; the chains keep their strips.
+proc restitch_by_clock {block chains} {
+  set flops {}
+  foreach inst [scan_flops $block] {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set total [llength $flops]
+  set width [[$block getDieArea] dx]
+
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set stop [expr {($chain + 1) * $total / $chains}]
+    set strip [lrange $flops $start [expr {$stop - 1}]]
+    set middle [lindex $strip [expr {[llength $strip] / 2}] 1]
+
+    # place along the strip's loop: east along its lower half, west along its upper half
+    set groups [dict create]
+    foreach entry $strip {
+      lassign $entry x y inst
+      set along [expr {$y < $middle ? $x : 2 * $width - $x}]
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend groups $leaf [list $along $inst]
+    }
+    set ordered {}
+    foreach leaf [dict keys $groups] {
+      set members [lsort -integer -index 0 [dict get $groups $leaf]]
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 0]
+      }
+      lappend ordered [list [expr {$sum / [llength $members]}] $members]
+    }
+
+    set from [port_net $block "scan_in\[$chain\]"]
+    foreach group [lsort -integer -index 0 $ordered] {
+      foreach member [lindex $group 1] {
+        set inst [lindex $member 1]
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $from
+        set from [pin_net $inst QN]
+        if {$from eq "NULL"} {
+          set from [odb::dbNet_create $block "scan_link_[$inst getId]"]
+          [$inst findITerm QN] connect $from
+        }
+      }
+    }
+    drive_scan_out $block "scan_out\[$chain\]" $from
+    puts "scan: chain $chain restitched, [llength $strip] flops on [dict size $groups] leaf nets"
+    set start $stop
+  }
+  remove_idle_scan_cells $block
+}
+
+# buffers that drove only the old links, and the link nets left without a load
+proc remove_idle_scan_cells {block} {
+  set removed 1
+  set count 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [$inst findITerm Y]
+      set net [$out getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        $out disconnect
+        odb::dbNet_destroy $net
+        [$inst findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        incr count
+        set removed 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_link_* [$net getName]] && [llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan: $count idle buffers removed"
+}

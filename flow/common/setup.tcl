@@ -7,7 +7,7 @@ source $root/flow/common/checks.tcl
 
 proc liberty_files {corner} {
   global platform vts sram_master
-  set corner_tag [dict get {ss SS ff FF} $corner]
+  set corner_tag [dict get {ss SS tt TT ff FF} $corner]
   set files {}
   foreach vt $vts {
     set dir $platform/lib/NLDM

@@ -12,7 +12,9 @@ size_core $block
 swap_scan_flops $block
 free_scan_outputs $block $scan_chains
 
-# descriptor queues, pipeline 0 to 3 from west to east in the west part, next to the descriptor pins
+# descriptor queues at the east end, pipeline 0 to 3 from west to east, each queue's logic in the pin
+# channel west of its SRAM; SRAMs 28 um tall in a 36 um core leave only a thin band above them, so the
+# claim logic keeps the rest of the strip to itself
 set srams [sram_instances $block]
 if {[llength $srams] != $sram_count} {
   error "macros: [llength $srams] $sram_master found, $sram_count expected"
@@ -22,9 +24,7 @@ set core_west [to_um $block [$core xMin]]
 set core_east [to_um $block [$core xMax]]
 set core_south [to_um $block [$core yMin]]
 set core_north [to_um $block [$core yMax]]
-set sram_width [to_um $block [[[lindex $srams 0] getMaster] getWidth]]
-set queue_span [expr {$core_west + $sram_count * 2 * ($sram_width + $sram_halo + $sram_pin_channel)}]
-place_sram_row $block $srams $core_west $queue_span
+place_sram_row $block $srams [expr {$core_east - $sram_count * $queue_share}] $core_east
 sram_keep_outs $block $srams
 
 place_taps

@@ -15,6 +15,7 @@ set min_logic_height 5.4
 # macros and keep-outs
 set sram_halo 1.08
 set sram_pin_channel 3.24
+set queue_share 17.28
 
 # pins
 set pin_layer_side M4
@@ -32,4 +33,5 @@ set tap_distance 25
 set max_routing_layer M5
 set min_routing_layer M2
 set place_density 0.62
+set route_adjustment 0.15
 set scan_chains 4

@@ -28,30 +28,32 @@ sram_keep_outs $block $srams
 place_taps
 build_power_grid
 
-# west: control at the south end, then the landing bus, with the clock at the middle
+# west: control at the south end, then the station handshake, with the clock at the middle
 set die_north [to_um $block [[$block getDieArea] yMax]]
 set middle [lindex [edge_tracks $block $pin_layer_side west [expr {$die_north / 2 - 0.03}] [expr {$die_north / 2 + 0.03}]] 0]
 place_one_pin $block clk west $pin_layer_side $middle
 set clock_window [list [list [expr {$middle - 0.3}] [expr {$middle + 0.3}]]]
 set control [ports_of $block {scan_out scan_in scan_en rst_n cfg_eg_speed rel_leave_ct rel_leave_port rel_leave_valid rel_arrive_port rel_arrive_valid dn_len dn_ct dn_port dn_valid}]
-set landing [ports_of $block {ct_hungry ct_ready ct_valid ct_sb ct_data}]
+set landing [ports_of $block {ct_hungry ct_ready ct_valid}]
 spread_pins $block [concat $control $landing] west $pin_layer_side $core_south $core_north $clock_window
 
-# east: the egress register's bus
-spread_pins $block [ports_of $block {eg_credit eg_valid eg_sb eg_data}] east $pin_layer_side $core_south $core_north
-
-# north: each 64-bit slice of the returns above its SRAM, sideband and requests above the last
+# north: each 64-bit slice of the landing bus, the returns and the egress bus above its SRAM, the
+# sidebands, requests and egress control above the last; the SRAM row leaves a band of about 22 um for
+# horizontal wires, which the buses would fill, so the top carries them over the partition on M6
 set straps [strap_windows $block]
 for {set slice 0} {$slice < 8} {incr slice} {
   set bits {}
   for {set bit [expr {64 * $slice}]} {$bit < 64 * ($slice + 1)} {incr bit} {
-    lappend bits "bf_rd_data\[$bit\]"
+    lappend bits "ct_data\[$bit\]" "bf_rd_data\[$bit\]" "eg_data\[$bit\]"
   }
   lassign [lindex $shares $slice] lo hi
   spread_pins $block $bits north $pin_layer_end $lo $hi $straps
 }
+set sideband [ports_of $block {ct_sb bf_rd_sb eg_sb}]
+set sideband [concat {*}[lmap ct [lrange $sideband 0 31] bf [lrange $sideband 32 63] eg [lrange $sideband 64 95] {list $ct $bf $eg}]]
 lassign [lindex $shares 8] lo hi
-spread_pins $block [ports_of $block {bf_rd_valid bf_rd_sb bf_req_valid bf_req_port}] north $pin_layer_end $lo $hi $straps
+spread_pins $block [concat $sideband [ports_of $block {bf_rd_valid bf_req_valid bf_req_port eg_valid eg_credit}]] \
+  north $pin_layer_end $lo $hi $straps
 
 require_power_grid -floorplanning
 write_floorplan $block

@@ -19,9 +19,9 @@ set sram_pin_channel 3.24
 # pins
 set pin_layer_side M4
 set pin_layer_end M5
-set pins_west {ct_* dn_* rel_* cfg_* clk rst_n scan_*}
-set pins_east {eg_*}
-set pins_north {bf_*}
+set pins_west {ct_valid ct_ready ct_hungry dn_* rel_* cfg_* clk rst_n scan_*}
+set pins_east {}
+set pins_north {bf_* ct_data ct_sb eg_*}
 set pins_south {}
 
 # grid
@@ -32,4 +32,5 @@ set tap_distance 25
 set max_routing_layer M5
 set min_routing_layer M2
 set place_density 0.62
+set route_adjustment 0.15
 set scan_chains 4

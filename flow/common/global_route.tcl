@@ -1,0 +1,62 @@
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+source $root/flow/common/reports.tcl
+set stage $::env(STAGE)
+
+read_db $build/cts.odb
+set block [ord::get_db_block]
+load_corners {ss ff}
+set ::clock_tree_built 1
+read_mode func
+set_dont_use $::env(DONT_USE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M5
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set congestion $build/reports/global_route.congestion
+file delete $congestion
+global_route -congestion_report_file $congestion -congestion_iterations 10 -verbose -allow_congestion
+
+# detailed routing starts only from global routes without overflow
+proc require_no_overflow {report} {
+  global build
+  set overflow 0
+  if {[file exists $report]} {
+    set source [open $report]
+    foreach {- amount} [regexp -all -inline {overflow:(\d+)} [read $source]] {
+      incr overflow $amount
+    }
+    close $source
+  }
+  puts "route: global overflow $overflow"
+  if {$overflow > 0} {
+    write_db $build/global_route_overflow.odb
+    error "route: $overflow overflows after global routing, see $report"
+  }
+}
+require_no_overflow $congestion
+estimate_parasitics -global_routing
+report_stage global_route_first
+
+# repair on the routes' parasitics: detours cost the tree's slack, and the cells that change are
+# routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 85
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization 85
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffer_removal
+detailed_placement
+file delete $congestion.incremental
+global_route -end_incremental -congestion_report_file $congestion.incremental
+require_no_overflow $congestion.incremental
+global_connect
+estimate_parasitics -global_routing
+report_stage global_route
+
+# the technology LEF has no antenna rules, so the check finds nothing to repair
+check_antennas -report_file $build/reports/global_route.antenna
+write_stage global_route
