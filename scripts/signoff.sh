@@ -34,7 +34,9 @@ step partitions make --no-print-directory -j 2 PARTITION_THREADS=$((threads / 2)
   partitions-backend
 step top make --no-print-directory TOP_THREADS="$threads" top
 
-# the sign-off command, partitions first since the top's check of levels reads their runs
+# the sign-off command, partitions first since the top's check of levels reads their runs; the top's
+# source points follow its final straps
+step power-sources python3 scripts/power_sources.py build/flow/cta_top/final.odb signoff/cta_top.power.toml
 for level in cta_slice cta_elig cta_top; do
   step "signoff-$level" signoff_level "$level"
 done

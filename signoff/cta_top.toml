@@ -1,4 +1,4 @@
-include = ["signoff/cta_top.limits.toml", "signoff/cta_top.$views.toml"]
+include = ["signoff/cta_top.limits.toml", "signoff/cta_top.$views.toml", "signoff/cta_top.power.toml"]
 
 design = "designs/cta_top.json"
 
