@@ -426,29 +426,34 @@ Floorplan
 
 The outline is fixed at RTL freeze from the partitions' synthesized areas at 56% utilization, counting
 cells and macros over the core. The plan estimated the slice at 182 x 57 um and ``u_elig`` at 182 x 39 um.
-The trial synthesis (run record *Trial synthesis and the in-flight table depth*) gave larger partitions:
-the slice holds 3,685 um2 of cells and 2,480 um2 of macros, 11,009 um2 of core at 56%, and ``u_elig``
-2,920 um2 and 917 um2, 6,852 um2 of core.
+The netlists of the freeze give larger partitions:
 
+=============  ==========  ===============  ================  ===========  ==============
+Partition      Cells       Cell area, um2   Macro area, um2   Core at 56%  Strip, um
+=============  ==========  ===============  ================  ===========  ==============
+``cta_slice``  26,151      3,649.4          2,528.1           11,031 um2   193.0 x 62.37
+``cta_elig``   24,344      3,062.5          936.3             7,140 um2    193.0 x 41.85
+=============  ==========  ===============  ================  ===========  ==============
+
+Macro areas are the SRAMs' outlines, and the cell areas those of the floorplan (scan flops swapped in).
 The five strips share one width ``w``. Each partition adds a margin of 1.08 um at its east and west core
 edges and 2.16 um at its north and south ones, and the die takes four channels of 8 um and a west column of
 55 um. A die of 1.3:1 then needs a strip width near 193 um, so each partition's core is 190.836 um wide
-(3,534 sites). That gives strips of 193.0 x 62.64 um (slice) and 193.0 x 40.5 um (``u_elig``), and a die
-of 252.3 x 326.4 um with margins of rows east of the strips and north of ``u_slice0`` for the port buffers,
-1.29:1.
+(3,534 sites), and its height is the core area over that width, rounded up to whole rows. The die is
+252.3 x 326.7 um (82,420 um2), 1.29:1, with a margin of rows north of ``u_slice0``.
 
 =========================  ===========
 Row, north to south        Height (um)
 =========================  ===========
-``u_slice0``               62.64
+``u_slice0``               62.37
 channel A                  8
-``u_slice1``               62.64
+``u_slice1``               62.37
 channel above ``u_elig``   8
-``u_elig``                 40.5
+``u_elig``                 41.85
 channel below ``u_elig``   8
-``u_slice2``               62.64
+``u_slice2``               62.37
 channel C                  8
-``u_slice3``               62.64
+``u_slice3``               62.37
 =========================  ===========
 
 Every strip is 193 um wide. The strips stand in the east in the same orientation, and every strip touches
@@ -624,3 +629,13 @@ CI runs the lock, design and bench checks of the sign-off command, the mutants, 
 through global placement, the early check of every level and the floorplan check. ``make signoff``
 rebuilds every level from a clean checkout to GDS and runs the sign-off command and the scripts above.
 What each run measured, and what it did not reach, is in the run records.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``40df14b``. Its last changes came from the layout: the candidate register of
+``cta_elig`` became a recirculating register with its room tests read from registered bases (the clock
+gate's enable missed setup by up to 166 ps after the tree), and the slice's landing register gate takes
+``ct_ready`` alone (``ct_valid`` arrived too late for the gate). From the freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, and the outline of the *Floorplan* section is
+the one the freeze's netlists give.

@@ -16,3 +16,11 @@ cta_elig_backend_5,cta_elig,detailed_route,-319.3,-154715.8,-32.6,13191,14963,,d
 cta_top_3,cta_top,cts,-262.4,-133497.5,-109.3,,,,ab73f6c + working tree,H-tree taps 229.3-240.1 ps SS (spread 10.8) and 149.6-160.2 FF (10.7); own tree 290-384 ps from its tap; partition views are run-time copies of the placed abstracts
 cta_top_4,cta_top,cts repair,-93.0,-11026.0,-29.3,,,,ab73f6c + working tree,scan links by clock net; ingress port buffers as HB4xp67; setup repair stopped after 20 passes on the station select (ct_hungry to ct_data); hold repair at its 10% cap
 cta_top_5,cta_top,global route,,,,open,,,d41d20e + working tree,stopped in extra pass 25 of 30 after 32 min; overflow not cleared; no detailed route
+cta_slice_backend_4a,cta_slice,global_place probe,,,,11007,,,a1532f6 + working tree,SRAM row inset from the east edge and the egress register in a column at its pins; 9522 of the overflow over the SRAMs
+cta_slice_backend_4b,cta_slice,global_place probe,,,,8411,,,a1532f6 + working tree,landing bus on the north edge above its SRAMs; the egress bus still crosses the east half
+cta_slice_backend_4c,cta_slice,global_place probe,,,,219,,,a1532f6 + working tree,landing bus with the returns and the egress bus on the north edge above their SRAMs (kept)
+cta_slice_backend_4d,cta_slice,global_route,-161.2,-67088.2,-29.1,0,,,a1532f6 + working tree,floorplan C; the landing clock gate's enable from ct_valid misses by 161 ps
+cta_slice_backend_4e,cta_slice,global_route,-13.5,-109.9,-17.3,0,,4573.0,a1532f6 + working tree,gate enable ct_ready; chains restitched by leaf (hold buffers 5.92%); repair at global route
+cta_elig_backend_6a,cta_elig,global_route,,,,240,,,40df14b + working tree,SRAMs at the east end without the band blockage; overflow over the first SRAM
+cta_elig_backend_6b,cta_elig,global_route,,,,,,,40df14b + working tree,incremental global route under repair stopped with GRT-0229
+cta_elig_backend_6c,cta_elig,global_route,-57.7,-1412.6,-3.2,0,,,40df14b + working tree,soft blockage over the band; repair on the first routes and a second whole global route

@@ -5,7 +5,8 @@ read_db $build/global_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M5
 
-detailed_route -output_drc $build/reports/route.drc -verbose 1
+# the router's later passes rework a few stubborn tiles for minutes each; what they leave goes to the ECO
+detailed_route -output_drc $build/reports/route.drc -verbose 1 -droute_end_iter 12
 set markers 0
 if {[file exists $build/reports/route.drc]} {
   set source [open $build/reports/route.drc]

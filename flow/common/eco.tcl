@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+repair_design
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]

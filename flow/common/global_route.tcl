@@ -38,9 +38,8 @@ require_no_overflow $congestion
 estimate_parasitics -global_routing
 report_stage global_route_first
 
-# repair on the routes' parasitics: detours cost the tree's slack, and the cells that change are
-# routed again
-global_route -start_incremental
+# repair on the routes' parasitics: detours cost the tree's slack. Incremental global routing under the
+# repair stopped cta_elig with GRT-0229 (an edge usage of 65535), so the whole design is routed again after it.
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 85
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
@@ -50,9 +49,9 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization 85
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 detailed_placement
-file delete $congestion.incremental
-global_route -end_incremental -congestion_report_file $congestion.incremental
-require_no_overflow $congestion.incremental
+file delete $congestion.repaired
+global_route -congestion_report_file $congestion.repaired -congestion_iterations 10 -verbose -allow_congestion
+require_no_overflow $congestion.repaired
 global_connect
 estimate_parasitics -global_routing
 report_stage global_route

@@ -30,6 +30,14 @@ sram_keep_outs $block $srams
 place_taps
 build_power_grid
 
+# the queues west of the last SRAM reach the claim logic through the band above the SRAMs west of them,
+# so global placement keeps that band free of cells for their wires; a hard blockage would fail the taps
+# standing in it
+set band_west [expr {[to_um $block [[[lindex $srams 0] getBBox] xMin]] - $sram_halo}]
+set band_east [expr {[to_um $block [[[lindex $srams end-1] getBBox] xMax]] + $sram_halo}]
+set band_south [expr {[to_um $block [[[lindex $srams 0] getBBox] yMax]] + $sram_halo}]
+create_blockage -region [list $band_west $band_south $band_east $core_north] -soft
+
 # west: configuration and buffer state at the south end, each pipeline's descriptor and decision
 # together above the clock, pipeline 0 at the north as at the top's ingress edge
 set die_north [to_um $block [[$block getDieArea] yMax]]
