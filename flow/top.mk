@@ -9,12 +9,17 @@ TOP_SDC := constraints/cta_top.func.sdc
 # the partitions enter synthesis as their port declarations only, and stay black boxes
 TOP_VERILOG_FILES = $(addprefix $(TOP_RTL_DIR)/,cta_pkg.sv cta_sync.sv cta_reset_sync.sv cta_clock_gate.sv cta_top.sv) \
 	$(wildcard $(TOP_RTL_DIR)/top_*.sv) $(TOP_BUILD)/ports/cta_slice.sv $(TOP_BUILD)/ports/cta_elig.sv
-# the partitions' final views once their back end has written them, else the placed abstracts
-top_view = $(firstword $(wildcard $(addprefix $(1)/$(2),$(3))) $(1)/$(2)$(4))
-TOP_PARTITION_LEFS = $(call top_view,$(TOP_SLICE_ABSTRACT),cta_slice,_final.lef,.lef) \
-	$(call top_view,$(TOP_ELIG_ABSTRACT),cta_elig,_final.lef,.lef)
-TOP_PARTITION_LIBS = $(call top_view,$(TOP_SLICE_ABSTRACT),cta_slice,_final_ss.lib _final_slow.lib,_ss.lib) \
-	$(call top_view,$(TOP_ELIG_ABSTRACT),cta_elig,_final_ss.lib _final_slow.lib,_ss.lib)
+# The partitions' final views once their back end has written them. Until then the placed abstracts stand
+# in, with run-time copies of their timing views that carry a partition's own tree (placed_view.py).
+top_final_lef = $(wildcard $(1)/$(2)_final.lef)
+top_final_lib = $(firstword $(wildcard $(addprefix $(1)/$(2)_final_,$(3).lib $(4).lib)))
+top_lef = $(firstword $(call top_final_lef,$(1),$(2)) $(1)/$(2).lef)
+top_lib = $(firstword $(call top_final_lib,$(1),$(2),$(3),$(4)) $(TOP_BUILD)/placed_views/$(2)_$(3).lib)
+TOP_PARTITION_LEFS = $(call top_lef,$(TOP_SLICE_ABSTRACT),cta_slice) $(call top_lef,$(TOP_ELIG_ABSTRACT),cta_elig)
+TOP_PARTITION_LIBS = $(call top_lib,$(TOP_SLICE_ABSTRACT),cta_slice,ss,slow) \
+	$(call top_lib,$(TOP_ELIG_ABSTRACT),cta_elig,ss,slow)
+TOP_PARTITION_TIMING = $(TOP_PARTITION_LIBS) $(call top_lib,$(TOP_SLICE_ABSTRACT),cta_slice,ff,fast) \
+	$(call top_lib,$(TOP_ELIG_ABSTRACT),cta_elig,ff,fast)
 TOP_SLICE_GDS ?= build/flow/cta_slice/final.gds
 TOP_ELIG_GDS ?= build/flow/cta_elig/final.gds
 TOP_PARTITION_GDS = $(TOP_SLICE_GDS) $(TOP_ELIG_GDS)
@@ -31,7 +36,7 @@ TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC
 	openroad -no_init -exit -threads $(TOP_THREADS)
 
 .PHONY: top-synth top-floorplan top-place top-congestion top-cts top-global-route top-route top-timing top-gds \
-	top-picture top top-early top-clean top-force
+	top-picture top-gds-partial top top-early top-clean top-force
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
@@ -41,8 +46,18 @@ top-global-route: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/final.odb
 top-timing: $(TOP_TIMING_REPORTS)
 top-gds: $(TOP_BUILD)/final.gds
+top-gds-partial: $(TOP_BUILD)/final_partial.gds $(TOP_BUILD)/final_partial.png
 top-picture: $(TOP_BUILD)/final.png
 top: top-timing top-gds top-picture
+
+# run-time copies of the placed timing views
+$(TOP_BUILD)/placed_views/cta_slice_%.lib: $(TOP_SLICE_ABSTRACT)/cta_slice_%.lib $(TOP_FLOW)/placed_view.py
+	mkdir -p $(@D)
+	python3 $(TOP_FLOW)/placed_view.py --corner $* $< $@
+
+$(TOP_BUILD)/placed_views/cta_elig_%.lib: $(TOP_ELIG_ABSTRACT)/cta_elig_%.lib $(TOP_FLOW)/placed_view.py
+	mkdir -p $(@D)
+	python3 $(TOP_FLOW)/placed_view.py --corner $* $< $@
 
 # synthesis
 $(TOP_BUILD)/ports/%.sv: $(TOP_RTL_DIR)/%.sv
@@ -80,7 +95,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/sum/floorplan
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log $(TOP_FLOW)/floorplan.tcl > $(TOP_BUILD)/logs/2_floorplan.out 2>&1
 
 # global placement
-TOP_GLOBAL_PLACE_INPUTS = $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_PARTITION_LIBS) $(TOP_FLOW)/load.tcl \
+TOP_GLOBAL_PLACE_INPUTS = $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_PARTITION_TIMING) $(TOP_FLOW)/load.tcl \
 	$(TOP_FLOW)/global_place.tcl
 
 $(TOP_BUILD)/sum/global_place: $(TOP_GLOBAL_PLACE_INPUTS) top-force
@@ -90,7 +105,7 @@ $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/sum/global_place
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_1_global_place.log $(TOP_FLOW)/global_place.tcl > $(TOP_BUILD)/logs/3_1_global_place.out 2>&1
 
 # port buffers, electrical and timing repair, legal placement
-TOP_PLACE_INPUTS = $(TOP_BUILD)/3_1_global_place.odb $(TOP_SDC) $(TOP_PARTITION_LIBS) $(TOP_FLOW)/load.tcl \
+TOP_PLACE_INPUTS = $(TOP_BUILD)/3_1_global_place.odb $(TOP_SDC) $(TOP_PARTITION_TIMING) $(TOP_FLOW)/load.tcl \
 	$(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl
 
 $(TOP_BUILD)/sum/place: $(TOP_PLACE_INPUTS) top-force
@@ -110,8 +125,8 @@ $(TOP_BUILD)/3_congestion.rpt: $(TOP_BUILD)/sum/congestion
 	sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/3_congestion.log >> $@
 
 # H-tree and the top's own trees, then padding and repair with the tree built
-TOP_CTS_INPUTS = $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_PARTITION_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/htree.tcl \
-	$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/clock_report.tcl
+TOP_CTS_INPUTS = $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_PARTITION_TIMING) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/htree.tcl \
+	$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/returns.tcl $(TOP_FLOW)/clock_report.tcl
 
 $(TOP_BUILD)/sum/cts: $(TOP_CTS_INPUTS) top-force
 	@$(call top_sum,$(TOP_CTS_INPUTS))
@@ -121,16 +136,26 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/sum/cts
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_2_post_cts.log $(TOP_FLOW)/post_cts.tcl > $(TOP_BUILD)/logs/4_2_post_cts.out 2>&1
 
 # global route and repair on its estimate
-TOP_GRT_INPUTS = $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl
+TOP_GRT_INPUTS = $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_PARTITION_TIMING) $(TOP_FLOW)/load.tcl \
+	$(TOP_FLOW)/overflow.tcl $(TOP_FLOW)/returns.tcl $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/picture.py
 
 $(TOP_BUILD)/sum/global_route: $(TOP_GRT_INPUTS) top-force
 	@$(call top_sum,$(TOP_GRT_INPUTS))
 
+# The router's layer tables go into the overflow report. A database whose table still shows
+# overflow is set aside, so that detailed routing never starts from it.
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/sum/global_route
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_FLOW)/global_route.tcl > $(TOP_BUILD)/logs/5_1_grt.out 2>&1
+	rm -f $@ $(TOP_BUILD)/5_1_grt_overflow.odb $(TOP_BUILD)/reports/5_1_overflow.rpt
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log $(TOP_FLOW)/global_route.tcl > $(TOP_BUILD)/logs/5_1_grt.out 2>&1; \
+	status=$$?; \
+	sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/5_1_grt.log >> $(TOP_BUILD)/reports/5_1_overflow.rpt; \
+	overflow=$$(sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/5_1_grt.log | awk '/^Total/ {last = $$NF} END {print last}'); \
+	cat $(TOP_BUILD)/reports/5_1_overflow.rpt; \
+	if [ $$status -eq 0 ] && [ "$$overflow" != "0" ]; then mv $@ $(TOP_BUILD)/5_1_grt_overflow.odb; status=1; fi; \
+	exit $$status
 
 # detailed route, fill and the final database, DEF and netlist
-TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_1_grt.odb $(TOP_PARTITION_LIBS) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/detail_route.tcl
 
 $(TOP_BUILD)/sum/route: $(TOP_ROUTE_INPUTS) top-force
 	@$(call top_sum,$(TOP_ROUTE_INPUTS))
@@ -155,14 +180,26 @@ $(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $@ --lef-files $(abspath $(TOP_KLAYOUT_LEFS)) --reference-dir $(abspath $(TOP_BUILD))
 
+# def2stream.py writes the GDS; the name keeps its .gds, which tells klayout the format
+top_stream = cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='$(1)' klayout -zz -rd design_name=cta_top -rd in_def=final.def \
+	-rd in_files="$(TOP_CELL_GDS) $(abspath $(2))" -rd seal_file="" -rd out_file=$(basename $(notdir $(3))).part.gds \
+	-rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/$(notdir $(3)).log 2>&1 \
+	|| { tail -20 logs/$(notdir $(3)).log; exit 1; }; mv $(basename $(notdir $(3))).part.gds $(notdir $(3))
+
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_PARTITION_GDS)
-	cd $(TOP_BUILD) && klayout -zz -rd design_name=cta_top -rd in_def=final.def \
-		-rd in_files="$(TOP_CELL_GDS) $(abspath $(TOP_PARTITION_GDS))" -rd seal_file="" -rd out_file=final.gds \
-		-rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1
+	$(call top_stream,,$(TOP_PARTITION_GDS),$@)
+
+# The same merge with the partition layouts that exist so far, the others left as empty cells. It tries the
+# stage before the partitions' back end has finished, and is never the hand-off GDS.
+TOP_GDS_PRESENT = $(wildcard $(TOP_PARTITION_GDS))
+TOP_GDS_ABSENT = $(subst $(eval) ,|,$(strip $(if $(wildcard $(TOP_SLICE_GDS)),,cta_slice) $(if $(wildcard $(TOP_ELIG_GDS)),,cta_elig)))
+
+$(TOP_BUILD)/final_partial.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_GDS_PRESENT)
+	$(call top_stream,$(if $(TOP_GDS_ABSENT),^($(TOP_GDS_ABSENT))$$),$(TOP_GDS_PRESENT),$@)
 
 # picture of the routed top for the README
-$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.gds $(TOP_FLOW)/final_picture.py
-	klayout -zz -r $(TOP_FLOW)/final_picture.py -rd gds=$(TOP_BUILD)/final.gds -rd image=$@ > $(TOP_BUILD)/logs/6_picture.log 2>&1
+$(TOP_BUILD)/final%png: $(TOP_BUILD)/final%gds $(TOP_FLOW)/final_picture.py
+	klayout -zz -r $(TOP_FLOW)/final_picture.py -rd gds=$< -rd image=$@ > $(TOP_BUILD)/logs/$(notdir $@).log 2>&1
 
 # constraints and taps before routing
 top-early: $(TOP_BUILD)/3_place.odb

@@ -24,3 +24,7 @@ cta_slice_backend_4e,cta_slice,global_route,-13.5,-109.9,-17.3,0,,4573.0,a1532f6
 cta_elig_backend_6a,cta_elig,global_route,,,,240,,,40df14b + working tree,SRAMs at the east end without the band blockage; overflow over the first SRAM
 cta_elig_backend_6b,cta_elig,global_route,,,,,,,40df14b + working tree,incremental global route under repair stopped with GRT-0229
 cta_elig_backend_6c,cta_elig,global_route,-57.7,-1412.6,-3.2,0,,,40df14b + working tree,soft blockage over the band; repair on the first routes and a second whole global route
+cta_top_6,cta_top,global route,-45.9,-284.6,-11.5,534,,7217.6,a1532f6 + working tree,copied placed views with run-time tree copies (placed_view.py); hold repair at its cap (4367 HB4xp67); 10 capped passes in 653 s; overflow over u_slice0 and the north margin from the buffer returns' port buffers
+cta_top_7,cta_top,global route,-125.5,-1347.0,10.0,500,,7465.1,a1532f6 + working tree,return port buffers in their slices' channels; buffers at partition outputs (placed WNS -165.5 to -67.9); chains stitched again by leaf after the tree; a hold buffer on ig3_cell_valid broke the slot-gate enables
+cta_top_8,cta_top,global route,-14.2,-36.8,10.0,0,,7467.3,a1532f6 + working tree,timing after the tree; every return cell in line with its slice pin; M7 reserve 0.15; 0 overflow after 10+10 passes (783 s); -74.9 ps after repair at global route; the whole route after repair stopped at 35 min
+cta_top_9,cta_top,detailed route,,,,0,,,a1532f6 + working tree,trial on run 8's route before repair; pin access 19 min on 2 threads; first pass at 10% after 19.5 min; stopped

@@ -22,4 +22,5 @@ detailed_placement
 check_placement -verbose
 elapsed "own trees"
 
+connect_supplies
 write_db $build/4_1_cts.odb

@@ -1,12 +1,13 @@
 source $::env(TOP_FLOW)/load.tcl
 read_db $build/5_1_grt.odb
 read_guides $build/5_1_route.guide
+read_timing ss
 elapsed "loaded"
 
-# the thread count is the session's own (-threads)
+# the thread count is the session's own (-threads); the layers come from set_routing_layers
 set_routing_layers -signal M2-M7 -clock M6-M7
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
+file mkdir $build/reports
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 30 -verbose 1
 elapsed "detailed route"
 write_db $build/5_2_route.odb
 

@@ -1,4 +1,6 @@
 source $::env(TOP_FLOW)/load.tcl
+source $::env(TOP_FLOW)/overflow.tcl
+source $::env(TOP_FLOW)/returns.tcl
 read_db $build/4_cts.odb
 read_timing {ss ff}
 set_top_rc
@@ -13,11 +15,22 @@ connect_supplies
 # M1 to M7 over the column and channels, M6 and M7 over the partitions. The clock nets that drive no
 # register, the H-tree and the upper levels of the top's own tree, use M6 and M7 only.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M6 0.25
+# M7 keeps less in reserve: over the partitions it holds the buffer interface's straight runs and no cell
+# pins, and 0.25 with the straps left the 1,635 returns over u_slice0 at 86% of what was left.
+set_global_routing_layer_adjustment M7 0.15
 file mkdir $build/reports
-global_route -guide_file $build/5_1_route.guide -congestion_iterations 30 -verbose \
-  -congestion_report_file $build/reports/5_1_congestion_markers.rpt
+
+# The router's extra passes are capped, so that a congested top ends with its overflow reported instead of
+# running on. The markers are the two-dimensional overflow before layer assignment, which can leave a
+# marker where the layer table shows none. The layer table decides (see top.mk): a database whose last
+# table shows overflow is set aside, and detailed routing never starts from it.
+set markers $build/reports/5_1_congestion_markers.rpt
+file delete $markers
+global_route -guide_file $build/5_1_route.guide -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $markers
 elapsed "global route"
+report_overflow $markers $build/reports/5_1_overflow.rpt
 
 estimate_parasitics -global_routing
 report_summary $build/reports/5_1_grt_before_repair.rpt
@@ -26,12 +39,18 @@ report_summary $build/reports/5_1_grt_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 20
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -allow_setup_violations
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+align_slice_returns [ord::get_db_block]
 detailed_placement
 connect_supplies
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
+set markers $build/reports/5_1_congestion_incremental.rpt
+file delete $markers
+global_route -end_incremental -congestion_report_file $markers
 elapsed "repair"
+report_overflow $markers $build/reports/5_1_overflow_incremental.rpt
 
+write_guides $build/5_1_route.guide
 write_db $build/5_1_grt.odb
 
 estimate_parasitics -global_routing

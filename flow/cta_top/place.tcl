@@ -16,6 +16,68 @@ stitch_top_chains $block
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
+# The port buffers of u_slice1 to u_slice3 stand in the channel above their slice, beside the slice's pin,
+# so that each buffer return and request runs straight down from the north edge on M7. Left in the north
+# margin, their 1,635 buffers spread sideways and the wires jogged on M6 over u_slice0, where global
+# route overflowed. Repeaters that global placement put between such a port buffer and its slice go
+# first, so that the buffer meets the pin; electrical repair buffers the wires again along their line.
+proc slice_pin_behind {port_buffer input slice} {
+  set repeaters {}
+  set far_side [$port_buffer findITerm [expr {$input ? "Y" : "A"}]]
+  if {$far_side eq "NULL" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+    return [list NULL {}]
+  }
+  set net [$far_side getNet]
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $port_buffer} continue
+      if {[$iterm getInst] eq $slice} {
+        return [list $iterm $repeaters]
+      }
+      if {$input == [$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [llength [$net getITerms]] > 2} {
+        return [list NULL {}]
+      }
+      lappend repeaters $inst
+      set next [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+    }
+    set net $next
+  }
+  return [list NULL {}]
+}
+
+set slice_ports {}
+set repeaters {}
+foreach n {1 2 3} {
+  set slice [$block findInst u_slice$n]
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^bf${n}_(rd|req)_" [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      lassign [slice_pin_behind [$iterm getInst] $input $slice] pin between
+      if {$pin eq "NULL"} continue
+      lappend slice_ports [list [$iterm getInst] $input $slice]
+      lappend repeaters {*}[lmap inst $between {$inst getName}]
+    }
+  }
+}
+if {[llength $repeaters]} {
+  remove_buffers {*}$repeaters
+}
+set moved 0
+foreach entry $slice_ports {
+  lassign $entry buffer input slice
+  lassign [slice_pin_behind $buffer $input $slice] pin
+  if {$pin eq "NULL"} continue
+  set box [$pin getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$slice getBBox] yMax] + [ord::microns_to_dbu 1.0]}]
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "port buffers moved to the channels above their slices: $moved, [llength $repeaters] repeaters between them removed"
+
 # buffer_ports leaves scan_en alone under case analysis. The enable is then freed for the rest of the
 # flow, so that its tree is built and the shift paths get hold repair.
 set scan_enable_box [[$block findBTerm scan_en] getBBox]
@@ -23,8 +85,63 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_enab
   -location [list [ord::dbu_to_microns [$scan_enable_box xMin]] 1.0]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# Each partition output that runs into the top's logic gets a buffer just outside its pin, so that the
+# partition's driver sees one gate and no wire, and the buffer drives the route. Global placement puts the
+# first load wherever its own loads pull it, 180 um up the column for a station's ct_hungry. The buffers
+# are held in place and against removal by repair. Outputs that meet a port buffer edge to edge are left.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc feeds_port_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set outside 1.0
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set left [ord::dbu_to_microns [$box xMin]]
+  set right [ord::dbu_to_microns [$box xMax]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [feeds_port_buffer $net]} continue
+    lassign [pin_centre $iterm] x y
+    if {abs($x - $left) < 0.5} {
+      set x [expr {$left - $outside}]
+    } elseif {abs($x - $right) < 0.5} {
+      set x [expr {$right + $outside}]
+    } elseif {abs($y - $top) < 0.5} {
+      set y [expr {$top + $outside}]
+    } else {
+      set y [expr {$bottom - $outside}]
+    }
+    set name "[$inst getName]_[regsub -all {[\[\]]} [[$iterm getMTerm] getName] _]out"
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [$net getName] -location [list $x $y] -buffer_name $name
+    lappend pin_buffers {*}[get_cells $name*]
+  }
+}
+set_dont_touch $pin_buffers
+puts "partition outputs buffered at their pins: [llength $pin_buffers]"
 repair_design
 detailed_placement -max_displacement {200 80}
+foreach cell $pin_buffers {
+  [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus FIRM
+}
 improve_placement
 check_placement -verbose
 elapsed "port buffers and electrical repair"
@@ -36,6 +153,7 @@ detailed_placement -max_displacement {200 80}
 check_placement -verbose
 elapsed "timing repair"
 
+connect_supplies
 write_db $build/3_place.odb
 write_def $build/3_place.def
 

@@ -24,6 +24,10 @@ set htree_insts [lmap inst [$block getInsts] {
 file mkdir $build/reports
 report_taps $build/reports/4_cts_taps_built.rpt {ss ff}
 
+source $::env(TOP_FLOW)/chains.tcl
+restitch_by_leaf $block {20 21 22 23}
+estimate_parasitics -placement
+
 # The top's own tree is padded at its root into the window of 270 to 350 ps below its tap. The aim sits
 # below the middle, because routed wires add to it.
 set target 300.0
@@ -65,12 +69,13 @@ report_checks -path_delay min -group_path_count 20000 -endpoint_path_count 1 -sl
   > $build/reports/4_cts_hold_endpoints.rpt
 
 # The ingress cells enter at the mean clock arrival with no minimum delay, and 5% of a 540 ps clock path
-# on either side leaves the FIFO slots about 50 ps short of hold. Each cell input's port buffer becomes a
-# delay cell, one for its four slots, in place of a hold buffer at every slot.
+# on either side leaves the FIFO slots about 50 ps short of hold. Each data and sideband input's port
+# buffer becomes a delay cell, one for its four slots, in place of a hold buffer at every slot. The valid
+# bit is left out: it enables the slot gates, whose clock comes 240 ps ahead of the registers'.
 set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set delayed 0
 foreach bterm [$block getBTerms] {
-  if {![string match ig*_cell_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  if {![regexp {^ig\d_cell_(data|sb)\[} [$bterm getName]]} continue
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
@@ -85,11 +90,17 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 20
 elapsed "setup repair"
-# hold buffers stay within a tenth of the cells, as the clock plan allows; what is left is reported
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -allow_setup_violations} message]} {
+# The RVT delay cells join the hold repair. The platform's list bars them with the other *xp* cells, and
+# one of them stands in for two or three buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+# Hold buffers stay within a tenth of the cells, as the clock plan allows, and take no setup slack. A hold
+# buffer on a valid input once delayed the slot gates' enables by 160 ps.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
 }
 elapsed "hold repair"
+source $::env(TOP_FLOW)/returns.tcl
+align_slice_returns $block
 detailed_placement
 check_placement -verbose
 connect_supplies
