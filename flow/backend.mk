@@ -22,7 +22,7 @@ $(1)_BACKEND_RUN = mkdir -p $$($(1)_BACKEND) && cd $$($(1)_BACKEND) && env LEVEL
   PROJECT_ROOT=$(BACKEND_ROOT) PARTITION_THREADS=$(BACKEND_THREADS) DONT_USE="$(BACKEND_DONT_USE)" \
   $(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/run_stage.py
 
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final $(1)-report $(1)-gds $(1)-final-views $(1)-backend
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final $(1)-report $(1)-gds $(1)-final-views $(1)-picture $(1)-backend
 $(1)-cts: $$($(1)_BACKEND)/cts.odb
 $(1)-global-route: $$($(1)_BACKEND)/global_route.odb
 $(1)-route: $$($(1)_BACKEND)/route.odb
@@ -30,6 +30,7 @@ $(1)-eco: $$($(1)_BACKEND)/eco.odb
 $(1)-final: $$($(1)_BACKEND)/final.odb
 $(1)-report: $$($(1)_BACKEND)/reports/final_func.clock $$($(1)_BACKEND)/reports/final_shift.clock
 $(1)-gds: $$($(1)_BACKEND)/final.gds
+$(1)-picture: $$($(1)_BACKEND)/final.png
 $(1)-final-views: $$($(1)_BACKEND)/abstract/$(1)_final_ss.lib $$($(1)_BACKEND)/abstract/$(1)_final_tt.lib \
   $$($(1)_BACKEND)/abstract/$(1)_final_ff.lib \
   $$($(1)_BACKEND)/abstract/$(1)_final.lef
@@ -94,6 +95,10 @@ $$($(1)_BACKEND)/final.gds: $$($(1)_BACKEND)/final.def
 	  -rd in_files="$(BACKEND_CELL_GDS)" -rd seal_file= -rd out_file=final.part.gds -rd tech_file=final.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	mv $$($(1)_BACKEND)/final.part.gds $$@
+
+# the routed layout as a picture
+$$($(1)_BACKEND)/final.png: $$($(1)_BACKEND)/final.gds $(BACKEND_ROOT)/flow/common/picture.py
+	klayout -zz -r $(BACKEND_ROOT)/flow/common/picture.py -rd gds=$$< -rd image=$$@ > $$($(1)_BACKEND)/logs/picture.log 2>&1
 
 # abstract and timing views of the routed partition, each in a session of its own
 $$($(1)_BACKEND)/abstract/$(1)_final_%.lib: $$($(1)_BACKEND)/final.odb $$($(1)_BACKEND)/final.spef \

@@ -81,8 +81,27 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 puts "eco: $touched nets changed"
-if {$touched > 0} {
-  detailed_route -output_drc $build/reports/eco.drc -verbose 1
+
+# the nets of the markers that the detailed router left are routed again with the changed ones
+set marked {}
+if {[file exists $build/reports/route.drc]} {
+  set source [open $build/reports/route.drc]
+  foreach {- name} [regexp -all -inline -line {net:(\S+)} [read $source]] {
+    lappend marked $name
+  }
+  close $source
+}
+set rerouted 0
+foreach name [lsort -unique $marked] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets of the router's markers routed again"
+if {$touched + $rerouted > 0} {
+  detailed_route -output_drc $build/reports/eco.drc -verbose 1 -droute_end_iter 12
 }
 set fillers {}
 foreach name {FILLER FILLERxp5} {
