@@ -19,6 +19,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# the top carries the egress bus and the requests over the strips, and fans the station handshake out
+set_load 40 [get_ports {eg_valid eg_data[*] eg_sb[*] bf_req_valid bf_req_port[*]}]
+set_load 20 [get_ports {ct_ready ct_hungry[*]}]
 
 set outside [at_mean_arrival clk]
 

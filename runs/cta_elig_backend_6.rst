@@ -41,3 +41,23 @@ The placement probe of the east-SRAM floorplan (global route of the placed datab
 0.15) found no overflow with the netlist before the claim-stage rework as well. After the tree, without
 the soft blockage, global routing left 240 overflows over the first SRAM, where the three eastern queues'
 wires cross; the blockage removed them.
+
+Detailed routing (4 threads) was stopped in its third pass, 68 minutes in. Its first pass left 23,697
+markers and its second 20,998, against 11,866 and 1,919 for the slice at the same points:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 23697.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing      162    739      0   1317      0    798      0     88
+   Short                0   2994    111    903     22    864     26     78
+   eolKeepOut           0   6264      0   1548      0   1768      0    180
+
+Diagnosis. With the SRAMs, their pin gaps and the band kept free, the claim logic and the per-port state
+have about 130 x 37.5 um, and the cells after repair fill about two thirds of it, against about half in
+the slice's band. The markers are mostly at pin access on M1 and M2 (spacing, end-of-line keep-outs and
+shorts), where the cells stand too close for the router's access points. The global router, which sees
+tracks and not access points, reported no overflow. The next run keeps cells out of less of the strip
+and spreads them: the band above the eastern queues only, a lower placement density with padding on the
+wide cells, or routability-driven placement. ``cta_elig`` has no routed layout in this session, so neither
+its GDS, its final views nor its sign-off run exist.
