@@ -101,7 +101,7 @@ foreach name [lsort -unique $marked] {
 }
 puts "eco: $rerouted nets of the router's markers routed again"
 if {$touched + $rerouted > 0} {
-  detailed_route -output_drc $build/reports/eco.drc -verbose 1 -droute_end_iter 12
+  detailed_route -output_drc $build/reports/eco.drc -verbose 1 -droute_end_iter 6
 }
 set fillers {}
 foreach name {FILLER FILLERxp5} {

@@ -6,20 +6,22 @@ port or go to the shared buffer, and four egress slices merge both kinds of traf
 in decision order. The block is a top level, `cta_top`, with two hardened partitions: the egress slice `cta_slice`,
 placed four times with nine 128 x 64 SRAMs each, and the eligibility partition `cta_elig` with four 64 x 64 SRAMs.
 
-**Status: not signed off.** The design is at its trial netlist: RTL, testbench, protocol models and the flow
-through placement at every level are in place, and every level has its clock tree; routing and the whole sign-off run
-are the next work.
-Figures below name the commit or run that made them.
+**Status: not signed off.** RTL is frozen at commit `40df14b`. This session's work re-floorplanned both
+partitions, whose global routes now finish without overflow. The slice is routed to GDS, with the results
+below. `cta_elig`'s detailed routing did not converge at pin access and was stopped. The top was globally
+routed without overflow on the earlier placed views of the partitions. No level has been through a whole
+`signoff run` yet. Figures below name the commit or run that made them.
 
-![Placed cta_top](doc/images/cta_top_placed.png)
+![Routed cta_slice](doc/images/cta_slice_routed.png)
 
-The placed top (run `cta_top_2c`): the four slices and `u_elig` (blue) stacked against the east edge, and the west
-column's global-route usage from green (low) to red (high). Drawn by `flow/cta_top/picture.py`.
+The routed slice (`cta_slice_backend_5`): the nine merge-buffer SRAMs in one row along the south edge, the landing,
+return and egress buses entering and leaving at the north edge above their SRAMs, the control and station
+handshake at the west edge. Drawn by `flow/common/picture.py` from the slice's GDS.
 
 ## Targets and measured results
 
-Figures are from the runs named, on commit `d41d20e` (bench, mutants, coverage, from the CI script) and on the flow runs recorded
-in `runs/` (placement). Nothing below is signed off: no level has been through a whole `signoff run` yet.
+Bench, coverage and mutant figures are from the CI script on commit `b740e6e`; layout figures from the runs
+named, recorded in `runs/`. Nothing below is signed off.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -29,21 +31,21 @@ in `runs/` (placement). Nothing below is signed off: no level has been through a
 | Decision latency | 6 cycles | 5 | bench `latency` | met |
 | Cut-through latency | 8 cycles | 6 | bench `latency` | met |
 | Bench runs passing | all 12 | 12 at every level | `signoff --only bench` | met |
-| Coverage, lines and branches | 90% | 100% and 99.7% | `signoff --only coverage` | met |
-| Mutants, all and control | 26 of 30, 14 of 20 | 26 and 17 (default draw; 22 of 30 with `--seed 2`) | `signoff --only mutants` | met |
-| Placed setup at SS, 937.5 MHz, 5% OCV | -53 ps (this stage) | slice +27.5, cta_elig -51.6, top +19.6 ps | placement runs | met for this stage |
-| Setup and hold, routed, SS and FF | 0 ps | not reached | | open |
-| Outline near 1.3:1 | 1.3:1 | 252.3 x 326.4 um, 1.29:1 | `cta_top_1` | met |
-| Partition utilization | 56% | 56% at synthesis, 60.6% and 61.3% placed | placement runs | met at the outline |
-| Channels between partitions | 10 um | 8 um | `cta_top_1` | met |
-| SLVT share | 32% of cells | slice 16.3 to 18.6%, cta_elig 14.4% | `scripts/vt_share.py` | met so far |
-| Tap arrival spread | 20 ps | 11.1 ps SS, 10.9 ps FF (placement parasitics) | `cta_top_3` | met before routing |
-| Insertion to a tap | 245 ps | 240.4 ps SS | `cta_top_3` | met before routing |
-| Insertion, whole | 595 ps | not measured flat | | open |
-| Skew across the hierarchy | 100 ps | not measured flat | | open |
-| Hold buffers | 10% of cell area | slice 11.1% after the tree | `cta_slice_backend_1` | open |
+| Coverage, lines and branches | 90% | 99.8% and 99.4% (two points of the queue bypass uncovered) | `signoff --only coverage` | met |
+| Mutants, all and control | 26 of 30, 14 of 20 | 25 of 30 after the claim-stage rework changed the draw | `signoff --only mutants` | open |
+| Global route without overflow | 0 | slice 0, cta_elig 0, top 0 (placed views) | `cta_slice_backend_4e`, `cta_elig_backend_6c`, `cta_top_8` | met at this stage |
+| Setup and hold, routed slice, SS and FF | 0 ps | not reached | `cta_slice_backend_5` | open |
+| Router markers, slice | 0 | not reached | `cta_slice_backend_5` | open |
+| Setup and hold, cta_elig and top | 0 ps | cta_elig -57.7 ps SS at global route; top -14.2 ps SS after the tree | `cta_elig_backend_6c`, `cta_top_8` | open, not routed |
+| Outline near 1.3:1 | 1.3:1 | strips 193.0 x 62.37 um and 193.0 x 41.85 um from the freeze's netlists; die 252.3 x 326.7 um, 1.29:1 | specification, *Floorplan* | met on paper |
+| Partition utilization | 56% | 55.8% at the floorplan, cells and macros over the core | floorplan logs | met |
+| Channels between partitions | 10 um | 8 um; the strips stop 4.3 um short of the east edge, so `scripts/channel_widths.py` fails | `cta_top_8` | open |
+| SLVT share | 32% of cells | slice 22.7% at synthesis | `scripts/vt_share.py` | met at synthesis |
+| Hold buffers | 10% of cell area | slice 6.05% at global route; top 4.9% plus 3.0% of ingress delay cells | `cta_slice_backend_5`, `cta_top_8` | met at global route |
+| Tap arrival spread | 20 ps | 11.1 ps SS, 10.9 ps FF (placement parasitics) | `cta_top_3` | not measured flat |
+| Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | not measured on routed levels | | open |
 | Static IR drop | 1% per level | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| DRC, LVS | clean | not run | | open |
 
 ## Using the repository
 
@@ -57,6 +59,8 @@ Other targets:
 |---|---|
 | `make model` | the Murphi models of the claim stage and the message protocol (needs Debian's `rumur`; outside CI) |
 | `make cta_slice`, `make cta_elig` | a partition through synthesis, floorplan, placement and its timing views |
+| `make cta_slice-backend`, `make cta_elig-backend` | a partition's tree, global route (stops on overflow), detailed route, ECO, final views, timing reports and GDS |
+| `make signoff` | every level to GDS, the sign-off command on each, then the project's checks (`scripts/signoff.sh`) |
 | `make top-place` | the top through placement, with the partitions' abstracts |
 | `make ci-flow` | the slice through global placement, with the floorplan and scan check |
 | `python3 model/gen_cases.py` | regenerates the directed decision cases in `tests/cases/` |
@@ -71,7 +75,7 @@ and Rumur for `make model`. Only `signoff run` giving SIGNOFF PASS counts as sig
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM simulation models |
-| `tb/` | the self-checking top-level testbench (eleven runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/`, `tests/` | the Python reference model, its tests, the directed cases and the project checks' fault tests |
 | `murphi/` | the protocol models |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
@@ -83,30 +87,33 @@ and Rumur for `make model`. Only `signoff run` giving SIGNOFF PASS counts as sig
 
 ## Open items
 
-The trial netlist is complete. The physical flow is past the clock tree at every level, with routing started and
-stopped on overflow in the partitions; what stands open is listed here and in `signoff/pending`.
+Every item stands here and, where the sign-off command judges it, in `signoff/pending`.
 
 - **Cell rate.** The workload run measures 3.831 cells per cycle against the limit of 4.0. The specification's
   rate admission lets a slice stream at most 19 units of 25 Gb/s (475 Gb/s), which caps four slices at 3.958
   cells per cycle, and a slice's rate comes back only after the last cell's arrive notice. The limit asks for
   the full 480 Gb/s per slice, which no mix of port speeds reaches under that rule.
-- **Slice routing.** The slice's first global route after the tree overflows by 6,596, three quarters of it
-  horizontal on M2 and M4 under the egress and landing buses, and reads -552 ps at SS with global-route
-  parasitics (`runs/cta_slice_backend_2.rst`). The egress register's placement and the density by the east
-  edge are the next fix; detailed routing waits for it.
-- **cta_elig after the tree.** The candidate registers' clock gates take the whole claim decision as their
-  enable, and the tree's balancing of gated branches costs about 170 ps on that check (-166 ps,
-  `runs/cta_elig_backend_1.rst`). The enable needs to leave the claim path in the RTL.
-- **Top after the tree.** Repair with the tree built reads -93 ps of setup at SS on the broadcast stations'
-  select (``ct_hungry`` from the slice through the rotation and a five-level select into ``ct_data``) and
-  -29.3 ps of hold with hold repair at its 10% cap (`runs/cta_top_4.rst`).
-- **Hold buffers.** The slice's first hold repair used 11.1% of cell area, over the 10% target, most of it on
-  ports whose minimum input delay is 0 against the mean clock arrival.
-- **Not yet run.** Routing and GDS of every level, the whole sign-off run, flat timing across the levels, the
-  insertion and skew report of the flat tree, static IR drop, DRC and LVS.
+- **Mutants.** The claim-stage rework changed the draw, and 25 of 30 are caught (the bar is 26). Survivors are
+  in `elig_port` (`touched`, `count_many`), `elig_order` (`same_slice`), the slice's return FIFO (a sideband
+  bit) and a queue SRAM's read enable held on, which looks equivalent at the pins but is not proved so.
+- **cta_elig routing.** Global routing finishes without overflow, but the detailed router left 20,998 markers
+  after its second pass, at pin access on M1 and M2, where the claim logic fills about two thirds of the 130 um
+  of the strip west of the SRAMs (`runs/cta_elig_backend_6.rst`). The next run spreads the cells (band blocked
+  above the eastern queues only, lower density, padding). Without a routed layout there are no final views of
+  `cta_elig`, so the top cannot be assembled.
+- **Top.** Global route without overflow after the tree (run `cta_top_8`) used the first placed views, with the
+  slice's buses still on its west and east edges; the slice's pins have moved to its north edge since, and the
+  top's pins and egress wiring must follow. Setup is -14.2 ps at SS after the tree and -74.9 ps on the station
+  selects at global route. The top's own tree lies at 249 to 398 ps against the window of 270 to 350 ps, the
+  strips stop 4.3 um short of the east edge, and the H-tree's nets carry their buffers' names, which the SPEF
+  reader of the flat timing takes for pins. Detailed routing of the top was tried and stopped.
+- **Synchronizer in a chain.** `top_ahb_slave` ties the reset of `u_acknowledge_sync` high, so its two stages
+  become plain flops and the floorplan swaps them into top chain 24 (not at its end). The interface chapter keeps
+  synchronizer stages out of the chains; the fix is an RTL change after the freeze, with this report as reason.
+- **Not yet run.** The whole `signoff run` of any level, `make signoff` (so its wall time is not recorded), flat
+  timing and the clock report across the routed levels, static IR drop with the M7 source points, DRC and LVS.
 - **Known weaknesses.** The random stress of the slice with store-and-forward mixed in still shows cut-through
   underruns when buffer returns crowd out landing writes; pacing prefetch requests at the port's speed is the
-  candidate rule. Bench random seeds 17 and 20 (not in the sign-off set) fail on a station credit wait. A
-  second draw of mutants (`--seed 2`) catches 22 of 30. The Murphi message model stops at two packets in
-  flight.
-- **RTL freeze** has not been declared.
+  candidate rule. Bench random seeds 17 and 20 (not in the sign-off set) fail on a station credit wait. The
+  Murphi message model stops at two packets in flight. The fault tests of the flat-timing and channel checks use
+  small hand-written netlists, SPEF and DEF under `tests/faults/`.
