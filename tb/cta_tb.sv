@@ -805,8 +805,53 @@ module cta_tb;
     end
 
     collide_table_wait(seq);
+    collide_waiting_charge(seq);
     collide_release_and_decision(seq);
     collide_neighbour_leaves();
+  endtask
+
+  // a candidate waiting for a table entry charges its rate to a later one of its slice from the first cycle on
+  task automatic collide_waiting_charge(inout int seq[PORTS]);
+    cta_packet held[cta_pkg::CT_ENTRIES];
+    cta_packet waiting;
+    cta_packet charged;
+    longint start;
+    set_ig_code(3 * 8 + 6, 3);
+    set_ig_code(0 * 8 + 6, 3);
+
+    // pipeline 3 ahead of pipeline 0
+    while (rotation() != 1) begin
+      cta_packet single;
+      single = env.send(1, 3, 1, 1);
+      env.expect_decision(single, 1, 0, 0);
+      wait_idle(500, "rotation step");
+    end
+
+    // every table entry of slice 2 held, 8 of 19 rate units in use
+    for (int k = 0; k < cta_pkg::CT_ENTRIES; k++) begin
+      held[k] = env.send(k % 4, 16 + k, 4, 4, 1);
+      env.expect_decision(held[k], 1, 0, 0);
+      wait_decided(held[k], 100);
+    end
+    cycles(10);
+
+    // 8 units wait for an entry, and another 8 find only 3 left
+    waiting = env.send(3, 20, 6, 2);
+    env.expect_decision(waiting, 1, 0, 0);
+    cycles(10);
+    if (waiting.decided) begin
+      fail("pipeline 3 decided without a free table entry");
+    end
+    start = now + 3;
+    charged = env.send(0, 21, 6, 2, 0, start);
+    env.expect_decision(charged, 0, 6, seq[21], start + 4);
+    seq[21]++;
+    wait_decided(charged, 100);
+
+    env.release_everything();
+    wait_idle(3000, "waiting charge");
+    set_ig_code(3 * 8 + 6, 1);
+    set_ig_code(0 * 8 + 6, 1);
   endtask
 
   // store-and-forward packets leave on two ports of each slice, then every port of the slice must still be free

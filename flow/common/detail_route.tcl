@@ -15,10 +15,15 @@ if {[file exists $build/reports/route.drc]} {
 }
 puts "route: $markers router violations"
 
-# fill cells in every gap; decaps would meet the wires already drawn
+write_db $build/route_unfilled.odb
+
+# fill cells in every gap, of each flavour, since a gap takes the implant of its neighbours; decaps would
+# meet the wires already drawn
 set fillers {}
-foreach name {FILLER FILLERxp5} {
-  lappend fillers ${name}_ASAP7_75t_[lindex $vts 0]
+foreach vt $vts {
+  foreach name {FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 global_connect

@@ -104,8 +104,10 @@ if {$touched + $rerouted > 0} {
   detailed_route -output_drc $build/reports/eco.drc -verbose 1 -droute_end_iter 6
 }
 set fillers {}
-foreach name {FILLER FILLERxp5} {
-  lappend fillers ${name}_ASAP7_75t_[lindex $vts 0]
+foreach vt $vts {
+  foreach name {FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 global_connect

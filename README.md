@@ -6,21 +6,22 @@ port or go to the shared buffer, and four egress slices merge both kinds of traf
 in decision order. The block is a top level, `cta_top`, with two hardened partitions: the egress slice `cta_slice`,
 placed four times with nine 128 x 64 SRAMs each, and the eligibility partition `cta_elig` with four 64 x 64 SRAMs.
 
-**Status: not signed off.** RTL is frozen at commit `40df14b`. This session's work re-floorplanned both
-partitions, whose global routes now finish without overflow. The slice is routed to GDS, with the results
-below. `cta_elig`'s detailed routing did not converge at pin access and was stopped. The top was globally
-routed without overflow on the earlier placed views of the partitions. No level has been through a whole
-`signoff run` yet. Figures below name the commit or run that made them.
+**Status: not signed off.** RTL is frozen at commit `40df14b`. Both partitions were re-floorplanned, and
+their global routes now finish without overflow. The slice's detailed route converged to 5 markers in ten
+passes but stopped in fill before writing its database, and runs again. `cta_elig`'s detailed routing did
+not converge at pin access and was stopped. The top was globally routed without overflow on the earlier
+placed views of the partitions. No level has a routed database, a GDS or a whole `signoff run` yet. Figures
+below name the commit or run that made them.
 
-![Routed cta_slice](doc/images/cta_slice_routed.png)
+![Placed cta_top](doc/images/cta_top_placed.png)
 
-The routed slice (`cta_slice_backend_5`): the nine merge-buffer SRAMs in one row along the south edge, the landing,
-return and egress buses entering and leaving at the north edge above their SRAMs, the control and station
-handshake at the west edge. Drawn by `flow/common/picture.py` from the slice's GDS.
+The placed top of an earlier floorplan (run `cta_top_2c`, partitions with their buses on the west and east
+edges): the four slices and `u_elig` (blue) stacked against the east edge, and the west column's
+global-route usage from green (low) to red (high). Drawn by `flow/cta_top/picture.py`.
 
 ## Targets and measured results
 
-Bench, coverage and mutant figures are from the CI script on commit `b740e6e`; layout figures from the runs
+Bench and coverage figures are from the CI script on commit `0fdcede`, mutants from `signoff --only mutants` on the bench of the commit that adds the `collide` step; layout figures from the runs
 named, recorded in `runs/`. Nothing below is signed off.
 
 | Target | Limit | Measured | Run | State |
@@ -32,10 +33,10 @@ named, recorded in `runs/`. Nothing below is signed off.
 | Cut-through latency | 8 cycles | 6 | bench `latency` | met |
 | Bench runs passing | all 12 | 12 at every level | `signoff --only bench` | met |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% (two points of the queue bypass uncovered) | `signoff --only coverage` | met |
-| Mutants, all and control | 26 of 30, 14 of 20 | 25 of 30 after the claim-stage rework changed the draw | `signoff --only mutants` | open |
+| Mutants, all and control | 26 of 30, 14 of 20 | 26 and 17 (22 of 30 with `--seed 2`) | `signoff --only mutants` | met |
 | Global route without overflow | 0 | slice 0, cta_elig 0, top 0 (placed views) | `cta_slice_backend_4e`, `cta_elig_backend_6c`, `cta_top_8` | met at this stage |
-| Setup and hold, routed slice, SS and FF | 0 ps | not reached | `cta_slice_backend_5` | open |
-| Router markers, slice | 0 | not reached | `cta_slice_backend_5` | open |
+| Setup and hold, routed slice, SS and FF | 0 ps | -34.1 ps SS, -5.0 ps hold FF at global route; routed timing not reached | `cta_slice_backend_5` | open |
+| Router markers, slice | 0 | 5 after ten passes; database lost in fill | `cta_slice_backend_5` | open |
 | Setup and hold, cta_elig and top | 0 ps | cta_elig -57.7 ps SS at global route; top -14.2 ps SS after the tree | `cta_elig_backend_6c`, `cta_top_8` | open, not routed |
 | Outline near 1.3:1 | 1.3:1 | strips 193.0 x 62.37 um and 193.0 x 41.85 um from the freeze's netlists; die 252.3 x 326.7 um, 1.29:1 | specification, *Floorplan* | met on paper |
 | Partition utilization | 56% | 55.8% at the floorplan, cells and macros over the core | floorplan logs | met |
@@ -93,9 +94,14 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   rate admission lets a slice stream at most 19 units of 25 Gb/s (475 Gb/s), which caps four slices at 3.958
   cells per cycle, and a slice's rate comes back only after the last cell's arrive notice. The limit asks for
   the full 480 Gb/s per slice, which no mix of port speeds reaches under that rule.
-- **Mutants.** The claim-stage rework changed the draw, and 25 of 30 are caught (the bar is 26). Survivors are
-  in `elig_port` (`touched`, `count_many`), `elig_order` (`same_slice`), the slice's return FIFO (a sideband
-  bit) and a queue SRAM's read enable held on, which looks equivalent at the pins but is not proved so.
+- **Mutants.** The claim-stage rework changed the draw. A new step of the `collide` run (a waiting candidate
+  charged against a later same-slice candidate of a lower priority) brings it to 26 of 30 and 17 of 20.
+  Three survivors change nothing the specification fixes at the pins, by argument and not by proof: `touched`
+  held on only keeps a port's state clock running, a queue SRAM's read enable held on only adds reads whose
+  data is never taken, and `count_many` held on needs a leave on a port whose count is zero. The return
+  FIFO's sideband bit, the write control's `late_idle` (two slices) and a cell-count bit survive; they only
+  move `ct_ready`, which the 24-cycle prefetch window hides at the egress. A second draw (`--seed 2`) catches
+  22 of 30.
 - **cta_elig routing.** Global routing finishes without overflow, but the detailed router left 20,998 markers
   after its second pass, at pin access on M1 and M2, where the claim logic fills about two thirds of the 130 um
   of the strip west of the SRAMs (`runs/cta_elig_backend_6.rst`). The next run spreads the cells (band blocked
@@ -110,6 +116,9 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
 - **Synchronizer in a chain.** `top_ahb_slave` ties the reset of `u_acknowledge_sync` high, so its two stages
   become plain flops and the floorplan swaps them into top chain 24 (not at its end). The interface chapter keeps
   synchronizer stages out of the chains; the fix is an RTL change after the freeze, with this report as reason.
+- **Slice route.** Its detailed route reached 5 markers in ten passes and stopped in fill (`DPL-0050`, only
+  the first flavour's fillers offered) before writing its database; the fillers of every flavour and a
+  database before fill are in the flow, and the route runs again (`runs/cta_slice_backend_5.rst`).
 - **Not yet run.** The whole `signoff run` of any level, `make signoff` (so its wall time is not recorded), flat
   timing and the clock report across the routed levels, static IR drop with the M7 source points, DRC and LVS.
 - **Known weaknesses.** The random stress of the slice with store-and-forward mixed in still shows cut-through
