@@ -21,7 +21,7 @@ global-route usage from green (low) to red (high). Drawn by `flow/cta_top/pictur
 
 ## Targets and measured results
 
-Bench and coverage figures are from the CI script on commit `0fdcede`, mutants from `signoff --only mutants` on the bench of the commit that adds the `collide` step; layout figures from the runs
+Bench, coverage and mutant figures are from the CI script on commit `ae75fb6` (the second mutant draw from `signoff --only mutants --seed 2`); layout figures from the runs
 named, recorded in `runs/`. Nothing below is signed off.
 
 | Target | Limit | Measured | Run | State |
