@@ -1,5 +1,5 @@
 cta_elig floorplan and claim stage: SRAMs at the east end
-========================================================
+=========================================================
 
 The overflow of runs 3 to 5 (5,261 and more, between x = 40 and 110 um) had the same cause as the slice's.
 The four queue SRAMs are 28 um tall in a core of 36 to 37.5 um, and they stood spread over the west half of

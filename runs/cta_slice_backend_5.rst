@@ -1,7 +1,7 @@
 cta_slice detailed route on floorplan C, and the fill that stopped it
 =====================================================================
 
-The slice was rebuilt from synthesis on floorplan C with the constraints of commit ec07075 (40 fF on the
+The slice was rebuilt from synthesis on floorplan C with the functional constraints of commit ec07075 (40 fF on the
 outputs the top carries over the strips, 20 ps minimum delay on the inputs driven from the top's registers)
 and the repair of the global route step on whole routes. Global routing after the tree found no overflow
 before or after the repair:
@@ -42,6 +42,40 @@ The stage then stopped in fill, before it wrote its database:
 The route step filled with the first flavour's cells only, and a gap takes the implant of its
 neighbours, so gaps between SLVT cells had no filler. The step now offers the fillers of every flavour
 (checked on the slice's global route database: 110,380 fillers placed, placement clean) and writes the
-routed database before filling. The detailed route was started again from the same global routes; its
-result, the ECO stage, the views, the GDS and the sign-off run of the slice were not reached before this
-record was written.
+routed database before filling.
+
+The detailed route was run again from the same global routes on 8 threads. It repeated the same passes
+(11,866, 1,919, ... 5 after the tenth) and ended with 3 markers after 99 minutes:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:VDD net:net2386
+           bbox = (85.7170, 20.9760) - (85.8020, 21.0000) on Layer M4
+   violation type: Short
+           srcs: inst:g_merge\[3\].u_data.u_macro net:net2386
+   violation type: Short
+           srcs: net:net2751 inst:g_merge\[3\].u_data.u_macro
+           bbox = (77.5900, 34.9920) - (77.6030, 35.0160) on Layer M4
+   route: 3 router violations
+
+All three touch the M4 pins and obstruction of ``g_merge[3]``'s SRAM. The final database, DEF, netlist,
+parasitics, the views at SS, TT and FF, the LEF, the GDS and the picture were written from the routed
+database with the ECO stage skipped for time, so the routed timing is the router's:
+
+==================================  =========================  ===============
+Figure (extracted, final database)  func                       shift
+==================================  =========================  ===============
+setup SS                            -83.8 ps (TNS -27.0 ns)    +7,079.7 ps
+hold SS                             +20.9 ps                   +33.4 ps
+setup FF                            +119.1 ps                  +7,249.8 ps
+hold FF                             -5.6 ps                    +4.8 ps
+insertion SS, min to max            288.7 to 362.4 ps          301.5 to 348.9 ps
+hold buffers, share of cell area    6.03%
+SLVT share of cells                 15.9%
+==================================  =========================  ===============
+
+Diagnosis. The worst setup paths end on the cell lists' link registers (``u_cell_lists.link_next``), as at
+global route (-34.1 ps), so the detailed routes cost about 50 ps there. The tree's latest sinks (362.4 ps)
+leave the window of 270 to 350 ps. Not run: the ECO stage, which repairs on these parasitics and routes the
+three markers' nets again, and the slice's sign-off run.

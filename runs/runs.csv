@@ -28,5 +28,6 @@ cta_top_6,cta_top,global route,-45.9,-284.6,-11.5,534,,7217.6,a1532f6 + working 
 cta_top_7,cta_top,global route,-125.5,-1347.0,10.0,500,,7465.1,a1532f6 + working tree,return port buffers in their slices' channels; buffers at partition outputs (placed WNS -165.5 to -67.9); chains stitched again by leaf after the tree; a hold buffer on ig3_cell_valid broke the slot-gate enables
 cta_top_8,cta_top,global route,-14.2,-36.8,10.0,0,,7467.3,a1532f6 + working tree,timing after the tree; every return cell in line with its slice pin; M7 reserve 0.15; 0 overflow after 10+10 passes (783 s); -74.9 ps after repair at global route; the whole route after repair stopped at 35 min
 cta_top_9,cta_top,detailed route,,,,0,,,a1532f6 + working tree,trial on run 8's route before repair; pin access 19 min on 2 threads; first pass at 10% after 19.5 min; stopped
-cta_slice_backend_5a,cta_slice,global_route,-34.1,-2753.0,-5.0,0,,,ec07075 with the flow of b740e6e,floorplan C rebuilt from synthesis; repair on whole routes
-cta_slice_backend_5b,cta_slice,detailed_route,,,,0,5,,ec07075 with the flow of b740e6e,12 passes on 5 threads; stopped in fill with DPL-0050 (first flavour's fillers only) before writing its database
+cta_slice_backend_5a,cta_slice,global_route,-34.1,-2753.0,-5.0,0,,,9e12c6d + working tree (the functional constraints of ec07075),floorplan C rebuilt from synthesis; repair on whole routes
+cta_slice_backend_5b,cta_slice,detailed_route,,,,0,5,,9e12c6d + working tree,12 passes on 5 threads; stopped in fill with DPL-0050 (first flavour's fillers only) before writing its database
+cta_slice_backend_5c,cta_slice,final,-83.8,-27039.5,-5.6,0,3,,detailed route and final with the scripts of ae75fb6 on run 5a,detailed route again on 8 threads (99 min); final from the routed database without the ECO stage; views SS TT FF and GDS written

@@ -7,17 +7,20 @@ in decision order. The block is a top level, `cta_top`, with two hardened partit
 placed four times with nine 128 x 64 SRAMs each, and the eligibility partition `cta_elig` with four 64 x 64 SRAMs.
 
 **Status: not signed off.** RTL is frozen at commit `40df14b`. Both partitions were re-floorplanned, and
-their global routes now finish without overflow. The slice's detailed route converged to 5 markers in ten
-passes but stopped in fill before writing its database, and runs again. `cta_elig`'s detailed routing did
-not converge at pin access and was stopped. The top was globally routed without overflow on the earlier
-placed views of the partitions. No level has a routed database, a GDS or a whole `signoff run` yet. Figures
-below name the commit or run that made them.
+their global routes now finish without overflow. The slice is routed with 3 router markers left at one SRAM's
+pins, and its GDS and views at SS, TT and FF are written (run
+`cta_slice_backend_5c`, detailed route and final by the scripts of `ae75fb6`); it misses setup by 83.8 ps
+at SS, and the ECO stage was not run on it.
+`cta_elig`'s detailed routing did not converge at pin access and was stopped. The top was globally routed
+without overflow on the earlier placed views of the partitions. No level has had a whole `signoff run`.
+Figures below name the commit or run that made them.
 
-![Placed cta_top](doc/images/cta_top_placed.png)
+![Routed cta_slice](doc/images/cta_slice_routed.png)
 
-The placed top of an earlier floorplan (run `cta_top_2c`, partitions with their buses on the west and east
-edges): the four slices and `u_elig` (blue) stacked against the east edge, and the west column's
-global-route usage from green (low) to red (high). Drawn by `flow/cta_top/picture.py`.
+The routed slice (run `cta_slice_backend_5c`): the nine merge-buffer SRAMs (hatched) in one row along the
+south edge, the logic in the band above them and in the gaps at their west sides. The landing, return and
+egress buses have their pins on the north edge above their SRAMs. Drawn by `flow/common/picture.py` from
+the slice's GDS.
 
 ## Targets and measured results
 
@@ -35,14 +38,14 @@ named, recorded in `runs/`. Nothing below is signed off.
 | Coverage, lines and branches | 90% | 99.8% and 99.4% (two points of the queue bypass uncovered) | `signoff --only coverage` | met |
 | Mutants, all and control | 26 of 30, 14 of 20 | 26 and 17 (22 of 30 with `--seed 2`) | `signoff --only mutants` | met |
 | Global route without overflow | 0 | slice 0, cta_elig 0, top 0 (placed views) | `cta_slice_backend_4e`, `cta_elig_backend_6c`, `cta_top_8` | met at this stage |
-| Setup and hold, routed slice, SS and FF | 0 ps | -34.1 ps SS, -5.0 ps hold FF at global route; routed timing not reached | `cta_slice_backend_5` | open |
-| Router markers, slice | 0 | 5 after ten passes; database lost in fill | `cta_slice_backend_5` | open |
+| Setup and hold, routed slice, SS and FF | 0 ps | func -83.8 ps SS (TNS -27.0 ns), hold -5.6 ps FF; shift met; extracted, before any ECO | `cta_slice_backend_5c` | open |
+| Router markers, slice | 0 | 3, at `g_merge[3]`'s M4 pins | `cta_slice_backend_5c` | open |
 | Setup and hold, cta_elig and top | 0 ps | cta_elig -57.7 ps SS at global route; top -14.2 ps SS after the tree | `cta_elig_backend_6c`, `cta_top_8` | open, not routed |
 | Outline near 1.3:1 | 1.3:1 | strips 193.0 x 62.37 um and 193.0 x 41.85 um from the freeze's netlists; die 252.3 x 326.7 um, 1.29:1 | specification, *Floorplan* | met on paper |
 | Partition utilization | 56% | 55.8% at the floorplan, cells and macros over the core | floorplan logs | met |
 | Channels between partitions | 10 um | 8 um; the strips stop 4.3 um short of the east edge, so `scripts/channel_widths.py` fails | `cta_top_8` | open |
-| SLVT share | 32% of cells | slice 22.7% at synthesis | `scripts/vt_share.py` | met at synthesis |
-| Hold buffers | 10% of cell area | slice 6.05% at global route; top 4.9% plus 3.0% of ingress delay cells | `cta_slice_backend_5`, `cta_top_8` | met at global route |
+| SLVT share | 32% of cells | slice 15.9% routed | `scripts/vt_share.py`, `cta_slice_backend_5c` | met in the slice |
+| Hold buffers | 10% of cell area | slice 6.03% routed; top 4.9% plus 3.0% of ingress delay cells | `cta_slice_backend_5c`, `cta_top_8` | met so far |
 | Tap arrival spread | 20 ps | 11.1 ps SS, 10.9 ps FF (placement parasitics) | `cta_top_3` | not measured flat |
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | not measured on routed levels | | open |
 | Static IR drop | 1% per level | not run | | open |
@@ -116,9 +119,11 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
 - **Synchronizer in a chain.** `top_ahb_slave` ties the reset of `u_acknowledge_sync` high, so its two stages
   become plain flops and the floorplan swaps them into top chain 24 (not at its end). The interface chapter keeps
   synchronizer stages out of the chains; the fix is an RTL change after the freeze, with this report as reason.
-- **Slice route.** Its detailed route reached 5 markers in ten passes and stopped in fill (`DPL-0050`, only
-  the first flavour's fillers offered) before writing its database; the fillers of every flavour and a
-  database before fill are in the flow, and the route runs again (`runs/cta_slice_backend_5.rst`).
+- **Slice.** Routed with 3 markers at `g_merge[3]`'s M4 pins; setup -83.8 ps at SS on the cell lists' link
+  registers (-34.1 ps at global route), hold -5.6 ps at FF, and the tree's latest sinks at 362.4 ps, over the
+  window's 350 ps. The ECO stage, which repairs on the extracted parasitics and routes the markers' nets
+  again, was not run, nor the slice's sign-off run (`runs/cta_slice_backend_5.rst`). A first detailed route
+  stopped in fill (`DPL-0050`) without a database; the flow now fills with every flavour.
 - **Not yet run.** The whole `signoff run` of any level, `make signoff` (so its wall time is not recorded), flat
   timing and the clock report across the routed levels, static IR drop with the M7 source points, DRC and LVS.
 - **Known weaknesses.** The random stress of the slice with store-and-forward mixed in still shows cut-through
