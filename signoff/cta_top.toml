@@ -32,3 +32,8 @@ reason = "scan flops are swapped in and chains stitched by location after synthe
 # the partitions' views: "final" from their routed databases, "early" none (ports from the RTL, no arcs)
 [vars]
 views = "final"
+
+# the outline of the specification's Floorplan section: both partitions at 56% utilization, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 82420.0
