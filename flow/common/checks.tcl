@@ -18,3 +18,24 @@ proc require_power_grid {args} {
   }
   puts "checks: VDD and VSS reach every instance"
 }
+
+# every input port but the exempt ones drives buffers alone, so that no logic hangs on a pin
+proc require_input_buffers {block exempt} {
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $exempt || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  if {[llength $bare]} {
+    error "checks: [llength $bare] inputs meet logic without a buffer: [lrange $bare 0 9]"
+  }
+  puts "checks: every input port drives buffers alone"
+}

@@ -46,7 +46,13 @@ report_stage global_route_first
 
 # repair on the routes' parasitics: detours cost the tree's slack. Incremental global routing under the
 # repair stopped cta_elig with GRT-0229 (an edge usage of 65535), so the whole design is routed again after it.
-repair_design
+# Extracted slews read up to a quarter above these estimates on long scan links (repair_slew_margin in the
+# level's settings).
+set design_margins {}
+if {[info exists repair_slew_margin]} {
+  lappend design_margins -slew_margin $repair_slew_margin
+}
+repair_design {*}$design_margins
 repair_timing -setup -repair_tns 100 -max_utilization 85
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_case_analysis [get_ports scan_en]
@@ -59,6 +65,9 @@ file delete $congestion.repaired
 global_route -congestion_report_file $congestion.repaired -congestion_iterations 10 -verbose -allow_congestion
 require_no_overflow $congestion.repaired
 global_connect
+if {[info exists buffer_inputs] && $buffer_inputs} {
+  require_input_buffers $block $unbuffered_inputs
+}
 estimate_parasitics -global_routing
 report_stage global_route
 

@@ -27,6 +27,12 @@ if {[info exists place_routability] && $place_routability} {
 }
 global_placement -density $place_density -timing_driven {*}$routability -pad_left 1 -pad_right 1
 stitch_scan_chains $block $scan_chains
+
+# a buffer at each input (buffer_inputs in the level's settings); without it only the ports that hold
+# repair happened to buffer on every branch had one, and the rest met logic straight from the pin
+if {[info exists buffer_inputs] && $buffer_inputs} {
+  buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_[lindex $vts 0]
+}
 require_constrained func
 
 # CI stops here, legalized so that the keep-outs can be judged
@@ -55,6 +61,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 require_power_grid
+if {[info exists buffer_inputs] && $buffer_inputs} {
+  require_input_buffers $block $unbuffered_inputs
+}
 
 estimate_parasitics -placement
 report_stage $stage

@@ -189,6 +189,19 @@ proc drive_scan_out {block name net} {
   $bterm connect $net
 }
 
+# the net that feeds a chain's first flop: behind the input buffer of scan_in where there is one
+proc chain_head {block name} {
+  set net [port_net $block $name]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 # After the tree, each chain is stitched again with the flops of one leaf clock net next to each other, so
 # that a link crosses between branches only where one leaf's flops end; the chains keep their strips.
 proc restitch_by_clock {block chains} {
@@ -225,7 +238,7 @@ proc restitch_by_clock {block chains} {
       lappend ordered [list [expr {$sum / [llength $members]}] $members]
     }
 
-    set from [port_net $block "scan_in\[$chain\]"]
+    set from [chain_head $block "scan_in\[$chain\]"]
     foreach group [lsort -integer -index 0 $ordered] {
       foreach member [lindex $group 1] {
         set inst [lindex $member 1]

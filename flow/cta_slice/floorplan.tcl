@@ -25,8 +25,43 @@ set core_north [to_um $block [$core yMax]]
 set shares [place_sram_row $block $srams $core_west $core_east]
 sram_keep_outs $block $srams
 
+# pin channel corners kept free of cells, all but the rows' end caps: the channel's wires turn there round
+# the SRAM's top corner, and global routing overflowed there with the tree's leaves and logic placed beside
+# the topmost pins
+set end_cap [to_um $block [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_[lindex $vts 0]] getWidth]]
+foreach inst $srams {
+  set box [$inst getBBox]
+  set west [expr {[to_um $block [$box xMin]] - $sram_halo - $end_cap}]
+  set north [to_um $block [$box yMax]]
+  create_blockage -region [list [expr {$west - $corner_width}] [expr {$north - $corner_height}] $west \
+    [expr {$north + $sram_halo}]]
+}
+
 place_taps
 build_power_grid
+
+# M4 kept out of the strips between the SRAM's edge and its obstruction, on the east side and above the
+# topmost west pin: the detailed router dropped wires there beside the supply pins' ends and left shorts
+set m4 [[ord::get_db_tech] findLayer M4]
+set master [[lindex $srams 0] getMaster]
+foreach obstruction [$master getObstructions] {
+  if {[$obstruction getTechLayer] eq $m4} {
+    set west_strip [$obstruction xMin]
+    set east_strip [expr {[$master getWidth] - [$obstruction xMax]}]
+  }
+}
+set top_pin 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    set top_pin [expr {max($top_pin, [[$mterm getBBox] yMax])}]
+  }
+}
+foreach inst $srams {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m4 [expr {[$box xMax] - $east_strip}] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbObstruction_create $block $m4 [$box xMin] [expr {[$box yMin] + $top_pin + [um $block 0.048]}] \
+    [expr {[$box xMin] + $west_strip}] [$box yMax]
+}
 
 # west: control at the south end, then the station handshake, with the clock at the middle
 set die_north [to_um $block [[$block getDieArea] yMax]]

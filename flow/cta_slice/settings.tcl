@@ -15,6 +15,8 @@ set min_logic_height 16.2
 # macros and keep-outs
 set sram_halo 1.08
 set sram_pin_channel 3.24
+set corner_width 3.24
+set corner_height 4.32
 
 # pins
 set pin_layer_side M4
@@ -23,6 +25,8 @@ set pins_west {ct_valid ct_ready ct_hungry dn_* rel_* cfg_* clk rst_n scan_*}
 set pins_east {}
 set pins_north {bf_* ct_data ct_sb eg_*}
 set pins_south {}
+set buffer_inputs 1
+set unbuffered_inputs {clk scan_en}
 
 # grid
 set strap_pitch 5.4
@@ -33,4 +37,9 @@ set max_routing_layer M5
 set min_routing_layer M2
 set place_density 0.62
 set route_adjustment 0.15
+# with input buffers and the slew margin, the global routes after repair ended one M4 track over (run
+# cta_slice_backend_8a), M4 being the only layer over, at 42% of its tracks
+set route_adjustments {M4 0.10}
+# extracted slews of long scan links read up to 25% above the global routes' estimates
+set repair_slew_margin 25
 set scan_chains 4
