@@ -28,11 +28,6 @@ if {[info exists place_routability] && $place_routability} {
 global_placement -density $place_density -timing_driven {*}$routability -pad_left 1 -pad_right 1
 stitch_scan_chains $block $scan_chains
 
-# a buffer at each input (buffer_inputs in the level's settings); without it only the ports that hold
-# repair happened to buffer on every branch had one, and the rest met logic straight from the pin
-if {[info exists buffer_inputs] && $buffer_inputs} {
-  buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_[lindex $vts 0]
-}
 require_constrained func
 
 # CI stops here, legalized so that the keep-outs can be judged
@@ -43,6 +38,13 @@ if {$stage eq "global_place"} {
   report_stage $stage
   write_stage global_place
   exit
+}
+
+# a buffer at each input (buffer_inputs in the level's settings); without it only the ports that hold
+# repair happened to buffer on every branch had one, and the rest met logic straight from the pin. Like
+# the repair's buffers they come after the floorplan check's stop above.
+if {[info exists buffer_inputs] && $buffer_inputs} {
+  buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_[lindex $vts 0]
 }
 
 # slew, capacitance and fanout, then legal rows; the case analysis would keep the resizer off scan_en,
