@@ -109,7 +109,7 @@ $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/sum/global_place | $(TOP_PARTITI
 
 # port buffers, electrical and timing repair, legal placement
 TOP_PLACE_INPUTS = $(TOP_BUILD)/3_1_global_place.odb $(TOP_SDC) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/place.tcl \
-	$(TOP_FLOW)/scan.tcl
+	$(TOP_FLOW)/scan.tcl $(TOP_FLOW)/stations.tcl
 
 $(TOP_BUILD)/sum/place: $(TOP_PLACE_INPUTS) top-force
 	@$(call top_sum,$(TOP_PLACE_INPUTS))
@@ -118,7 +118,8 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/sum/place | $(TOP_PARTITION_TIMING)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/logs/3_place.out 2>&1
 
 # global route of the placed top: congestion and picture
-TOP_CONGESTION_INPUTS = $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/load.tcl $(TOP_FLOW)/congestion.tcl $(TOP_FLOW)/picture.py
+TOP_CONGESTION_INPUTS = $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/load.tcl $(TOP_FLOW)/congestion.tcl $(TOP_FLOW)/route_layers.tcl \
+	$(TOP_FLOW)/picture.py
 
 $(TOP_BUILD)/sum/congestion: $(TOP_CONGESTION_INPUTS) top-force
 	@$(call top_sum,$(TOP_CONGESTION_INPUTS))
@@ -140,7 +141,8 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/sum/cts | $(TOP_PARTITION_TIMING)
 
 # global route and repair on its estimate
 TOP_GRT_INPUTS = $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_FLOW)/load.tcl \
-	$(TOP_FLOW)/overflow.tcl $(TOP_FLOW)/returns.tcl $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/picture.py
+	$(TOP_FLOW)/overflow.tcl $(TOP_FLOW)/returns.tcl $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/route_layers.tcl \
+	$(TOP_FLOW)/picture.py
 
 # TOP_GRT_REPAIR = 0 hands the first route on without the repair at global route
 TOP_GRT_REPAIR ?= 1

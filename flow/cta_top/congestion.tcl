@@ -2,8 +2,7 @@ source $::env(TOP_FLOW)/load.tcl
 read_db $build/3_place.odb
 
 # global route as the flow will run it
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(TOP_FLOW)/route_layers.tcl
 file mkdir $build/reports
 global_route -guide_file $build/3_place.guide -congestion_iterations 3 -allow_congestion -verbose \
   -congestion_report_file $build/reports/3_congestion_markers.rpt

@@ -25,13 +25,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global route: the tree builder's rule taken off $relaxed nets"
 
-# M1 to M7 over the column and channels, M6 and M7 over the partitions. The clock nets that drive no
-# register, the H-tree and the upper levels of the top's own tree, use M6 and M7 only.
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M6 0.25
-# M7 keeps less in reserve: over the partitions it holds the buffer interface's straight runs and no cell
-# pins, and 0.25 with the straps left the 1,635 returns over u_slice0 at 86% of what was left.
-set_global_routing_layer_adjustment M7 0.15
+source $::env(TOP_FLOW)/route_layers.tcl
 file mkdir $build/reports
 
 # The router's extra passes are capped, so that a congested top ends with its overflow reported instead of

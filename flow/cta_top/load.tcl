@@ -114,3 +114,20 @@ proc connect_supplies {} {
     $inst setDoNotTouch 1
   }
 }
+
+# neighbouring bits take rows far apart, so that the jogs to the rows spread over each stretch of the
+# strip's width
+proc interleave_stride {count} {
+  set stride [expr {max(1, $count / 16)}]
+  while {[common_divisor $stride $count] != 1} {
+    incr stride
+  }
+  return $stride
+}
+
+proc common_divisor {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}

@@ -144,12 +144,31 @@ for {set bit 0} {$bit < [llength $cell_bits]} {incr bit} {
 spread west $west_pins [edge_slots {M4 M6} 0.5 [expr {$die_top - 0.5}]]
 
 # east edge: egress
-# A slice's egress pins stand on its north edge above their SRAMs. The ports take the east edge's M4 and
-# M6 tracks in the channel or margin above the slice first, where a wire leaves its pin upward and needs
-# no M7 over the strips, which the buffer returns of the slices below fill. The rest take M6 over the
-# slice, nearest its north edge first. The westernmost pins, with the longest runs, get the nearest
-# tracks.
+# A slice's egress pins stand on its north edge above their SRAMs, and each bit's wire leaves its pin on a
+# short jog to a row of its own and runs east on it. The ports are spread over the height of the slice and
+# of the channel above it, so that the wires use the horizontal tracks of the whole strip instead of
+# crowding its north edge. The global router halves M6 over the partitions, whose M5 is obstructed, so a
+# strip holds about 440 wires east and a channel about 390 (M2, M4 and M6). At the east edge only the pin
+# layers M4 and M6 count, about 220 in a channel. Over u_slice0, M7 already carries the 1,635 buffer
+# returns of the slices below, so most of its ports stand in the north margin, where a wire leaves its pin
+# upward on M5.
+set margin_share 0.72
+set channel_share 0.35
 set strip_order {u_slice0 u_slice1 u_elig u_slice2 u_slice3}
+
+# count names out of slots, evenly by position
+proc pick_evenly {slots count} {
+  if {$count > [llength $slots]} {
+    error "$count egress ports for [llength $slots] east slots"
+  }
+  set picked {}
+  set stride [expr {double([llength $slots]) / max($count, 1)}]
+  for {set i 0} {$i < $count} {incr i} {
+    lappend picked [lindex $slots [expr {int(($i + 0.5) * $stride)}]]
+  }
+  return $picked
+}
+
 for {set n 0} {$n < 4} {incr n} {
   lassign [instance_box u_slice$n] - slice_bottom - slice_top
   set index [lsearch $strip_order u_slice$n]
@@ -158,28 +177,29 @@ for {set n 0} {$n < 4} {incr n} {
   } else {
     set above_top [lindex [instance_box [lindex $strip_order [expr {$index - 1}]]] 1]
   }
-  set slots {}
-  foreach slot [concat [free_tracks M4 [expr {$slice_top + 0.3}] [expr {$above_top - 0.3}] 1] \
-    [free_tracks M6 [expr {$slice_top + 0.3}] [expr {$above_top - 0.3}] 1]] {
-    lappend slots [list [expr {[lindex $slot 0] - $slice_top}] {*}$slot]
-  }
-  foreach slot [free_tracks M6 [expr {$slice_bottom + 0.5}] $slice_top 1] {
-    lappend slots [list [expr {$above_top + $slice_top - [lindex $slot 0]}] {*}$slot]
-  }
-  set slots [lsort -real -index 0 $slots]
+  set above [lsort -real -decreasing -index 0 [concat \
+    [free_tracks M4 [expr {$slice_top + 0.3}] [expr {$above_top - 0.3}] 1] \
+    [free_tracks M6 [expr {$slice_top + 0.3}] [expr {$above_top - 0.3}] 1]]]
+  set over [lsort -real -decreasing -index 0 [free_tracks M6 [expr {$slice_bottom + 0.5}] [expr {$slice_top - 0.3}] 1]]
+
+  set names [list eg${n}_cell_valid eg${n}_credit {*}[bus eg${n}_cell_sb 32] {*}[bus eg${n}_cell_data 512]]
+  set count [llength $names]
+  set share [expr {$index == 0 ? $margin_share : $channel_share}]
+  set above_count [expr {min([llength $above], int(round($count * $share)))}]
+  set slots [concat [pick_evenly $above $above_count] [pick_evenly $over [expr {$count - $above_count}]]]
+
   set wanted {}
-  foreach name [list eg${n}_cell_valid eg${n}_credit {*}[bus eg${n}_cell_sb 32] {*}[bus eg${n}_cell_data 512]] {
-    lappend wanted [list [lindex [partition_pin_centre $name u_slice$n] 0] $name]
+  foreach name $names {
+    set box [[[$block findInst u_slice$n] findITerm [regsub {^eg\d_(cell_)?} $name eg_]] getBBox]
+    lappend wanted [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $name]
   }
-  if {[llength $wanted] > [llength $slots]} {
-    error "[llength $wanted] egress ports of u_slice$n for [llength $slots] east slots"
+  set wanted [lsort -real -index 0 $wanted]
+  set stride [interleave_stride $count]
+  for {set i 0} {$i < $count} {incr i} {
+    place_on_edge east [lindex $wanted $i 1] [lindex $slots [expr {($i * $stride) % $count}]]
   }
-  set deepest 0.0
-  foreach pair [lsort -real -index 0 $wanted] slot [lrange $slots 0 [expr {[llength $wanted] - 1}]] {
-    place_on_edge east [lindex $pair 1] [lrange $slot 1 2]
-    set deepest [expr {max($deepest, $slice_top - [lindex $slot 1])}]
-  }
-  puts [format "pins: egress of u_slice%d down to %.2f um below its north edge" $n [expr {max(0.0, $deepest)}]]
+  puts [format "pins: egress of u_slice%d, %d above its north edge, %d over it down to %.2f um" $n $above_count \
+    [expr {$count - $above_count}] [expr {$slice_top - [lindex $slots end 0]}]]
 }
 
 # north edge: buffer state over the column, buffer requests and returns over the strips

@@ -118,6 +118,10 @@ foreach entry $slice_ports {
 }
 puts "port buffers moved to the channels above their slices: $moved, [llength $repeaters] repeaters between them removed"
 
+# station selects into the slices' ct_data and ct_sb pins
+source $::env(TOP_FLOW)/stations.tcl
+drive_stations $block BUFx12f_ASAP7_75t_R
+
 # buffer_ports leaves scan_en alone under case analysis. The enable is then freed for the rest of the
 # flow, so that its tree is built and the shift paths get hold repair.
 set scan_enable_box [[$block findBTerm scan_en] getBBox]
