@@ -451,7 +451,9 @@ Macro areas are the SRAMs' outlines, and the cell areas those of the floorplan (
 average, and the strip's east-west wires share M2, which also serves pin access, and M4. It is laid out
 at 50% for now, a core of 190.836 x 42.12 um and a strip of 193.0 x 46.44 um, which gave the fewest
 detailed-route markers; 42% gave more wire and more markers (run records *cta_elig at 50% with padded
-cells and lighter M2 guides* and *cta_elig at 42%*). Neither has routed yet. With the strips flush
+cells and lighter M2 guides* and *cta_elig at 42%*). The markers sat on the AND-OR gates of five and more
+inputs, whose pins stand on neighbouring M1 columns, so synthesis of ``cta_elig`` no longer uses them (run
+record *cta_elig with the wide AND-OR gates barred*). It has not routed to the end yet. With the strips flush
 with the die's east edge, a west column of 55.296 um (a strip's origin must meet both the 48 nm track grid
 and the 54 nm site grid) and a north margin of 16 um for the wiring above ``u_slice0`` (run record *Top
 level: a wider margin above u_slice0*), the die is 248.292 x 343.980 um (85,407 um2), 1.39:1.

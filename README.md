@@ -9,14 +9,18 @@ placed four times with nine 128 x 64 SRAMs each, and the eligibility partition `
 **Status: not signed off.** RTL was frozen at commit `40df14b`; one change followed from a failing test
 (commit `63a63a6`: the release scheduler picks by rotation alone when the slice is down to one egress credit,
 because a 400G port draining short packets took every returned credit and a 25G cut-through port underran).
-The slice is the one level with a routed layout and a whole `signoff run`, and that layout is synthesized
-from the freeze's RTL, before the change. After the ECO stage by threshold flavour it meets timing at every
-corner and mode in the sign-off run, and fails on one router short at an SRAM pin, on scan-input slews and
-on three unbuffered inputs. Its rebuild from the changed RTL stopped at global route with 5 overflows at
-SRAM pins (run `cta_slice_backend_7`). `cta_elig` has not routed: at 56%, 50% and 42% utilization its detailed
-router's first pass left 17,855 to 23,697 markers that later passes barely reduced, mostly M2 end-of-line
-keep-outs and shorts, and its settings stay at 50%, the best so far (runs `cta_elig_backend_6` to `8`). The top is placed and clocked on the routed slice's pins
-but its global route has not cleared (runs `cta_top_10` and `cta_top_11`). Figures below name the commit or run that made them.
+The slice is the one level with a routed layout and a whole `signoff run` (sign-off run 2), and that layout is
+synthesized from the freeze's RTL, before the change. It meets timing at every corner and mode in that run and
+fails on one router short at an SRAM pin, on scan-input slews and on three unbuffered inputs. The slice's
+rebuild from the changed RTL (run `cta_slice_backend_8`) now clears global routing with free SRAM pin corners,
+buffers every input and repairs to a slew margin, but misses setup by 156.9 ps at SS at global route on the
+release scheduler's request registers, and its detailed route had not converged at the time of this status
+(356 markers after eleven passes). `cta_elig` routes better without the five-input AND-OR gates (first pass
+12,621 markers, second 4,102, third 3,896, against 17,855 and about 15,000 before) and had not finished routing either
+(run `cta_elig_backend_9`). The top's global route came down from 102,505 to 12,586 overflow with egress
+rows over the whole slices, station drivers in the column and the channels held for their own cells (run
+`cta_top_12`), but has not cleared, and the station path misses setup by about 244 ps. Figures below name
+the commit or run that made them.
 
 ![Routed cta_slice](doc/images/cta_slice_routed.png)
 
@@ -27,8 +31,9 @@ by `flow/common/picture.py` from the slice's GDS.
 
 ## Targets and measured results
 
-Bench, coverage and mutant figures are from the CI script on commit `5349016` (a dry run from a fresh clone
-with an empty HOME, 19 steps passed); the slice's layout figures from its sign-off run on the
+Bench figures are from the CI script on commit `03fa6d2` (a dry run from a fresh clone with an empty HOME, 19
+steps passed), coverage and mutant percentages from its run on commit `5349016` (RTL and bench unchanged
+since, and both checks passed again on `03fa6d2`); the slice's layout figures from its sign-off run on the
 layout of run `cta_slice_backend_5c` after the ECO of `cta_slice_backend_6` (scripts of commit `3e6ad29`),
 excerpts in `runs/cta_slice_signoff_2.txt`; others from the runs named, recorded in `runs/`. Nothing below
 is signed off.
@@ -46,15 +51,17 @@ is signed off.
 | Setup and hold, slice, both modes, SS and FF | 0 ps | met in the sign-off run (36 of 36 items); the flow's own figures +4.2 ps setup SS, +0.1 ps hold FF | `cta_slice_backend_6`, sign-off run 2 | met on the freeze's RTL |
 | Router markers and shorts, slice | 0 | 3 markers, one short of net2386 to VDD at `g_merge[3]`'s M4 pins | sign-off run 2 | open |
 | Electrical, slice | clean | 19 scan inputs over 0.32 ns of slew (worst 0.399 ns); `bf_rd_valid`, `ct_valid`, `eg_credit` without an input buffer | sign-off run 2 | open |
-| Global route without overflow | 0 | cta_elig 0 at 50%, slice rebuild 5, top not cleared | `cta_elig_backend_7c`, `cta_slice_backend_7`, `cta_top_10` | open |
-| Detailed route, cta_elig | 0 markers | 17,855 after the first pass, 15,118 halfway through the second; stopped | `cta_elig_backend_7c` | open |
-| Setup and hold, cta_elig | 0 ps | -42.4 ps SS, +4.0 ps FF at global route (50%); +0.01 ps SS, +3.0 ps FF at 42% | `cta_elig_backend_7c`, `8b` | open |
-| Setup, top | 0 ps | -206.3 ps SS after the tree, station select to the slices' north-edge pins | `cta_top_10` | open |
-| Outline | 56% utilization, 1.3:1 | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.44 um at 50%; die 248.3 x 344.0 um, 1.39:1, with a 16 um north margin | specification, *Floorplan*, `cta_top_11` | open for cta_elig |
+| Global route without overflow | 0 | slice rebuild 0, cta_elig 0, top 12,586 (M6 12,163) | `cta_slice_backend_8b`, `cta_elig_backend_9a`, `cta_top_12` | open for the top |
+| Detailed route, cta_elig | 0 markers | 12,621 after the first pass, 4,102 after the second, 3,896 after the third (was 17,855 and about 15,000) | `cta_elig_backend_9b` | open, routing |
+| Detailed route, slice rebuild | 0 markers | 21,021 after the first pass, 356 after the eleventh | `cta_slice_backend_8c` | open, routing |
+| Setup and hold, cta_elig | 0 ps | -29.1 ps SS, -1.8 ps FF at global route | `cta_elig_backend_9a` | open |
+| Setup and hold, slice rebuild | 0 ps | -156.9 ps SS, -16.2 ps FF at global route after repair (release scheduler's request registers) | `cta_slice_backend_8b` | open |
+| Setup, top | 0 ps | -243.7 ps SS at global route after repair, from a slice's `ct_hungry` through the grant and the select to a `ct_sb` pin | `cta_top_12` | open |
+| Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.44 um at 50%; die 248.3 x 344.0 um (85,407 um2), 1.39:1, with a 16 um north margin | specification, *Floorplan*, `cta_top_11` | open |
 | Channels between partitions | 10 um | 8 um, strips flush with the east edge | `cta_top_10` | met on the floorplan |
 | SLVT share | 32% of cells | slice 17.4% | `scripts/vt_share.py` | met in the slice |
 | Hold buffers | 10% of cell area | slice 6.03% | `scripts/hold_buffer_share.py` | met in the slice |
-| Tap arrival spread | 20 ps | 9.7 ps SS, 27.1 ps FF after the top's tree (placement parasitics) | `cta_top_10` | open |
+| Tap arrival spread | 20 ps | 9.2 ps SS, 26.7 ps FF after the top's tree (placement parasitics) | `cta_top_12` | open |
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | not measured on routed levels | | open |
 | Static IR drop | 1% per level | slice passes the sign-off command's check (ideal supplies on its M5 pins) | sign-off run 2 | met in the slice |
 | DRC, LVS | clean | slice: see `runs/cta_slice_signoff_2.txt`; others not run | sign-off run 2 | open |
@@ -109,25 +116,37 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
 - **Slice layout behind the RTL.** The routed slice is synthesized from the freeze's RTL. The sign-off run on
   it fails `rtl` (the release scheduler's registers differ from the changed RTL), and its gate-level runs of
   the mixing step underrun as the RTL did before the change. The rebuild from the changed RTL (run
-  `cta_slice_backend_7`) overflowed global routing in the cells at the topmost west-edge pins of `g_merge[3]`
-  and `g_merge[4]`, where the routed slice's three markers also stand, and missed setup by 84.8 ps at global
-  route. Raising the SRAM row to a routing-cell boundary did not help and was withdrawn.
+  `cta_slice_backend_8`) clears global routing now that the tops of the SRAMs' pin channels are held free of
+  cells and M4 stays out of the strips between each SRAM's edge and its obstruction. Its setup misses by
+  156.9 ps at SS at global route on paths from the landing sideband registers under the north pins above the
+  last SRAM to the release scheduler's request registers about 130 um away: 20 stages, all SLVT, so the ECO
+  by threshold flavour cannot recover them. The paths read -400 ps before repair, as in run 7. Placing the
+  request logic near the landing registers or a register stage between them is the next step; neither has
+  been tried.
 - **Slice sign-off, remaining misses.** One short (net2386 to VDD) and its markers at `g_merge[3]`'s M4 pins;
   19 scan inputs over the 0.32 ns slew limit after restitching by leaf; `bf_rd_valid`, `ct_valid` and
-  `eg_credit` drive logic without an input buffer. Each needs cells moved or added, so a detailed route of
-  every net (the ECO stage's `eco_route` path), which was not run.
-- **cta_elig routing.** At 56% and 50% utilization the detailed router's markers hardly fell after the
-  first pass (20,998 and about 15,000 in the second). At 42% the first pass left more (23,029) with a quarter
-  more wire, so density alone does not explain it (`runs/cta_elig_backend_8.rst`). The strip's east-west
-  wires have only M2, which also serves pin access, and M4, since M6 carries the top's straps. Without a
-  routed `cta_elig` there are no final views of it, so the top cannot be assembled.
-- **Top.** The top follows the slice's north-edge pins and its strips touch the east edge (the channel check
-  passes), but its global route has not cleared: the station nets into the slices' `ct_data` pins crowd the
-  margin above `u_slice0` and the channels. Setup misses by 206.3 ps at SS on the loop from a slice's
-  `ct_hungry` through the grant and the select to the farthest `ct_sb` pin, so the 787 ps budget of the
-  landing data may need the select registered at the top. The top's own tree is 19.5 ps over its window, and
-  its tap spread at FF is 27.1 ps. The top was built on `cta_elig`'s 46.44 um outline, the one its settings keep
-  (`runs/cta_top_10.rst`).
+  `eg_credit` drive logic without an input buffer. These stand for the layout of sign-off run 2. The rebuild's
+  flow addresses all three (M4 kept out at the SRAM edges, a buffer on every input with a check that stops
+  the flow otherwise, repair to a 25% slew margin), but no sign-off run has judged it yet.
+- **cta_elig routing.** The detailed router's markers sat on the wide AND-OR gates (five to seven inputs on
+  neighbouring M1 columns, 2 to 3 markers per cell against a tenth of that on two-input gates) and in the
+  sixth of the strip where the 32 ports' state is placed. Synthesis no longer uses gates of five and more
+  inputs (0.5% more area, outline and pins unchanged), and the first pass fell from 17,855 to 12,621 markers
+  and the second to 4,102 (`runs/cta_elig_backend_9.rst`). The route had not finished at the time of this
+  status. Without a routed `cta_elig` there are no final views of it, so the top cannot be assembled.
+- **Top.** Global route came down from 102,505 to 12,586 overflow in run `cta_top_12`: each egress port has a
+  row of its own over its slice and the channel above it, the station selects drive their pins through one
+  driver each in the column without repeaters, soft blockages keep global placement out of the channels,
+  and M2 in the channels and M6 and M7 carry their full capacity in the router. The router counts only
+  half of M6 over the partitions (its transition layer above their M5 obstructions) and puts every pin
+  on a partition's edge two routing cells into the channel, and what overflows lies in those rows.
+  Holding the drivers on rows spread over the strips made it worse (20,456, run `cta_top_13`). Setup misses by
+  243.7 ps at SS after repair at global route: one cycle holds the slice's registered `ct_hungry`, the
+  grant, a fan-out to 545 selects along the column, the select and the wire back into the slice, about
+  700 um in all, against the 519 ps that the budgets leave between the two pins. The grant's fan-out of
+  weak buffers is the flow's to mend; the rest needs the select registered at the top, an RTL change
+  that has not been made. The top's own tree ends at 363.6 ps against its window of 350 ps, and its tap
+  spread at FF is 26.7 ps.
 - **Synchronizer in a chain.** `top_ahb_slave` ties the reset of `u_acknowledge_sync` high, so its two stages
   become plain flops that the floorplan swaps into top chain 24 (not at its end). The interface chapter keeps
   synchronizer stages out of the chains; the fix is an RTL change, with this report as reason.
