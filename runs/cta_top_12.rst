@@ -129,12 +129,13 @@ Every station misses setup at global route, the selected bits of ``u_slice0`` th
 The grant's fan-out was built by global placement's repair from weak buffers, and no later repair sized
 it: the setup repair of the tree and global-route stages works on the worst endpoint only
 (``-repair_tns 0``). The wire from the driver, which stood beside its select at the bit's row instead of
-on its own row, took 44 to 53 fF on its global route with a slew over 500 ps. Both are the flow's to mend. The rest is the structure: the
-grant is combinational from the slice's registered ``ct_hungry`` and ``ct_ready`` through the select
-into the landing register, so one cycle holds the slice's clock-to-output, the grant, a fan-out to 545
-selects spread over the column's 344 um, the select and a wire back to the slice, about 700 um in all.
-The budgets give the top 787 - 268 = 519 ps between the two pins.
+on its own row, took 44 to 53 fF on its global route with a slew over 500 ps. Both are the flow's to mend.
+The rest is the structure: the grant is combinational from the slice's registered ``ct_hungry`` and
+``ct_ready`` through the select into the landing register, so one cycle holds the slice's clock-to-output,
+the grant, a fan-out to 545 selects spread over the column's 344 um, the select and a wire back to the
+slice, about 700 um in all. The budgets give the top 787 - 268 = 519 ps between the two pins.
 
 A trial of detailed routing on the set-aside database was stopped during pin access, once the drivers'
-placement was found. Not run: detailed route, fill, final timing, the merged GDS and its picture in the flow. Not checked:
-the own tree's spread against the window of 270 to 350 ps (it ends at 363.6 ps at SS, as in run 11).
+placement was found. Not run: detailed route, fill, final timing, the merged GDS and its picture in the
+flow. Not checked: the own tree's spread against the window of 270 to 350 ps (it ends at 363.6 ps at SS,
+as in run 11).

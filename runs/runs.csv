@@ -55,3 +55,6 @@ cta_elig_backend_9b,cta_elig,detailed_route,,,,0,3896,,450aae5,"4 threads; first
 cta_top_12a,cta_top,cts repair,-219.0,-226161.0,9.9,,,,4ac897f + working tree,"egress ports on rows over the whole slice and channel; station selects without repeaters, one BUFx12f driver each; soft blockages over channels and margin for global placement; taps 9.2/26.7 ps; own tree 310.9-363.6 ps"
 cta_top_12b,cta_top,global route,-243.7,-122443.0,-1.2,12586,,8259.6,4ac897f + working tree,"M2 at 10% in the channels east of the column's first 20 um, M6 and M7 without reserve; first route 14,392 (M6 14,008) in 1,371 s; after repair 12,586 (M6 12,163); set aside"
 cta_top_13,cta_top,global route,-370.1,-330483.0,-21.3,20456,,,4ac897f + working tree,"station drivers held on their rows (FIRM through improve_placement); 10 passes without repair 20,456 (M6 20,179); rows dropped"
+cta_top_14a,cta_top,place,-215.5,-89666.8,11.5,,,,0109d40 + working tree,each station select drives its pin through a BUFx12f beside it; no repeaters to the pin
+cta_top_14b,cta_top,cts repair,-293.7,-275372.4,9.6,,,,0109d40 + working tree,taps 9.2 / 26.7 ps; own tree 314.8-362.7 ps
+cta_top_14c,cta_top,global route,-302.7,-173312.6,-2.0,15021,,7776.0,0109d40 + working tree,"first route 13,469 (M6 13,081) in 2,032 s, setup -320.4 before repair; after repair 15,021 (M6 14,459, M4 383, M7 153), 304 markers; set aside; 1,954 hold buffers (2.56%)"

@@ -148,10 +148,9 @@ spread west $west_pins [edge_slots {M4 M6} 0.5 [expr {$die_top - 0.5}]]
 # short jog to a row of its own and runs east on it. The ports are spread over the height of the slice and
 # of the channel above it, so that the wires use the horizontal tracks of the whole strip instead of
 # crowding its north edge. The global router halves M6 over the partitions, whose M5 is obstructed, so a
-# strip holds about 440 wires east and a channel about 390 (M2, M4 and M6). At the east edge only the pin
-# layers M4 and M6 count, about 220 in a channel. Over u_slice0, M7 already carries the 1,635 buffer
-# returns of the slices below, so most of its ports stand in the north margin, where a wire leaves its pin
-# upward on M5.
+# strip holds about 440 wires east, and a channel about 220 on M4 and M6. Over u_slice0, M7 already
+# carries the 1,635 buffer returns of the slices below, so most of its ports stand in the north margin,
+# where a wire leaves its pin upward on M5.
 set margin_share 0.72
 set channel_share 0.35
 set strip_order {u_slice0 u_slice1 u_elig u_slice2 u_slice3}
