@@ -37,7 +37,7 @@ against 48, OA22x2 496 against 47, AO221x1 261 against 147. The seven masters wi
 held 3,436 markers on 6% of the cells.
 
 The rest gathers where the 32 ports' state is placed, between x = 22 and 54 um. That sixth of the strip
-held 8,965 of the 17,855 markers, and every cell there had three to seven times the rate of its master
+held 8,965 of the 17,855 markers, and most cells there had two to eight times the rate of their master
 elsewhere (SDFHx1 1.66 against 0.66, NAND2x1 0.49 against 0.12). The global routes there load the
 horizontal layers far beyond the slice's busiest columns (route guides per 0.57 um global-routing cell,
 averaged over 10.8 um wide columns of the full height):
@@ -93,5 +93,30 @@ wire after the first pass          215,493 um          207,326 um
 markers, second pass               15,118 at half      4,102
 =================================  ==================  ==================
 
-The third pass left 3,896, so the markers fall more slowly again after the second. The route was still
-running when this record was written, and the stages after it have not been run.
+The first pass lost 29% of its markers and ran in 32.9 minutes on 4 threads. The second pass removed two
+thirds of what was left, against a sixth in run 7 and five sixths in the slice. The third, which rips up
+every net again, moved little (3,896 after 51 minutes). The fourth, the first to repair markers only, left
+1,200 after 50 minutes, where the slice's took its 1,498 markers down to 190:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1200.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     58      0     46      0
+   EOL                  0     47      0     27      0     31      0      6
+   Metal Spacing       11     56      0    114      0     50      0      9
+   Short                0    112      3     81      2     54      0      8
+   eolKeepOut           0    207      0     94      0    165      0     18
+
+Open
+----
+
+The detailed route was still running when this record was written (fifth of thirteen passes, about 50
+minutes a pass on 4 threads), so the ECO stage, the final database, the views, the GDS, the picture and the
+sign-off run have not been made. Whether the last passes bring the strip under 50 markers is open.
+
+Run 9's markers have not been located, since the router writes its report only at the end. The region of
+the port state is the likely remainder: its horizontal layers stood near their track count in run 7, and
+the gated clocks of the 32 ports, each with its own BUFx12 branches on M4 and M5, add to them there. The
+gates with four inputs (OA22x2 and OAI22x1, 1,136 and 708 in the new netlist) stand mostly in that region
+and were kept, because the mapper would replace each of them by two or three gates and more local nets.

@@ -30,9 +30,8 @@ The overflow is thin, so the fix aims at what stands at the corner. Each pin cha
 placement blockage from 4.32 um below the SRAM's top edge to the top of its halo (the rows' end caps
 excepted), so that the SRAM's clock buffer, the tie cells and the logic stand below or west of it. The
 strips between each SRAM's edge and its M4 obstruction (the east side, and the west side above the
-topmost pin) are M4 obstructions. The latter is
-where run 5's router left its three markers. Both first passes of this run found no overflow, and no cell
-stands in the blockages (``clkbuf_sram_3`` went to 72.20 34.02 um).
+topmost pin) are M4 obstructions, since run 5's router left its three markers there. Both first passes of
+this run found no overflow, and no cell stands in the blockages (``clkbuf_sram_3`` went to 72.20 34.02 um).
 
 Inputs and scan slews
 ---------------------
@@ -70,18 +69,84 @@ to 0.10 for run 8b. Both runs spent about 32 minutes in the global route step, m
 Detailed route
 --------------
 
-Run 8b's global routes went to the detailed router on 6 threads with at most 12 passes. The markers fell
-slowly after the third pass::
+Run 8b's global routes went to the detailed router on 6 threads, with the flow's 12 passes and the
+router's closing pass (3 hours 42 minutes in all). The markers fell slowly after the third pass:
 
-    pass      0       1      2      3      4     5     6     7     8     9     10
-    markers   21,021  7,654  6,793  2,248  1,311  931   758   620   536   459   356
+=====  =======  =====  =======
+Pass   Markers  Pass   Markers
+=====  =======  =====  =======
+0      21,021   7      620
+1      7,654    8      536
+2      6,793    9      459
+3      2,248    10     356
+4      1,311    11     255
+5      931      12     196
+6      758
+=====  =======  =====  =======
 
-Run 5's route of the freeze's netlist had ended with 3 markers. The last pass was still running when this
-record was written, so the ECO stage, the views, the GDS and the sign-off run of this layout have not been
-run.
+Run 5's route of the freeze's netlist had ended with 3 markers. The first passes took 22 to 25 minutes each,
+the later ones 7 to 18. Of the 196 markers left, 73 lie at the SRAMs' east edges and 29 at their west
+edges, mostly on M4, and the rest among the logic (M2 and M3). Some edge markers cross the new M4
+obstructions::
 
-Diagnosis. The worst setup paths after repair end on the release scheduler's request registers
-(``u_release.request[*]``) and come from the landing sideband registers under the north pins above the
-last SRAM, about 130 um away in a pin channel at 50 21 um. After repair such a path has 20 stages, every
-one of them SLVT, so a threshold swap cannot recover it. Before repair the same region read -400 ps, as in
-run 7b (-378 ps).
+   violation type: Short
+           srcs: net:_10308_ net:VDD
+           bbox = (64.5010, 30.1920) - (64.6340, 30.2160) on Layer M4
+
+This is the east edge of ``g_merge[2]``: the obstruction kept no wire out of the strip, so the cause of
+the edge markers is not settled. Against run 5 the slice has 1,171 input buffers and the slew repair's
+buffers more (68% of the core after global route, against 65.6% at the end of run 5c), and M4 at 0.10.
+
+ECO and final
+-------------
+
+=====================  ===================  ===================
+Figure                 Routed               After the ECO stage
+=====================  ===================  ===================
+setup SS               -202.2 ps            -144.2 ps
+TNS SS                 -122,626.5 ps        -56,273.8 ps
+hold FF                -4.1 ps              -4.1 ps
+=====================  ===================  ===================
+
+The flavour swaps (596 in seven rounds) took the worst path from -202.2 to -144.2 ps in two rounds and then
+stalled, since its cells were all SLVT. The hold miss ends on a scan input, and the stage found no buffer
+with setup room to slow. The final database holds 33,086 cells besides fill (2,924 hold buffers, 17.6%
+SLVT) at 68% of the core. The final database, DEF, netlist, parasitics and GDS were written, and the
+slice's third sign-off run started on them ahead of the views.
+
+Sign-off run 3
+--------------
+
+``signoff run signoff/cta_slice.toml -j 6`` on the final database and GDS (26 minutes)::
+
+   SIGNOFF FAIL cta_slice (not signed off): 19 passed; failed: gatesim, rtl, routing, drc, slack, clocks,
+   electrical, record; open: lvs; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+==============  ==================================================================================
+Check           Result
+==============  ==================================================================================
+rtl, gatesim    the netlist follows the RTL and the mixing runs pass; they fail only on the pending
+                rows of the freeze's netlist, which sign-off asks to remove
+electrical      port_buffers passes (its pending row is obsolete); slew at 15 pins, worst
+                ``_44299_/B`` 0.4175 ns against 0.32
+slack           setup func SS -144.2 ps (1,316 endpoints), output setup -43.8 ps (``eg_data[109]``),
+                hold func FF -4.1 ps and shift FF -7.4 ps
+clocks          port skew 90.5 ps SS against 53.3 (73 egress registers), clock slew 73.6 ps TT at
+                ``eg_data[358]``
+routing, lvs    the router's markers: 37 shorts, spacing and end-of-line rules
+drc             M4.AUX.3 (8) and M4.S.1 (4) beside the west edge of ``g_merge[4]``, above its top
+record          cell area 4,917 um2, setup and wire length differ from run 2's figures
+others          PASS: lock, placement, size, structure, design, grid, equiv, crossings, macros,
+                parasitics, corners, coverage, bench, power, ir, mutants, exceptions, constrained, sdc
+==============  ==================================================================================
+
+The sign-off run had no retry: with setup 144 ps short on paths that are SLVT already, a second round of
+the ECO by flavour (``cta_slice-eco-signoff``) cannot close it, and the session's time was spent.
+
+Diagnosis. The worst setup paths end on the release scheduler's request registers
+(``u_release.request[*]``) and start at the landing sideband registers under the north pins above the
+last SRAM, about 130 um away from those registers in a pin channel at 50 21 um. After repair such a path has
+20 stages, every one of them SLVT, so no threshold swap recovers it; before repair the same region read
+-400 ps, as in run 7b (-378 ps). Closing it needs the release logic placed beside the landing sideband, or
+a register stage in the RTL. The router's markers at the SRAM edges need their own study before the next
+route.

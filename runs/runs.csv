@@ -49,9 +49,11 @@ cta_top_11b,cta_top,cts repair,-234.0,-131586.6,10.0,,,7748.1,1793c9f + working 
 cta_top_11c,cta_top,global route,-625.3,-205359.6,-14.0,102505,,,1793c9f + working tree,10 passes in 2507 s without repair (TOP_GRT_REPAIR=0); M6 76969 M4 21903 M7 1348; 14344 markers; set aside
 cta_slice_backend_8a,cta_slice,global_route,-216.3,,-97.3,1,,,e70004d + flow of db789b5 with M4 at 0.15,"SRAM corners held free, M4 kept out of the SRAM edge strips, input buffers, slew margin 25%; first route 0 overflow (-402.1 ps SS before repair); after repair one M4 track over at 82.1 48.5 um; stopped"
 cta_slice_backend_8b,cta_slice,global_route,-156.9,-76300.0,-16.2,0,,,db789b5,"M4 at 0.10; 0 overflow before and after repair; worst paths landing_sideband -> u_release.request, 20 SLVT stages"
-cta_slice_backend_8c,cta_slice,detailed_route,,,,0,356,,db789b5,"6 threads; markers per pass 21021 7654 6793 2248 1311 931 758 620 536 459 356; last pass running at the record"
+cta_slice_backend_8c,cta_slice,detailed_route,-202.2,-122600.0,-4.1,0,196,,db789b5,"6 threads, 13,324 s; markers per pass 21021 7654 6793 2248 1311 931 758 620 536 459 356 255, closing pass 196"
+cta_slice_backend_8d,cta_slice,eco,-144.2,-56300.0,-4.1,0,196,4917.0,db789b5,"596 flavour swaps; sign-off run 3: rtl and gatesim pass, setup -144.2 ps SS, 196 markers, 67 shorts, 73 egress registers late on the tree"
 cta_elig_backend_9a,cta_elig,global_route,-29.1,-530.0,-1.8,0,,,450aae5,"AND-OR gates of five and more inputs barred in synthesis (24,583 cells, +0.5% area); tree -25.3 ps SS; M2/M3/M4/M5 55.8/41.6/46.5/8.6%"
-cta_elig_backend_9b,cta_elig,detailed_route,,,,0,3896,,450aae5,"4 threads; first pass 12,621 (run 7c: 17,855) in 32.9 min, second 4,102 in 61.5 min, third 3,896; running at the record"
+cta_elig_backend_9p,cta_elig,detailed_route,-42.4,-811.3,4.0,0,17855,3480.1,a00a747 (run 7c's global routes),"first pass alone with the marker report, 3 threads, 48 min; 8,965 markers at x 22-54 um (port state); OA33x2 2.51, AO221x1 2.65, OA222x2 2.12 markers a cell against 0.05 to 0.20 on INVx1, NAND2x1, XNOR2x2"
+cta_elig_backend_9b,cta_elig,detailed_route,,,,0,1200,,450aae5,"4 threads; passes 12,621 (32.9 min), 4,102 (61.5 min), 3,896 (51 min), 1,200 (50 min), 1,009 at 70% of the fifth; running at the record"
 cta_top_12a,cta_top,cts repair,-219.0,-226161.0,9.9,,,,4ac897f + working tree,"egress ports on rows over the whole slice and channel; station selects without repeaters, one BUFx12f driver each; soft blockages over channels and margin for global placement; taps 9.2/26.7 ps; own tree 310.9-363.6 ps"
 cta_top_12b,cta_top,global route,-243.7,-122443.0,-1.2,12586,,8259.6,4ac897f + working tree,"M2 at 10% in the channels east of the column's first 20 um, M6 and M7 without reserve; first route 14,392 (M6 14,008) in 1,371 s; after repair 12,586 (M6 12,163); set aside"
 cta_top_13,cta_top,global route,-370.1,-330483.0,-21.3,20456,,,4ac897f + working tree,"station drivers held on their rows (FIRM through improve_placement); 10 passes without repair 20,456 (M6 20,179); rows dropped"
