@@ -14,9 +14,11 @@ synthesized from the freeze's RTL, before the change. It meets timing at every c
 fails on one router short at an SRAM pin, on scan-input slews and on three unbuffered inputs. The slice's
 rebuild from the changed RTL (run `cta_slice_backend_8`) now clears global routing with free SRAM pin corners,
 buffers every input and repairs to a slew margin, but misses setup by 156.9 ps at SS at global route on the
-release scheduler's request registers, and its detailed route had not converged at the time of this status
-(356 markers after eleven passes). `cta_elig` routes better without the five-input AND-OR gates (first pass
-12,621 markers, second 4,102, third 3,896, against 17,855 and about 15,000 before) and had not finished routing either
+release scheduler's request registers. Its detailed route ended with 196 markers after twelve passes, and
+its whole sign-off run (sign-off run 3, `runs/cta_slice_signoff_3.txt`) now passes rtl, gatesim, bench,
+equiv and the port buffers, and fails on setup (-144.2 ps SS after the ECO), the router's markers and
+shorts, two DRC rules beside an SRAM's M4 keep-out, the egress registers' clock skew and 15 slews. `cta_elig` routes better without the five-input AND-OR gates (first pass
+12,621 markers, second 4,102, fourth 1,200, against 17,855 and about 15,000 before) and had not finished routing either
 (run `cta_elig_backend_9`). The top's global route came down from 102,505 to 12,586 overflow with egress
 rows over the whole slices, station drivers in the column and the channels held for their own cells (run
 `cta_top_12`), but has not cleared, and the station path misses setup by about 244 ps. Figures below name
@@ -52,8 +54,9 @@ is signed off.
 | Router markers and shorts, slice | 0 | 3 markers, one short of net2386 to VDD at `g_merge[3]`'s M4 pins | sign-off run 2 | open |
 | Electrical, slice | clean | 19 scan inputs over 0.32 ns of slew (worst 0.399 ns); `bf_rd_valid`, `ct_valid`, `eg_credit` without an input buffer | sign-off run 2 | open |
 | Global route without overflow | 0 | slice rebuild 0, cta_elig 0, top 12,586 (M6 12,163) | `cta_slice_backend_8b`, `cta_elig_backend_9a`, `cta_top_12` | open for the top |
-| Detailed route, cta_elig | 0 markers | 12,621 after the first pass, 4,102 after the second, 3,896 after the third (was 17,855 and about 15,000) | `cta_elig_backend_9b` | open, routing |
-| Detailed route, slice rebuild | 0 markers | 21,021 after the first pass, 356 after the eleventh | `cta_slice_backend_8c` | open, routing |
+| Detailed route, cta_elig | 0 markers | 12,621 after the first pass, 4,102 after the second, 1,200 after the fourth (was 17,855 and about 15,000) | `cta_elig_backend_9b` | open, routing |
+| Detailed route, slice rebuild | 0 markers | 21,021 after the first pass, 196 after the twelfth and last (67 shorts) | `cta_slice_backend_8c`, sign-off run 3 | open |
+| Setup and hold, slice rebuild, sign-off run | 0 ps | -144.2 ps setup SS, -43.8 ps at 11 egress outputs, -4.1 ps hold FF, -7.4 ps hold in shift | sign-off run 3 | open |
 | Setup and hold, cta_elig | 0 ps | -29.1 ps SS, -1.8 ps FF at global route | `cta_elig_backend_9a` | open |
 | Setup and hold, slice rebuild | 0 ps | -156.9 ps SS, -16.2 ps FF at global route after repair (release scheduler's request registers) | `cta_slice_backend_8b` | open |
 | Setup, top | 0 ps | -243.7 ps SS at global route after repair, from a slice's `ct_hungry` through the grant and the select to a `ct_sb` pin | `cta_top_12` | open |
@@ -113,34 +116,33 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   rate admission lets a slice stream at most 19 units of 25 Gb/s (475 Gb/s), which caps four slices at 3.958
   cells per cycle, and a slice's rate comes back only after the last cell's arrive notice. The limit asks for
   the full 480 Gb/s per slice, which no mix of port speeds reaches under that rule.
-- **Slice layout behind the RTL.** The routed slice is synthesized from the freeze's RTL. The sign-off run on
-  it fails `rtl` (the release scheduler's registers differ from the changed RTL), and its gate-level runs of
-  the mixing step underrun as the RTL did before the change. The rebuild from the changed RTL (run
-  `cta_slice_backend_8`) clears global routing now that the tops of the SRAMs' pin channels are held free of
-  cells and M4 stays out of the strips between each SRAM's edge and its obstruction. Its setup misses by
-  156.9 ps at SS at global route on paths from the landing sideband registers under the north pins above the
-  last SRAM to the release scheduler's request registers about 130 um away: 20 stages, all SLVT, so the ECO
-  by threshold flavour cannot recover them. The paths read -400 ps before repair, as in run 7. Placing the
-  request logic near the landing registers or a register stage between them is the next step; neither has
-  been tried.
-- **Slice sign-off, remaining misses.** One short (net2386 to VDD) and its markers at `g_merge[3]`'s M4 pins;
-  19 scan inputs over the 0.32 ns slew limit after restitching by leaf; `bf_rd_valid`, `ct_valid` and
-  `eg_credit` drive logic without an input buffer. These stand for the layout of sign-off run 2. The rebuild's
-  flow addresses all three (M4 kept out at the SRAM edges, a buffer on every input with a check that stops
-  the flow otherwise, repair to a 25% slew margin), but no sign-off run has judged it yet.
+- **Slice.** The layout in the build is now the rebuild from the changed RTL (run `cta_slice_backend_8`,
+  sign-off run 3), which the committed flow makes. It passes rtl and the gate-level runs, which failed on
+  the freeze's netlist of sign-off run 2, and its inputs are buffered. Setup misses by 144.2 ps at SS on
+  paths from the landing sideband registers under the north pins above the last SRAM to the release
+  scheduler's request registers about 130 um away: 20 stages, all SLVT, so the ECO by threshold flavour
+  cannot recover them (they read -400 ps before repair at global route, as in run 7). Placing the request
+  logic near the landing registers or a register stage between them is the next step; neither has been
+  tried. Detailed routing ended with 196 markers and 67 shorts, 102 of them at the SRAMs' east and west
+  edges, mostly on M4, and the layout breaks two M4 DRC rules beside `g_merge[4]`; 73 egress registers are clocked up to 90 ps after the port registers' mean, which makes 11
+  egress outputs late; 15 pins keep slews up to 0.418 ns despite the 25% slew margin. The global route
+  of this netlist is clear, so the markers are the detailed router's. Sign-off run 2's layout (the
+  freeze's netlist) met timing and had one short; it is kept outside the build.
 - **cta_elig routing.** The detailed router's markers sat on the wide AND-OR gates (five to seven inputs on
   neighbouring M1 columns, 2 to 3 markers per cell against a tenth of that on two-input gates) and in the
   sixth of the strip where the 32 ports' state is placed. Synthesis no longer uses gates of five and more
-  inputs (0.5% more area, outline and pins unchanged), and the first pass fell from 17,855 to 12,621 markers
-  and the second to 4,102 (`runs/cta_elig_backend_9.rst`). The route had not finished at the time of this
-  status. Without a routed `cta_elig` there are no final views of it, so the top cannot be assembled.
+  inputs (0.5% more area, outline and pins unchanged), and the first pass fell from 17,855 to 12,621 markers,
+  the second to 4,102 and the fourth to 1,200 (`runs/cta_elig_backend_9.rst`). The route had not finished at
+  the time of this status. Without a routed `cta_elig` there are no final views of it, so the top cannot be assembled.
 - **Top.** Global route came down from 102,505 to 12,586 overflow in run `cta_top_12`: each egress port has a
   row of its own over its slice and the channel above it, the station selects drive their pins through one
   driver each in the column without repeaters, soft blockages keep global placement out of the channels,
   and M2 in the channels and M6 and M7 carry their full capacity in the router. The router counts only
   half of M6 over the partitions (its transition layer above their M5 obstructions) and puts every pin
   on a partition's edge two routing cells into the channel, and what overflows lies in those rows.
-  Holding the drivers on rows spread over the strips made it worse (20,456, run `cta_top_13`). Setup misses by
+  Holding the drivers on rows spread over the strips made it worse (20,456, run `cta_top_13`), and so did
+  the committed flow's driver beside each select (15,021 and -302.7 ps, run `cta_top_14`), which leaves
+  the wire across the column without repeaters. Setup misses by
   243.7 ps at SS after repair at global route: one cycle holds the slice's registered `ct_hungry`, the
   grant, a fan-out to 545 selects along the column, the select and the wire back into the slice, about
   700 um in all, against the 519 ps that the budgets leave between the two pins. The grant's fan-out of
