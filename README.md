@@ -31,6 +31,12 @@ SRAMs (hatched) in one row along the south edge, the logic in the band above the
 west sides. The landing, return and egress buses have their pins on the north edge above their SRAMs. Drawn
 by `flow/common/picture.py` from the slice's GDS.
 
+![Rebuilt cta_slice](doc/images/cta_slice_rebuild.png)
+
+The slice rebuilt from the changed RTL (run `cta_slice_backend_8` after its ECO stage, the layout of sign-off
+run 3), drawn the same way: the light squares at the top of each SRAM's west gap are the corner blockages
+that keep cells away from its topmost pins.
+
 ## Targets and measured results
 
 Bench figures are from the CI script on commit `03fa6d2` (a dry run from a fresh clone with an empty HOME, 19
