@@ -166,11 +166,15 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/sum/global_route | $(TOP_PARTITION_TIMING
 # detailed route, fill and the final database, DEF and netlist
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/load.tcl $(TOP_FLOW)/detail_route.tcl
 
+# the router's last pass: 16 for the hand-off, fewer for a bounded first route of an overflowing database
+TOP_DROUTE_END_ITER ?= 16
+
 $(TOP_BUILD)/sum/route: $(TOP_ROUTE_INPUTS) top-force
-	@$(call top_sum,$(TOP_ROUTE_INPUTS))
+	@$(call top_sum,$(TOP_ROUTE_INPUTS),end_iter=$(TOP_DROUTE_END_ITER))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/sum/route | $(TOP_PARTITION_LIBS)
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log $(TOP_FLOW)/detail_route.tcl > $(TOP_BUILD)/logs/5_2_route.out 2>&1
+	TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log $(TOP_FLOW)/detail_route.tcl \
+		> $(TOP_BUILD)/logs/5_2_route.out 2>&1
 
 # extracted timing, one session for each mode and corner
 $(TOP_BUILD)/reports/6_final_%.rpt: $(TOP_BUILD)/final.odb $(TOP_FLOW)/final_timing.tcl $(TOP_FLOW)/load.tcl \
