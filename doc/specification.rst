@@ -526,8 +526,11 @@ horizontal wire of the slice passes in the band of about 22 um above them. The l
 returns and the egress bus would cross that band with about 576 wires at every cut, beside some 400 of
 the slice's own nets, against about 1,050 M2 and M4 tracks. Each 64-bit slice of ``ct_data``,
 ``bf_rd_data`` and ``eg_data`` therefore has its pins above its own SRAM, and the sidebands, the buffer
-requests and the egress control are above the sideband SRAM at the east end. The top carries the landing
-and egress buses over the slice on M6, where at any cut their bits sum to about 576 of its 978 tracks.
+requests and the egress control are above the sideband SRAM, which stands first in the row at the west
+end: the sideband's port field starts the slice's longest paths (through the cut-through table and the
+cell lists to the release scheduler), whose other ends lie with the notice pins at the west edge. The
+top carries the landing and egress buses over the slice on M6, where at any cut their bits sum to about
+576 of its 978 tracks.
 Each macro has a pin-access gap on its west side with room for hold buffers at its pins.
 
 ``cta_elig``'s four SRAMs, 28 um tall in a 36.2 um core, leave only a band of about 7 um above them, so
@@ -668,3 +671,11 @@ scheduler's ranking by speed gave every returned credit to the port whose cells 
 now picks by rotation alone with one credit or none left (*Release and pacing*). The change adds a
 comparison of the credit count and a select of the three-bit rank, both fed from registers, and no
 register. The slice layouts and sign-off figures of this release predate it.
+
+A second change followed from a report. In the slice's sign-off run on the rebuilt layout, 73 of the 544
+egress output registers were clocked up to 90 ps after the mean of the port registers, against a port
+skew limit of 53 ps, and 11 egress outputs missed their budget: one clock gate at the slice's middle
+drove a tree to registers spread along the whole 190 um row. Each bank's part of the egress register
+(64 bits of ``eg_data`` for each data SRAM, and ``eg_sb`` for the sideband SRAM) now has a clock gate of
+its own, all nine enabled by the same ``read_issued`` register, so the gates stand beside their
+registers. The function is unchanged, and all twelve bench runs pass with the same figures.

@@ -94,7 +94,7 @@ module cta_slice (
   logic                  issued_last;
   logic [2:0]            issued_port;
   logic                  issued_ct;
-  logic                  egress_clk;
+  logic [8:0]            egress_clk;
 
   // boundary re-timing of the synchronized core reset
   always_ff @(posedge clk) begin
@@ -304,16 +304,29 @@ module cta_slice (
     issued_ct <= read_ct;
   end
 
-  // egress output register, loaded straight from the merge buffer
-  cta_clock_gate u_egress_gate (
-    .clk       (clk),
-    .enable    (read_issued),
-    .scan_en   (scan_en),
-    .gated_clk (egress_clk)
-  );
+  // egress output register, loaded straight from the merge buffer. Each bank's part has a clock gate of
+  // its own beside that bank: with one gate for all 544 registers along the slice, the far registers came
+  // up to 90 ps after the other port registers (sign-off run 3, port skew).
+  for (genvar bank = 0; bank < 9; bank++) begin : g_egress
+    cta_clock_gate u_egress_gate (
+      .clk       (clk),
+      .enable    (read_issued),
+      .scan_en   (scan_en),
+      .gated_clk (egress_clk[bank])
+    );
+  end
 
-  always_ff @(posedge egress_clk) begin
-    eg_data <= read_data;
+  for (genvar bank = 0; bank < 8; bank++) begin : g_egress_data
+    logic [63:0] bank_data;
+
+    always_ff @(posedge egress_clk[bank]) begin
+      bank_data <= read_data[64*bank +: 64];
+    end
+
+    assign eg_data[64*bank +: 64] = bank_data;
+  end
+
+  always_ff @(posedge egress_clk[8]) begin
     eg_sb <= sideband_read[31:0];
   end
 

@@ -12,10 +12,17 @@ size_core $block
 swap_scan_flops $block
 free_scan_outputs $block $scan_chains
 
-# merge buffer: bit slice i of the cell in SRAM i, the sideband in the last, west to east
+# merge buffer, west to east: the sideband's SRAM first, then bit slice i of the cell in the SRAM after it.
+# The sideband's port field starts the slice's longest paths (landing register, cut-through table, cell
+# lists, release request), whose other ends stand at the west edge with the notice pins; with the sideband
+# at the east end, those paths crossed the slice three times (run cta_slice_backend_8, -144 ps at SS)
 set srams [sram_instances $block]
 if {[llength $srams] != $sram_count} {
   error "macros: [llength $srams] $sram_master found, $sram_count expected"
+}
+set srams [concat [lrange $srams end end] [lrange $srams 0 end-1]]
+if {![string match *merge_sideband* [[lindex $srams 0] getName]]} {
+  error "macros: the sideband's SRAM is not the first of the row: [[lindex $srams 0] getName]"
 }
 set core [$block getCoreArea]
 set core_west [to_um $block [$core xMin]]
@@ -29,12 +36,20 @@ sram_keep_outs $block $srams
 # the SRAM's top corner, and global routing overflowed there with the tree's leaves and logic placed beside
 # the topmost pins
 set end_cap [to_um $block [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_[lindex $vts 0]] getWidth]]
+# The east corners too: wires from the band above turn round them into the next pin channel, and the
+# router's markers of run cta_slice_backend_8 gathered there (58 at g_merge[2]'s north-east corner, 20 at
+# g_merge[4]'s, M2 to M4) beside cells standing at the corner
 foreach inst $srams {
   set box [$inst getBBox]
   set west [expr {[to_um $block [$box xMin]] - $sram_halo - $end_cap}]
+  set east [expr {[to_um $block [$box xMax]] + $sram_halo + $end_cap + 0.108}]
   set north [to_um $block [$box yMax]]
   create_blockage -region [list [expr {$west - $corner_width}] [expr {$north - $corner_height}] $west \
     [expr {$north + $sram_halo}]]
+  if {$east + $corner_width < $core_east} {
+    create_blockage -region [list $east [expr {$north - $corner_height}] [expr {$east + $corner_width}] \
+      [expr {$north + $sram_halo}]]
+  }
 }
 
 place_taps
@@ -73,20 +88,21 @@ set landing [ports_of $block {ct_hungry ct_ready ct_valid}]
 spread_pins $block [concat $control $landing] west $pin_layer_side $core_south $core_north $clock_window
 
 # north: each 64-bit slice of the landing bus, the returns and the egress bus above its SRAM, the
-# sidebands, requests and egress control above the last; the SRAM row leaves a band of about 22 um for
-# horizontal wires, which the buses would fill, so the top carries them over the partition on M6
+# sidebands, requests and egress control above the sideband's SRAM at the west end; the SRAM row leaves a
+# band of about 22 um for horizontal wires, which the buses would fill, so the top carries them over the
+# partition on M6
 set straps [strap_windows $block]
 for {set slice 0} {$slice < 8} {incr slice} {
   set bits {}
   for {set bit [expr {64 * $slice}]} {$bit < 64 * ($slice + 1)} {incr bit} {
     lappend bits "ct_data\[$bit\]" "bf_rd_data\[$bit\]" "eg_data\[$bit\]"
   }
-  lassign [lindex $shares $slice] lo hi
+  lassign [lindex $shares [expr {$slice + 1}]] lo hi
   spread_pins $block $bits north $pin_layer_end $lo $hi $straps
 }
 set sideband [ports_of $block {ct_sb bf_rd_sb eg_sb}]
 set sideband [concat {*}[lmap ct [lrange $sideband 0 31] bf [lrange $sideband 32 63] eg [lrange $sideband 64 95] {list $ct $bf $eg}]]
-lassign [lindex $shares 8] lo hi
+lassign [lindex $shares 0] lo hi
 spread_pins $block [concat $sideband [ports_of $block {bf_rd_valid bf_req_valid bf_req_port eg_valid eg_credit}]] \
   north $pin_layer_end $lo $hi $straps
 
