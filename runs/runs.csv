@@ -60,3 +60,7 @@ cta_top_13,cta_top,global route,-370.1,-330483.0,-21.3,20456,,,4ac897f + working
 cta_top_14a,cta_top,place,-215.5,-89666.8,11.5,,,,0109d40 + working tree,each station select drives its pin through a BUFx12f beside it; no repeaters to the pin
 cta_top_14b,cta_top,cts repair,-293.7,-275372.4,9.6,,,,0109d40 + working tree,taps 9.2 / 26.7 ps; own tree 314.8-362.7 ps
 cta_top_14c,cta_top,global route,-302.7,-173312.6,-2.0,15021,,7776.0,0109d40 + working tree,"first route 13,469 (M6 13,081) in 2,032 s, setup -320.4 before repair; after repair 15,021 (M6 14,459, M4 383, M7 153), 304 markers; set aside; 1,954 hold buffers (2.56%)"
+cta_slice_backend_9a,cta_slice,global route,-35.2,-1104.7,-17.5,0,,,3b6219b,"sideband SRAM and pins at the west end, north-east corner blockages, egress clock gate per bank; outline from the new netlist (die 62.64 um); first route -114.7 ps; 2 threads; not routed"
+cta_slice_backend_9b,cta_slice,place,24.9,0.0,-0.3,,,,3b6219b + frozen core height,"outline of the freeze (core 58.05 um, die 62.37 um, 56.2%)"
+cta_slice_backend_9b,cta_slice,cts,2.1,0.0,7.4,,,,3b6219b + frozen core height,"insertion SS 338.9 / 354.4 / 386.4 ps, skew 47.5 ps; clock gates on the macro tree (14 sinks)"
+cta_slice_backend_9b,cta_slice,global route,-32.6,-1606.0,-1.2,0,,,3b6219b + frozen core height,"first route -114.6 ps (run 8: -408.7); 169 hold buffers; worst bf_rd_data[208] to return_data; 2 threads; not routed"

@@ -22,6 +22,13 @@ proc size_core {block} {
   set sram_height [to_um $block [$sram getHeight]]
   set needed [expr {($cells + $macros) / $target_utilization / $core_width}]
   set height [expr {ceil(max($needed, $sram_height + $min_logic_height) / $row) * $row}]
+  # the outline is fixed at the RTL freeze: a level that names its frozen core height keeps it when a
+  # later RTL change moves the synthesized area by a fraction of a row
+  global frozen_core_height
+  if {[info exists frozen_core_height]} {
+    puts [format "outline: core height %.2f um from the synthesized area, %.2f um as frozen" $height $frozen_core_height]
+    set height $frozen_core_height
+  }
   set die_width [expr {$core_width + 2 * $core_margin_x}]
   set die_height [expr {$height + 2 * $core_margin_y}]
   puts [format "outline: cells %.1f um2, macros %.1f um2, %.0f%% of a %.3f um wide core needs %.2f um, core %.3f x %.2f, die %.3f x %.2f" \

@@ -10,6 +10,9 @@ set utilization_tolerance 0.06
 set core_width 190.836
 set core_margin_x 1.08
 set core_margin_y 2.16
+# the core height of the RTL freeze's netlist (die 62.37 um); the RTL changes after the freeze moved the
+# synthesized area by a fraction of a row
+set frozen_core_height 58.05
 set min_logic_height 16.2
 
 # macros and keep-outs

@@ -1,0 +1,86 @@
+cta_slice with the sideband at the west end and an egress clock gate per bank
+============================================================================
+
+Sign-off run 3 (on run 8's layout) missed setup by 144.2 ps at SS on the paths from the landing sideband
+registers to the release scheduler's request registers, and 73 egress registers were clocked up to
+90 ps after the port registers' mean. This run changes three things and was taken through global route
+on 2 threads (run 9a with the outline that the new netlist gives, run 9b with the frozen outline). No
+detailed route was run: the cores served cta_elig's router and the top's first detailed route.
+
+Diagnosis
+---------
+
+Run 8's worst path, from sign-off run 3's report, crossed the slice three times. The cell positions, read
+from run 8's final database::
+
+    landing_sideband[2]$_DFF_P_     clk 314.4 ps   at the sideband pins above the last SRAM, x 172
+    place3945 / place3944 / wire8653   130 ps      buffers at x 172, 108 and 104
+    _32775_ XOR2, _32778_ OR4           97 ps      x 8, the cut-through table beside the notice pins
+    _33221_ AND4, place3608, wire8573   75 ps      x 6 to 54
+    rebuffer9475 ... _34530_ OA21      424 ps      x 136 to 112, cell list logic
+    _34535_ OR4 ... _35008_ OA211      145 ps      x 47 to 46, the release scheduler
+                                                   slack -144.2 ps
+
+About 290 ps of the path are wire and the buffers that repair put on it. The path starts at the sideband's
+port field, which the pins put above the sideband SRAM at the east end, and its other ends lie at the west
+edge, where the notice pins are.
+
+The late egress registers stand in the SRAMs' pin channels next to the read data pins, along the whole
+row, and all 544 were clocked by one gate (``u_egress_gate``), placed at the middle of the slice
+(95.7, 28.1 um).
+
+Changes
+-------
+
+* Floorplan: the sideband SRAM stands first in the row, at the west end, and the sideband, buffer request
+  and egress control pins above it; data SRAM ``i`` stands in place ``i + 1``.
+* Floorplan: the north-east corner of each SRAM gets the hard blockage that its north-west corner already
+  had (3.24 x 4.32 um plus the halo): 78 of the 144 markers of run 8's detailed route lay at the
+  north-east corners of ``g_merge[2]`` (58) and ``g_merge[4]`` (20), on M2 to M4, beside cells that
+  stood at the corner. Two first versions (from the halo, then from just after the end cap) overlapped
+  the end caps of the rows east of the SRAMs, whose rows start on the site grid, and failed the
+  legalizer's check (DPL-0004, 168 end caps outside their rows); the blockage now starts two sites after
+  the end cap.
+* RTL: each bank's part of the egress register has its own clock gate, all enabled by ``read_issued``
+  (the specification's *RTL freeze* section). The twelve bench runs pass with unchanged figures
+  (``signoff --only bench``, 16 of 16 items).
+* Outline: the new netlist has 3,697.7 um2 of cells (3,662.5 before) and asked for one more row
+  (core 58.32 um, die 62.64 um, run 9a). The flow now keeps the core height of the freeze's netlist
+  (``frozen_core_height``, 58.05 um), at 56.2% utilization; run 9b.
+
+Figures
+-------
+
+Run 8 is the layout of sign-off run 3 (4 threads to global route). SS unless noted; placement with
+ideal clocks and placement parasitics.
+
+=======================================  =====================  =========================  =====================
+Stage                                    Run 8                  Run 9a (die 62.64 um)      Run 9b (die 62.37 um)
+=======================================  =====================  =========================  =====================
+synthesis                                26,398 cells           26,649 cells, 3,697.7 um2  the same
+placement, setup / hold FF               +5.6 / -0.3 ps         +19.7 / -0.3 ps            +24.9 / -0.3 ps
+release request paths at placement       +18.8 ps               +127.3 ps                  not read
+tree, setup / hold SS / hold FF          -29.2 / +19.1 / +8.3   -7.6 / +24.1 / +2.0        +2.1 / +26.7 / +7.4
+tree insertion SS, min / mean / max      292.7 / 312.2 / 344.4  352.4 / 368.1 / 407.5      338.9 / 354.4 / 386.4
+first global route, setup                -408.7 ps              -114.7 ps                  -114.6 ps
+global route after repair, setup / TNS   -156.9 ps / -76.3 ns   -35.2 ps / -1.1 ns         -32.6 ps / -1.6 ns
+global route after repair, hold SS / FF  +14.7 / -16.2 ps       +6.9 / -17.5 ps            +9.4 / -1.2 ps
+overflow                                 0                      0                          0
+wire, first route / after repair         348,862 / 360,501 um   306,486 / 316,747 um       312,157 / 325,674 um
+stage time, global route with repair     1,938 s (4 threads)    542 s (2 threads)          519 s (2 threads)
+=======================================  =====================  =========================  =====================
+
+The release scheduler's request paths no longer lead; after repair at global route the worst endpoints
+of run 9b are the buffer return inputs (``bf_rd_data[208]`` to ``return_data``, -32.6 ps, on the
+input budget) and the cell lists' link registers (-26 ps). The repair at global route put 169 hold
+buffers in.
+
+The tree is deeper than before. The tree builder puts the clock gates on its macro tree (14 sinks against
+6) and balances the register tree to it; with the nine egress gates spread along the row, every sink
+came about 40 ps later, and the insertion at SS now reaches 386.4 ps against the clock plan's window of
+270 to 350 ps (the specification's *Clock tree* section). Whether the egress registers now meet the port
+skew limit is known only after routing: in run 8 the tree's skew was 51.7 ps after the tree and 126 ps
+in the routed layout.
+
+Not run: detailed route, ECO, final views and a sign-off run of this netlist. The layout in the build and
+its sign-off figures stay those of run 8.
