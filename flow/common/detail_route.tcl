@@ -5,8 +5,11 @@ read_db $build/global_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M5
 
-# the router's later passes rework a few stubborn tiles for minutes each; what they leave goes to the ECO
-detailed_route -output_drc $build/reports/route.drc -verbose 1 -droute_end_iter 12
+# the router's later passes rework a few stubborn tiles for minutes each; what they leave goes to the ECO.
+# DROUTE_END_ITER bounds the passes (12 unless set) for a first layout of a level whose later passes
+# take half an hour each
+set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 12}]
+detailed_route -output_drc $build/reports/route.drc -verbose 1 -droute_end_iter $end_iter
 set markers 0
 if {[file exists $build/reports/route.drc]} {
   set source [open $build/reports/route.drc]
