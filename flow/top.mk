@@ -69,11 +69,19 @@ $(TOP_BUILD)/ports/%.sv: $(TOP_RTL_DIR)/%.sv
 	sed -n '1,/^);/p' $< > $@
 	echo endmodule >> $@
 
+# The platform's list, the flop without a scan twin, and the AND-OR gates of five and more inputs: their
+# pins stand on neighbouring M1 columns, and after three passes of the top's detailed route AO221x1 and
+# AO222x2 carried 0.47 and 0.41 markers a cell against 0.01 on buffers and inverters, 61% of the markers
+# on a tenth of the cells (run cta_top_15), as in cta_elig (run cta_elig_backend_9)
+TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+	AO221x*_ASAP7* AO222x*_ASAP7* AO32x*_ASAP7* AO322x*_ASAP7* AO33*_ASAP7* \
+	OA221x*_ASAP7* OA222x*_ASAP7* OA33*_ASAP7* AOI221x*_ASAP7* AND5x*_ASAP7* OR5x*_ASAP7*
+
 # the partitions are black boxes here, so their changing views do not start synthesis again
 TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_FLOW)/config.mk
 
 $(TOP_BUILD)/sum/synth: $(TOP_SYNTH_INPUTS) top-force
-	@$(call top_sum,$(TOP_SYNTH_INPUTS),$(TOP_VERILOG_FILES))
+	@$(call top_sum,$(TOP_SYNTH_INPUTS),$(TOP_VERILOG_FILES) $(TOP_SYNTH_DONT_USE))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/sum/synth
 	rm -rf $(TOP_ORFS)
@@ -82,7 +90,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/sum/synth
 		DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP_ORFS)) NUM_CORES=$(TOP_THREADS) \
 		TOP_VERILOG_FILES="$(abspath $(TOP_VERILOG_FILES))" TOP_RTL_DIR=$(abspath $(TOP_RTL_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
 		TOP_PARTITION_LEFS="$(abspath $(TOP_PARTITION_LEFS))" TOP_PARTITION_LIBS="$(abspath $(wildcard $(TOP_PARTITION_LIBS)))" \
-		DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+		DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" \
 		$(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.v > $(TOP_BUILD)/logs/1_synth.log 2>&1
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(TOP_ORFS)/reports/asap7/cta_top/base/synth_stat.txt $(TOP_BUILD)/1_synth_stat.txt
@@ -164,7 +172,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/sum/global_route | $(TOP_PARTITION_TIMING
 	exit $$status
 
 # detailed route, fill and the final database, DEF and netlist
-TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/load.tcl $(TOP_FLOW)/detail_route.tcl
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/load.tcl $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/fill.tcl
 
 # the router's last pass: 16 for the hand-off, fewer for a bounded first route of an overflowing database
 TOP_DROUTE_END_ITER ?= 16

@@ -61,6 +61,8 @@ cta_top_14a,cta_top,place,-215.5,-89666.8,11.5,,,,0109d40 + working tree,each st
 cta_top_14b,cta_top,cts repair,-293.7,-275372.4,9.6,,,,0109d40 + working tree,taps 9.2 / 26.7 ps; own tree 314.8-362.7 ps
 cta_top_14c,cta_top,global route,-302.7,-173312.6,-2.0,15021,,7776.0,0109d40 + working tree,"first route 13,469 (M6 13,081) in 2,032 s, setup -320.4 before repair; after repair 15,021 (M6 14,459, M4 383, M7 153), 304 markers; set aside; 1,954 hold buffers (2.56%)"
 cta_slice_backend_9a,cta_slice,global route,-35.2,-1104.7,-17.5,0,,,3b6219b,"sideband SRAM and pins at the west end, north-east corner blockages, egress clock gate per bank; outline from the new netlist (die 62.64 um); first route -114.7 ps; 2 threads; not routed"
-cta_slice_backend_9b,cta_slice,place,24.9,0.0,-0.3,,,,3b6219b + frozen core height,"outline of the freeze (core 58.05 um, die 62.37 um, 56.2%)"
-cta_slice_backend_9b,cta_slice,cts,2.1,0.0,7.4,,,,3b6219b + frozen core height,"insertion SS 338.9 / 354.4 / 386.4 ps, skew 47.5 ps; clock gates on the macro tree (14 sinks)"
-cta_slice_backend_9b,cta_slice,global route,-32.6,-1606.0,-1.2,0,,,3b6219b + frozen core height,"first route -114.6 ps (run 8: -408.7); 169 hold buffers; worst bf_rd_data[208] to return_data; 2 threads; not routed"
+cta_slice_backend_9b,cta_slice,place,24.9,0.0,-0.3,,,,7deddd6,"outline of the freeze (core 58.05 um, die 62.37 um, 56.2%)"
+cta_slice_backend_9b,cta_slice,cts,2.1,0.0,7.4,,,,7deddd6,"insertion SS 338.9 / 354.4 / 386.4 ps, skew 47.5 ps; clock gates on the macro tree (14 sinks)"
+cta_slice_backend_9b,cta_slice,global route,-32.6,-1606.0,-1.2,0,,,7deddd6,"first route -114.6 ps (run 8: -408.7); 169 hold buffers; worst bf_rd_data[208] to return_data; 2 threads; not routed"
+cta_top_15,cta_top,detailed route,,,,15021,3686,,c7e2c71,"run 14's set-aside global route (M6 14,459 over) through passes 0 to 2 on 6 threads: 38,852 / 5,339 / 3,686 markers, M6 6,699 / 227 / 83; 91% of the rest in the west column, mostly M2, 61% on AO221x1 and AO222x2; the LVT-only fill stopped with DPL-0050 and ran again with all flavours"
+cta_elig_backend_10,cta_elig,detailed route,,,,0,1200,,c7e2c71,"run 9's global route again on 8 threads: 12,621 / 4,102 / 3,896 / 1,200 markers after passes 0 to 3, as in run 9; stopped in pass 4 (901 at 80%, half an hour a pass on a few tiles)"

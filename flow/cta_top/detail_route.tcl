@@ -13,16 +13,4 @@ set end_iter [expr {[info exists ::env(TOP_DROUTE_END_ITER)] ? $::env(TOP_DROUTE
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $end_iter -verbose 1
 elapsed "detailed route"
 write_db $build/5_2_route.odb
-source $::env(TOP_FLOW)/chains.tcl
-check_chain_ends [ord::get_db_block] {20 21 22 23 24}
-
-# fill every free site of the rows
-filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
-connect_supplies
-check_placement -verbose
-elapsed "fill"
-
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells [get_lib_cells {FILLER* DECAP* TAPCELL*}] $build/final.v
+source $::env(TOP_FLOW)/fill.tcl

@@ -66,7 +66,8 @@ proc set_top_rc {} {
   source $platform/setRC.tcl
 }
 
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* AO221x*_ASAP7* AO222x*_ASAP7* AO32x*_ASAP7* AO322x*_ASAP7*
+  AO33*_ASAP7* OA221x*_ASAP7* OA222x*_ASAP7* OA33*_ASAP7* AOI221x*_ASAP7* AND5x*_ASAP7* OR5x*_ASAP7*}
 
 proc elapsed {step} {
   global stage_start

@@ -1,0 +1,64 @@
+Top level: a bounded detailed route of the overflowing global route
+===================================================================
+
+Runs 12 to 14 left the top's global route with 12,586 to 15,021 overflow, nearly all of it on M6, where the
+global router counts half the tracks over the partitions (its transition layer above their M5
+obstructions) and puts the partitions' pins two routing cells into the channels. Whether that overflow
+is real can only be read from the detailed router, so this run takes run 14's set-aside database (the
+committed flow's, 15,021 overflow after repair, M6 14,459) through three passes of detailed routing
+(``TOP_DROUTE_END_ITER = 2``) on 6 threads, with the slice's routed abstract of sign-off run 2 (the same
+pins as run 8's) and ``cta_elig``'s placed abstract. A first start with six passes was stopped after
+twenty minutes, once pass times of over an hour showed it would not end in the session.
+
+The detailed router's view
+--------------------------
+
+Markers after each pass, by layer (the router's own tables, all rule kinds added up):
+
+=====  ======  =====  =====  =====  =====  =====  =====  ======  ========
+Pass   M2      M3     M4     M5     M6     M7     M1     vias    Total
+=====  ======  =====  =====  =====  =====  =====  =====  ======  ========
+0      14,246  4,035  3,145  5,060  6,699  1,683  301    3,683   38,852
+1      3,108   903    382    169    227    87     100    363     5,339
+2      2,225   760    255    71     83     22     82     188     3,686
+=====  ======  =====  =====  =====  =====  =====  =====  ======  ========
+
+The passes took 74, 72 and 29 minutes (2 h 55 min with pin access, 16 h 38 min of processor time, 26 GB at
+the peak), and the fill then stopped the stage: the flow filled with LVT cells alone, and the placer
+refused the gaps beside RVT cells (``[ERROR DPL-0050] No fillers found for RVTN``). The fill is now a
+script of its own (``fill.tcl``) with the fillers of all three flavours, as in the partitions, and ran
+again on the routed database (650,441 fillers).
+
+M6, which the global router had left 14,459 over, kept 83 markers after the third pass, and M7 22. The
+overflow that the global router reports over the partitions is its own model (half of M6 above the
+partitions' M5 obstructions), not a shortage of tracks: the detailed router placed the station and egress
+wires over the strips on M6 and M7 without it.
+
+What is left lies in the west column, the top's own logic (2,855 of the 3,143 markers of the router's
+report have x < 60 um), and mostly on M2 (2,225). Assigned to the cell under each marker's centre:
+
+=============  =====  =======  ========
+Master         Cells  Markers  Per cell
+=============  =====  =======  ========
+AO221x1        2,193  1,035    0.47
+AO222x2        2,176  894      0.41
+SDFHx1         9,324  482      0.05
+AO21x2         1,462  69       0.05
+BUFx16f        2,740  51       0.02
+BUFx12f        2,418  33       0.01
+INVx1          4,817  10       0.002
+none (wiring)         428
+=============  =====  =======  ========
+
+The two wide AND-OR gates, a tenth of the cells, carry 61% of the markers, as they did in ``cta_elig``
+(run 9): their five and six inputs stand on neighbouring M1 columns. They are the station selects and
+the FIFO heads' multiplexers. The top's synthesis now bars the same gates as ``cta_elig``'s (five and
+more inputs), for the next run.
+
+The route bounded to three passes leaves these markers in the layout; the router's later passes and the
+bar on the wide gates are the next steps. The global route stage still stops on its overflow, so the
+flow as committed does not reach the detailed route by itself: this run took the set-aside database by
+hand.
+
+Not run: the sign-off command on this layout (see the README), flat timing across the levels, the top's
+IR drop, DRC and LVS.
