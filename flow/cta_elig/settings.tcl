@@ -27,6 +27,10 @@ set pins_west {desc_* dec_* cfg_* bst_* clk rst_n scan_*}
 set pins_east {}
 set pins_north {{dn_* 0 1} {rel_* 0 1}}
 set pins_south {{dn_* 2 3} {rel_* 2 3}}
+# a buffer at every input but the clock and scan enable, as in the slice: sign-off run 1 of this
+# partition found desc_valid[0] to [2] driving logic straight
+set buffer_inputs 1
+set unbuffered_inputs {clk scan_en}
 
 # grid
 set strap_pitch 5.4
@@ -44,4 +48,7 @@ set route_adjustment 0.15
 # the strip's traffic runs east to west on M2 and M4 alone, and M2 also serves pin access; at 0.15 the
 # global routes loaded M2 to 53% and M5 to 8%. M2 at 0.5 did not route without overflow.
 set route_adjustments {M2 0.3 M3 0.2}
+# repair at global route to a slew margin of 25%, as in the slice: sign-off run 1 read 62 pins over
+# 0.32 ns at SS on the extracted layout (worst 0.392 ns)
+set repair_slew_margin 25
 set scan_chains 4
