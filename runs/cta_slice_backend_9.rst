@@ -82,5 +82,24 @@ came about 40 ps later, and the insertion at SS now reaches 386.4 ps against the
 skew limit is known only after routing: in run 8 the tree's skew was 51.7 ps after the tree and 126 ps
 in the routed layout.
 
-Not run: detailed route, ECO, final views and a sign-off run of this netlist. The layout in the build and
+Detailed route (run 9c)
+-----------------------
+
+Run 9b's global route went on to a detailed route bounded to four passes (``DROUTE_END_ITER = 3``) on 6
+threads, beside the other levels' runs, and was stopped in its fourth pass to free the cores for the
+integration checks. Markers after each pass, against run 8's route of the same stage (all rule kinds,
+the router's own tables):
+
+=====  ======================  ======================
+Pass   Run 8                   Run 9c
+=====  ======================  ======================
+0      21,021 (M2 10,683)      16,044 (M2 8,623)
+1      7,654 (M4 2,441)        4,070 (M4 1,051)
+2      6,793 (M4 2,309)        3,674 (M4 998)
+3      2,248                   stopped
+=====  ======================  ======================
+
+The passes took 18, 28 and 23 minutes (run 8: 20, 24 and 22 on 6 threads alone).
+
+Not run: the rest of the detailed route, ECO, final views and a sign-off run of this netlist. The layout in the build and
 its sign-off figures stay those of run 8.

@@ -55,6 +55,22 @@ The two wide AND-OR gates, a tenth of the cells, carry 61% of the markers, as th
 the FIFO heads' multiplexers. The top's synthesis now bars the same gates as ``cta_elig``'s (five and
 more inputs), for the next run.
 
+Synthesized again with those gates barred (synthesis only, in a build folder of its own), the top's own logic
+has 26,585 cells against 26,489, and none of the barred masters.
+
+Timing of the routed top
+------------------------
+
+The flow's final timing stage (``final_timing.tcl``: OpenRCX extraction, one session a mode and corner)
+ran on this layout with the slice's final views and ``cta_elig``'s placed views. Its SPEF gives some nets
+of the H-tree no wire at all (``clock_center_out``, which drives four branch buffers, has 0.96 fF, all of
+it one pin), while the nets below them have their wires (``clock_end_slice0_out`` 12.4 fF), and the
+clock reaches ``u_slice0/clk`` at 94.7 ps against 235 to 270 ps after the tree. Its slacks (setup
++148.8 ps at SS, hold -83.6 ps at SS and -57.1 ps at FF) are therefore not figures of this layout. A
+first session had read ``cta_elig``'s placed Liberty without the shift by the tree that the placed
+views add (``placed_view.py``), and showed hold misses of 293 ps into ``u_elig``; the second read the
+placed views, as the flow's stages do.
+
 The route bounded to three passes leaves these markers in the layout; the router's later passes and the
 bar on the wide gates are the next steps. The global route stage still stops on its overflow, so the
 flow as committed does not reach the detailed route by itself: this run took the set-aside database by

@@ -67,3 +67,4 @@ cta_slice_backend_9b,cta_slice,global route,-32.6,-1606.0,-1.2,0,,,7deddd6,"firs
 cta_top_15,cta_top,detailed route,,,,15021,3686,,c7e2c71,"run 14's set-aside global route (M6 14,459 over) through passes 0 to 2 on 6 threads: 38,852 / 5,339 / 3,686 markers, M6 6,699 / 227 / 83; 91% of the rest in the west column, mostly M2, 61% on AO221x1 and AO222x2; the LVT-only fill stopped with DPL-0050 and ran again with all flavours"
 cta_elig_backend_10,cta_elig,detailed route,,,,0,1200,,c7e2c71,"run 9's global route again on 8 threads: 12,621 / 4,102 / 3,896 / 1,200 markers after passes 0 to 3, as in run 9; stopped in pass 4 (901 at 80%, half an hour a pass on a few tiles)"
 cta_elig_backend_10b,cta_elig,final,4.3,0.0,-4.7,0,1200,3500.1,2f10bb0,"run 9's global route, passes 0 to 3 (DROUTE_END_ITER=3) on 8 threads in 96 min; ECO +11.2 ps SS after swaps; insertion 281.8-336.8 ps SS; sign-off run 1: 20 checks pass, routing, lvs (61 shorts), drc, slack (hold -3.6 / -9.3 ps FF), electrical, gatesim, mutants (70%) and record fail"
+cta_slice_backend_9c,cta_slice,detailed route,,,,0,3674,,2f10bb0,"run 9b's global route, passes 0 to 2 of a route bounded to four (6 threads, shared): 16,044 / 4,070 / 3,674 markers against run 8's 21,021 / 7,654 / 6,793; stopped in pass 3"
