@@ -71,10 +71,33 @@ first session had read ``cta_elig``'s placed Liberty without the shift by the tr
 views add (``placed_view.py``), and showed hold misses of 293 ps into ``u_elig``; the second read the
 placed views, as the flow's stages do.
 
+Sign-off run
+------------
+
+The layout was assembled with the partitions' layouts (run 8's slice, run 10b's ``cta_elig``) into one
+GDS and judged by the sign-off command without drc, lvs, gatesim, rtl and the function checks, which take
+longest at a top (``runs/cta_top_signoff_1.txt``). It passed lock, size, design, equiv, placement, grid,
+parasitics, corners and power, and failed on:
+
+* structure and crossings: the configuration listed no crossing and no constant or unread port; it now
+  does, with the specification's reasons, and both pass on this layout;
+* setup -429.4 ps at SS, -182.2 at TT and -46.6 at FF, ``u_slice0/ct_ready`` to ``u_slice0/ct_data[163]``
+  (3,196 endpoints at SS), and hold -4.7 ps at FF on two buffer return inputs;
+* 129 slews over 0.32 ns (worst 0.569 ns), and 2,180 egress outputs wired from the slices' pins to the
+  ports without a buffer;
+* static IR drop 6.82% at ``u_slice3`` against 1%, with the 368 source points on M7: the M6 and M7 straps
+  at a 10.8 um pitch carry four slices of 75.7 mW each;
+* the routing rules (3,257 markers in the checker's report, 1,461 of them M2 end-of-line keep-outs);
+* the slice's abstract: the top was routed against sign-off run 2's, which differs from run 8's in the
+  obstructions (the pins are equal).
+
+Its timing audits (exceptions, constrained, sdc) had run for over an hour when the run was stopped, and
+clocks, record and goals were not reached.
+
 The route bounded to three passes leaves these markers in the layout; the router's later passes and the
 bar on the wide gates are the next steps. The global route stage still stops on its overflow, so the
 flow as committed does not reach the detailed route by itself: this run took the set-aside database by
 hand.
 
-Not run: the sign-off command on this layout (see the README), flat timing across the levels, the top's
-IR drop, DRC and LVS.
+Not run: drc, lvs, gate-level and RTL checks of the top, flat timing across the levels, the scan shift
+through the assembled chains.

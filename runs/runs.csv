@@ -68,3 +68,4 @@ cta_top_15,cta_top,detailed route,,,,15021,3686,,c7e2c71,"run 14's set-aside glo
 cta_elig_backend_10,cta_elig,detailed route,,,,0,1200,,c7e2c71,"run 9's global route again on 8 threads: 12,621 / 4,102 / 3,896 / 1,200 markers after passes 0 to 3, as in run 9; stopped in pass 4 (901 at 80%, half an hour a pass on a few tiles)"
 cta_elig_backend_10b,cta_elig,final,4.3,0.0,-4.7,0,1200,3500.1,2f10bb0,"run 9's global route, passes 0 to 3 (DROUTE_END_ITER=3) on 8 threads in 96 min; ECO +11.2 ps SS after swaps; insertion 281.8-336.8 ps SS; sign-off run 1: 20 checks pass, routing, lvs (61 shorts), drc, slack (hold -3.6 / -9.3 ps FF), electrical, gatesim, mutants (70%) and record fail"
 cta_slice_backend_9c,cta_slice,detailed route,,,,0,3674,,2f10bb0,"run 9b's global route, passes 0 to 2 of a route bounded to four (6 threads, shared): 16,044 / 4,070 / 3,674 markers against run 8's 21,021 / 7,654 / 6,793; stopped in pass 3"
+cta_top_15b,cta_top,sign-off (partial),-429.4,,-4.7,,3257,,fc01223,"sign-off command without drc, lvs, gatesim, rtl, function checks; stopped after 65 min in the timing audits: setup -429.4 / -182.2 / -46.6 ps SS/TT/FF, hold -4.7 ps FF, IR 6.82%, 129 slews, 2,180 unbuffered egress outputs"
