@@ -168,10 +168,15 @@ module slice_cell_lists (
     end
   end
 
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    reset_seen <= reset_seen || !reset_n;
+    if (reset_n && reset_seen) begin
       assert ((read_select & empty) == 16'd0);
     end
   end
+`endif
 
 endmodule

@@ -114,14 +114,19 @@ module slice_ct_table
     end
   end
 
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   // cta_elig grants no more open packets than entries, and no cell comes before its notice
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    reset_seen <= reset_seen || !reset_n;
+    if (reset_n && reset_seen) begin
       for (int lane = 0; lane < 4; lane++) begin
         assert (!lane_opens[lane] || lane_entry[lane] != '0);
       end
       assert (!landing_valid || landing_open);
     end
   end
+`endif
 
 endmodule

@@ -64,11 +64,16 @@ module slice_free_map (
     end
   end
 
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   // the two shares never ask for more than the 128 cells
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    reset_seen <= reset_seen || !reset_n;
+    if (reset_n && reset_seen) begin
       assert (!consume || address_valid);
     end
   end
+`endif
 
 endmodule

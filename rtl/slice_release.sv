@@ -213,10 +213,15 @@ module slice_release
     end
   end
 
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    reset_seen <= reset_seen || !reset_n;
+    if (reset_n && reset_seen) begin
       assert (32'(credits) + 32'(credit_return) <= EG_CREDITS + 32'(grant_valid));
     end
   end
+`endif
 
 endmodule

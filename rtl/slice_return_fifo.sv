@@ -69,12 +69,17 @@ module slice_return_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   // returns have no backpressure, the write control keeps room for them
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    reset_seen <= reset_seen || !reset_n;
+    if (reset_n && reset_seen) begin
       assert (!push || pop || count != (POINTER_BITS+1)'(DEPTH));
       assert (!pop || count != '0);
     end
   end
+`endif
 
 endmodule

@@ -147,11 +147,16 @@ module top_input_station (
     end
   end
 
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   // a cell without a credit would overwrite a waiting one
   always @(posedge clk) begin
-    if (cell_write) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (cell_write && reset_seen) begin
       assert (~|(slot_full & write_slot));
     end
   end
+`endif
 
 endmodule
