@@ -1,8 +1,11 @@
 BACKEND_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BACKEND_BUILD ?= $(BACKEND_ROOT)/build/flow
 BACKEND_THREADS ?= 4
-# the detailed router's last pass (detail_route.tcl)
-DROUTE_END_ITER ?= 12
+# the detailed router's last pass (detail_route.tcl), a level's own unless set on the command line:
+# the slice's passes shorten as its markers fall; cta_elig's fifth and later passes spend about
+# half an hour each on a few tiles of its ports' state region, so its layouts stop after four
+cta_slice_DROUTE_END_ITER = 16
+cta_elig_DROUTE_END_ITER = 4
 BACKEND_PYTHON ?= python3
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
@@ -22,7 +25,7 @@ $(1)_BACKEND = $(BACKEND_BUILD)/$(1)
 $(1)_BACKEND_SDC = $(BACKEND_ROOT)/constraints/$(1).func.sdc $(BACKEND_ROOT)/constraints/$(1).shift.sdc
 $(1)_BACKEND_RUN = mkdir -p $$($(1)_BACKEND) && cd $$($(1)_BACKEND) && env LEVEL=$(1) BUILD_DIR=$$($(1)_BACKEND) \
   PROJECT_ROOT=$(BACKEND_ROOT) PARTITION_THREADS=$(BACKEND_THREADS) DONT_USE="$(BACKEND_DONT_USE)" \
-  DROUTE_END_ITER=$(DROUTE_END_ITER) \
+  DROUTE_END_ITER=$(or $(DROUTE_END_ITER),$($(1)_DROUTE_END_ITER)) \
   $(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/run_stage.py
 
 .PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final $(1)-report $(1)-gds $(1)-final-views $(1)-picture $(1)-backend
@@ -61,7 +64,7 @@ $$($(1)_BACKEND)/global_route.odb: $$($(1)_BACKEND)/global_route.sha
 $$($(1)_BACKEND)/route.sha: $$($(1)_BACKEND)/global_route.odb BACKEND_FORCE
 	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< \
 	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/detail_route.tcl \
-	  --text "$(BACKEND_THREADS) end_iter=$(DROUTE_END_ITER)"
+	  --text "$(BACKEND_THREADS) end_iter=$(or $(DROUTE_END_ITER),$($(1)_DROUTE_END_ITER))"
 
 $$($(1)_BACKEND)/route.odb: $$($(1)_BACKEND)/route.sha
 	$$($(1)_BACKEND_RUN) route $(BACKEND_ROOT)/flow/common/detail_route.tcl $$@
@@ -83,7 +86,7 @@ $(1)-eco-signoff:
 	cd $$($(1)_BACKEND) && env ECO_INPUT=$$($(1)_BACKEND)/final.odb \
 	  ECO_PARASITICS=$(BACKEND_ROOT)/build/signoff/$(1)/parasitics LEVEL=$(1) BUILD_DIR=$$($(1)_BACKEND) \
 	  PROJECT_ROOT=$(BACKEND_ROOT) PARTITION_THREADS=$(BACKEND_THREADS) DONT_USE="$(BACKEND_DONT_USE)" \
-  DROUTE_END_ITER=$(DROUTE_END_ITER) \
+	  DROUTE_END_ITER=$(or $(DROUTE_END_ITER),$($(1)_DROUTE_END_ITER)) \
 	  $(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/run_stage.py eco_signoff $(BACKEND_ROOT)/flow/common/eco.tcl \
 	  $$($(1)_BACKEND)/eco.odb
 	$$(MAKE) --no-print-directory -f $(BACKEND_ROOT)/Makefile -C $(BACKEND_ROOT) $(1)-backend
