@@ -177,7 +177,8 @@ of the top, the floorplan check, and the project's clock reports. Entries marked
      - bench runs ``credits`` (a 25 Gb/s port beside a 400 Gb/s port) and ``workload``, with the pacing and underrun checks
 
 The first round also recomputed these and found them to hold: the decision latency of 5 cycles against 6
-and the cut-through latency of 6 against 8, the 4-cell and 8-credit loops, the time left inside for the
-port budgets (607.7, 554.7 and 447.7 ps before the derate), the SRAM paths with the 10% derate, the 1,737
-return and request wires over ``u_slice0`` on 2,578 M7 tracks, the IR split adding up to 2%, the case
-analysis on ``scan_en`` in both modes, and the one-cycle reset offset between the levels.
+and the cut-through latency of 6 against 8 (7 since the broadcast station ends in a register), the 4-cell
+and 8-credit loops, the time left inside for the port budgets (607.7, 554.7 and 447.7 ps before the
+derate), the SRAM paths with the 10% derate, the 1,737 return and request wires over ``u_slice0`` on 2,578
+M7 tracks, the IR split adding up to 2%, the case analysis on ``scan_en`` in both modes, and the one-cycle
+reset offset between the levels.

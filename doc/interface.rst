@@ -211,12 +211,14 @@ based. After reset the pipeline holds ``CELL_CREDITS = 4`` credits. Each cell ta
 with ``ign_cell_credit`` high returns one. The input station returns a credit in the cycle after a cell
 leaves its 4-entry cell FIFO. A cell presented without a credit is a protocol error.
 
-Without contention a cell presented in the cycle ending at E1 is captured in the slice's landing register
-at E2, written to the merge buffer at E3, read at E4 and presented on ``egn_cell_*`` in the cycle ending
-at E6. The bench reports a latency of 6 from E0 to E6. The limit is 8.
+Without contention a cell presented in the cycle ending at E1 is granted into the broadcast station's
+register at E2, captured in the slice's landing register at E3, written to the merge buffer at E4, read
+at E5 and presented on ``egn_cell_*`` in the cycle ending at E7. The bench reports a latency of 7 from E0
+to E7. The limit is 8.
 
-Each slice is fed by a broadcast station, which selects one of the four FIFO heads whose egress port
-belongs to that slice. It grants only in a cycle in which the slice's registered ``ct_ready`` is high.
+Each slice is fed by a broadcast station, which grants one of the four FIFO heads whose egress port
+belongs to that slice into a register that drives the slice's cut-through input. It grants only in a
+cycle in which that register is empty or the slice's registered ``ct_ready`` is high.
 Among the requesting heads it rotates first among those whose port the slice marks hungry, and then among
 the rest. Each station's rotation pointer starts at pipeline 0 and moves past the granted pipeline. A
 FIFO head waits while its slice does not grant it. Cells of different pipelines to one slice are
@@ -290,8 +292,8 @@ until it has left.
 Partition boundaries
 --------------------
 
-Every partition port is registered on the partition's side, except ``ct_*`` into the slice landing
-register, which the station drives straight from its select.
+Every partition port is registered on the partition's side. ``ct_*`` into the slice's landing register
+come from the broadcast station's output register.
 
 ``cta_slice``
 

@@ -200,28 +200,31 @@ packet's decision, so the decision notice is in the slice at least two cycles be
 lands. The pipeline sends the cells of a packet in order at its ingress speed.
 
 The credit count comes from the loop between the pipeline and the input station. A cell presented in
-cycle t is written into the station's cell FIFO at the end of t and leaves it for the landing register at
-the end of t+1 at the earliest. Its credit is returned in cycle t+2, and the pipeline can spend it on a
+cycle t is written into the station's cell FIFO at the end of t and leaves it for the broadcast station's
+output register at the end of t+1 at the earliest. Its credit is returned in cycle t+2, and the pipeline can spend it on a
 cell in cycle t+3. Three credits keep one cell per cycle flowing. The fourth covers a cycle in which the
 broadcast station serves another pipeline or the slice holds ``ct_ready`` low, so ``CELL_CREDITS = 4``.
 The FIFO is four entries deep because every credit can become a cell waiting in it.
 
-A broadcast station in front of each slice grants one of the FIFO heads that target the slice, while the
-slice's registered ``ct_ready`` is high. It rotates first among heads whose port the slice marks hungry
-(a started packet with fewer than two cells in the merge buffer) and then among the rest. The station
-selects the granted 545 bits onto the slice's cut-through input, which goes straight into the slice's
-landing register. The select is in the top because four 545-bit streams do not fit on a slice's edge.
+A broadcast station in front of each slice grants one of the FIFO heads that target the slice into its
+545-bit output register, which drives the slice's cut-through input. It grants while that register is
+empty or its cell is taken in the same cycle, which is the case when the slice's registered ``ct_ready``
+is high. It rotates first among heads whose port the slice marks hungry (a started packet with fewer than
+two cells in the merge buffer) and then among the rest. The select is in the top because four 545-bit
+streams do not fit on a slice's edge. The register holds a cell while ``ct_ready`` is low, so a FIFO head
+waits exactly as it would without the register, and the credit loop is unchanged.
 
 ======  ==================================================  ======
 Edge    Cell stage                                          Level
 ======  ==================================================  ======
 E0      launched by the pipeline                            outside
 E1      written into the input station's cell FIFO          top
-E2      granted, captured in the landing register           slice
-E3      written to the merge buffer                         slice
-E4      read from the merge buffer                          slice
-E5      egress output register                              slice
-E6      captured by the egress pipeline                     outside
+E2      granted into the broadcast station's register       top
+E3      captured in the landing register                    slice
+E4      written to the merge buffer                         slice
+E5      read from the merge buffer                          slice
+E6      egress output register                              slice
+E7      captured by the egress pipeline                     outside
 ======  ==================================================  ======
 
 Without contention a cut-through cell is captured six edges after its launch, against a limit of eight.
@@ -427,8 +430,8 @@ every port, shift mode                   all     2.0 ns              7.97 ns    
 =======================================  ======  ==================  ======================  ==============
 
 The buffer paths get the longest outside budget because the buffer is on the far side of the die. Every
-partition port is registered on the partition's side except the cut-through input of the slice, which the
-broadcast station drives straight from its select into the landing register. The partitions' own budgets
+partition port is registered on the partition's side. The cut-through input of the slice comes from the
+broadcast station's output register, and its budget still allows for a select in front of it. The partitions' own budgets
 are derived from these in their constraints.
 
 Floorplan
@@ -679,3 +682,11 @@ drove a tree to registers spread along the whole 190 um row. Each bank's part of
 (64 bits of ``eg_data`` for each data SRAM, and ``eg_sb`` for the sideband SRAM) now has a clock gate of
 its own, all nine enabled by the same ``read_issued`` register, so the gates stand beside their
 registers. The function is unchanged, and all twelve bench runs pass with the same figures.
+
+A third change followed from a report. The top's first sign-off run missed setup by 429 ps at SS on the
+station path: the slice's ``ct_ready`` and ``ct_hungry`` ran through the grant, its fan-out to 545
+selects and the wire back into the same slice's landing register, all in one cycle. The broadcast station
+now ends in a register (*Cut-through cells*), whose data is selected by the rotation alone while
+``ct_ready`` reaches only its clock gate's enable. A cut-through cell takes one cycle more, 7 edges
+against the limit of 8, and the workload's cell rate is 3.819 cells a cycle against 3.831 before. The
+slice is unchanged.

@@ -307,6 +307,7 @@ module cta_top (
   top_broadcast_station u_broadcast0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .head_request (head_request[0]),
     .head_port    (head_port),
     .head_data    (head_data),
@@ -322,6 +323,7 @@ module cta_top (
   top_broadcast_station u_broadcast1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .head_request (head_request[1]),
     .head_port    (head_port),
     .head_data    (head_data),
@@ -337,6 +339,7 @@ module cta_top (
   top_broadcast_station u_broadcast2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .head_request (head_request[2]),
     .head_port    (head_port),
     .head_data    (head_data),
@@ -352,6 +355,7 @@ module cta_top (
   top_broadcast_station u_broadcast3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .head_request (head_request[3]),
     .head_port    (head_port),
     .head_data    (head_data),

@@ -1,6 +1,7 @@
 module top_broadcast_station (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic [3:0]          head_request,
   input  logic [3:0][7:0]     head_port,
@@ -21,9 +22,13 @@ module top_broadcast_station (
   logic [3:0]      hungry;
   logic [3:0]      hungry_first;
   logic [3:0]      request_first;
+  logic [3:0]      first;
+  logic            open;
   logic [1:0]      winner;
+  logic [511:0]    select_data;
+  logic [31:0]     select_sb;
+  logic            cell_clk;
 
-  // ct_ready and ct_hungry arrive late from the slice, everything else is registered here
   for (genvar pipeline = 0; pipeline < 4; pipeline++) begin : g_grant
     for (genvar other = 0; other < 4; other++) begin : g_ahead
       assign ahead[pipeline][other] = (2'(other) - pointer) < (2'(pipeline) - pointer);
@@ -34,7 +39,11 @@ module top_broadcast_station (
     assign request_first[pipeline] = head_request[pipeline] & ~|(head_request & ahead[pipeline]);
   end
 
-  assign grant = {4{ct_ready}} & ((|hungry) ? hungry_first : request_first);
+  // The output register takes a new cell while it is empty or its cell leaves this cycle. Its data is
+  // selected by the rotation alone, so that ct_ready reaches only the gate's enable.
+  assign first = (|hungry) ? hungry_first : request_first;
+  assign open = !ct_valid || ct_ready;
+  assign grant = {4{open}} & first;
 
   // the pointer moves past the granted pipeline
   assign winner = {grant[3] | grant[2], grant[3] | grant[1]};
@@ -47,15 +56,33 @@ module top_broadcast_station (
     end
   end
 
-  // select straight into the landing register
-  assign ct_valid = |grant;
-
   always_comb begin
-    ct_data = '0;
-    ct_sb = '0;
+    select_data = '0;
+    select_sb = '0;
     for (int pipeline = 0; pipeline < 4; pipeline++) begin
-      ct_data = ct_data | (head_data[pipeline] & {512{grant[pipeline]}});
-      ct_sb = ct_sb | (head_sb[pipeline] & {32{grant[pipeline]}});
+      select_data = select_data | (head_data[pipeline] & {512{first[pipeline]}});
+      select_sb = select_sb | (head_sb[pipeline] & {32{first[pipeline]}});
+    end
+  end
+
+  // output register
+  cta_clock_gate u_cell_gate (
+    .clk       (clk),
+    .enable    (open),
+    .scan_en   (scan_en),
+    .gated_clk (cell_clk)
+  );
+
+  always_ff @(posedge cell_clk) begin
+    ct_data <= select_data;
+    ct_sb <= select_sb;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ct_valid <= 1'b0;
+    end else if (open) begin
+      ct_valid <= |first;
     end
   end
 

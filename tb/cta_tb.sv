@@ -546,8 +546,8 @@ module cta_tb;
       fail($sformatf("decision latency %0d to %0d edges, specified 5", env.decision_latency_min,
                      env.decision_latency_max));
     end
-    if (env.cut_through_latency_max != 6 || env.cut_through_latency_min != 6) begin
-      fail($sformatf("cut-through latency %0d to %0d edges, specified 6", env.cut_through_latency_min,
+    if (env.cut_through_latency_max != 7 || env.cut_through_latency_min != 7) begin
+      fail($sformatf("cut-through latency %0d to %0d edges, specified 7", env.cut_through_latency_min,
                      env.cut_through_latency_max));
     end
   endtask
