@@ -690,3 +690,8 @@ now ends in a register (*Cut-through cells*), whose data is selected by the rota
 ``ct_ready`` reaches only its clock gate's enable. A cut-through cell takes one cycle more, 7 edges
 against the limit of 8, and the workload's cell rate is 3.819 cells a cycle against 3.831 before. The
 slice is unchanged.
+
+A fourth change followed from a failing test. With all 4,096 sequence numbers of a port in use and one
+packet gone, the 12-bit store-and-forward count had wrapped to zero on the 4,096th decision, so the port
+read free and the next packet cut through ahead of 4,095 stored ones. The count now has 13 bits. The
+store-and-forward run of the bench ends with that case, which failed before the change.

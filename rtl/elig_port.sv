@@ -22,13 +22,13 @@ module elig_port
   output logic [2:0]                 rate_code
 );
 
-  logic [11:0]           saf_count;
+  logic [12:0]           saf_count;
   logic [2:0]            pending_count;
   logic [4:0]            count_low;
-  logic [8:0]            count_down;
-  logic [8:0]            count_up;
-  logic [8:0]            count_high;
-  logic [11:0]           settled_count;
+  logic [9:0]            count_down;
+  logic [9:0]            count_up;
+  logic [9:0]            count_high;
+  logic [12:0]           settled_count;
   logic [3:0]            sequence_low;
   logic [8:0]            sequence_up;
   logic [8:0]            sequence_high;
@@ -50,15 +50,17 @@ module elig_port
   assign pending_count = 3'(sequence_pending[0]) + 3'(sequence_pending[1])
                        + 3'(sequence_pending[2]) + 3'(sequence_pending[3]);
 
+  // The count has one bit more than the sequence number, since all 4,096 numbers can
+  // be in use at once.
   // The small change enters the low three bits, and the upper bits only pick a
   // precomputed neighbour with an and-or, which synthesis does not fold back into one
   // adder behind the carry.
   assign count_low = {2'b0, saf_count[2:0]} + {2'b0, pending_count} - {4'b0, leave_saf};
-  assign count_down = saf_count[11:3] - 9'd1;
-  assign count_up = saf_count[11:3] + 9'd1;
-  assign count_high = ({9{count_low[4]}} & count_down)
-                    | ({9{!count_low[4] && count_low[3]}} & count_up)
-                    | ({9{!count_low[4] && !count_low[3]}} & saf_count[11:3]);
+  assign count_down = saf_count[12:3] - 10'd1;
+  assign count_up = saf_count[12:3] + 10'd1;
+  assign count_high = ({10{count_low[4]}} & count_down)
+                    | ({10{!count_low[4] && count_low[3]}} & count_up)
+                    | ({10{!count_low[4] && !count_low[3]}} & saf_count[12:3]);
   assign settled_count = {count_high, count_low[2:0]};
   assign sequence_low = {1'b0, sequence_base[2:0]} + {1'b0, pending_count};
   assign sequence_up = sequence_base[11:3] + 9'd1;
@@ -67,10 +69,10 @@ module elig_port
 
   // The busy flag follows the settled count without waiting for its adder. A leave
   // never finds the count at zero, so one packet left over is enough.
-  assign count_many = (saf_count > 12'd1) || (pending_count > 3'd1)
-                    || ((saf_count != 12'd0) && (pending_count != 3'd0));
-  assign count_one = ((saf_count == 12'd1) && (pending_count == 3'd0))
-                   || ((saf_count == 12'd0) && (pending_count == 3'd1));
+  assign count_many = (saf_count > 13'd1) || (pending_count > 3'd1)
+                    || ((saf_count != 13'd0) && (pending_count != 3'd0));
+  assign count_one = ((saf_count == 13'd1) && (pending_count == 3'd0))
+                   || ((saf_count == 13'd0) && (pending_count == 3'd1));
   assign settled_busy = count_many || (count_one && !leave_saf);
 
   // clocked only when a candidate, a leave notice or a pending decision names the port
@@ -87,7 +89,7 @@ module elig_port
     if (!reset_n) begin
       claim <= 1'b0;
       busy <= 1'b0;
-      saf_count <= 12'd0;
+      saf_count <= 13'd0;
       sequence_base <= 12'd0;
       sequence_pending <= 4'd0;
     end else begin

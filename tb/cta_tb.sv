@@ -844,6 +844,8 @@ module cta_tb;
     collide_waiting_charge(seq);
     collide_release_and_decision(seq);
     collide_neighbour_leaves();
+    collide_stored_counts();
+    collide_waiting_newcomers();
   endtask
 
   // a candidate waiting for a table entry charges its rate to a later one of its slice from the first cycle on
@@ -913,6 +915,153 @@ module cta_tb;
         end
         wait_idle(2000, "ports after neighbouring leaves");
       end
+    end
+  endtask
+
+  // Four stores for every port in each of three cycles, twelve per port in all. Once they have left, every port
+  // cuts through again.
+  task automatic collide_stored_counts();
+    longint start;
+    for (int port = 0; port < PORTS; port++) begin
+      env.buffer.force_queued[port] = 1;
+    end
+    cycles(6);
+    start = now + 3;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int round = 0; round < 3; round++) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          cta_packet packet;
+          packet = env.send(pipe, port, pipe, 1, 0, start + port * 3 + round);
+          env.expect_reason(packet, 2);
+        end
+      end
+    end
+    until_edge(start + PORTS * 3 + 8);
+    for (int port = 0; port < PORTS; port++) begin
+      env.buffer.force_queued[port] = 0;
+    end
+    wait_idle(3000, "four stores per port and cycle");
+    for (int port = 0; port < PORTS; port++) begin
+      cta_packet packet;
+      packet = env.send(port % 4, port, 0, 1);
+      env.expect_decision(packet, 1, 0, 0);
+    end
+    wait_idle(3000, "ports after their stores left");
+  endtask
+
+  // single store-and-forward decisions on queued port 1 until the given pipeline comes first in the rotation
+  task automatic rotate_to(input int first);
+    while (rotation() != first) begin
+      cta_packet single;
+      single = env.send(0, 1, 0, 1);
+      env.expect_reason(single, 2);
+      wait_decided(single, 100);
+    end
+  endtask
+
+  // Every table entry of slice 2 stays held while a candidate waits and a newcomer of another pipeline, first in the
+  // rotation, joins it. A newcomer refused for another port leaves the candidate waiting. A newcomer for the same
+  // port that arrives as the port turns queued is stored behind the candidate, whichever cycle it comes in.
+  task automatic collide_waiting_newcomers();
+    cta_packet held[$];
+    int free_ports[$];
+    int met;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      set_ig_code(pipe * 8 + 7, 0);
+    end
+    env.buffer.force_queued[1] = 1;
+    cycles(6);
+    for (int k = 0; k < cta_pkg::CT_ENTRIES; k++) begin
+      cta_packet packet;
+      packet = env.send(k % 4, 16 + k, 4, 4, 1);
+      env.expect_decision(packet, 1, 0, 0);
+      wait_decided(packet, 100);
+      held.push_back(packet);
+    end
+    free_ports = '{20, 21, 22};
+    met = 0;
+    cycles(10);
+
+    // refused newcomer for another port
+    for (int first = 0; first < PIPES; first++) begin
+      for (int step = 1; step < PIPES; step++) begin
+        cta_packet waiting;
+        cta_packet refused;
+        cta_packet oldest;
+        int behind;
+        behind = (first + step) % 4;
+        rotate_to(first);
+        waiting = env.send(behind, free_ports.pop_front(), 4, 1, 1);
+        env.expect_decision(waiting, 1, 0, 0);
+        cycles(8);
+        refused = env.send(first, 23, 7, 1);
+        env.expect_reason(refused, 1);
+        wait_decided(refused, 50);
+        cycles(4);
+        if (waiting.decided) begin
+          fail($sformatf("pipeline %0d decided without a table entry beside a refused newcomer of pipeline %0d",
+                         behind, first));
+        end
+        oldest = held.pop_front();
+        env.pipes[oldest.pipe].release_port(oldest.port);
+        wait_decided(waiting, 400);
+        held.push_back(waiting);
+        while (oldest.leave_edge < 0) begin
+          @(negedge clk);
+        end
+        cycles(4);
+        free_ports.push_back(oldest.port);
+      end
+    end
+
+    // Newcomer for the waiting candidate's port. The port's queued bit, set at edge T, refuses the candidate in the
+    // claim cycle of a descriptor presented at T + 1, and the newcomer comes from two cycles before that to two after.
+    for (int first = 0; first < PIPES; first++) begin
+      for (int step = 1; step < PIPES; step++) begin
+        for (int offset = -2; offset <= 2; offset++) begin
+          cta_packet waiting;
+          cta_packet later;
+          longint queued_edge;
+          longint due;
+          int port;
+          rotate_to(first);
+          port = free_ports.pop_front();
+          waiting = env.send(first, port, 4, 1);
+          env.expect_reason(waiting, 2);
+          cycles(8);
+          queued_edge = now + 6;
+          later = env.send((first + step) % 4, port, 4, 1, 0, queued_edge + 1 + offset);
+          env.expect_reason(later, 2);
+          until_edge(queued_edge);
+          env.buffer.force_queued[port] = 1;
+          wait_decided(later, 100);
+          due = (waiting.dec_edge > later.desc_edge + 4) ? waiting.dec_edge : later.desc_edge + 4;
+          if (later.dec_edge != due) begin
+            fail($sformatf("%s decided at edge %0d, neither at once nor with %s", later.name(), later.dec_edge,
+                           waiting.name()));
+          end
+          if (later.desc_edge + 4 == waiting.dec_edge) begin
+            met++;
+          end
+          env.buffer.force_queued[port] = 0;
+          while (waiting.leave_edge < 0 || later.leave_edge < 0) begin
+            @(negedge clk);
+          end
+          cycles(4);
+          free_ports.push_back(port);
+        end
+      end
+    end
+
+    if (met != PIPES * (PIPES - 1)) begin
+      fail($sformatf("setup: %0d newcomers met the cycle in which their port turned queued, expected %0d", met,
+                     PIPES * (PIPES - 1)));
+    end
+    env.release_everything();
+    env.buffer.force_queued[1] = 0;
+    wait_idle(3000, "newcomers beside a waiting candidate");
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      set_ig_code(pipe * 8 + 7, 1);
     end
   endtask
 
@@ -1035,6 +1184,52 @@ module cta_tb;
   endtask
 
   // store-and-forward traffic through the buffer model
+  task automatic run_count_wrap();
+    reset_all();
+    count_wrap_step();
+  endtask
+
+  // every sequence number of one port in use, then one packet gone
+  task automatic count_wrap_step();
+    // Every sequence number of port 25 in use and then one packet gone, with bf_state still showing the port
+    // empty: the 4,095 packets left keep the port queued.
+    begin
+      cta_packet first;
+      cta_packet last;
+      cta_packet probe;
+      set_eg_code(25, 0);
+      reg_write(REG_CTRL, 0);
+      env.buffer.lagging[25] = 1;
+      first = env.send(0, 25, 1, 255);
+      env.expect_reason(first, 7);
+      wait_decided(first, 100);
+      while (first.returned < 1) begin
+        @(negedge clk);
+      end
+      env.buffer.hold[25] = 1;
+      for (int k = 1; k < SEQ_MODULUS; k++) begin
+        last = env.send(k % PIPES, 25, 1, 1);
+        env.expect_reason(last, 7);
+      end
+      wait_decided(last, 6000);
+      reg_write(REG_CTRL, 1);
+      if (first.leave_edge >= 0) begin
+        fail("setup: the first packet of port 25 left before every sequence number was in use");
+      end
+      while (first.leave_edge < 0) begin
+        @(negedge clk);
+      end
+      cycles(10);
+      probe = env.send(0, 25, 2, 1);
+      env.expect_reason(probe, 2);
+      wait_decided(probe, 50);
+      set_eg_code(25, 4);
+      env.buffer.hold[25] = 0;
+      env.buffer.lagging[25] = 0;
+      wait_idle(8000, "every sequence number in use, one packet gone");
+    end
+  endtask
+
   task automatic run_saf();
     int codes[8];
     reset_all();
@@ -1150,35 +1345,55 @@ module cta_tb;
       wait_idle(3000, "held port");
     end
 
-    // Every sequence number of port 5 in use while bf_state still shows the port empty, so only its
-    // store-and-forward count keeps the port queued for a fast candidate.
+    // Every sequence number of ports 1, 5, 14 and 25 in use while bf_state still shows the ports empty, so only
+    // their store-and-forward counts keep them queued for a fast candidate. Pipeline 1 stores to port 26 now and
+    // then, whose numbers stay its own.
     begin
+      int ports[4];
+      int first_seq[4];
       cta_packet last[PIPES];
-      cta_packet probe;
-      int first_seq;
+      cta_packet probes[4];
+      ports = '{1, 5, 14, 25};
       codes = '{4, 0, 4, 4, 4, 4, 4, 4};
       for (int group = 0; group < 4; group++) begin
         set_ig_speeds(group, codes);
       end
-      set_eg_code(5, 4);
-      env.buffer.hold[5] = 1;
-      env.buffer.lagging[5] = 1;
-      first_seq = env.board.next_seq[5];
+      foreach (ports[i]) begin
+        set_eg_code(ports[i], 4);
+        env.buffer.hold[ports[i]] = 1;
+        env.buffer.lagging[ports[i]] = 1;
+        first_seq[i] = env.board.next_seq[ports[i]];
+      end
       for (int k = 0; k < SEQ_MODULUS; k++) begin
-        last[k % PIPES] = env.send(k % PIPES, 5, 1, 1);
-        env.expect_reason(last[k % PIPES], 1);
+        foreach (ports[i]) begin
+          last[k % PIPES] = env.send(k % PIPES, ports[i], 1, 1);
+          env.expect_reason(last[k % PIPES], 1);
+        end
+        if (k % 32 == 1) begin
+          cta_packet neighbour;
+          neighbour = env.send(1, 26, 1, 1);
+          env.expect_reason(neighbour, 1);
+        end
       end
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        wait_decided(last[pipe], 2000);
+        wait_decided(last[pipe], 8000);
       end
       cycles(4);
-      probe = env.send(0, 5, 2, 1);
-      env.expect_decision(probe, 0, 2, first_seq);
-      wait_decided(probe, 50);
-      env.buffer.hold[5] = 0;
-      env.buffer.lagging[5] = 0;
-      wait_idle(8000, "every sequence number in use");
+      foreach (ports[i]) begin
+        probes[i] = env.send(0, ports[i], 2, 1);
+        env.expect_decision(probes[i], 0, 2, first_seq[i]);
+      end
+      foreach (probes[i]) begin
+        wait_decided(probes[i], 50);
+      end
+      foreach (ports[i]) begin
+        env.buffer.hold[ports[i]] = 0;
+        env.buffer.lagging[ports[i]] = 0;
+      end
+      wait_idle(12000, "every sequence number in use");
     end
+
+    count_wrap_step();
   endtask
 
   // merge-credit and rate boundaries, the 200G stream among 50G streams, and a full prefetch share
@@ -1204,6 +1419,29 @@ module cta_tb;
       over = env.send(0, 0, 0, 126);
       env.expect_decision(over, 0, 5, 0);
       wait_idle(4000, "merge credit boundary, over");
+    end
+
+    // the same boundary for a descriptor that waited in its queue behind a candidate short of a table entry
+    begin
+      cta_packet held[cta_pkg::CT_ENTRIES];
+      cta_packet waiting;
+      cta_packet fits;
+      set_ig_code(1 * 8 + 0, 4);
+      for (int k = 0; k < cta_pkg::CT_ENTRIES; k++) begin
+        held[k] = env.send(k % 4, 16 + k, 4, 4, 1);
+        env.expect_decision(held[k], 1, 0, 0);
+        wait_decided(held[k], 100);
+      end
+      waiting = env.send(1, 20, 4, 1);
+      env.expect_decision(waiting, 1, 0, 0);
+      fits = env.send(1, 0, 0, 125);
+      env.expect_decision(fits, 1, 0, 0);
+      cycles(20);
+      if (waiting.decided) begin
+        fail("setup: pipeline 1 decided without a free table entry");
+      end
+      env.release_everything();
+      wait_idle(4000, "merge credit boundary behind a waiting candidate");
     end
 
     // rate: 16 + 2 + 1 units cut through, one more unit does not
@@ -1271,6 +1509,36 @@ module cta_tb;
       wait_decided(extra, 100);
       env.release_everything();
       wait_idle(2000, "rate after every speed");
+      all_speeds(1);
+    end
+
+    // The rate of an open packet stays with its claim while two later requests for its port are stored, so each
+    // slice takes a 400G packet on the next port once the one before has arrived.
+    begin
+      codes = '{4, 0, 1, 1, 1, 1, 1, 1};
+      for (int group = 0; group < 4; group++) begin
+        set_ig_speeds(group, codes);
+      end
+      for (int round = 0; round <= 8; round++) begin
+        cta_packet opened;
+        cta_packet stored;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          opened = env.send(slice, slice * 8 + round % 8, 0, 4, round < 8);
+          env.expect_decision(opened, 1, 0, 0);
+        end
+        if (round < 8) begin
+          for (int later = 1; later <= 2; later++) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+              stored = env.send((slice + later) % 4, slice * 8 + round, 1, 1);
+              env.expect_reason(stored, 1);
+            end
+          end
+          wait_decided(stored, 100);
+          cycles(10);
+          env.release_everything();
+        end
+        wait_idle(2000, "open packet beside stored requests");
+      end
       all_speeds(1);
     end
 
@@ -1956,6 +2224,7 @@ module cta_tb;
       "random": run_random();
       "merge": run_merge();
       "pacing": run_pacing();
+      "count_wrap": run_count_wrap();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
