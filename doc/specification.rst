@@ -695,3 +695,9 @@ A fourth change followed from a failing test. With all 4,096 sequence numbers of
 packet gone, the 12-bit store-and-forward count had wrapped to zero on the 4,096th decision, so the port
 read free and the next packet cut through ahead of 4,095 stored ones. The count now has 13 bits. The
 store-and-forward run of the bench ends with that case, which failed before the change.
+
+A fifth change followed from a report. The AHB slave's acknowledge synchronizer had its reset tied high,
+so the top's scan insertion took its two stages for plain flops and stitched them into a chain, against
+the rule that keeps synchronizer stages out of the chains. It now takes the slave's reset, as the request's
+synchronizer does, and both stages stay out of the chains (12 synchronizer stages kept where the
+floorplan's scan step kept 10).

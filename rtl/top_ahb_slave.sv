@@ -44,10 +44,10 @@ module top_ahb_slave (
   // word registers 0x00 to 0x30, repeating every 256 bytes
   assign mapped = (hsize == 3'b010) & (haddr[1:0] == 2'b00) & (haddr[7:6] == 2'b00) & (haddr[5:2] <= 4'd12);
 
-  // no reset needed, a stale acknowledge only holds the next request back
+  // reset like the request's synchronizer, which also keeps both stages out of the scan chains
   cta_sync u_acknowledge_sync (
     .clk      (hclk),
-    .rst_n    (1'b1),
+    .rst_n    (rst_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
