@@ -846,6 +846,262 @@ module cta_tb;
     collide_neighbour_leaves();
     collide_stored_counts();
     collide_waiting_newcomers();
+
+    // ingress port 7 of every pipeline slower than its egress ports
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      set_ig_code(pipe * 8 + 7, 0);
+    end
+    collide_store_then_fast();
+    collide_last_entry();
+    collide_near_ports();
+    collide_queue_refill();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      set_ig_code(pipe * 8 + 7, 1);
+    end
+  endtask
+
+  // A slow packet is stored on each port and a fast one for the same port is decided one to four cycles later.
+  // With bf_state lagging, only the port's own count and pending decision keep it queued, and in the second cycle
+  // the decision is still pending while the count is zero.
+  task automatic collide_store_then_fast();
+    for (int port = 0; port < PORTS; port++) begin
+      env.buffer.lagging[port] = 1;
+    end
+    for (int gap = 1; gap <= 4; gap++) begin
+      cta_packet stored[PORTS];
+      cta_packet fast[PORTS];
+      longint start;
+      int missed;
+      start = now + 3;
+      for (int port = 0; port < PORTS; port++) begin
+        int seq;
+        seq = env.board.next_seq[port];
+        stored[port] = env.send(gap - 1, port, 7, 1, 0, start + port);
+        env.expect_decision(stored[port], 0, 1, seq);
+        fast[port] = env.send((gap + port % 3) % PIPES, port, 0, 1, 0, start + port + gap);
+        env.expect_decision(fast[port], 0, 2, (seq + 1) % SEQ_MODULUS);
+      end
+      wait_idle(4000, "fast packet behind a stored one");
+      missed = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (fast[port].dec_edge - stored[port].dec_edge != gap) begin
+          missed++;
+        end
+      end
+      if (missed != 0) begin
+        fail($sformatf("setup: %0d of %0d fast packets not decided %0d cycles after the stored one", missed, PORTS,
+                       gap));
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      env.buffer.lagging[port] = 0;
+    end
+  endtask
+
+  // single stores from a slow ingress port of pipeline 0 until the given pipeline comes first in the rotation
+  task automatic rotate_with(input int first, input int port, input int iport);
+    while (rotation() != first) begin
+      cta_packet single;
+      single = env.send(0, port, iport, 1);
+      env.expect_reason(single, 1);
+      wait_decided(single, 100);
+    end
+  endtask
+
+  task automatic wait_left(input cta_packet packet, input int limit);
+    int waited;
+    waited = 0;
+    while (packet.leave_edge < 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (packet.leave_edge < 0) begin
+      fail($sformatf("%s did not leave within %0d cycles", packet.name(), limit));
+    end
+  endtask
+
+  // Three 25G packets hold table entries of a slice, which leaves 16 of its 19 rate units. A request takes the
+  // last entry and one of another pipeline for the same slice, in the same cycle or the next, waits for it
+  // with a 400G descriptor queued behind.
+  task automatic collide_last_entry();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      set_ig_code(pipe * 8 + 5, 0);
+      set_ig_code(pipe * 8 + 6, 4);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < 3; k++) begin
+        cta_packet held;
+        set_eg_code(slice * 8 + k, 0);
+        held = env.send(k, slice * 8 + k, 5, 2, 1);
+        env.expect_decision(held, 1, 0, 0);
+        wait_decided(held, 100);
+      end
+      cycles(10);
+      for (int later = 0; later < 2; later++) begin
+        for (int first = 0; first < PIPES; first++) begin
+          for (int step = 1; step < PIPES; step++) begin
+            cta_packet taker;
+            cta_packet waiter;
+            cta_packet behind;
+            longint start;
+            int other;
+            other = (first + step) % PIPES;
+            rotate_with(first, ((slice + 1) % SLICES) * 8 + 6, 7);
+            start = now + 3;
+            taker = env.send(first, slice * 8 + 3, 4, 2, 0, start);
+            env.expect_decision(taker, 1, 0, 0, start + 4);
+            waiter = env.send(other, slice * 8 + 4, 4, 2, 0, start + later);
+            env.expect_decision(waiter, 1, 0, 0);
+            behind = env.send(other, ((slice + 2) % SLICES) * 8 + 5, 6, 1, 0, start + later + 1);
+            env.expect_decision(behind, 1, 0, 0);
+            wait_left(taker, 1000);
+            wait_left(waiter, 1000);
+            wait_left(behind, 1000);
+            if (waiter.decided && waiter.dec_edge <= taker.dec_edge + later) begin
+              fail($sformatf("pipeline %0d decided %0d cycles after pipeline %0d took the last table entry", other,
+                             waiter.dec_edge - taker.dec_edge, first));
+            end
+            cycles(4);
+          end
+        end
+      end
+      env.release_everything();
+      wait_idle(2000, "last table entry");
+      for (int k = 0; k < 3; k++) begin
+        set_eg_code(slice * 8 + k, 1);
+      end
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      set_ig_code(pipe * 8 + 5, 1);
+      set_ig_code(pipe * 8 + 6, 1);
+    end
+  endtask
+
+  // Every table entry of slice 2 is held while a request waits on local port 2 or 5. Refused newcomers ahead of
+  // it in the rotation ask for the ports that differ from its port in one bit.
+  task automatic collide_near_ports();
+    cta_packet held[$];
+    int held_locals[4];
+    int wait_locals[2];
+    held_locals = '{0, 1, 3, 4};
+    wait_locals = '{2, 5};
+    for (int k = 0; k < 4; k++) begin
+      cta_packet packet;
+      packet = env.send(k, 16 + held_locals[k], 4, 2, 1);
+      env.expect_decision(packet, 1, 0, 0);
+      wait_decided(packet, 100);
+      held.push_back(packet);
+    end
+    cycles(10);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      foreach (wait_locals[w]) begin
+        cta_packet waiting;
+        cta_packet oldest;
+        cta_packet refill;
+        waiting = env.send(pipe, 16 + wait_locals[w], 4, 1);
+        env.expect_decision(waiting, 1, 0, 0);
+        cycles(8);
+        for (int bit_index = 0; bit_index < 3; bit_index++) begin
+          for (int k = 0; k < PIPES; k++) begin
+            cta_packet newcomer;
+            int from;
+            from = (rotation() == pipe) ? (pipe + 1) % PIPES : rotation();
+            newcomer = env.send(from, 16 + (wait_locals[w] ^ (1 << bit_index)), 7, 1);
+            env.expect_reason(newcomer, 1);
+            wait_decided(newcomer, 50);
+          end
+        end
+        cycles(4);
+        if (waiting.decided) begin
+          fail($sformatf("pipeline %0d decided without a table entry beside newcomers for neighbouring ports", pipe));
+        end
+        oldest = held.pop_front();
+        env.pipes[oldest.pipe].release_port(oldest.port);
+        wait_left(waiting, 1000);
+        wait_left(oldest, 1000);
+        while (!env.board.port_idle(oldest.port)) begin
+          @(negedge clk);
+        end
+        cycles(4);
+        refill = env.send(oldest.pipe, oldest.port, 4, 2, 1);
+        env.expect_decision(refill, 1, 0, 0);
+        wait_decided(refill, 100);
+        held.push_back(refill);
+      end
+    end
+    env.release_everything();
+    wait_idle(3000, "newcomers for neighbouring ports");
+  endtask
+
+  // A request waits for a table entry of slice 2 while stores queue behind it. As the queue drains, a cut-through,
+  // a store and a cut-through arrive back to back from the cycle after the last read of the queue's array on.
+  // A few stores ahead of the request turn the staging slots to each start.
+  task automatic collide_queue_refill();
+    cta_packet held[$];
+    int free_ports[$];
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      set_ig_code(pipe * 8 + 6, 4);
+    end
+    for (int k = 0; k < cta_pkg::CT_ENTRIES; k++) begin
+      cta_packet packet;
+      packet = env.send(k, 16 + k, 4, 2, 1);
+      env.expect_decision(packet, 1, 0, 0);
+      wait_decided(packet, 100);
+      held.push_back(packet);
+    end
+    free_ports = '{20, 21, 22, 23};
+    cycles(10);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int gap = 0; gap < 2; gap++) begin
+          cta_packet waiting;
+          cta_packet oldest;
+          cta_packet packets[$];
+          cta_packet burst[3];
+          int depth;
+          depth = 8 + gap;
+          for (int k = 0; k < phase; k++) begin
+            cta_packet stored;
+            stored = env.send(pipe, 8 + k, 7, 1);
+            env.expect_reason(stored, 1);
+            packets.push_back(stored);
+          end
+          waiting = env.send(pipe, free_ports.pop_front(), 4, 2, 1);
+          env.expect_decision(waiting, 1, 0, 0);
+          for (int k = 0; k < depth; k++) begin
+            cta_packet stored;
+            stored = env.send(pipe, k, 7, 1);
+            env.expect_reason(stored, 1);
+            packets.push_back(stored);
+          end
+          cycles(depth + 8);
+          oldest = held.pop_front();
+          env.pipes[oldest.pipe].release_port(oldest.port);
+          wait_decided(waiting, 400);
+          held.push_back(waiting);
+          burst[0] = env.send(pipe, 25, 6, 1, 0, now + 3 + gap);
+          burst[1] = env.send(pipe, 9, 7, 1, 0, now + 4 + gap);
+          burst[2] = env.send(pipe, 14, 6, 1, 0, now + 5 + gap);
+          env.expect_decision(burst[0], 1, 0, 0);
+          env.expect_reason(burst[1], 1);
+          env.expect_decision(burst[2], 1, 0, 0);
+          foreach (burst[i]) begin
+            packets.push_back(burst[i]);
+          end
+          packets.push_back(oldest);
+          foreach (packets[i]) begin
+            wait_left(packets[i], 1000);
+          end
+          free_ports.push_back(oldest.port);
+          cycles(4);
+        end
+      end
+    end
+    env.release_everything();
+    wait_idle(3000, "queue refilled as it drains");
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      set_ig_code(pipe * 8 + 6, 1);
+    end
   endtask
 
   // a candidate waiting for a table entry charges its rate to a later one of its slice from the first cycle on
@@ -1589,6 +1845,47 @@ module cta_tb;
       end
       wait_idle(4000, "full prefetch share");
     end
+
+    limits_merge_pairs();
+  endtask
+
+  // A 200G packet held open in each slice leaves 10 merge credits. A request that needs all 10 and one of another
+  // pipeline that needs 2 arrive in the same cycle or the next, and the second is refused for merge credits.
+  task automatic limits_merge_pairs();
+    int codes[8];
+    codes = '{3, 0, 1, 1, 1, 1, 1, 1};
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      set_ig_speeds(pipe, codes);
+    end
+    codes = '{1, 1, 0, 1, 1, 1, 1, 1};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_eg_speeds(slice, codes);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cta_packet opened;
+      opened = env.send((slice + 1) % PIPES, slice * 8, 0, 111, 1);
+      env.expect_decision(opened, 1, 0, 0);
+      wait_decided(opened, 100);
+      for (int later = 0; later < 2; later++) begin
+        for (int step = 1; step < PIPES; step++) begin
+          cta_packet fits;
+          cta_packet refused;
+          longint start;
+          rotate_with(slice, ((slice + 1) % SLICES) * 8 + 5, 1);
+          start = now + 3;
+          fits = env.send(slice, slice * 8 + 1, 0, 10, 0, start);
+          env.expect_decision(fits, 1, 0, 0, start + 4);
+          refused = env.send((slice + step) % PIPES, slice * 8 + 2, 1, 1, 0, start + later);
+          env.expect_decision(refused, 0, 5, env.board.next_seq[slice * 8 + 2], start + later + 4);
+          wait_left(fits, 2000);
+          wait_left(refused, 2000);
+          cycles(4);
+        end
+      end
+      env.release_everything();
+      wait_idle(4000, "merge credits of two requests");
+    end
+    all_speeds(1);
   endtask
 
   // registers, threshold and speed boundaries, changes under traffic
