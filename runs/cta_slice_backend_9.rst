@@ -101,5 +101,83 @@ Pass   Run 8                   Run 9c
 
 The passes took 18, 28 and 23 minutes (run 8: 20, 24 and 22 on 6 threads alone).
 
-Not run: the rest of the detailed route, ECO, final views and a sign-off run of this netlist. The layout in the build and
-its sign-off figures stay those of run 8.
+Run 9c was not taken further; run 9d below routes the same global route to the end.
+
+Detailed route to the end (run 9d)
+----------------------------------
+
+Run 9b's global route again, on 6 threads with the slice's own bound of 16 passes (``cta_slice_DROUTE_END_ITER``),
+2 h 35 min in all. The first three passes repeat run 9c's counts exactly. Markers after each pass (the router's
+own tables):
+
+=====  ========  ==========================================
+Pass   Markers   Time
+=====  ========  ==========================================
+0      16,044    22 min
+1      4,070     24 min
+2      3,674     23 min
+3      499       12 min
+4      236       4 min
+5      106       2 min
+6      31        2 min
+7, 8   25        2 min each
+9      12        35 min (the first stubborn-tile pass, 25 GB)
+10-16  12        27 min together
+=====  ========  ==========================================
+
+Twelve markers are left, all on M4: nine are the wire between the read and write clock pins of each
+SRAM (``clknet_sram_0`` to ``_8``) against the macro's M4 obstruction at y 34.01 um, one for each SRAM,
+and three at ``g_merge[1]``'s data pins (a spacing and two shorts of one
+signal net to the macro and VSS). The ECO (7 minutes) needed no new route: 1,397 cells one flavour faster
+took setup at SS from -93.4 to +5.4 ps, and 7 hold buffers one flavour slower and one capture flop took
+hold at FF from -2.2 to +1.2 ps.
+
+=======================================  ===========================  ==========================
+Stage (the flow's own extraction)        SS                           FF
+=======================================  ===========================  ==========================
+ECO, routed, before swaps                setup -93.4 ps, hold +6.8    setup +104.1, hold -2.2
+ECO, after flavour swaps                 setup +5.4 ps, hold +13.2    setup +119.3, hold +1.2
+final, func                              setup +5.4 ps, hold +13.2    setup +119.3, hold +1.2
+final, shift                             hold -6.1 ps                 hold -19.9 ps
+tree insertion, func, min / mean / max   341.8 / 368.6 / 401.4 ps     201.1 / 219.4 / 247.8 ps
+=======================================  ===========================  ==========================
+
+The ECO's flavour swaps for hold read the functional mode only, so the shift mode keeps its hold
+misses, and the tree lies 50 ps above the clock plan's window at SS. The build's slice is now this
+layout (``build/flow/cta_slice``), and the top's views follow it once the top runs again.
+
+
+Sign-off runs 4 and 5
+---------------------
+
+Sign-off run 4 (``runs/cta_slice_signoff_4.txt``) on run 9d passed 21 checks. Setup meets at every corner
+in both modes and at the egress outputs, the egress port skew and the tree's slews pass since each bank's
+register has its own gate, and DRC passes (run 8's bent M4 beside ``g_merge[4]`` is gone). LVS found 80
+n-wells that reach no tap, all in the rows above the SRAMs' corners:
+
+.. code-block:: text
+
+    fail wells: 80 n-wells reach no tap (fill every row): 28.728,34.83 um, 177.174,34.29 um, ...
+
+The hard corner blockages of the floorplan keep cells out of those rows, and they kept the route stage's
+fill out as well, so the wells of the cells east of each corner stood alone. The final stage now removes
+the hard blockages and fills their rows (10,878 fill cells), keeping the soft blockages of the pin
+channels, which the floorplan check reads. Sign-off run 5 (``runs/cta_slice_signoff_5.txt``) on the
+refilled layout passes 23 checks, DRC and the wells among them, and every item that fails stands in
+``signoff/pending``, so its verdict is OPEN:
+
+=========================  ===========================================  ==================================
+Check                      Sign-off run 3 (run 8)                       Sign-off run 5 (run 9d)
+=========================  ===========================================  ==================================
+setup, SS                  -144.2 ps, 1,316 endpoints                   met
+egress outputs, SS         -43.8 ps, 11 outputs                         met
+port skew                  90 ps (73 registers)                         met
+hold, FF                   -4.1 ps (func), -7.4 ps (shift)              -4.3 ps (func), -10.4 ps (shift)
+router markers, shorts     196, 67                                      12, 1
+DRC                        M4.AUX.3, M4.S.1                             clean
+slews over 0.32 ns, SS     15 pins                                      36 pins
+=========================  ===========================================  ==================================
+
+The floorplan check (``scripts/check_floorplan.py``) reads 67.3% utilization of the core against 56% +- 6
+on the final layout, and nothing else. Not done: hold in the shift mode by ECO, the slews, the SRAM clock
+wires' markers, and --record.

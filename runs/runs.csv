@@ -69,3 +69,8 @@ cta_elig_backend_10,cta_elig,detailed route,,,,0,1200,,c7e2c71,"run 9's global r
 cta_elig_backend_10b,cta_elig,final,4.3,0.0,-4.7,0,1200,3500.1,2f10bb0,"run 9's global route, passes 0 to 3 (DROUTE_END_ITER=3) on 8 threads in 96 min; ECO +11.2 ps SS after swaps; insertion 281.8-336.8 ps SS; sign-off run 1: 20 checks pass, routing, lvs (61 shorts), drc, slack (hold -3.6 / -9.3 ps FF), electrical, gatesim, mutants (70%) and record fail"
 cta_slice_backend_9c,cta_slice,detailed route,,,,0,3674,,2f10bb0,"run 9b's global route, passes 0 to 2 of a route bounded to four (6 threads, shared): 16,044 / 4,070 / 3,674 markers against run 8's 21,021 / 7,654 / 6,793; stopped in pass 3"
 cta_top_15b,cta_top,sign-off (partial),-429.4,,-4.7,,3257,,fc01223,"sign-off command without drc, lvs, gatesim, rtl, function checks; stopped after 65 min in the timing audits: setup -429.4 / -182.2 / -46.6 ps SS/TT/FF, hold -4.7 ps FF, IR 6.82%, 129 slews, 2,180 unbuffered egress outputs"
+cta_top_16,cta_top,place,-173.9,-17843.8,,,,,0bea876,"the broadcast station ends in a register: 30,968 cells after synthesis; ideal-clock setup at placement -173.9 ps on buffer returns into u_slice3 (510 endpoints, the slice's own insertion counted against an ideal top clock); the station path +534.1 ps; the tree step stopped after 105 min inside the timing engine's endpoint search"
+cta_slice_backend_9d,cta_slice,final,5.4,0.0,1.2,0,12,4841.5,94f2602,"run 9b's global route, 17 passes on 6 threads in 2 h 35 min: 16,044 / 4,070 / 3,674 / 499 / 236 / 106 / 31 / 25 / 25 / 12 markers; ECO by flavour -93.4 to +5.4 ps SS; shift hold -19.9 ps FF; insertion 341.8-401.4 ps SS"
+cta_slice_signoff_4,cta_slice,sign-off,,,-10.4,,12,4841.5,7b93a29,"whole run on run 9d: 21 pass (setup every corner, port skew, clocks, drc, gatesim, rtl, bench, coverage, mutants); fail routing (12 markers, 1 short), lvs (80 n-wells without a tap above the SRAM corners, 1 short), hold -4.3 / -10.4 ps FF, 36 slews, record"
+cta_elig_backend_11,cta_elig,global route,-39.5,-3604.3,6.7,0,,,de27f61,"input buffers and a 25% slew margin, 3 threads, partition RTL of a87b72f: no electrical violation at global route; stopped in detailed route when the count changed"
+cta_slice_signoff_5,cta_slice,sign-off,,,-10.4,,12,4841.5,7b93a29,"whole run on run 9d with the corner rows filled: OPEN, 23 pass (drc and clocks now too, n-wells reach taps); open in pending: routing (12 markers, 1 short), lvs (1 short), hold -4.3 / -10.4 ps FF, 36 slews, record"

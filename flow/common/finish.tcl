@@ -3,6 +3,24 @@ source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 read_db $build/eco.odb
 set block [ord::get_db_block]
 
+# The hard blockages kept cells out of the SRAMs' corners while placing and routing. Their rows get fill
+# now: with them empty, 80 n-wells above the SRAMs' corners reached no tap (sign-off run 4 of the slice).
+# The soft ones mark the pin channels, which the floorplan check reads.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set fillers {}
+foreach vt $vts {
+  foreach name {FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
 # database, DEF and netlist first: extraction drops the router's patches
 write_stage final
 write_def $build/final.def

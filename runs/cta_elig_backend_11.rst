@@ -1,0 +1,27 @@
+cta_elig: input buffers, a slew margin and the widened store-and-forward count
+==============================================================================
+
+Sign-off run 1 of ``cta_elig`` (run 10b's layout) failed electrical on 62 slews over 0.32 ns at SS and
+three unbuffered inputs, and hold by 3.6 ps (func) and 9.3 ps (shift) at FF on unbuffered input paths.
+The flow now buffers every input but the clock and scan enable and repairs at global route to a slew
+margin of 25%, as the slice's does. Run 11 took that flow through global route on 3 threads from the
+partition's RTL of commit ``a87b72f``; run 12 does the same from commit ``ead6be0``, whose store-and-forward count
+is one bit wider, on 6 threads, and goes on to the detailed route. Run 11 was stopped when the RTL changed.
+
+=============================================  ==================  ==================  ==================
+Figure (the flow's own)                        Run 10b             Run 11              Run 12
+=============================================  ==================  ==================  ==================
+tree insertion SS, min / mean / max (ps)       281.8 / 300.8 /     --                  291.0 / 308.9 /
+                                               336.8                                   356.4
+setup / hold after the tree's repair, SS        --                  --                  -21.4 / +24.9 ps
+hold after the tree's repair, FF                --                  --                  +9.8 ps
+setup WNS / TNS at global route, SS             --                  -39.5 / -3,604 ps   -34.9 / -513.5 ps
+hold at global route, FF                        --                  +6.7 ps             +2.5 ps
+electrical violations at global route          --                  none                none
+global route overflow                           0                   0                   0
+utilization after global route                 --                  56%                 56%
+=============================================  ==================  ==================  ==================
+
+Both runs leave no slew or capacitance violation at global route, where run 10b's sign-off run read 62
+slews, and no input drives logic unbuffered. The detailed route, its ECO and sign-off run 2 of the
+partition are recorded below when they have run.
