@@ -17,12 +17,13 @@ that found its stages in a chain). The RTL assertions now wait for their module'
 runs from random start states pass (`7b93a29`).
 
 The slice's committed flow was routed to the end for the first time (run `cta_slice_backend_9d`, 17 passes,
-12 markers left) and judged by sign-off run 4 (`runs/cta_slice_signoff_4.txt`): setup now meets at every
-corner, the egress port skew and the tree's slews pass, DRC passes, and the gate-level, RTL, bench,
-coverage and mutant checks pass; it fails on the 12 router markers (one short), hold by 4.3 ps (func) and
-10.4 ps (shift) at FF on scan and configuration inputs, 36 slews over 0.32 ns, 80 n-wells without a tap
-above the SRAMs' corners (the flow now fills the corner blockages' rows after routing; see sign-off run 5
-below) and the recorded figures. `cta_elig`'s gate-level runs and mutants (28 of 30) now pass; its layout
+12 markers left). Its sign-off run 5 (`runs/cta_slice_signoff_5.txt`), on that layout with the corner
+rows filled, ends OPEN with 23 checks passing: setup at every corner and mode, the egress port skew and
+the tree's slews, DRC, gate-level, RTL, bench, coverage and mutants among them. Every miss stands in
+`signoff/pending`: the 12 router markers (one short), hold by 4.3 ps (func) and 10.4 ps (shift) at FF on
+scan and configuration inputs, 36 slews over 0.32 ns, and the recorded figures. Sign-off run 4 had also
+found 80 n-wells without a tap above the SRAMs' corners, which the final stage's fill of those rows
+cleared. `cta_elig`'s gate-level runs and mutants (28 of 30) now pass; its layout
 in the build is still run `cta_elig_backend_10b` of sign-off run 1, and run `cta_elig_backend_12` lays out
 the widened count with the input buffers and the slew margin. The top's layout is still run `cta_top_15`
 (sign-off run 1 on it: setup -429.4 ps at SS on the station path); run `cta_top_16` takes the registered
@@ -84,12 +85,12 @@ off.
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, slice 100% and 100%, cta_elig 99.1% and 97.7% | `signoff --only coverage` in CI (figures of `5349016`; the check passed again on `7deddd6`) | met |
 | Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 and 17 (on commit `555614a`); cta_elig 28 of 30 and 20 of 20 (on `836245a`); slice passes in its sign-off runs | `signoff --only mutants` | met |
 | Setup and hold, slice, both modes, SS and FF | 0 ps | met in the sign-off run (36 of 36 items); the flow's own figures +4.2 ps setup SS, +0.1 ps hold FF | `cta_slice_backend_6`, sign-off run 2 | met on the freeze's RTL |
-| Router markers and shorts, slice | 0 | 12 markers on M4 (nine SRAM clock wires against the macros' obstruction, three at `g_merge[1]`), one short of `_15488_` to VSS | `cta_slice_backend_9d`, sign-off run 4 | open |
-| Electrical, slice | clean | 36 pins over 0.32 ns at SS (worst 0.395 ns); every input buffered | sign-off run 4 | open |
+| Router markers and shorts, slice | 0 | 12 markers on M4 (nine SRAM clock wires against the macros' obstruction, three at `g_merge[1]`), one short of `_15488_` to VSS | `cta_slice_backend_9d`, sign-off run 5 | open |
+| Electrical, slice | clean | 36 pins over 0.32 ns at SS (worst 0.395 ns); every input buffered | sign-off run 5 | open |
 | Global route without overflow | 0 | slice 0 (runs 8b and 9b), cta_elig 0, top 15,021 (M6 14,459) as the committed flow makes it; the top's detailed route shows the M6 overflow to be the global router's model (83 markers left on M6) | `cta_slice_backend_9b`, `cta_elig_backend_9a`, `cta_top_14`, `cta_top_15` | open for the top |
 | Detailed route, cta_elig | 0 markers | 1,200 after the fourth pass, where the route was bounded (12,621, 4,102 and 3,896 before); 239 shorts | `cta_elig_backend_10b`, its sign-off run 1 | open |
 | Detailed route, slice, committed flow | 0 markers | 16,044 after the first pass, 12 after the seventeenth and last | `cta_slice_backend_9d` | open |
-| Setup and hold, slice, committed flow, sign-off run | 0 ps | setup met at every corner and mode (and the egress outputs); hold -4.3 ps FF (func, 8 scan input endpoints), -10.4 ps FF (shift, 32 configuration input endpoints) | sign-off run 4 on `cta_slice_backend_9d` | open |
+| Setup and hold, slice, committed flow, sign-off run | 0 ps | setup met at every corner and mode (and the egress outputs); hold -4.3 ps FF (func, 8 scan input endpoints), -10.4 ps FF (shift, 32 configuration input endpoints) | sign-off run 5 on `cta_slice_backend_9d` | open |
 | Setup and hold, cta_elig | 0 ps | setup met at every corner and mode; hold -3.6 ps FF (func), -9.3 ps FF (shift) | sign-off run 1 of `cta_elig` | open |
 | Setup and hold, slice, flow's own figures | 0 ps | +5.4 ps setup SS and +1.2 ps hold FF after the ECO by flavour (func); shift hold -19.9 ps FF | `cta_slice_backend_9d` | open |
 | Setup, top | 0 ps | -429.4 ps SS, -182.2 ps TT, -46.6 ps FF on the station path (`u_slice0/ct_ready` to `ct_data[163]`) in the layout before the station register; with it, that path has +534.1 ps at placement (ideal clocks) and 510 buffer return endpoints are short by up to 173.9 ps against an ideal top clock | the top's partial sign-off run on `cta_top_15`; `cta_top_16` | open |
@@ -100,7 +101,7 @@ off.
 | Tap arrival spread | 20 ps | 9.2 ps SS, 26.7 ps FF after the top's tree (placement parasitics) | `cta_top_12` | open |
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | not measured on routed levels | | open |
 | Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 6.82% at `u_slice3` with the 368 source points on M7 | sign-off runs 2 and 3 of the slice, run 1 of `cta_elig`, the top's partial run | open for the top |
-| DRC, LVS | clean | slice: DRC clean, one shorted net and 80 n-wells without a tap (sign-off run 4); cta_elig: seven rules beside its markers, 61 shorted nets; top not run | `runs/cta_slice_signoff_4.txt`, `runs/cta_elig_signoff_1.txt` | open |
+| DRC, LVS | clean | slice: DRC clean, one shorted net (sign-off run 5); cta_elig: seven rules beside its markers, 61 shorted nets; top not run | `runs/cta_slice_signoff_5.txt`, `runs/cta_elig_signoff_1.txt` | open |
 
 ## Using the repository
 
@@ -158,9 +159,10 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   against the macro's obstruction (nine), and one net at `g_merge[1]`'s data pins is shorted to VSS (three
   markers, one short); on hold by 4.3 ps at FF from `scan_in[0]` (func) and by 10.4 ps from the
   `cfg_eg_speed` inputs (shift), which the ECO's swaps, done in the functional mode only, cannot reach; on
-  36 slews up to 0.395 ns on long wires; on 80 n-wells above the SRAMs' corners that reached no tap, since
-  the corner blockages' rows stayed empty (the final stage now fills them, sign-off run 5 below); and on
-  the recorded figures (cut-through latency 7 against 6, cell area and wire). The tree's insertion is 341.8
+  36 slews up to 0.395 ns on long wires; and on the recorded figures (cut-through latency 7 against 6,
+  cell area and wire). Run 4 also found 80 n-wells above the SRAMs' corners without a tap, since the corner
+  blockages' rows stayed empty; the final stage now fills them, and sign-off run 5 on the refilled layout
+  passes DRC and the wells and ends OPEN (`runs/cta_slice_signoff_5.txt`). The tree's insertion is 341.8
   to 401.4 ps at SS, above the plan's window of 270 to 350 ps, because the tree builder balances the
   register tree to the egress gates. Utilization of the core is 67.3% against 56% +- 6.
 - **cta_elig.** Its gate-level runs pass (24 of 24) now that the RTL assertions wait for reset, and its
