@@ -1,9 +1,10 @@
 BACKEND_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BACKEND_BUILD ?= $(BACKEND_ROOT)/build/flow
 BACKEND_THREADS ?= 4
-# the detailed router's last pass (detail_route.tcl), a level's own unless set on the command line:
-# the slice's passes shorten as its markers fall; cta_elig's fifth and later passes spend about
-# half an hour each on a few tiles of its ports' state region, so its layouts stop after four
+# the detailed router's last pass, counted from 0 (detail_route.tcl), a level's own unless set on the
+# command line: the slice's passes shorten as its markers fall; cta_elig's passes from the fifth on
+# spend half an hour or more each on a few tiles of its ports' state region, so its layouts stop
+# after the fifth
 cta_slice_DROUTE_END_ITER = 16
 cta_elig_DROUTE_END_ITER = 4
 BACKEND_PYTHON ?= python3

@@ -23,5 +23,21 @@ utilization after global route                 --                  56%          
 =============================================  ==================  ==================  ==================
 
 Both runs leave no slew or capacitance violation at global route, where run 10b's sign-off run read 62
-slews, and no input drives logic unbuffered. The detailed route, its ECO and sign-off run 2 of the
-partition are recorded below when they have run.
+slews, and no input drives logic unbuffered.
+
+Run 12's detailed route runs to the partition's bound (``cta_elig_DROUTE_END_ITER = 4``, passes 0 to 4;
+run 10b stopped after pass 3), on 6 threads beside the slice's sign-off runs:
+
+=====  ==================  ==================
+Pass   Run 10b             Run 12
+=====  ==================  ==================
+0      12,621              12,904 (32 min)
+1      4,102               4,366
+2      3,896               4,020
+3      1,200               1,497
+4      --                  over 23 min, running at the end of the session's work
+=====  ==================  ==================
+
+The widened count and the input buffers leave the route where run 10b's was: the markers gather in the
+same region of the ports' state. The ECO, final views and sign-off run 2 of the partition have not run
+on this layout; the build's ``cta_elig`` is still run 10b's.

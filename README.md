@@ -65,13 +65,13 @@ are run 8's) and `cta_elig` is run 10b's.
 
 ## Targets and measured results
 
-Bench and mutant figures are from the CI script on commit `7deddd6` (a dry run from a fresh clone
-with an empty HOME, 19 steps passed; the RTL and bench are unchanged since); the slice's rows marked
-sign-off run 2 come from the layout of run `cta_slice_backend_5c` with the ECO of `cta_slice_backend_6`
-(excerpts in `runs/cta_slice_signoff_2.txt`), those marked sign-off run 3 from run `cta_slice_backend_8`
-(`runs/cta_slice_signoff_3.txt`), `cta_elig`'s from its sign-off run 1 on run `cta_elig_backend_10b`
-(`runs/cta_elig_signoff_1.txt`), and the top's from run `cta_top_15` and its partial sign-off run
-(`runs/cta_top_signoff_1.txt`); others from the runs named, recorded in `runs/`. Nothing below is signed
+Bench figures are from the sign-off command's bench runs on commit `836245a` (the RTL and bench are
+unchanged since), mutant figures from its mutants runs on `555614a` (top) and `836245a` (`cta_elig`); the
+slice's rows marked sign-off run 5 come from the layout of run `cta_slice_backend_9d` with the final
+stage's fill (`runs/cta_slice_signoff_5.txt`), those marked sign-off run 2 from run `cta_slice_backend_5c`
+with the ECO of `cta_slice_backend_6` (`runs/cta_slice_signoff_2.txt`), `cta_elig`'s from its sign-off run
+1 on run `cta_elig_backend_10b` (`runs/cta_elig_signoff_1.txt`), and the top's from run `cta_top_15` and its
+partial sign-off run (`runs/cta_top_signoff_1.txt`); others from the runs named, recorded in `runs/`. Nothing below is signed
 off.
 
 | Target | Limit | Measured | Run | State |
@@ -172,8 +172,10 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   `cta_elig_backend_10b` (sign-off run 1, the old RTL: 1,200 markers in the ports' state region, 239 shorts,
   hold -3.6 and -9.3 ps at FF, 62 slews, three unbuffered inputs). Run `cta_elig_backend_12` lays out the
   widened count with input buffers and a 25% slew margin: no electrical violation and setup -34.9 ps at SS,
-  hold +2.5 ps at FF at global route, and a route of four passes (12,904, 4,366 and 4,020 markers after the
-  first three). A route that converges in the ports' state region is still to be found.
+  hold +2.5 ps at FF at global route, and a route bounded at five passes (12,904, 4,366, 4,020 and 1,497
+  markers after the first four; the fifth was still running when these results were landed, so the run has
+  no ECO, views or sign-off run yet). A route that converges in the ports' state region is still to be
+  found.
 - **Top.** The layout is still run `cta_top_15` (three passes of detailed routing, 3,686 markers, against
   run 8's slice and run 10b's `cta_elig`); its sign-off run without drc, lvs, gate-level, RTL and function
   checks (`runs/cta_top_signoff_1.txt`) read setup -429.4 ps at SS on the station path, hold -4.7 ps at
