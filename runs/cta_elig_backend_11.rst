@@ -26,18 +26,28 @@ Both runs leave no slew or capacitance violation at global route, where run 10b'
 slews, and no input drives logic unbuffered.
 
 Run 12's detailed route runs to the partition's bound (``cta_elig_DROUTE_END_ITER = 4``, passes 0 to 4;
-run 10b stopped after pass 3), on 6 threads beside the slice's sign-off runs:
+run 10b stopped after pass 3), on 6 threads beside the slice's sign-off runs, in 3 h 8 min:
 
 =====  ==================  ==================
 Pass   Run 10b             Run 12
 =====  ==================  ==================
-0      12,621              12,904 (32 min)
+0      12,621              12,904
 1      4,102               4,366
 2      3,896               4,020
 3      1,200               1,497
-4      --                  over 23 min, running at the end of the session's work
+4      --                  768
 =====  ==================  ==================
 
-The widened count and the input buffers leave the route where run 10b's was: the markers gather in the
-same region of the ports' state. The ECO, final views and sign-off run 2 of the partition have not run
-on this layout; the build's ``cta_elig`` is still run 10b's.
+The widened count and the input buffers leave the route where run 10b's was: 695 of the 768 markers lie
+at x 30 to 50 um, the region of the ports' state. The ECO took setup at SS from -10.0 to +8.7 ps with 341
+cells one flavour faster and needed no hold swap:
+
+=======================================  ===========================  ==========================
+Stage (the flow's own extraction)        SS                           FF
+=======================================  ===========================  ==========================
+final, func                              setup +8.9 ps, hold +14.1    setup +136.8, hold +1.4
+final, shift                             hold +23.4 ps                hold +1.4 ps
+tree insertion, func, min / mean / max   283.9 / 305.4 / 367.1 ps     162.2 / 181.1 / 232.0 ps
+=======================================  ===========================  ==========================
+
+The build's ``cta_elig`` is now run 12; its sign-off run 2 is recorded in ``runs/cta_elig_signoff_2.txt``.

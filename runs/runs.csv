@@ -74,4 +74,5 @@ cta_slice_backend_9d,cta_slice,final,5.4,0.0,1.2,0,12,4841.5,94f2602,"run 9b's g
 cta_slice_signoff_4,cta_slice,sign-off,,,-10.4,,12,4841.5,7b93a29,"whole run on run 9d: 21 pass (setup every corner, port skew, clocks, drc, gatesim, rtl, bench, coverage, mutants); fail routing (12 markers, 1 short), lvs (80 n-wells without a tap above the SRAM corners, 1 short), hold -4.3 / -10.4 ps FF, 36 slews, record"
 cta_elig_backend_11,cta_elig,global route,-39.5,-3604.3,6.7,0,,,de27f61,"input buffers and a 25% slew margin, 3 threads, partition RTL of a87b72f: no electrical violation at global route; stopped in detailed route when the count changed"
 cta_slice_signoff_5,cta_slice,sign-off,,,-10.4,,12,4841.5,7b93a29,"whole run on run 9d with the corner rows filled: OPEN, 23 pass (drc and clocks now too, n-wells reach taps); open in pending: routing (12 markers, 1 short), lvs (1 short), hold -4.3 / -10.4 ps FF, 36 slews, record"
-cta_elig_backend_12,cta_elig,detailed route,-34.9,-513.5,2.5,0,1497,,ead6be0,"13-bit count, input buffers, 25% slew margin, 6 threads: no electrical violation at global route; 12,904 / 4,366 / 4,020 / 1,497 markers after passes 0 to 3; pass 4 of the bound still running when the session's results were landed"
+cta_elig_backend_12,cta_elig,final,8.9,0.0,1.4,0,768,,ead6be0,"13-bit count, input buffers, 25% slew margin, 6 threads: no electrical violation at global route (setup -34.9 ps SS, hold +2.5 ps FF); 12,904 / 4,366 / 4,020 / 1,497 / 768 markers after passes 0 to 4 in 3 h 8 min, 695 of them at x 30 to 50 um; ECO +8.7 ps SS; shift hold +1.4 ps FF"
+cta_elig_signoff_2,cta_elig,sign-off,8.9,,1.4,,768,3549.4,ead6be0,"whole run on run 12: 22 pass (setup and hold every corner and mode, electrical, gatesim, mutants, clocks, rtl, bench, coverage); fail routing (768 markers, 176 shorts), drc (5 rules beside them), lvs (57 shorted nets), record"

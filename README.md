@@ -23,9 +23,11 @@ the tree's slews, DRC, gate-level, RTL, bench, coverage and mutants among them. 
 `signoff/pending`: the 12 router markers (one short), hold by 4.3 ps (func) and 10.4 ps (shift) at FF on
 scan and configuration inputs, 36 slews over 0.32 ns, and the recorded figures. Sign-off run 4 had also
 found 80 n-wells without a tap above the SRAMs' corners, which the final stage's fill of those rows
-cleared. `cta_elig`'s gate-level runs and mutants (28 of 30) now pass; its layout
-in the build is still run `cta_elig_backend_10b` of sign-off run 1, and run `cta_elig_backend_12` lays out
-the widened count with the input buffers and the slew margin. The top's layout is still run `cta_top_15`
+cleared. `cta_elig` was laid out again with the widened count, input buffers and a slew margin (run
+`cta_elig_backend_12`, route bounded to five passes, 768 markers left in the region of the ports' state);
+its sign-off run 2 (`runs/cta_elig_signoff_2.txt`) passes 22 checks, setup and hold at every corner and
+mode, electrical, gate-level and mutants (28 of 30) among them, and fails only on the router's markers
+(176 shorts, 57 shorted nets in LVS), five DRC rules beside them, and the record row. The top's layout is still run `cta_top_15`
 (sign-off run 1 on it: setup -429.4 ps at SS on the station path); run `cta_top_16` takes the registered
 station through placement, where the station path has +534.1 ps, and stopped in the tree step inside the
 timing engine. Figures below name the commit or run that made them.
@@ -51,8 +53,8 @@ that keep cells away from its topmost pins.
 
 ![Routed cta_elig](doc/images/cta_elig_routed.png)
 
-`cta_elig` after its bounded route and ECO (run `cta_elig_backend_10b`, the layout of its sign-off run 1): the
-four descriptor queue SRAMs at the east end, the claim and port logic west of them. Drawn by
+`cta_elig` after its bounded route of five passes and ECO (run `cta_elig_backend_12`, the layout of its
+sign-off run 2): the four descriptor queue SRAMs at the east end, the claim and port logic west of them. Drawn by
 `flow/common/picture.py` from its GDS.
 
 ![Assembled cta_top](doc/images/cta_top_routed.png)
@@ -70,7 +72,7 @@ unchanged since), mutant figures from its mutants runs on `555614a` (top) and `8
 slice's rows marked sign-off run 5 come from the layout of run `cta_slice_backend_9d` with the final
 stage's fill (`runs/cta_slice_signoff_5.txt`), those marked sign-off run 2 from run `cta_slice_backend_5c`
 with the ECO of `cta_slice_backend_6` (`runs/cta_slice_signoff_2.txt`), `cta_elig`'s from its sign-off run
-1 on run `cta_elig_backend_10b` (`runs/cta_elig_signoff_1.txt`), and the top's from run `cta_top_15` and its
+2 on run `cta_elig_backend_12` (`runs/cta_elig_signoff_2.txt`), and the top's from run `cta_top_15` and its
 partial sign-off run (`runs/cta_top_signoff_1.txt`); others from the runs named, recorded in `runs/`. Nothing below is signed
 off.
 
@@ -88,10 +90,10 @@ off.
 | Router markers and shorts, slice | 0 | 12 markers on M4 (nine SRAM clock wires against the macros' obstruction, three at `g_merge[1]`), one short of `_15488_` to VSS | `cta_slice_backend_9d`, sign-off run 5 | open |
 | Electrical, slice | clean | 36 pins over 0.32 ns at SS (worst 0.395 ns); every input buffered | sign-off run 5 | open |
 | Global route without overflow | 0 | slice 0 (runs 8b and 9b), cta_elig 0, top 15,021 (M6 14,459) as the committed flow makes it; the top's detailed route shows the M6 overflow to be the global router's model (83 markers left on M6) | `cta_slice_backend_9b`, `cta_elig_backend_9a`, `cta_top_14`, `cta_top_15` | open for the top |
-| Detailed route, cta_elig | 0 markers | 1,200 after the fourth pass, where the route was bounded (12,621, 4,102 and 3,896 before); 239 shorts | `cta_elig_backend_10b`, its sign-off run 1 | open |
+| Detailed route, cta_elig | 0 markers | 768 after the fifth pass, where the route is bounded (12,904, 4,366, 4,020 and 1,497 before); 176 shorts | `cta_elig_backend_12`, its sign-off run 2 | open |
 | Detailed route, slice, committed flow | 0 markers | 16,044 after the first pass, 12 after the seventeenth and last | `cta_slice_backend_9d` | open |
 | Setup and hold, slice, committed flow, sign-off run | 0 ps | setup met at every corner and mode (and the egress outputs); hold -4.3 ps FF (func, 8 scan input endpoints), -10.4 ps FF (shift, 32 configuration input endpoints) | sign-off run 5 on `cta_slice_backend_9d` | open |
-| Setup and hold, cta_elig | 0 ps | setup met at every corner and mode; hold -3.6 ps FF (func), -9.3 ps FF (shift) | sign-off run 1 of `cta_elig` | open |
+| Setup and hold, cta_elig | 0 ps | met at every corner and mode (flow's own: +8.9 ps setup SS, +1.4 ps hold FF) | sign-off run 2 of `cta_elig` | met |
 | Setup and hold, slice, flow's own figures | 0 ps | +5.4 ps setup SS and +1.2 ps hold FF after the ECO by flavour (func); shift hold -19.9 ps FF | `cta_slice_backend_9d` | open |
 | Setup, top | 0 ps | -429.4 ps SS, -182.2 ps TT, -46.6 ps FF on the station path (`u_slice0/ct_ready` to `ct_data[163]`) in the layout before the station register; with it, that path has +534.1 ps at placement (ideal clocks) and 510 buffer return endpoints are short by up to 173.9 ps against an ideal top clock | the top's partial sign-off run on `cta_top_15`; `cta_top_16` | open |
 | Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.44 um at 50%; die 248.3 x 344.0 um (85,407 um2), 1.39:1, with a 16 um north margin | specification, *Floorplan*, `cta_top_11` | open |
@@ -101,7 +103,7 @@ off.
 | Tap arrival spread | 20 ps | 9.2 ps SS, 26.7 ps FF after the top's tree (placement parasitics) | `cta_top_12` | open |
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | not measured on routed levels | | open |
 | Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 6.82% at `u_slice3` with the 368 source points on M7 | sign-off runs 2 and 3 of the slice, run 1 of `cta_elig`, the top's partial run | open for the top |
-| DRC, LVS | clean | slice: DRC clean, one shorted net (sign-off run 5); cta_elig: seven rules beside its markers, 61 shorted nets; top not run | `runs/cta_slice_signoff_5.txt`, `runs/cta_elig_signoff_1.txt` | open |
+| DRC, LVS | clean | slice: DRC clean, one shorted net (sign-off run 5); cta_elig: five rules beside its markers, 57 shorted nets; top not run | `runs/cta_slice_signoff_5.txt`, `runs/cta_elig_signoff_2.txt` | open |
 
 ## Using the repository
 
@@ -165,17 +167,17 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   passes DRC and the wells and ends OPEN (`runs/cta_slice_signoff_5.txt`). The tree's insertion is 341.8
   to 401.4 ps at SS, above the plan's window of 270 to 350 ps, because the tree builder balances the
   register tree to the egress gates. Utilization of the core is 67.3% against 56% +- 6.
-- **cta_elig.** Its gate-level runs pass (24 of 24) now that the RTL assertions wait for reset, and its
-  mutants pass (28 of 30; the two left hold a port's state clock on, which changes no output under the
-  interface's rules). A testbench step found the 12-bit store-and-forward count wrapping with all 4,096
-  sequence numbers of a port in use; the count is now 13 bits. The layout in the build is still run
-  `cta_elig_backend_10b` (sign-off run 1, the old RTL: 1,200 markers in the ports' state region, 239 shorts,
-  hold -3.6 and -9.3 ps at FF, 62 slews, three unbuffered inputs). Run `cta_elig_backend_12` lays out the
-  widened count with input buffers and a 25% slew margin: no electrical violation and setup -34.9 ps at SS,
-  hold +2.5 ps at FF at global route, and a route bounded at five passes (12,904, 4,366, 4,020 and 1,497
-  markers after the first four; the fifth was still running when these results were landed, so the run has
-  no ECO, views or sign-off run yet). A route that converges in the ports' state region is still to be
-  found.
+- **cta_elig.** The build's `cta_elig` is run `cta_elig_backend_12`: the 13-bit store-and-forward count (a
+  testbench step found the 12-bit count wrapping with all 4,096 sequence numbers of a port in use), input
+  buffers and a 25% slew margin, with no electrical violation at global route, a detailed route bounded
+  to five passes (12,904, 4,366, 4,020, 1,497 and 768 markers, 3 h 8 min on 6 threads) and an ECO by flavour
+  to +8.7 ps at SS. Its sign-off run 2 passes 22 checks: setup and hold at every corner and mode (run 1:
+  hold -3.6 and -9.3 ps), electrical (run 1: 62 slews, three unbuffered inputs), gate-level runs (24 of 24,
+  now that the RTL assertions wait for reset) and mutants (28 of 30; the two left hold a port's state clock
+  on, which changes no output under the interface's rules). It fails on the router's 768 markers, 695 of
+  them at x 30 to 50 um in the region of the 32 ports' state (176 shorts, 57 shorted nets in LVS), five DRC
+  rules beside them, and the missing record row. A route that converges in that region is still to be
+  found. Its tree reaches 367.1 ps at SS, above the plan's window.
 - **Top.** The layout is still run `cta_top_15` (three passes of detailed routing, 3,686 markers, against
   run 8's slice and run 10b's `cta_elig`); its sign-off run without drc, lvs, gate-level, RTL and function
   checks (`runs/cta_top_signoff_1.txt`) read setup -429.4 ps at SS on the station path, hold -4.7 ps at
