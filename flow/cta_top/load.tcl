@@ -43,6 +43,13 @@ proc partition_libs {corner} {
   return $files
 }
 
+# The timing engine infers clock-gating checks on plain gates with a clock on one input. The top's clock
+# gates are integrated cells, whose enable checks come from their Liberty, and its tree has buffers only,
+# so inference finds nothing here; with the station's output register it took the tree step's first slack
+# report over 80 minutes on one thread inside that search (run cta_top_16, GatedClk::isGatedClkEnable
+# in a debugger's stack samples). The sign-off command's own timing keeps its checks.
+set ::sta_gated_clock_checks_enabled 0
+
 # one corner or several; with several, the first is the default for reports
 proc read_timing {{corners ss}} {
   global platform

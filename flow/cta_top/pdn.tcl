@@ -5,14 +5,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # own rows: M1 and M2 rails, M5 straps in the column and the channels
-# M6 and M7 straps run over the partitions too. The pitch of 10.8 um keeps over 90% of both layers free for the
-# clock tree and the buffer returns.
+# M6 and M7 straps run over the partitions too, and feed the partitions' M5 pins. At a pitch of 10.8 um the
+# drop from the source points to the slices' pins was 3.6% (scripts/partition_ir.py, each slice's 75.7 mW
+# along its pins); at 5.4 um it is 0.94%, within the top's share of 1%, and 88% of both layers stay free for
+# the clock tree, the buffer returns and the egress.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

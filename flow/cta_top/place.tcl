@@ -18,44 +18,16 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # The egress outputs run from the slices' north edges to the east edge over the slices, where no cell
-# can stand, and the slices drive that wire themselves (40 fF in their budget). The port buffers and
-# the repeaters of global placement's repair go again, and the nets are held, so that repair puts no
-# buffer on them that legalisation would push into a channel's east end.
+# can stand. Each keeps its port buffer, which moves into the channel (for u_slice0 the north margin) just
+# above its slice pin, beside the bf ports' buffers; the buffer then drives the wire over the slice
+# to the east edge. Global placement's repeaters between the slice and the buffer go, and both nets are
+# held, so that repair puts no buffer over the slice that legalisation would push into a channel's east
+# end.
 set egress_ports {}
-set removed 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^eg\d_cell_} [$bterm getName]]} continue
   lappend egress_ports $bterm
-  set port_net [$bterm getNet]
-  set again 1
-  while {$again} {
-    set again 0
-    foreach iterm [$port_net getITerms] {
-      set buffer [$iterm getInst]
-      if {![$iterm isOutputSignal] || [[$buffer getMaster] isBlock] ||
-          ![string match BUF* [[$buffer getMaster] getName]]} continue
-      set inner [[$buffer findITerm A] getNet]
-      odb::dbInst_destroy $buffer
-      foreach pin [$inner getITerms] {
-        $pin disconnect
-        $pin connect $port_net
-      }
-      odb::dbNet_destroy $inner
-      incr removed
-      set again 1
-    }
-  }
-  $port_net setDoNotTouch 1
 }
-puts "egress: $removed buffers removed between the slices and the ports"
-foreach bterm $egress_ports {
-  set pins [[$bterm getNet] getITerms]
-  if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
-    error "egress port [$bterm getName] does not meet its slice pin directly"
-  }
-}
-puts "egress outputs left unbuffered: [llength $egress_ports]"
-
 # The port buffers of u_slice1 to u_slice3 stand in the channel above their slice, beside the slice's pin,
 # so that each buffer return and request runs straight down from the north edge on M7. Left in the north
 # margin, their 1,635 buffers spread sideways and the wires jogged on M6 over u_slice0, where global
@@ -90,10 +62,11 @@ proc slice_pin_behind {port_buffer input slice} {
 
 set slice_ports {}
 set repeaters {}
-foreach n {1 2 3} {
+foreach n {0 1 2 3} {
   set slice [$block findInst u_slice$n]
   foreach bterm [$block getBTerms] {
-    if {![regexp "^bf${n}_(rd|req)_" [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getNet] eq "NULL"} continue
+    if {!($n > 0 && [regexp "^bf${n}_(rd|req)_" [$bterm getName]]) && ![regexp "^eg${n}_cell_" [$bterm getName]]} continue
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     foreach iterm [[$bterm getNet] getITerms] {
       lassign [slice_pin_behind [$iterm getInst] $input $slice] pin between
@@ -117,6 +90,28 @@ foreach entry $slice_ports {
   incr moved
 }
 puts "port buffers moved to the channels above their slices: $moved, [llength $repeaters] repeaters between them removed"
+set egress_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+foreach bterm $egress_ports {
+  set pins [[$bterm getNet] getITerms]
+  set buffer [[lindex $pins 0] getInst]
+  if {[llength $pins] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "egress port [$bterm getName] has no port buffer of its own"
+  }
+  set inner [[$buffer findITerm A] getNet]
+  set slice_pins 0
+  foreach iterm [$inner getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr slice_pins
+    }
+  }
+  if {[llength [$inner getITerms]] != 2 || $slice_pins != 1} {
+    error "egress port [$bterm getName]: its buffer does not meet the slice pin directly"
+  }
+  $buffer swapMaster $egress_master
+  [$bterm getNet] setDoNotTouch 1
+  $inner setDoNotTouch 1
+}
+puts "egress outputs with a port buffer above their slice pin: [llength $egress_ports]"
 
 # station selects into the slices' ct_data and ct_sb pins
 source $::env(TOP_FLOW)/stations.tcl
