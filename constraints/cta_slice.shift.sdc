@@ -29,7 +29,9 @@ set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-# the landing data leave the station's FIFO registers in this mode too
+# the landing data leave the station's FIFO registers in this mode too, and configuration and reset
+# leave the top's registers, as in the functional mode
 set_input_delay {*}$outside -min 20 [get_ports {ct_data[*] ct_sb[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {cfg_eg_speed[*] rst_n}]
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -4,9 +4,11 @@ Partition port budgets
 Each partition is closed on its own against delays at its ports. A delay is the time spent outside the
 partition, counted from the mean clock arrival at the partition's registers (``at_mean_arrival``), so
 the partition keeps the period of 1066.666 ps less the delay and less the setup uncertainty of 32 ps.
-Every input is driven by BUFx4_ASAP7_75t_R. A slice's egress and buffer-request outputs drive 40 fF,
-since the top carries them up to 190 um over the strips without repeaters, and its station handshake
-(``ct_ready``, ``ct_hungry``) drives 20 fF for the select that fans it out. Every other output drives 5 fF.
+Every input is driven by BUFx4_ASAP7_75t_R. A slice's buffer-request outputs drive 40 fF, since the top
+carries them up to 190 um over the strips without repeaters. Its egress outputs keep the same 40 fF,
+although the top now places each egress port's buffer in the channel just above the slice pin. The station
+handshake (``ct_ready``, ``ct_hungry``) drives 20 fF for the select that fans it out. Every other output
+drives 5 fF.
 
 Every ``-min`` delay is 0, so hold is closed inside the partition against data that changes at the mean
 clock arrival. The exceptions are the configuration, buffer-state and reset inputs, which the top drives
@@ -77,4 +79,6 @@ Scan shift
 ----------
 
 In the shift mode the clock runs at 10 ns with ``scan_en`` held at 1. Every port of both partitions gets
-2500 ps, the top's shift budget of 2000 ps and 500 ps of its own wiring.
+2500 ps, the top's shift budget of 2000 ps and 500 ps of its own wiring. The minimum delays of a slice's
+landing data, configuration and reset inputs stay at 20 ps, since the same registers drive them in both
+modes.

@@ -2,11 +2,9 @@ BACKEND_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BACKEND_BUILD ?= $(BACKEND_ROOT)/build/flow
 BACKEND_THREADS ?= 4
 # the detailed router's last pass, counted from 0 (detail_route.tcl), a level's own unless set on the
-# command line: the slice's passes shorten as its markers fall; cta_elig's passes from the fifth on
-# spend half an hour or more each on a few tiles of its ports' state region, so its layouts stop
-# after the fifth
+# command line; each level's passes shorten as its markers fall
 cta_slice_DROUTE_END_ITER = 16
-cta_elig_DROUTE_END_ITER = 4
+cta_elig_DROUTE_END_ITER = 16
 BACKEND_PYTHON ?= python3
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
@@ -74,6 +72,7 @@ $$($(1)_BACKEND)/route.odb: $$($(1)_BACKEND)/route.sha
 $$($(1)_BACKEND)/eco.sha: $$($(1)_BACKEND)/route.odb BACKEND_FORCE
 	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $$($(1)_BACKEND_SDC) \
 	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/eco.tcl \
+	  $(BACKEND_ROOT)/flow/common/eco_shift.tcl $(BACKEND_ROOT)/flow/common/eco_route.tcl \
 	  --text "$(BACKEND_DONT_USE) $(BACKEND_THREADS)"
 
 $$($(1)_BACKEND)/eco.odb: $$($(1)_BACKEND)/eco.sha

@@ -76,3 +76,8 @@ cta_elig_backend_11,cta_elig,global route,-39.5,-3604.3,6.7,0,,,de27f61,"input b
 cta_slice_signoff_5,cta_slice,sign-off,,,-10.4,,12,4841.5,7b93a29,"whole run on run 9d with the corner rows filled: OPEN, 23 pass (drc and clocks now too, n-wells reach taps); open in pending: routing (12 markers, 1 short), lvs (1 short), hold -4.3 / -10.4 ps FF, 36 slews, record"
 cta_elig_backend_12,cta_elig,final,8.9,0.0,1.4,0,768,,ead6be0,"13-bit count, input buffers, 25% slew margin, 6 threads: no electrical violation at global route (setup -34.9 ps SS, hold +2.5 ps FF); 12,904 / 4,366 / 4,020 / 1,497 / 768 markers after passes 0 to 4 in 3 h 8 min, 695 of them at x 30 to 50 um; ECO +8.7 ps SS; shift hold +1.4 ps FF"
 cta_elig_signoff_2,cta_elig,sign-off,8.9,,1.4,,768,3549.4,ead6be0,"whole run on run 12: 22 pass (setup and hold every corner and mode, electrical, gatesim, mutants, clocks, rtl, bench, coverage); fail routing (768 markers, 176 shorts), drc (5 rules beside them), lvs (57 shorted nets), record"
+cta_top_17a,cta_top,global route,-188.6,,-17.4,2758,,,0ce54c5 with the flow uncommitted,"registered station, grid 10.8 um, egress port buffers not held: tree -65.1 / +9.5 ps after repair, tap spread 9.7 / 26.4 ps SS / FF; overflow 2,695 first, 2,758 after repair; stage 2,494 s"
+cta_top_17b,cta_top,global route,-141.9,,-13.1,1511,,,0ce54c5 with the flow uncommitted,"straps 5.4 um on M6 and M7, egress buffers held above their slice pins (FIRM): placement -2.7 ps, tree -9.0 / +9.6 ps, tap spread 9.6 / 26.3 ps; overflow 1,445 first, 1,511 after repair (M2 210, M4 488, M6 441, M7 340); bounded detailed route killed for memory (exit 137)"
+cta_slice_backend_10,cta_slice,eco,5.4,,1.2,0,12,,0ce54c5 with the flow uncommitted,"run 9d repeated with the shift constraints' 20 ps on cfg_eg_speed and rst_n; ECO with new cells: 18 slew buffers, 22 delay cells; its detailed route stopped three times on DRT-1231 at eg_sb[26]/SI; no ECO database"
+cta_slice_backend_11,cta_slice,final,7.1,0.0,6.1,0,12,4844.9,this commit,"run 10 on the current machine (6 threads): route as run 9d (12 markers, 3,518 s); ECO 1,397 swaps, 18 slew buffers, 22 delay cells; its route stopped once on DRT-1231 at an untouched flop's SI pin and ended in the second attempt (356 / 134 / 128 / 12 markers); flow's own shift hold -7.0 ps FF"
+cta_slice_signoff_6,cta_slice,sign-off,8.6,,2.4,,12,4844.9,this commit,"whole run on run 11: OPEN, 25 pass (slack and electrical in both modes now too); open: routing (12 markers, 1 short), lvs (1 short), record; run 6a before it failed sdc on the shift budget of cfg_eg_speed and rst_n"

@@ -65,13 +65,14 @@ input_ns = [0.020, 0.766]
 
 # port budgets, scan shift
 [[timing.port]]
-name = ["ct_valid", "eg_*", "bf_*", "ct_ready", "ct_hungry*", "dn_*", "rel_*", "scan_*", "cfg_*", "rst_n"]
+name = ["ct_valid", "eg_*", "bf_*", "ct_ready", "ct_hungry*", "dn_*", "rel_*", "scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# the landing data, the configuration and the reset leave the top's registers in this mode too
 [[timing.port]]
-name = ["ct_data*", "ct_sb*"]
+name = ["ct_data*", "ct_sb*", "cfg_*", "rst_n"]
 modes = ["shift"]
 input_ns = [0.020, 2.5]
 

@@ -21,6 +21,7 @@ if {[info exists ::env(ECO_PARASITICS)]} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::env(ECO_PARASITICS)/[string toupper $corner].spef
   }
+  set eco_spef $::env(ECO_PARASITICS)/FF.spef
 } else {
   set extract_log $build/logs/eco_extract.log
   exec env EXTRACT_INPUT=$input EXTRACT_OUTPUT=$build/reports/eco_routed.spef \
@@ -28,6 +29,7 @@ if {[info exists ::env(ECO_PARASITICS)]} {
   foreach corner {ss ff} {
     read_spef -corner $corner $build/reports/eco_routed.spef
   }
+  set eco_spef $build/reports/eco_routed.spef
 }
 report_stage eco_routed
 
@@ -241,36 +243,381 @@ puts "eco: [flop_swaps $block 5] capture flops in another flavour for hold"
 puts "eco: $slowed flavour swaps for hold"
 report_stage eco_swapped
 
-# repair that moves cells or adds them needs a new detailed route of every signal net on the guides that
-# global routing gives; a detailed route started on a routed database in the same way reroutes every net over
-# its own old wires (442,319 markers at 30% of the first pass, slice run cta_slice_backend_5), so the old
-# wires go first
-if {[info exists eco_route] && $eco_route} {
+# What the swaps leave is mended with new and larger cells on a route that keeps every other wire: slews
+# by a stronger driver, hold by delay cells in front of each failing endpoint, in either mode. The shift
+# mode's endpoints come from a session of its own (eco_shift.tcl), since one session holds one mode's
+# constraints. Only the cells that change move, and only the nets that they touch are routed again. A
+# detailed route of every net over its own old wires had left 442,319 markers at 30% of the first pass
+# (slice run cta_slice_backend_5). The resizer's own repair refuses to run on the extracted parasitics
+# once cells have changed (EST-0104), so the sizes are chosen here.
+proc shift_hold_endpoints {margin} {
+  global build root
+  write_db $build/eco_shift.odb
+  set log $build/logs/eco_shift.log
+  exec env ECO_SHIFT_INPUT=$build/eco_shift.odb ECO_SHIFT_PARASITICS=$::eco_spef ECO_SHIFT_MARGIN=$margin \
+    ECO_SHIFT_OUTPUT=$build/reports/eco_shift.hold openroad -no_init -exit -threads $::env(PARTITION_THREADS) \
+    $root/flow/common/eco_shift.tcl > $log 2>@1
+  set source [open $build/reports/eco_shift.hold]
+  set found {}
+  set ended 0
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^ENDPOINT (\S+) (-?[0-9.]+)$} $line - name slack]} {
+      lappend found $name $slack
+    } elseif {$line eq "END"} {
+      set ended 1
+    } elseif {$line ne ""} {
+      error "eco: unread line from the shift session: $line"
+    }
+  }
+  close $source
+  if {!$ended} {
+    error "eco: the shift session's report has no end"
+  }
+  file delete $build/eco_shift.odb
+  return $found
+}
+
+# endpoints of the session's own mode under the margin, with their slack
+proc func_hold_endpoints {margin} {
+  sta::find_timing -full_update
+  sta::redirect_string_begin
+  report_checks -path_delay min -scenes ff -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin \
+    -format end
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line - name slack]} {
+      lappend found $name $slack
+    }
+  }
+  return $found
+}
+
+# pins over their slew limit at any corner
+proc slew_pins {} {
+  sta::find_timing -full_update
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line - name]} {
+      lappend found $name
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# the next drive strength of a cell's family in the same flavour, or nothing
+set dont_use_patterns $::env(DONT_USE)
+set families [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![regexp {^([A-Z][A-Za-z0-9]*?)x(\d+)(p(\d+))?(f?)_ASAP7_75t_(L|R|SL)$} $name - base whole - part fast vt]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $dont_use_patterns {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {$barred || [regexp {^(HB|DFF|SDF|DHL|DLL|ICG)} $base]} {
+      continue
+    }
+    set drive [expr {$whole + ($part eq "" ? 0.0 : "0.$part") + ($fast eq "f" ? 0.01 : 0.0)}]
+    dict lappend families ${base}_$vt [list $drive $name]
+  }
+}
+proc stronger_master {name} {
+  if {![regexp {^([A-Z][A-Za-z0-9]*?)x(\d+)(p(\d+))?(f?)_ASAP7_75t_(L|R|SL)$} $name - base whole - part fast vt]} {
+    return ""
+  }
+  if {![dict exists $::families ${base}_$vt]} {
+    return ""
+  }
+  set drive [expr {$whole + ($part eq "" ? 0.0 : "0.$part") + ($fast eq "f" ? 0.01 : 0.0)}]
+  foreach entry [lsort -real -index 0 [dict get $::families ${base}_$vt]] {
+    if {[lindex $entry 0] > $drive} {
+      return [lindex $entry 1]
+    }
+  }
+  return ""
+}
+
+set hold_margin 6.0
+# HB1xp67 into one register: 12 to 16 ps at FF, counted low for hold, and 26 to 34 ps at SS, counted high
+# against setup
+set delay_step 10.0
+set delay_setup 35.0
+set delay_master HB1xp67_ASAP7_75t_R
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set slews [slew_pins]
+set func_misses [func_hold_endpoints $hold_margin]
+set shift_misses [shift_hold_endpoints $hold_margin]
+puts "eco: [llength $slews] pins over their slew limit, hold endpoints under $hold_margin ps:\
+  func [expr {[llength $func_misses] / 2}], shift [expr {[llength $shift_misses] / 2}]"
+
+if {[llength $slews] || [llength $func_misses] || [llength $shift_misses]} {
   remove_fillers
-  repair_design
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 40 -max_utilization 90
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -repair_tns 100 -max_utilization 90 -skip_buffer_removal
+  global_route -start_incremental
+  # every cell that was there stays, and the legalizer finds room for the rest beside them
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+
+  # slews: a net with several loads gets buffers in front of groups of its loads, ordered along x,
+  # since the slice's long nets spread along its band and the wire, not the driver, sets their slew; a
+  # net with few loads gets a stronger driver
+  set split_nets 0
+  set slew_buffers 0
+  set upsized 0
+  for {set round 0} {$round < 3 && [llength $slews]} {incr round} {
+    set nets [dict create]
+    foreach name $slews {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        puts "eco: slew at $name, no cell pin"
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 1} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+    set changed 0
+    dict for {name net} $nets {
+      set loads {}
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [db_instance $block [get_full_name [get_cells -of_objects $load]]]
+        lappend loads [list $load [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]]
+      }
+      if {$round == 0 && [llength $loads] >= 4} {
+        set loads [lsort -integer -index 1 $loads]
+        set groups [expr {int(ceil([llength $loads] / 6.0))}]
+        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+          set group [lrange $loads $first [expr {$first + $size - 1}]]
+          set x 0
+          set y 0
+          foreach entry $group {
+            set x [expr {$x + [lindex $entry 1]}]
+            set y [expr {$y + [lindex $entry 2]}]
+          }
+          set x [ord::dbu_to_microns [expr {$x / [llength $group]}]]
+          set y [ord::dbu_to_microns [expr {$y / [llength $group]}]]
+          insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [lmap entry $group {lindex $entry 0}] \
+            -location [list $x $y] -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+          incr slew_buffers
+        }
+        incr split_nets
+        incr changed
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [db_instance $block [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL"} {
+          error "eco: slew driver of $name not in the database"
+        }
+        set next [stronger_master [[$inst getMaster] getName]]
+        if {$next eq ""} {
+          puts "eco: slew driver [$inst getName] ([[$inst getMaster] getName]) has no stronger size"
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        $inst setPlacementStatus PLACED
+        incr upsized
+        incr changed
+      }
+    }
+    puts "eco: slew round $round, [dict size $nets] nets, $changed changed"
+    if {$changed == 0} {
+      break
+    }
+    set slews [slew_pins]
+  }
+  puts "eco: $split_nets nets split by $slew_buffers buffers, $upsized drivers stronger"
+  puts "eco: [llength $slews] pins over their slew limit left, as the new nets have no wires yet"
+
+  # hold: a chain of delay cells in front of each endpoint, as long as the functional setup allows
+  set misses [dict create]
+  foreach {name slack} [concat $func_misses $shift_misses] {
+    if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+      dict set misses $name $slack
+    }
+  }
+  set delay_cells 0
+  dict for {name slack} $misses {
+    if {[string first / $name] < 0} {
+      puts "eco: output $name keeps hold $slack ps"
+      continue
+    }
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "eco: hold endpoint $name not found"
+    }
+    set count [expr {min(4, int(ceil(($hold_margin - $slack) / $delay_step)))}]
+    set setup [get_property $pin slack_max]
+    if {$setup < 10 + $count * $delay_setup} {
+      puts "eco: $name keeps hold $slack ps, setup $setup ps"
+      continue
+    }
+    set inst [db_instance $block [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} {
+      error "eco: hold endpoint $name not in the database"
+    }
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $delay_master -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+      incr delay_cells
+    }
+  }
+  puts "eco: $delay_cells delay cells in front of [dict size $misses] hold endpoints"
+
+  # The new and resized cells are placed a site clear of their neighbours, then every cell is as it was.
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed_cells [get_cells [$inst getName]]
+    }
+  }
+  if {[llength $changed_cells]} {
+    set_placement_padding -instances $changed_cells -left 1 -right 1
+  }
+  detailed_placement
+  set moving {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend moving $inst
+      continue
+    }
+    lassign [dict get $before $name] master status
+    if {$master ne [[$inst getMaster] getName]} {
+      lappend moving $inst
+    }
+    $inst setPlacementStatus $status
+  }
+  foreach inst $moving {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set touched [dict create]
+  foreach inst $moving {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -congestion_iterations 10 -verbose
-  detailed_route -output_drc $build/reports/eco.drc -verbose 1 -droute_end_iter 12
-  set fillers {}
-  foreach vt $vts {
-    foreach name {FILLER FILLERxp5} {
-      lappend fillers ${name}_ASAP7_75t_$vt
+  puts "eco: [llength $moving] new or resized cells, [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  # The detailed route runs in a session of its own (eco_route.tcl). The router can stop on a pin without an
+  # access point (DRT-1231), also on a cell that the ECO did not touch (eg_sb[26]'s SI pin in the slice's
+  # runs 10 and 11, in its third pass). The wires of that cell's nets are then destroyed, the ECO's cells
+  # within a micron move two microns away with three sites clear on each side, and the route starts again
+  # from the placed database; from the third stop on, the wires of every net within three microns of the
+  # pin go too. The slice's run 11 routed in the second attempt.
+  set attempt 0
+  while {1} {
+    incr attempt
+    write_db $build/eco_placed.odb
+    file delete $build/eco_routed.odb
+    set log $build/logs/eco_route_$attempt.log
+    set failed [catch {exec env ECO_ROUTE_INPUT=$build/eco_placed.odb ECO_ROUTE_OUTPUT=$build/eco_routed.odb \
+      openroad -no_init -exit -threads $::env(PARTITION_THREADS) $root/flow/common/eco_route.tcl > $log 2>@1}]
+    set source [open $log]
+    set text [read $source]
+    close $source
+    if {!$failed && ![regexp {\[ERROR |\nError: } $text] && [file exists $build/eco_routed.odb]} {
+      puts "eco: detailed route done in attempt $attempt ($log)"
+      break
     }
+    if {$attempt >= 4 || ![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text - pin]} {
+      error "eco: the detailed route stopped in attempt $attempt, see $log"
+    }
+    set stuck [db_instance $block [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$stuck eq "NULL"} {
+      error "eco: the router's pin $pin is not in the database"
+    }
+    set box [$stuck getBBox]
+    set reach [um $block [expr {$attempt >= 3 ? 3.0 : 1.0}]]
+    set near {}
+    set near_cells {}
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] + $reach < [$box xMin] || [$other xMin] - $reach > [$box xMax] ||
+          [$other yMax] + $reach < [$box yMin] || [$other yMin] - $reach > [$box yMax]} {
+        continue
+      }
+      if {[[$inst getMaster] isFiller]} {
+        continue
+      }
+      lappend near $inst
+      if {$inst in $moving} {
+        lappend near_cells $inst
+      }
+    }
+    puts "eco: attempt $attempt stopped, no access point on $pin; [llength $near_cells] of the ECO's cells\
+      and [llength $near] cells in all within [ord::dbu_to_microns $reach] um"
+    global_route -start_incremental
+    if {[llength $near_cells]} {
+      set statuses [dict create]
+      foreach inst [$block getInsts] {
+        dict set statuses [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach inst $near_cells {
+        lassign [$inst getLocation] x y
+        set shift [um $block [expr {$x < $centre ? -2.0 : 2.0}]]
+        $inst setLocation [expr {$x + $shift}] $y
+        $inst setPlacementStatus PLACED
+      }
+      set_placement_padding -instances [lmap inst $near_cells {get_cells [$inst getName]}] -left 3 -right 3
+      detailed_placement
+      dict for {name status} $statuses {
+        [$block findInst $name] setPlacementStatus $status
+      }
+    }
+    set again [dict create]
+    foreach inst [expr {$attempt >= 3 ? $near : [concat $near_cells [list $stuck]]}] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          dict set again [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $again {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [llength $near_cells] cells moved, [dict size $again] nets routed again"
+    global_route -end_incremental
   }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
+  file delete $build/eco_placed.odb
+  file rename -force $build/eco_routed.odb $build/eco.odb
+} else {
+  require_power_grid
+  write_stage eco
 }
-require_power_grid
-write_stage eco
