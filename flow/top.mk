@@ -15,7 +15,10 @@ top_final_lef = $(wildcard $(1)/$(2)_final.lef)
 top_final_lib = $(firstword $(wildcard $(addprefix $(1)/$(2)_final_,$(3).lib $(4).lib)))
 top_lef = $(firstword $(call top_final_lef,$(1),$(2)) $(1)/$(2).lef)
 top_lib = $(firstword $(call top_final_lib,$(1),$(2),$(3),$(4)) $(TOP_BUILD)/placed_views/$(2)_$(3).lib)
-TOP_PARTITION_LEFS = $(call top_lef,$(TOP_SLICE_ABSTRACT),cta_slice) $(call top_lef,$(TOP_ELIG_ABSTRACT),cta_elig)
+# The top reads each partition's abstract from a copy of its own, with the obstructions over the whole
+# outline (abstract_lef.py), which changes only with the content, so that the routed abstract starts the
+# floorplan again only where its pins differ from the placed one's.
+TOP_PARTITION_LEFS = $(TOP_BUILD)/lef/cta_slice.lef $(TOP_BUILD)/lef/cta_elig.lef
 TOP_PARTITION_LIBS = $(call top_lib,$(TOP_SLICE_ABSTRACT),cta_slice,ss,slow) \
 	$(call top_lib,$(TOP_ELIG_ABSTRACT),cta_elig,ss,slow)
 TOP_PARTITION_TIMING = $(TOP_PARTITION_LIBS) $(call top_lib,$(TOP_SLICE_ABSTRACT),cta_slice,ff,fast) \
@@ -53,6 +56,16 @@ top-gds: $(TOP_BUILD)/final.gds
 top-gds-partial: $(TOP_BUILD)/final_partial.gds $(TOP_BUILD)/final_partial.png
 top-picture: $(TOP_BUILD)/final.png
 top: top-timing top-gds top-picture
+
+$(TOP_BUILD)/lef/cta_slice.lef: $(call top_lef,$(TOP_SLICE_ABSTRACT),cta_slice) $(TOP_FLOW)/abstract_lef.py top-force
+	@mkdir -p $(@D)
+	@python3 $(TOP_FLOW)/abstract_lef.py $< $@.next
+	@cmp -s $@.next $@ && rm $@.next || { mv $@.next $@ && echo "top: abstract $< in use"; }
+
+$(TOP_BUILD)/lef/cta_elig.lef: $(call top_lef,$(TOP_ELIG_ABSTRACT),cta_elig) $(TOP_FLOW)/abstract_lef.py top-force
+	@mkdir -p $(@D)
+	@python3 $(TOP_FLOW)/abstract_lef.py $< $@.next
+	@cmp -s $@.next $@ && rm $@.next || { mv $@.next $@ && echo "top: abstract $< in use"; }
 
 # run-time copies of the placed timing views
 $(TOP_BUILD)/placed_views/cta_slice_%.lib: $(TOP_SLICE_ABSTRACT)/cta_slice_%.lib $(TOP_FLOW)/placed_view.py
@@ -154,9 +167,12 @@ TOP_GRT_INPUTS = $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_FLOW)/load.tcl \
 
 # TOP_GRT_REPAIR = 0 hands the first route on without the repair at global route
 TOP_GRT_REPAIR ?= 1
+# TOP_GRT_ALLOW_OVERFLOW = 1 keeps a database whose table still shows overflow, for a bounded detailed
+# route that shows which of it is real; the overflow stays in the report
+TOP_GRT_ALLOW_OVERFLOW ?= 0
 
 $(TOP_BUILD)/sum/global_route: $(TOP_GRT_INPUTS) top-force
-	@$(call top_sum,$(TOP_GRT_INPUTS),repair $(TOP_GRT_REPAIR))
+	@$(call top_sum,$(TOP_GRT_INPUTS),repair $(TOP_GRT_REPAIR) allow $(TOP_GRT_ALLOW_OVERFLOW))
 
 # The router's layer tables go into the overflow report. A database whose table still shows
 # overflow is set aside, so that detailed routing never starts from it.
@@ -168,7 +184,9 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/sum/global_route | $(TOP_PARTITION_TIMING
 	sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/5_1_grt.log >> $(TOP_BUILD)/reports/5_1_overflow.rpt; \
 	overflow=$$(sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/5_1_grt.log | awk '/^Total/ {last = $$NF} END {print last}'); \
 	cat $(TOP_BUILD)/reports/5_1_overflow.rpt; \
-	if [ $$status -eq 0 ] && [ "$$overflow" != "0" ]; then mv $@ $(TOP_BUILD)/5_1_grt_overflow.odb; status=1; fi; \
+	if [ $$status -eq 0 ] && [ "$$overflow" != "0" ] && [ "$(TOP_GRT_ALLOW_OVERFLOW)" = 1 ]; then \
+		echo "global route: overflow $$overflow kept for a bounded detailed route"; \
+	elif [ $$status -eq 0 ] && [ "$$overflow" != "0" ]; then mv $@ $(TOP_BUILD)/5_1_grt_overflow.odb; status=1; fi; \
 	exit $$status
 
 # detailed route, fill and the final database, DEF and netlist

@@ -79,5 +79,5 @@ cta_elig_signoff_2,cta_elig,sign-off,8.9,,1.4,,768,3549.4,ead6be0,"whole run on 
 cta_top_17a,cta_top,global route,-188.6,,-17.4,2758,,,0ce54c5 with the flow uncommitted,"registered station, grid 10.8 um, egress port buffers not held: tree -65.1 / +9.5 ps after repair, tap spread 9.7 / 26.4 ps SS / FF; overflow 2,695 first, 2,758 after repair; stage 2,494 s"
 cta_top_17b,cta_top,global route,-141.9,,-13.1,1511,,,0ce54c5 with the flow uncommitted,"straps 5.4 um on M6 and M7, egress buffers held above their slice pins (FIRM): placement -2.7 ps, tree -9.0 / +9.6 ps, tap spread 9.6 / 26.3 ps; overflow 1,445 first, 1,511 after repair (M2 210, M4 488, M6 441, M7 340); bounded detailed route killed for memory (exit 137)"
 cta_slice_backend_10,cta_slice,eco,5.4,,1.2,0,12,,0ce54c5 with the flow uncommitted,"run 9d repeated with the shift constraints' 20 ps on cfg_eg_speed and rst_n; ECO with new cells: 18 slew buffers, 22 delay cells; its detailed route stopped three times on DRT-1231 at eg_sb[26]/SI; no ECO database"
-cta_slice_backend_11,cta_slice,final,7.1,0.0,6.1,0,12,4844.9,this commit,"run 10 on the current machine (6 threads): route as run 9d (12 markers, 3,518 s); ECO 1,397 swaps, 18 slew buffers, 22 delay cells; its route stopped once on DRT-1231 at an untouched flop's SI pin and ended in the second attempt (356 / 134 / 128 / 12 markers); flow's own shift hold -7.0 ps FF"
-cta_slice_signoff_6,cta_slice,sign-off,8.6,,2.4,,12,4844.9,this commit,"whole run on run 11: OPEN, 25 pass (slack and electrical in both modes now too); open: routing (12 markers, 1 short), lvs (1 short), record; run 6a before it failed sdc on the shift budget of cfg_eg_speed and rst_n"
+cta_slice_backend_11,cta_slice,final,7.1,0.0,6.1,0,12,4844.9,0be8d02,"run 10 on the current machine (6 threads): route as run 9d (12 markers, 3,518 s); ECO 1,397 swaps, 18 slew buffers, 22 delay cells; its route stopped once on DRT-1231 at an untouched flop's SI pin and ended in the second attempt (356 / 134 / 128 / 12 markers); flow's own shift hold -7.0 ps FF"
+cta_slice_signoff_6,cta_slice,sign-off,8.6,,2.4,,12,4844.9,0be8d02,"whole run on run 11: OPEN, 25 pass (slack and electrical in both modes now too); open: routing (12 markers, 1 short), lvs (1 short), record; run 6a before it failed sdc on the shift budget of cfg_eg_speed and rst_n"

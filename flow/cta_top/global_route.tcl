@@ -71,6 +71,10 @@ estimate_parasitics -global_routing
 report_summary $build/reports/5_1_grt_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/reports/5_1_grt_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/reports/5_1_grt_hold.rpt
+report_checks -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -format end \
+  > $build/reports/5_1_grt_setup_endpoints.rpt
+report_checks -path_delay min -scenes ff -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -format end \
+  > $build/reports/5_1_grt_hold_endpoints.rpt
 report_design_area > $build/reports/5_1_grt_area.rpt
 
 # the column's cuts and a picture of the globally routed top

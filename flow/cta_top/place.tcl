@@ -181,6 +181,11 @@ detailed_placement -max_displacement {200 80}
 foreach cell $pin_buffers {
   [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus FIRM
 }
+# improve_placement had taken 1,959 of the 2,180 egress buffers back to their ports on the east edge,
+# where each slice pin drove the 190 um wire itself (-128 ps at eg2_cell_sb[17] at global route)
+foreach bterm $egress_ports {
+  [[lindex [[$bterm getNet] getITerms] 0] getInst] setPlacementStatus FIRM
+}
 improve_placement
 check_placement -verbose
 elapsed "port buffers and electrical repair"
