@@ -16,40 +16,27 @@ through ahead of stored ones) and the reset of the AHB acknowledge synchronizer 
 that found its stages in a chain). The RTL assertions now wait for their module's reset, so that gate-level
 runs from random start states pass (`7b93a29`).
 
-The slice's committed flow was routed to the end for the first time (run `cta_slice_backend_9d`, 17 passes,
-12 markers left). Its sign-off run 5 (`runs/cta_slice_signoff_5.txt`), on that layout with the corner
-rows filled, ends OPEN with 23 checks passing: setup at every corner and mode, the egress port skew and
-the tree's slews, DRC, gate-level, RTL, bench, coverage and mutants among them. Every miss stands in
-`signoff/pending`: the 12 router markers (one short), hold by 4.3 ps (func) and 10.4 ps (shift) at FF on
-scan and configuration inputs, 36 slews over 0.32 ns, and the recorded figures. Sign-off run 4 had also
-found 80 n-wells without a tap above the SRAMs' corners, which the final stage's fill of those rows
-cleared. `cta_elig` was laid out again with the widened count, input buffers and a slew margin (run
+The slice (run `cta_slice_backend_11`: the committed flow's 17-pass route, 12 markers, and an ECO that
+adds slew buffers and delay cells on the routed database) ends its sign-off run 6
+(`runs/cta_slice_signoff_6.txt`) OPEN with 25 checks passing: setup and hold at every corner in both
+modes, electrical, DRC, gate-level, RTL, bench, coverage and mutants among them. It fails only on the
+router's 12 markers on M4 (nine SRAM clock wires against the macros' obstruction, and one short at
+`g_merge[1]`'s data pins, which LVS reports too) and on the recorded figures, each in `signoff/pending`.
+`cta_elig` was laid out again with the widened count, input buffers and a slew margin (run
 `cta_elig_backend_12`, route bounded to five passes, 768 markers left in the region of the ports' state);
 its sign-off run 2 (`runs/cta_elig_signoff_2.txt`) passes 22 checks, setup and hold at every corner and
 mode, electrical, gate-level and mutants (28 of 30) among them, and fails only on the router's markers
-(176 shorts, 57 shorted nets in LVS), five DRC rules beside them, and the record row. The top's layout is still run `cta_top_15`
-(sign-off run 1 on it: setup -429.4 ps at SS on the station path); run `cta_top_16` takes the registered
-station through placement, where the station path has +534.1 ps, and stopped in the tree step inside the
-timing engine. Figures below name the commit or run that made them.
+(176 shorts, 57 shorted nets in LVS), five DRC rules beside them, and the record row. The top's last
+routed layout is still run `cta_top_15` (sign-off run 1 on it: setup -429.4 ps at SS on the station path);
+the registered station, the 5.4 um grid and the egress port buffers were taken to global route in runs
+`cta_top_17b` and `cta_top_18`, and run `cta_top_19` does the same against abstracts whose obstructions
+cover each partition's whole outline. Figures below name the commit or run that made them.
 
-![Routed cta_slice, committed flow](doc/images/cta_slice_backend_9.png)
+![Routed cta_slice, run 11](doc/images/cta_slice_backend_11.png)
 
-The slice of the committed flow (run `cta_slice_backend_9d` with the final stage's fill of the corner rows,
-the layout of sign-off run 5): the nine SRAMs (hatched) along the south edge, the logic in the band above
-them and in their west gaps. Drawn by `flow/common/picture.py` from its GDS.
-
-![Routed cta_slice](doc/images/cta_slice_routed.png)
-
-The routed slice (run `cta_slice_backend_5c` with the ECO of `cta_slice_backend_6`): the nine merge-buffer
-SRAMs (hatched) in one row along the south edge, the logic in the band above them and in the gaps at their
-west sides. The landing, return and egress buses have their pins on the north edge above their SRAMs. Drawn
-by `flow/common/picture.py` from the slice's GDS.
-
-![Rebuilt cta_slice](doc/images/cta_slice_rebuild.png)
-
-The slice rebuilt from the changed RTL (run `cta_slice_backend_8` after its ECO stage, the layout of sign-off
-run 3), drawn the same way: the light squares at the top of each SRAM's west gap are the corner blockages
-that keep cells away from its topmost pins.
+The slice of run `cta_slice_backend_11` after its ECO (the layout of sign-off run 6): the nine SRAMs
+(hatched) along the south edge, the logic in the band above them and in their west gaps. Drawn by
+`flow/common/picture.py` from its GDS.
 
 ![Routed cta_elig](doc/images/cta_elig_routed.png)
 
@@ -69,9 +56,8 @@ are run 8's) and `cta_elig` is run 10b's.
 
 Bench figures are from the sign-off command's bench runs on commit `836245a` (the RTL and bench are
 unchanged since), mutant figures from its mutants runs on `555614a` (top) and `836245a` (`cta_elig`); the
-slice's rows marked sign-off run 5 come from the layout of run `cta_slice_backend_9d` with the final
-stage's fill (`runs/cta_slice_signoff_5.txt`), those marked sign-off run 2 from run `cta_slice_backend_5c`
-with the ECO of `cta_slice_backend_6` (`runs/cta_slice_signoff_2.txt`), `cta_elig`'s from its sign-off run
+slice's rows marked sign-off run 6 come from the layout of run `cta_slice_backend_11` (commit `0be8d02`,
+`runs/cta_slice_signoff_6.txt`), `cta_elig`'s from its sign-off run
 2 on run `cta_elig_backend_12` (`runs/cta_elig_signoff_2.txt`), and the top's from run `cta_top_15` and its
 partial sign-off run (`runs/cta_top_signoff_1.txt`); others from the runs named, recorded in `runs/`. Nothing below is signed
 off.
@@ -86,24 +72,23 @@ off.
 | Bench runs passing | all 12 | 12, the mixing run with its new pacing step | `signoff --only bench` | met |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, slice 100% and 100%, cta_elig 99.1% and 97.7% | `signoff --only coverage` in CI (figures of `5349016`; the check passed again on `7deddd6`) | met |
 | Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 and 17 (on commit `555614a`); cta_elig 28 of 30 and 20 of 20 (on `836245a`); slice passes in its sign-off runs | `signoff --only mutants` | met |
-| Setup and hold, slice, both modes, SS and FF | 0 ps | met in the sign-off run (36 of 36 items); the flow's own figures +4.2 ps setup SS, +0.1 ps hold FF | `cta_slice_backend_6`, sign-off run 2 | met on the freeze's RTL |
-| Router markers and shorts, slice | 0 | 12 markers on M4 (nine SRAM clock wires against the macros' obstruction, three at `g_merge[1]`), one short of `_15488_` to VSS | `cta_slice_backend_9d`, sign-off run 5 | open |
-| Electrical, slice | clean | 36 pins over 0.32 ns at SS (worst 0.395 ns); every input buffered | sign-off run 5 | open |
-| Global route without overflow | 0 | slice 0 (runs 8b and 9b), cta_elig 0, top 15,021 (M6 14,459) as the committed flow makes it; the top's detailed route shows the M6 overflow to be the global router's model (83 markers left on M6) | `cta_slice_backend_9b`, `cta_elig_backend_9a`, `cta_top_14`, `cta_top_15` | open for the top |
+| Setup and hold, slice, both modes, SS, TT and FF | 0 ps | met (36 of 36 items; worst setup +8.6 ps, hold +2.4 ps) | sign-off run 6 on `cta_slice_backend_11` | met |
+| Router markers and shorts, slice | 0 | 12 markers on M4 (nine SRAM clock wires against the macros' obstruction, three at `g_merge[1]`), one short of `_15488_` to VDD | `cta_slice_backend_11`, sign-off run 6 | open |
+| Electrical, slice | clean | no slew, capacitance or fanout over its limit; every input buffered (sign-off run 5 had 36 slews to 0.395 ns) | sign-off run 6 | met |
+| Global route without overflow | 0 | slice 0 (runs 8b, 9b and 11), cta_elig 0; top 2,186 after repair with the abstracts obstructed over their outlines (1,511 in run 17b, whose placed slice abstract left a strip of each slice open); run 15's detailed route showed the M6 overflow of its day to be the global router's model | `cta_slice_backend_11`, `cta_elig_backend_9a`, `cta_top_17b`, `cta_top_19`, `cta_top_15` | open for the top |
 | Detailed route, cta_elig | 0 markers | 768 after the fifth pass, where the route is bounded (12,904, 4,366, 4,020 and 1,497 before); 176 shorts | `cta_elig_backend_12`, its sign-off run 2 | open |
-| Detailed route, slice, committed flow | 0 markers | 16,044 after the first pass, 12 after the seventeenth and last | `cta_slice_backend_9d` | open |
-| Setup and hold, slice, committed flow, sign-off run | 0 ps | setup met at every corner and mode (and the egress outputs); hold -4.3 ps FF (func, 8 scan input endpoints), -10.4 ps FF (shift, 32 configuration input endpoints) | sign-off run 5 on `cta_slice_backend_9d` | open |
+| Detailed route, slice, committed flow | 0 markers | 16,044 after the first pass, 12 from the tenth on, 12 after the ECO's route | `cta_slice_backend_9d`, `cta_slice_backend_11` | open |
 | Setup and hold, cta_elig | 0 ps | met at every corner and mode (flow's own: +8.9 ps setup SS, +1.4 ps hold FF) | sign-off run 2 of `cta_elig` | met |
-| Setup and hold, slice, flow's own figures | 0 ps | +5.4 ps setup SS and +1.2 ps hold FF after the ECO by flavour (func); shift hold -19.9 ps FF | `cta_slice_backend_9d` | open |
-| Setup, top | 0 ps | -429.4 ps SS, -182.2 ps TT, -46.6 ps FF on the station path (`u_slice0/ct_ready` to `ct_data[163]`) in the layout before the station register; with it, that path has +534.1 ps at placement (ideal clocks) and 510 buffer return endpoints are short by up to 173.9 ps against an ideal top clock | the top's partial sign-off run on `cta_top_15`; `cta_top_16` | open |
+| Setup and hold, slice, flow's own figures | 0 ps | +7.1 ps setup SS and +6.1 ps hold FF (func); shift hold -7.0 ps FF on 15 buffer returns in the flow's own extraction, met in the sign-off run | `cta_slice_backend_11` | met at sign-off |
+| Setup, top | 0 ps | -429.4 ps SS, -182.2 ps TT, -46.6 ps FF on the station path (`u_slice0/ct_ready` to `ct_data[163]`) in the layout before the station register; with it, global route reads -128.4 ps SS on buffer returns and requests (65 endpoints) and hold -5.1 ps FF | the top's partial sign-off run on `cta_top_15`; `cta_top_19` | open |
 | Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.44 um at 50%; die 248.3 x 344.0 um (85,407 um2), 1.39:1, with a 16 um north margin | specification, *Floorplan*, `cta_top_11` | open |
 | Channels between partitions | 10 um | 8 um, strips flush with the east edge | `cta_top_10` | met on the floorplan |
 | SLVT share | 32% of cells | slice 17.4%; top's own cells 10.8% | `scripts/vt_share.py` on run 8 and on `cta_top_15` | met in the slice and the top |
 | Hold buffers | 10% of cell area | slice 6.03%; top 2.56% | `scripts/hold_buffer_share.py` on run 8 and on `cta_top_15` | met in the slice and the top |
-| Tap arrival spread | 20 ps | 9.2 ps SS, 26.7 ps FF after the top's tree (placement parasitics) | `cta_top_12` | open |
+| Tap arrival spread | 20 ps | 14.3 ps SS, 31.6 ps FF after the top's tree (placement parasitics; 9.6 and 26.3 ps with the placed slice view) | `cta_top_19`, `cta_top_17b` | open |
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | not measured on routed levels | | open |
-| Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 6.82% at `u_slice3` with the 368 source points on M7 | sign-off runs 2 and 3 of the slice, run 1 of `cta_elig`, the top's partial run | open for the top |
-| DRC, LVS | clean | slice: DRC clean, one shorted net (sign-off run 5); cta_elig: five rules beside its markers, 57 shorted nets; top not run | `runs/cta_slice_signoff_5.txt`, `runs/cta_elig_signoff_2.txt` | open |
+| Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 6.82% at `u_slice3` with straps at 10.8 um (sign-off run 1); 0.85% VDD and 0.94% VSS with straps at 5.4 um in the project's stand-in model, not yet read by a sign-off run | sign-off run 6 of the slice, run 1 of `cta_elig`, the top's partial run, `scripts/partition_ir.py` on `cta_top_17b` | open for the top |
+| DRC, LVS | clean | slice: DRC clean, one shorted net (sign-off run 6); cta_elig: five rules beside its markers, 57 shorted nets; top not run | `runs/cta_slice_signoff_6.txt`, `runs/cta_elig_signoff_2.txt` | open |
 
 ## Using the repository
 
@@ -152,21 +137,21 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   rate admission lets a slice stream at most 19 units of 25 Gb/s (475 Gb/s), which caps four slices at 3.958
   cells per cycle, and a slice's rate comes back only after the last cell's arrive notice. The limit asks for
   the full 480 Gb/s per slice, which no mix of port speeds reaches under that rule.
-- **Slice.** The build's slice is run `cta_slice_backend_9d`, the committed flow's layout of the frozen
-  outline: detailed route in 17 passes (16,044 markers after the first, 12 after the last), an ECO by
-  threshold flavour (setup at SS from -93.4 to +5.4 ps), and a fill of the corner blockages' rows in the
-  final stage. Sign-off run 4 (`runs/cta_slice_signoff_4.txt`) meets setup at every corner and mode, the
-  egress port skew, the tree's slews and DRC, and passes gate-level, RTL, bench, coverage and mutants. It
-  fails on 12 router markers, all on M4: the wire between each SRAM's read and write clock pins runs
-  against the macro's obstruction (nine), and one net at `g_merge[1]`'s data pins is shorted to VSS (three
-  markers, one short); on hold by 4.3 ps at FF from `scan_in[0]` (func) and by 10.4 ps from the
-  `cfg_eg_speed` inputs (shift), which the ECO's swaps, done in the functional mode only, cannot reach; on
-  36 slews up to 0.395 ns on long wires; and on the recorded figures (cut-through latency 7 against 6,
-  cell area and wire). Run 4 also found 80 n-wells above the SRAMs' corners without a tap, since the corner
-  blockages' rows stayed empty; the final stage now fills them, and sign-off run 5 on the refilled layout
-  passes DRC and the wells and ends OPEN (`runs/cta_slice_signoff_5.txt`). The tree's insertion is 341.8
-  to 401.4 ps at SS, above the plan's window of 270 to 350 ps, because the tree builder balances the
-  register tree to the egress gates. Utilization of the core is 67.3% against 56% +- 6.
+- **Slice.** The build's slice is run `cta_slice_backend_11`, the committed flow's layout of the frozen
+  outline: detailed route in 17 passes (16,044 markers after the first, 12 from the tenth on), an ECO by
+  threshold flavour (setup at SS from -93.4 to +5.4 ps), then 18 buffers in front of groups of loads on
+  the two nets over their slew limit and 22 delay cells in front of hold endpoints of both modes, routed
+  incrementally, and the fill of the corner blockages' rows. The ECO's router stopped once on a pin
+  without access point on a flop that the ECO had not touched (DRT-1231) and routed once that flop's
+  nets had lost their wires (`runs/cta_slice_backend_11.rst`). Sign-off run 6 passes 25 checks; it
+  fails on the 12 router markers, all on M4: the wire between each SRAM's read and write clock pins runs
+  against the macro's obstruction (nine), and one net at `g_merge[1]`'s data pins is shorted to VDD
+  (three markers, one short, also in LVS); and on the recorded figures (cut-through latency 7 against 6,
+  cell area and wire), which are written again with `--record` once the layout is clean. A clock pin each
+  on its own leaf net, so that no wire runs along the macro's edge between them, is the next step for the
+  nine markers (not tried). The tree's insertion is 341.8 to 401.4 ps at SS (run 9d), above the plan's
+  window of 270 to 350 ps, because the tree builder balances the register tree to the egress gates.
+  Utilization of the core is 67.3% (run 9d) against 56% +- 6.
 - **cta_elig.** The build's `cta_elig` is run `cta_elig_backend_12`: the 13-bit store-and-forward count (a
   testbench step found the 12-bit count wrapping with all 4,096 sequence numbers of a port in use), input
   buffers and a 25% slew margin, with no electrical violation at global route, a detailed route bounded
@@ -178,19 +163,24 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   them at x 30 to 50 um in the region of the 32 ports' state (176 shorts, 57 shorted nets in LVS), five DRC
   rules beside them, and the missing record row. A route that converges in that region is still to be
   found. Its tree reaches 367.1 ps at SS, above the plan's window.
-- **Top.** The layout is still run `cta_top_15` (three passes of detailed routing, 3,686 markers, against
-  run 8's slice and run 10b's `cta_elig`); its sign-off run without drc, lvs, gate-level, RTL and function
-  checks (`runs/cta_top_signoff_1.txt`) read setup -429.4 ps at SS on the station path, hold -4.7 ps at
-  FF, 129 slews, 2,180 unbuffered egress outputs, a static IR drop of 6.8% at `u_slice3` (M6 and M7
-  straps at 10.8 um feeding four slices of 75.7 mW) and the router's markers. The broadcast station now
-  ends in a register (RTL), which takes the station path off the slice's handshake: at placement (run
-  `cta_top_16`, 30,968 cells) that path has +534.1 ps, and the worst endpoints are 510 buffer returns into
-  `u_slice3`, short by up to 173.9 ps only because the slice's own insertion counts against an ideal top
-  clock. Run 16's tree step stopped after 80 minutes on one thread inside the timing engine's endpoint
-  search (`GatedClk::isGatedClkEnable`), where run 14 took 6 minutes; the cause is not found yet. The top
-  must be laid out again on run 9d's slice abstract, whose sideband pins moved, and with the AHB acknowledge
-  synchronizer's reset, which keeps its stages out of the scan chains (RTL only so far). The global route stage
-  still stops on the global router's M6 model, and the IR drop needs a denser grid above the slices.
+- **Top.** The last routed layout is run `cta_top_15` (three passes of detailed routing, 3,686 markers,
+  against run 8's slice and run 10b's `cta_elig`); its sign-off run without drc, lvs, gate-level, RTL and
+  function checks (`runs/cta_top_signoff_1.txt`) read setup -429.4 ps at SS on the station path, hold
+  -4.7 ps at FF, 129 slews, 2,180 unbuffered egress outputs, a static IR drop of 6.8% at `u_slice3` and
+  the router's markers. Since then: the broadcast station ends in a register (RTL; the station path has
+  +534.1 ps at placement, run `cta_top_16`); the tree step's stall inside the timing engine's search for
+  inferred clock-gating checks is gone (`sta_gated_clock_checks_enabled` 0 in the layout sessions; the
+  tree step takes 5 minutes); M6 and M7 straps stand at 5.4 um, where the project's stand-in model of the
+  grid (`scripts/partition_ir.py`, each partition's current spread along its pins) reads 0.85% (VDD) and
+  0.94% (VSS) against 3.58% at 10.8 um; each egress output keeps a port buffer held above its slice pin;
+  and the top reads its partitions' abstracts with obstructions over their whole outlines, since the
+  placed slice abstract left 2.1 um of the slice's south edge open to the top's M1 to M5 wires
+  (`runs/cta_top_18.rst`). Run `cta_top_19` takes that flow to global route with the routed slice: 2,186
+  overflows after repair (1,148 of the flow's 1,903 in the channels, horizontal, on the landing data and
+  repair buffers), setup -128.4 ps at SS on buffer returns and requests, hold -5.1 ps at FF
+  (`runs/cta_top_19.rst`). The sign-off command's own grid model feeds each partition at the middles of
+  its pin stripes (5.05% on the old grid), so its IR figure on the new grid is still to be read from a
+  sign-off run.
 - **Mutants.** At the top 27 of 30 and 17 of 20. Three survivors cannot change a pin, by argument and not by
   proof: a queue SRAM's read enable held on only adds reads whose data is never sampled, `count_many` held
   on needs a store-and-forward leave on a port whose count is zero one cycle after its only pending
@@ -199,8 +189,9 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   move `ct_ready` by a cycle, and no rule of the specification fixes that cycle.
 - **Not yet run.** `make signoff` end to end (its wall time is not recorded); the top's drc, lvs,
   gate-level, RTL, function, clocks, record and goals checks; flat timing, the tap spread and the insertion
-  and skew across the routed levels (`scripts/flat_timing.py`); the scan shift through every chain of the
-  assembled top (`scripts/scan_shift.py`).
+  and skew across the routed levels (`scripts/flat_timing.py`); the scan shift through the chains of the
+  routed netlists (run on placed netlists only: 25 of 25 chains of the assembled top, 38,967 flops, pass,
+  `runs/cta_top_17.rst`).
 - **Known weaknesses.** A 400G port whose short packets drain well below its speed still fills its port
   buffer and delays the cells behind it, since the egress returns credits for all ports in arrival order;
   only an allowance that follows the drain rate or per-port credits would remove that. The random stress of
