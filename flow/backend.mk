@@ -6,6 +6,8 @@ BACKEND_THREADS ?= 4
 cta_slice_DROUTE_END_ITER = 16
 cta_elig_DROUTE_END_ITER = 16
 BACKEND_PYTHON ?= python3
+# ECO_NEW_CELLS = 0 keeps the ECO to its flavour swaps (eco.tcl)
+ECO_NEW_CELLS ?= 1
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
 # the synthesis list; the stages below free the hold cells themselves where they need them
@@ -24,6 +26,7 @@ $(1)_BACKEND = $(BACKEND_BUILD)/$(1)
 $(1)_BACKEND_SDC = $(BACKEND_ROOT)/constraints/$(1).func.sdc $(BACKEND_ROOT)/constraints/$(1).shift.sdc
 $(1)_BACKEND_RUN = mkdir -p $$($(1)_BACKEND) && cd $$($(1)_BACKEND) && env LEVEL=$(1) BUILD_DIR=$$($(1)_BACKEND) \
   PROJECT_ROOT=$(BACKEND_ROOT) PARTITION_THREADS=$(BACKEND_THREADS) DONT_USE="$(BACKEND_DONT_USE)" \
+  ECO_NEW_CELLS=$(ECO_NEW_CELLS) \
   DROUTE_END_ITER=$(or $(DROUTE_END_ITER),$($(1)_DROUTE_END_ITER)) \
   $(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/run_stage.py
 
@@ -73,7 +76,7 @@ $$($(1)_BACKEND)/eco.sha: $$($(1)_BACKEND)/route.odb BACKEND_FORCE
 	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $$($(1)_BACKEND_SDC) \
 	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/eco.tcl \
 	  $(BACKEND_ROOT)/flow/common/eco_shift.tcl $(BACKEND_ROOT)/flow/common/eco_route.tcl \
-	  --text "$(BACKEND_DONT_USE) $(BACKEND_THREADS)"
+	  --text "$(BACKEND_DONT_USE) $(BACKEND_THREADS) new cells $(ECO_NEW_CELLS)"
 
 $$($(1)_BACKEND)/eco.odb: $$($(1)_BACKEND)/eco.sha
 	$$($(1)_BACKEND_RUN) eco $(BACKEND_ROOT)/flow/common/eco.tcl $$@
@@ -86,7 +89,7 @@ $(1)-eco-signoff:
 	cd $$($(1)_BACKEND) && env ECO_INPUT=$$($(1)_BACKEND)/final.odb \
 	  ECO_PARASITICS=$(BACKEND_ROOT)/build/signoff/$(1)/parasitics LEVEL=$(1) BUILD_DIR=$$($(1)_BACKEND) \
 	  PROJECT_ROOT=$(BACKEND_ROOT) PARTITION_THREADS=$(BACKEND_THREADS) DONT_USE="$(BACKEND_DONT_USE)" \
-	  DROUTE_END_ITER=$(or $(DROUTE_END_ITER),$($(1)_DROUTE_END_ITER)) \
+	  ECO_NEW_CELLS=$(ECO_NEW_CELLS) DROUTE_END_ITER=$(or $(DROUTE_END_ITER),$($(1)_DROUTE_END_ITER)) \
 	  $(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/run_stage.py eco_signoff $(BACKEND_ROOT)/flow/common/eco.tcl \
 	  $$($(1)_BACKEND)/eco.odb
 	$$(MAKE) --no-print-directory -f $(BACKEND_ROOT)/Makefile -C $(BACKEND_ROOT) $(1)-backend

@@ -32,3 +32,38 @@ the routed slice's timing view, whose clock pin loads the tap differently from t
 After the repair at global route, 65 endpoints are short at SS, the worst ``u_slice3/bf_rd_sb[0]``
 (-128.4 ps), buffer requests (``bf3_req_addr``, -105.7 ps) and returns; two hold endpoints are short at
 FF (-5.1 ps at ``bst_queued[27]``).
+
+Detailed route
+--------------
+
+The overflowing global route went on to a bounded detailed route (``TOP_GRT_ALLOW_OVERFLOW = 1``,
+``TOP_DROUTE_END_ITER = 4``, five passes) on 6 threads, with ``oom_score_adj`` 1000, alone beside
+``cta_elig``'s route and ECO: 1 h 23 min, 28.6 GB at the peak, then the fill (596,448 fill cells).
+
+=====  ======  =====  =====  ===  ===
+Pass   0       1      2      3    4
+=====  ======  =====  =====  ===  ===
+Run 15 38,852  5,339  3,686  --   --
+Run 19 30,966  4,563  2,733  685  599
+=====  ======  =====  =====  ===  ===
+
+Where the 599 markers of the router's report lie (their boxes' lower left corners), by layer and by net:
+
+=============================================  =======
+Region                                         Markers
+=============================================  =======
+north margin, y above 320 um                   479
+channels and over the strips                   117
+west column, x below 55 um (the top's logic)   3
+=============================================  =======
+
+M7 297, M6 150, V6 91, M5 31, M4 19, M2 5, M3 4, V4 2; nets named in them: the landing data
+(``ct_data``) 240, egress data of slices 0 and 1 233, buffer returns 348, VDD 27. The west column, which
+held 91% of run 15's markers on the wide AND-OR gates, is now nearly clean (the synthesis bar on those
+gates), and the global router's overflow in the channels came down to 117 markers. What is left is the
+16 um margin north of ``u_slice0``, where the landing data, the egress and the buffer returns of all
+four slices turn from the west column onto M6 and M7 and cross one another. A wider margin, or ports
+spread along the north edge for the buses of the northern slices, is the next step (not tried).
+
+The layout is merged with the slice of run ``cta_slice_backend_11`` and ``cta_elig`` of run 14 into the
+top's GDS (picture in the README). Not run on it: the sign-off command, the flow's final timing of the top.

@@ -81,3 +81,6 @@ cta_top_17b,cta_top,global route,-141.9,,-13.1,1511,,,0ce54c5 with the flow unco
 cta_slice_backend_10,cta_slice,eco,5.4,,1.2,0,12,,0ce54c5 with the flow uncommitted,"run 9d repeated with the shift constraints' 20 ps on cfg_eg_speed and rst_n; ECO with new cells: 18 slew buffers, 22 delay cells; its detailed route stopped three times on DRT-1231 at eg_sb[26]/SI; no ECO database"
 cta_slice_backend_11,cta_slice,final,7.1,0.0,6.1,0,12,4844.9,0be8d02,"run 10 on the current machine (6 threads): route as run 9d (12 markers, 3,518 s); ECO 1,397 swaps, 18 slew buffers, 22 delay cells; its route stopped once on DRT-1231 at an untouched flop's SI pin and ended in the second attempt (356 / 134 / 128 / 12 markers); flow's own shift hold -7.0 ps FF"
 cta_slice_signoff_6,cta_slice,sign-off,8.6,,2.4,,12,4844.9,0be8d02,"whole run on run 11: OPEN, 25 pass (slack and electrical in both modes now too); open: routing (12 markers, 1 short), lvs (1 short), record; run 6a before it failed sdc on the shift budget of cfg_eg_speed and rst_n"
+cta_elig_backend_14,cta_elig,final,8.9,0.0,1.4,0,6,3549.4,the commit that adds this row (ECO of 0be8d02 with the swaps-only rule),"run 12's flow with seventeen passes, 6 threads: 12,904 / 4,366 / 4,020 / 1,497 / 768 ... 107 / 68 / 68 / 6 markers in 14,003 s (run 13 on the previous machine: the same); ECO delay cells' route stopped at 385 / 354 / 354 markers, ECO by flavour alone (341 swaps)"
+cta_elig_signoff_3,cta_elig,sign-off,8.9,,1.4,,6,3549.4,the commit that adds this row,"whole run on run 14: OPEN, 24 pass; open: routing (6 markers, 2 M2 shorts), drc (one V4 spacing), lvs (2 shorted pairs), record; run 3a before it failed only on 20 pending rows of run 12's markers"
+cta_top_19,cta_top,route,-128.4,,-5.1,2186,599,,b561661,"abstracts obstructed over their outlines, routed slice view, 6 threads: tree -158.9 ps SS, tap spread 14.3 / 31.6 ps; global route 2,028 / 2,186 overflow; bounded detailed route 30,966 / 4,563 / 2,733 / 685 / 599 markers (479 in the north margin, 3 in the west column), 1 h 23 min, 28.6 GB; GDS merged with slice 11 and cta_elig 14"

@@ -362,7 +362,24 @@ set shift_misses [shift_hold_endpoints $hold_margin]
 puts "eco: [llength $slews] pins over their slew limit, hold endpoints under $hold_margin ps:\
   func [expr {[llength $func_misses] / 2}], shift [expr {[llength $shift_misses] / 2}]"
 
-if {[llength $slews] || [llength $func_misses] || [llength $shift_misses]} {
+# ECO_NEW_CELLS = 0 keeps the swaps alone
+set new_cells [expr {![info exists ::env(ECO_NEW_CELLS)] || $::env(ECO_NEW_CELLS)}]
+if {!$new_cells} {
+  puts "eco: new cells left out (ECO_NEW_CELLS = 0)"
+}
+proc router_markers {file} {
+  # the router writes no report when it leaves no marker, as in detail_route.tcl
+  if {![file exists $file]} {
+    return 0
+  }
+  set source [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $source]]
+  close $source
+  return $count
+}
+if {$new_cells && ([llength $slews] || [llength $func_misses] || [llength $shift_misses])} {
+  # the swapped database stands if the new cells' route leaves more markers than the detailed route did
+  write_db $build/eco_swapped.odb
   remove_fillers
   global_route -start_incremental
   # every cell that was there stays, and the legalizer finds room for the rest beside them
@@ -540,7 +557,7 @@ if {[llength $slews] || [llength $func_misses] || [llength $shift_misses]} {
   while {1} {
     incr attempt
     write_db $build/eco_placed.odb
-    file delete $build/eco_routed.odb
+    file delete $build/eco_routed.odb $build/reports/eco.drc
     set log $build/logs/eco_route_$attempt.log
     set failed [catch {exec env ECO_ROUTE_INPUT=$build/eco_placed.odb ECO_ROUTE_OUTPUT=$build/eco_routed.odb \
       openroad -no_init -exit -threads $::env(PARTITION_THREADS) $root/flow/common/eco_route.tcl > $log 2>@1}]
@@ -616,7 +633,18 @@ if {[llength $slews] || [llength $func_misses] || [llength $shift_misses]} {
     global_route -end_incremental
   }
   file delete $build/eco_placed.odb
-  file rename -force $build/eco_routed.odb $build/eco.odb
+  set before_markers [router_markers $build/reports/route.drc]
+  set after_markers [router_markers $build/reports/eco.drc]
+  if {$after_markers > $before_markers} {
+    puts "eco: the new cells' route left $after_markers router markers against $before_markers after the\
+      detailed route, so the swapped database stands without them"
+    file rename -force $build/eco_swapped.odb $build/eco.odb
+    file delete $build/eco_routed.odb
+  } else {
+    puts "eco: $after_markers router markers after the new cells' route, $before_markers before"
+    file rename -force $build/eco_routed.odb $build/eco.odb
+    file delete $build/eco_swapped.odb
+  }
 } else {
   require_power_grid
   write_stage eco

@@ -22,15 +22,14 @@ adds slew buffers and delay cells on the routed database) ends its sign-off run 
 modes, electrical, DRC, gate-level, RTL, bench, coverage and mutants among them. It fails only on the
 router's 12 markers on M4 (nine SRAM clock wires against the macros' obstruction, and one short at
 `g_merge[1]`'s data pins, which LVS reports too) and on the recorded figures, each in `signoff/pending`.
-`cta_elig` was laid out again with the widened count, input buffers and a slew margin (run
-`cta_elig_backend_12`, route bounded to five passes, 768 markers left in the region of the ports' state);
-its sign-off run 2 (`runs/cta_elig_signoff_2.txt`) passes 22 checks, setup and hold at every corner and
-mode, electrical, gate-level and mutants (28 of 30) among them, and fails only on the router's markers
-(176 shorts, 57 shorted nets in LVS), five DRC rules beside them, and the record row. The top's last
-routed layout is still run `cta_top_15` (sign-off run 1 on it: setup -429.4 ps at SS on the station path);
-the registered station, the 5.4 um grid and the egress port buffers were taken to global route in runs
-`cta_top_17b` and `cta_top_18`, and run `cta_top_19` does the same against abstracts whose obstructions
-cover each partition's whole outline. Figures below name the commit or run that made them.
+`cta_elig` (run `cta_elig_backend_14`) now routes to the end: seventeen passes take its markers from 12,904
+to 6, and an ECO by flavour meets setup; its sign-off run 3 (`runs/cta_elig_signoff_3.txt`) passes 24
+checks and fails on the 6 router markers (two M2 shorts, also in LVS) and one DRC spacing error beside
+them, and the record row. The full-size top is laid out for the first time with the current RTL (run
+`cta_top_19`: registered station, 5.4 um grid, egress port buffers, abstracts obstructed over their whole
+outlines): five bounded passes of detailed routing take its markers from 30,966 to 599, 479 of them in the
+16 um margin north of `u_slice0`, and its GDS is merged with slice run 11 and `cta_elig` run 14. The top
+has had no sign-off run on this layout. Figures below name the commit or run that made them.
 
 ![Routed cta_slice, run 11](doc/images/cta_slice_backend_11.png)
 
@@ -40,17 +39,16 @@ The slice of run `cta_slice_backend_11` after its ECO (the layout of sign-off ru
 
 ![Routed cta_elig](doc/images/cta_elig_routed.png)
 
-`cta_elig` after its bounded route of five passes and ECO (run `cta_elig_backend_12`, the layout of its
-sign-off run 2): the four descriptor queue SRAMs at the east end, the claim and port logic west of them. Drawn by
-`flow/common/picture.py` from its GDS.
+`cta_elig` of run `cta_elig_backend_14` (seventeen passes and the ECO by flavour, the layout of its
+sign-off run 3): the four descriptor queue SRAMs at the east end, the claim and port logic west of them.
+Drawn by `flow/common/picture.py` from its GDS.
 
 ![Assembled cta_top](doc/images/cta_top_routed.png)
 
-The assembled top (run `cta_top_15`, three passes of detailed routing, fill): the west column with the
-top's own logic, and the five strips flush with the east edge, north to south `u_slice0`, `u_slice1`,
-`u_elig`, `u_slice2`, `u_slice3`, drawn from the merged GDS by `flow/cta_top/final_picture.py`. The slices
-in it are run 8's layout (the top was routed against the abstract of sign-off run 2's slice, whose pins
-are run 8's) and `cta_elig` is run 10b's.
+The assembled top (run `cta_top_19`, five passes of detailed routing, 599 markers left, fill): the west
+column with the top's own logic, and the five strips flush with the east edge, north to south `u_slice0`,
+`u_slice1`, `u_elig`, `u_slice2`, `u_slice3`, drawn from the merged GDS by `flow/cta_top/final_picture.py`.
+The slices in it are run `cta_slice_backend_11` and `cta_elig` is run `cta_elig_backend_14`.
 
 ## Targets and measured results
 
@@ -58,8 +56,8 @@ Bench figures are from the sign-off command's bench runs on commit `836245a` (th
 unchanged since), mutant figures from its mutants runs on `555614a` (top) and `836245a` (`cta_elig`); the
 slice's rows marked sign-off run 6 come from the layout of run `cta_slice_backend_11` (commit `0be8d02`,
 `runs/cta_slice_signoff_6.txt`), `cta_elig`'s from its sign-off run
-2 on run `cta_elig_backend_12` (`runs/cta_elig_signoff_2.txt`), and the top's from run `cta_top_15` and its
-partial sign-off run (`runs/cta_top_signoff_1.txt`); others from the runs named, recorded in `runs/`. Nothing below is signed
+3 on run `cta_elig_backend_14` (`runs/cta_elig_signoff_3.txt`), and the top's from run `cta_top_15` with
+its partial sign-off run (`runs/cta_top_signoff_1.txt`) and from run `cta_top_19`; others from the runs named, recorded in `runs/`. Nothing below is signed
 off.
 
 | Target | Limit | Measured | Run | State |
@@ -76,9 +74,9 @@ off.
 | Router markers and shorts, slice | 0 | 12 markers on M4 (nine SRAM clock wires against the macros' obstruction, three at `g_merge[1]`), one short of `_15488_` to VDD | `cta_slice_backend_11`, sign-off run 6 | open |
 | Electrical, slice | clean | no slew, capacitance or fanout over its limit; every input buffered (sign-off run 5 had 36 slews to 0.395 ns) | sign-off run 6 | met |
 | Global route without overflow | 0 | slice 0 (runs 8b, 9b and 11), cta_elig 0; top 2,186 after repair with the abstracts obstructed over their outlines (1,511 in run 17b, whose placed slice abstract left a strip of each slice open); run 15's detailed route showed the M6 overflow of its day to be the global router's model | `cta_slice_backend_11`, `cta_elig_backend_9a`, `cta_top_17b`, `cta_top_19`, `cta_top_15` | open for the top |
-| Detailed route, cta_elig | 0 markers | 768 after the fifth pass, where the route is bounded (12,904, 4,366, 4,020 and 1,497 before); 176 shorts | `cta_elig_backend_12`, its sign-off run 2 | open |
+| Detailed route, cta_elig | 0 markers | 6 after seventeen passes (12,904 after the first, 768 after the fifth); two M2 shorts among them | `cta_elig_backend_14`, its sign-off run 3 | open |
 | Detailed route, slice, committed flow | 0 markers | 16,044 after the first pass, 12 from the tenth on, 12 after the ECO's route | `cta_slice_backend_9d`, `cta_slice_backend_11` | open |
-| Setup and hold, cta_elig | 0 ps | met at every corner and mode (flow's own: +8.9 ps setup SS, +1.4 ps hold FF) | sign-off run 2 of `cta_elig` | met |
+| Setup and hold, cta_elig | 0 ps | met at every corner and mode (flow's own: +8.9 ps setup SS, +1.4 ps hold FF) | sign-off run 3 of `cta_elig` | met |
 | Setup and hold, slice, flow's own figures | 0 ps | +7.1 ps setup SS and +6.1 ps hold FF (func); shift hold -7.0 ps FF on 15 buffer returns in the flow's own extraction, met in the sign-off run | `cta_slice_backend_11` | met at sign-off |
 | Setup, top | 0 ps | -429.4 ps SS, -182.2 ps TT, -46.6 ps FF on the station path (`u_slice0/ct_ready` to `ct_data[163]`) in the layout before the station register; with it, global route reads -128.4 ps SS on buffer returns and requests (65 endpoints) and hold -5.1 ps FF | the top's partial sign-off run on `cta_top_15`; `cta_top_19` | open |
 | Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.44 um at 50%; die 248.3 x 344.0 um (85,407 um2), 1.39:1, with a 16 um north margin | specification, *Floorplan*, `cta_top_11` | open |
@@ -88,7 +86,7 @@ off.
 | Tap arrival spread | 20 ps | 14.3 ps SS, 31.6 ps FF after the top's tree (placement parasitics; 9.6 and 26.3 ps with the placed slice view) | `cta_top_19`, `cta_top_17b` | open |
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | not measured on routed levels | | open |
 | Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 6.82% at `u_slice3` with straps at 10.8 um (sign-off run 1); 0.85% VDD and 0.94% VSS with straps at 5.4 um in the project's stand-in model, not yet read by a sign-off run | sign-off run 6 of the slice, run 1 of `cta_elig`, the top's partial run, `scripts/partition_ir.py` on `cta_top_17b` | open for the top |
-| DRC, LVS | clean | slice: DRC clean, one shorted net (sign-off run 6); cta_elig: five rules beside its markers, 57 shorted nets; top not run | `runs/cta_slice_signoff_6.txt`, `runs/cta_elig_signoff_2.txt` | open |
+| DRC, LVS | clean | slice: DRC clean, one shorted net (sign-off run 6); cta_elig: one V4 spacing error beside its markers, two shorted net pairs (sign-off run 3); top not run | `runs/cta_slice_signoff_6.txt`, `runs/cta_elig_signoff_3.txt` | open |
 
 ## Using the repository
 
@@ -152,17 +150,17 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   nine markers (not tried). The tree's insertion is 341.8 to 401.4 ps at SS (run 9d), above the plan's
   window of 270 to 350 ps, because the tree builder balances the register tree to the egress gates.
   Utilization of the core is 67.3% (run 9d) against 56% +- 6.
-- **cta_elig.** The build's `cta_elig` is run `cta_elig_backend_12`: the 13-bit store-and-forward count (a
-  testbench step found the 12-bit count wrapping with all 4,096 sequence numbers of a port in use), input
-  buffers and a 25% slew margin, with no electrical violation at global route, a detailed route bounded
-  to five passes (12,904, 4,366, 4,020, 1,497 and 768 markers, 3 h 8 min on 6 threads) and an ECO by flavour
-  to +8.7 ps at SS. Its sign-off run 2 passes 22 checks: setup and hold at every corner and mode (run 1:
-  hold -3.6 and -9.3 ps), electrical (run 1: 62 slews, three unbuffered inputs), gate-level runs (24 of 24,
-  now that the RTL assertions wait for reset) and mutants (28 of 30; the two left hold a port's state clock
-  on, which changes no output under the interface's rules). It fails on the router's 768 markers, 695 of
-  them at x 30 to 50 um in the region of the 32 ports' state (176 shorts, 57 shorted nets in LVS), five DRC
-  rules beside them, and the missing record row. A route that converges in that region is still to be
-  found. Its tree reaches 367.1 ps at SS, above the plan's window.
+- **cta_elig.** The build's `cta_elig` is run `cta_elig_backend_14`: the 13-bit store-and-forward count,
+  input buffers and a 25% slew margin, no electrical violation at global route, a detailed route of
+  seventeen passes (12,904 markers after the first, 768 after the fifth, 6 after the last; 3 h 53 min on 6
+  threads) and an ECO by flavour to +8.9 ps at SS. The ECO's delay cells for its six hold endpoints under
+  the 6 ps margin were routed incrementally and did not converge in the ports' state region (385, 354, 354
+  markers); the stage now keeps the swaps alone where the new cells' route leaves more markers than the
+  detailed route did (`runs/cta_elig_backend_14.rst`), and the ECO ran with the swaps alone. Sign-off run 3
+  passes 24 checks (setup and hold at every corner and mode, electrical, gate-level, mutants among them)
+  and fails on the 6 router markers (two M2 shorts, also in LVS; three M3 spacings to VSS and one V4 cut
+  spacing at x 38 to 45 um), one V4 DRC spacing error beside them, and the missing record row. Its tree
+  reaches 367.1 ps at SS (run 12), above the plan's window.
 - **Top.** The last routed layout is run `cta_top_15` (three passes of detailed routing, 3,686 markers,
   against run 8's slice and run 10b's `cta_elig`); its sign-off run without drc, lvs, gate-level, RTL and
   function checks (`runs/cta_top_signoff_1.txt`) read setup -429.4 ps at SS on the station path, hold
@@ -177,8 +175,11 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   placed slice abstract left 2.1 um of the slice's south edge open to the top's M1 to M5 wires
   (`runs/cta_top_18.rst`). Run `cta_top_19` takes that flow to global route with the routed slice: 2,186
   overflows after repair (1,148 of the flow's 1,903 in the channels, horizontal, on the landing data and
-  repair buffers), setup -128.4 ps at SS on buffer returns and requests, hold -5.1 ps at FF
-  (`runs/cta_top_19.rst`). The sign-off command's own grid model feeds each partition at the middles of
+  repair buffers), setup -128.4 ps at SS on buffer returns and requests, hold -5.1 ps at FF; its bounded
+  detailed route (five passes, 1 h 23 min on 6 threads, 28.6 GB) leaves 599 markers, 479 of them on M6
+  and M7 in the 16 um margin north of `u_slice0`, where the landing data, egress and buffer returns of all
+  four slices turn from the west column (`runs/cta_top_19.rst`). A wider margin or ports spread along the
+  north edge is the next step. The top's ECO, final timing and sign-off run on this layout were not run. The sign-off command's own grid model feeds each partition at the middles of
   its pin stripes (5.05% on the old grid), so its IR figure on the new grid is still to be read from a
   sign-off run.
 - **Mutants.** At the top 27 of 30 and 17 of 20. Three survivors cannot change a pin, by argument and not by
