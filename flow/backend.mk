@@ -30,11 +30,12 @@ $(1)_BACKEND_RUN = mkdir -p $$($(1)_BACKEND) && cd $$($(1)_BACKEND) && env LEVEL
   DROUTE_END_ITER=$(or $(DROUTE_END_ITER),$($(1)_DROUTE_END_ITER)) \
   $(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/run_stage.py
 
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final $(1)-report $(1)-gds $(1)-final-views $(1)-picture $(1)-backend
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-repair $(1)-final $(1)-report $(1)-gds $(1)-final-views $(1)-picture $(1)-backend
 $(1)-cts: $$($(1)_BACKEND)/cts.odb
 $(1)-global-route: $$($(1)_BACKEND)/global_route.odb
 $(1)-route: $$($(1)_BACKEND)/route.odb
 $(1)-eco: $$($(1)_BACKEND)/eco.odb
+$(1)-repair: $$($(1)_BACKEND)/repair.odb
 $(1)-final: $$($(1)_BACKEND)/final.odb
 $(1)-report: $$($(1)_BACKEND)/reports/final_func.clock $$($(1)_BACKEND)/reports/final_shift.clock
 $(1)-gds: $$($(1)_BACKEND)/final.gds
@@ -94,8 +95,18 @@ $(1)-eco-signoff:
 	  $$($(1)_BACKEND)/eco.odb
 	$$(MAKE) --no-print-directory -f $(BACKEND_ROOT)/Makefile -C $(BACKEND_ROOT) $(1)-backend
 
+# the router's last markers: their nets routed again on the routed database (repair.tcl)
+$$($(1)_BACKEND)/repair.sha: $$($(1)_BACKEND)/eco.odb BACKEND_FORCE
+	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $$($(1)_BACKEND)/reports/eco_final.drc \
+	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/repair.tcl \
+	  $(BACKEND_ROOT)/flow/common/repair_round.tcl $(BACKEND_ROOT)/flow/common/markers.tcl \
+	  $(BACKEND_ROOT)/flow/common/eco_route.tcl --text "$(BACKEND_THREADS)"
+
+$$($(1)_BACKEND)/repair.odb: $$($(1)_BACKEND)/repair.sha
+	$$($(1)_BACKEND_RUN) repair $(BACKEND_ROOT)/flow/common/repair.tcl $$@
+
 # final database, DEF, netlist and parasitics
-$$($(1)_BACKEND)/final.sha: $$($(1)_BACKEND)/eco.odb BACKEND_FORCE
+$$($(1)_BACKEND)/final.sha: $$($(1)_BACKEND)/repair.odb BACKEND_FORCE
 	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $(BACKEND_COMMON) \
 	  $(BACKEND_ROOT)/flow/common/finish.tcl
 

@@ -84,6 +84,7 @@ step slice-global-place make --no-print-directory PARTITION_THREADS=8 ci-flow
 step floorplan-check-refuses make --no-print-directory check-floorplan-refuses
 step project-checks-fail bash tests/faults/run.sh
 step partition-ir-fails bash tests/test_partition_ir.sh
+step repair-markers bash tests/test_markers.sh
 step four-state bash scripts/four_state.sh
 step slice-netlist openroad -exit -no_init -no_splash scripts/write_netlist.tcl
 step slice-scan-shift python3 scripts/scan_shift.py cta_slice build/flow/cta_slice/global_place.v

@@ -1,12 +1,13 @@
-# the partitions as hardened blocks, with their routed abstracts and timing views
+# the partitions as hardened blocks, with their routed abstracts and timing views, from the build folders
+# that [vars] names (slice_build, elig_build)
 [[macro]]
 name = "cta_slice"
-lef = "build/flow/cta_slice/abstract/cta_slice_final.lef"
-gds = "build/flow/cta_slice/final.gds"
-lib = { slow = "build/flow/cta_slice/abstract/cta_slice_final_ss.lib", typical = "build/flow/cta_slice/abstract/cta_slice_final_tt.lib", fast = "build/flow/cta_slice/abstract/cta_slice_final_ff.lib" }
+lef = "$slice_build/abstract/cta_slice_final.lef"
+gds = "$slice_build/final.gds"
+lib = { slow = "$slice_build/abstract/cta_slice_final_ss.lib", typical = "$slice_build/abstract/cta_slice_final_tt.lib", fast = "$slice_build/abstract/cta_slice_final_ff.lib" }
 
 [[macro]]
 name = "cta_elig"
-lef = "build/flow/cta_elig/abstract/cta_elig_final.lef"
-gds = "build/flow/cta_elig/final.gds"
-lib = { slow = "build/flow/cta_elig/abstract/cta_elig_final_ss.lib", typical = "build/flow/cta_elig/abstract/cta_elig_final_tt.lib", fast = "build/flow/cta_elig/abstract/cta_elig_final_ff.lib" }
+lef = "$elig_build/abstract/cta_elig_final.lef"
+gds = "$elig_build/final.gds"
+lib = { slow = "$elig_build/abstract/cta_elig_final_ss.lib", typical = "$elig_build/abstract/cta_elig_final_tt.lib", fast = "$elig_build/abstract/cta_elig_final_ff.lib" }

@@ -1,6 +1,8 @@
 include = ["signoff/cta_top.limits.toml", "signoff/cta_top.$views.toml", "signoff/cta_top.power.toml"]
 
 design = "designs/cta_top.json"
+# 119,000 placed cells and a GDS of 235 MB: every tool of the run gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/flow/cta_top/1_synth.v"
@@ -32,6 +34,9 @@ reason = "scan flops are swapped in and chains stitched by location after synthe
 # the partitions' views: "final" from their routed databases, "early" none (ports from the RTL, no arcs)
 [vars]
 views = "final"
+# the partitions' build folders, which a run can point at a kept layout (-D slice_build=...)
+slice_build = "build/flow/cta_slice"
+elig_build = "build/flow/cta_elig"
 
 # the outline of the specification's Floorplan section: both partitions at 56% utilization, 1.3:1
 [[goal]]

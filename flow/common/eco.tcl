@@ -367,6 +367,23 @@ set new_cells [expr {![info exists ::env(ECO_NEW_CELLS)] || $::env(ECO_NEW_CELLS
 if {!$new_cells} {
   puts "eco: new cells left out (ECO_NEW_CELLS = 0)"
 }
+# the router's report that matches the database this stage writes goes to reports/eco_final.drc, for the
+# repair stage after it: the detailed route's, or the ECO's own route's where that stands; a second round
+# from the final database starts from the repair stage's report
+set input_drc $build/reports/route.drc
+if {[info exists ::env(ECO_INPUT)]} {
+  set input_drc $build/reports/repair_final.drc
+}
+proc keep_report {from} {
+  global build
+  file delete $build/reports/eco_final.drc
+  if {[file exists $from]} {
+    file copy $from $build/reports/eco_final.drc
+  } else {
+    # the router writes no report when it leaves no marker
+    close [open $build/reports/eco_final.drc w]
+  }
+}
 proc router_markers {file} {
   # the router writes no report when it leaves no marker, as in detail_route.tcl
   if {![file exists $file]} {
@@ -633,19 +650,22 @@ if {$new_cells && ([llength $slews] || [llength $func_misses] || [llength $shift
     global_route -end_incremental
   }
   file delete $build/eco_placed.odb
-  set before_markers [router_markers $build/reports/route.drc]
+  set before_markers [router_markers $input_drc]
   set after_markers [router_markers $build/reports/eco.drc]
   if {$after_markers > $before_markers} {
     puts "eco: the new cells' route left $after_markers router markers against $before_markers after the\
       detailed route, so the swapped database stands without them"
     file rename -force $build/eco_swapped.odb $build/eco.odb
     file delete $build/eco_routed.odb
+    keep_report $input_drc
   } else {
     puts "eco: $after_markers router markers after the new cells' route, $before_markers before"
     file rename -force $build/eco_routed.odb $build/eco.odb
     file delete $build/eco_swapped.odb
+    keep_report $build/reports/eco.drc
   }
 } else {
   require_power_grid
   write_stage eco
+  keep_report $input_drc
 }

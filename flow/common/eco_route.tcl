@@ -5,7 +5,13 @@ source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 read_db $::env(ECO_ROUTE_INPUT)
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M5
-detailed_route -output_drc $build/reports/eco.drc -verbose 1 -droute_end_iter 8
+# the report's path: the ECO's by default, the repair stage's where it sets one
+set report $build/reports/eco.drc
+if {[info exists ::env(ECO_ROUTE_DRC)]} {
+  set report $::env(ECO_ROUTE_DRC)
+}
+file delete $report
+detailed_route -output_drc $report -verbose 1 -droute_end_iter 8
 set fillers {}
 foreach vt $vts {
   foreach name {FILLER FILLERxp5} {

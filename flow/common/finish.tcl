@@ -1,6 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 
-read_db $build/eco.odb
+read_db $build/repair.odb
 set block [ord::get_db_block]
 
 # The hard blockages kept cells out of the SRAMs' corners while placing and routing. Their rows get fill

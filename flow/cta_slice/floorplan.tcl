@@ -56,7 +56,10 @@ place_taps
 build_power_grid
 
 # M4 kept out of the strips between the SRAM's edge and its obstruction, on the east side and above the
-# topmost west pin: the detailed router dropped wires there beside the supply pins' ends and left shorts
+# topmost west pin: the detailed router dropped wires there beside the supply pins' ends and left shorts.
+# The keep-out starts two M4 tracks above that pin (the read clock), so that a wire on the track next to
+# the pin keeps its spacing: at one track (0.048 um) the router's wire between the read and write clock
+# pins of every SRAM abutted it (9 markers in run cta_slice_backend_11)
 set m4 [[ord::get_db_tech] findLayer M4]
 set master [[lindex $srams 0] getMaster]
 foreach obstruction [$master getObstructions] {
@@ -74,7 +77,7 @@ foreach mterm [$master getMTerms] {
 foreach inst $srams {
   set box [$inst getBBox]
   odb::dbObstruction_create $block $m4 [expr {[$box xMax] - $east_strip}] [$box yMin] [$box xMax] [$box yMax]
-  odb::dbObstruction_create $block $m4 [$box xMin] [expr {[$box yMin] + $top_pin + [um $block 0.048]}] \
+  odb::dbObstruction_create $block $m4 [$box xMin] [expr {[$box yMin] + $top_pin + [um $block 0.096]}] \
     [expr {[$box xMin] + $west_strip}] [$box yMax]
 }
 
