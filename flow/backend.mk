@@ -5,6 +5,11 @@ BACKEND_THREADS ?= 4
 # command line; each level's passes shorten as its markers fall
 cta_slice_DROUTE_END_ITER = 16
 cta_elig_DROUTE_END_ITER = 16
+# rounds of the repair stage (repair.tcl): cta_elig's first round had not ended after two hours, its late
+# passes taking half an hour each in the ports' state region (run cta_elig_backend_15), so it keeps the
+# ECO's database and its markers stand in the sign-off's pending list
+cta_slice_REPAIR_ROUNDS = 3
+cta_elig_REPAIR_ROUNDS = 0
 BACKEND_PYTHON ?= python3
 # ECO_NEW_CELLS = 0 keeps the ECO to its flavour swaps (eco.tcl)
 ECO_NEW_CELLS ?= 1
@@ -28,6 +33,7 @@ $(1)_BACKEND_RUN = mkdir -p $$($(1)_BACKEND) && cd $$($(1)_BACKEND) && env LEVEL
   PROJECT_ROOT=$(BACKEND_ROOT) PARTITION_THREADS=$(BACKEND_THREADS) DONT_USE="$(BACKEND_DONT_USE)" \
   ECO_NEW_CELLS=$(ECO_NEW_CELLS) \
   DROUTE_END_ITER=$(or $(DROUTE_END_ITER),$($(1)_DROUTE_END_ITER)) \
+  REPAIR_ROUNDS=$(or $(REPAIR_ROUNDS),$($(1)_REPAIR_ROUNDS)) \
   $(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/run_stage.py
 
 .PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-repair $(1)-final $(1)-report $(1)-gds $(1)-final-views $(1)-picture $(1)-backend
@@ -100,7 +106,8 @@ $$($(1)_BACKEND)/repair.sha: $$($(1)_BACKEND)/eco.odb BACKEND_FORCE
 	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $$($(1)_BACKEND)/reports/eco_final.drc \
 	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/repair.tcl \
 	  $(BACKEND_ROOT)/flow/common/repair_round.tcl $(BACKEND_ROOT)/flow/common/markers.tcl \
-	  $(BACKEND_ROOT)/flow/common/eco_route.tcl --text "$(BACKEND_THREADS)"
+	  $(BACKEND_ROOT)/flow/common/eco_route.tcl \
+	  --text "$(BACKEND_THREADS) rounds $(or $(REPAIR_ROUNDS),$($(1)_REPAIR_ROUNDS))"
 
 $$($(1)_BACKEND)/repair.odb: $$($(1)_BACKEND)/repair.sha
 	$$($(1)_BACKEND_RUN) repair $(BACKEND_ROOT)/flow/common/repair.tcl $$@

@@ -63,7 +63,7 @@ cta_top_14c,cta_top,global route,-302.7,-173312.6,-2.0,15021,,7776.0,0109d40 + w
 cta_slice_backend_9a,cta_slice,global route,-35.2,-1104.7,-17.5,0,,,3b6219b,"sideband SRAM and pins at the west end, north-east corner blockages, egress clock gate per bank; outline from the new netlist (die 62.64 um); first route -114.7 ps; 2 threads; not routed"
 cta_slice_backend_9b,cta_slice,place,24.9,0.0,-0.3,,,,7deddd6,"outline of the freeze (core 58.05 um, die 62.37 um, 56.2%)"
 cta_slice_backend_9b,cta_slice,cts,2.1,0.0,7.4,,,,7deddd6,"insertion SS 338.9 / 354.4 / 386.4 ps, skew 47.5 ps; clock gates on the macro tree (14 sinks)"
-cta_slice_backend_9b,cta_slice,global route,-32.6,-1606.0,-1.2,0,,,7deddd6,"first route -114.6 ps (run 8: -408.7); 169 hold buffers; worst bf_rd_data[208] to return_data; 2 threads; not routed"
+cta_slice_backend_9b,cta_slice,global route,-32.6,-1606.0,-1.2,0,,,7deddd6,first route -114.6 ps (run 8: -408.7); 169 hold buffers; worst bf_rd_data[208] to return_data; 2 threads; not routed
 cta_top_15,cta_top,detailed route,,,,15021,3686,,c7e2c71,"run 14's set-aside global route (M6 14,459 over) through passes 0 to 2 on 6 threads: 38,852 / 5,339 / 3,686 markers, M6 6,699 / 227 / 83; 91% of the rest in the west column, mostly M2, 61% on AO221x1 and AO222x2; the LVT-only fill stopped with DPL-0050 and ran again with all flavours"
 cta_elig_backend_10,cta_elig,detailed route,,,,0,1200,,c7e2c71,"run 9's global route again on 8 threads: 12,621 / 4,102 / 3,896 / 1,200 markers after passes 0 to 3, as in run 9; stopped in pass 4 (901 at 80%, half an hour a pass on a few tiles)"
 cta_elig_backend_10b,cta_elig,final,4.3,0.0,-4.7,0,1200,3500.1,2f10bb0,"run 9's global route, passes 0 to 3 (DROUTE_END_ITER=3) on 8 threads in 96 min; ECO +11.2 ps SS after swaps; insertion 281.8-336.8 ps SS; sign-off run 1: 20 checks pass, routing, lvs (61 shorts), drc, slack (hold -3.6 / -9.3 ps FF), electrical, gatesim, mutants (70%) and record fail"
@@ -84,3 +84,4 @@ cta_slice_signoff_6,cta_slice,sign-off,8.6,,2.4,,12,4844.9,0be8d02,"whole run on
 cta_elig_backend_14,cta_elig,final,8.9,0.0,1.4,0,6,3549.4,the commit that adds this row (ECO of 0be8d02 with the swaps-only rule),"run 12's flow with seventeen passes, 6 threads: 12,904 / 4,366 / 4,020 / 1,497 / 768 ... 107 / 68 / 68 / 6 markers in 14,003 s (run 13 on the previous machine: the same); ECO delay cells' route stopped at 385 / 354 / 354 markers, ECO by flavour alone (341 swaps)"
 cta_elig_signoff_3,cta_elig,sign-off,8.9,,1.4,,6,3549.4,the commit that adds this row,"whole run on run 14: OPEN, 24 pass; open: routing (6 markers, 2 M2 shorts), drc (one V4 spacing), lvs (2 shorted pairs), record; run 3a before it failed only on 20 pending rows of run 12's markers"
 cta_top_19,cta_top,route,-128.4,,-5.1,2186,599,,b561661,"abstracts obstructed over their outlines, routed slice view, 6 threads: tree -158.9 ps SS, tap spread 14.3 / 31.6 ps; global route 2,028 / 2,186 overflow; bounded detailed route 30,966 / 4,563 / 2,733 / 685 / 599 markers (479 in the north margin, 3 in the west column), 1 h 23 min, 28.6 GB; GDS merged with slice 11 and cta_elig 14"
+cta_elig_backend_15,cta_elig,repair,8.9,,1.4,0,6,3549.4,the commit that adds this row,"run 14's database through the repair stage, 6 threads: round 1 (8 nets of the 6 markers) routed the whole partition from the guides, 755 / 451 / 384 / 58 / 51 / 47 / 47 markers, pass 7 at 20 after 31 minutes; stopped after two hours; cta_elig keeps the ECO's database (REPAIR_ROUNDS 0)"

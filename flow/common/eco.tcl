@@ -565,11 +565,13 @@ if {$new_cells && ([llength $slews] || [llength $func_misses] || [llength $shift
   global_route -end_incremental
 
   # The detailed route runs in a session of its own (eco_route.tcl). The router can stop on a pin without an
-  # access point (DRT-1231), also on a cell that the ECO did not touch (eg_sb[26]'s SI pin in the slice's
-  # runs 10 and 11, in its third pass). The wires of that cell's nets are then destroyed, the ECO's cells
-  # within a micron move two microns away with three sites clear on each side, and the route starts again
-  # from the placed database; from the third stop on, the wires of every net within three microns of the
-  # pin go too. The slice's run 11 routed in the second attempt.
+  # access point (DRT-1231), in a later pass, on a cell that the ECO did not touch: a net that was routed
+  # before and that the pass rips up has no access point computed in this session. In the slice's run 11 a
+  # second attempt after destroying that cell's nets routed; in run 12 four attempts stopped on four
+  # different flops' scan pins (landing_data[69], u_release.allowance[24], u_prefetch.owed[105],
+  # eg_sb[26]). So after the first stop every signal net loses its wires, and the second attempt routes the
+  # whole partition from the global route's guides, which the database keeps, with every pin's access
+  # points computed anew.
   set attempt 0
   while {1} {
     incr attempt
@@ -585,74 +587,25 @@ if {$new_cells && ([llength $slews] || [llength $func_misses] || [llength $shift
       puts "eco: detailed route done in attempt $attempt ($log)"
       break
     }
-    if {$attempt >= 4 || ![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text - pin]} {
+    if {$attempt >= 2 || ![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text - pin]} {
       error "eco: the detailed route stopped in attempt $attempt, see $log"
     }
-    set stuck [db_instance $block [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$stuck eq "NULL"} {
-      error "eco: the router's pin $pin is not in the database"
-    }
-    set box [$stuck getBBox]
-    set reach [um $block [expr {$attempt >= 3 ? 3.0 : 1.0}]]
-    set near {}
-    set near_cells {}
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] + $reach < [$box xMin] || [$other xMin] - $reach > [$box xMax] ||
-          [$other yMax] + $reach < [$box yMin] || [$other yMin] - $reach > [$box yMax]} {
-        continue
-      }
-      if {[[$inst getMaster] isFiller]} {
-        continue
-      }
-      lappend near $inst
-      if {$inst in $moving} {
-        lappend near_cells $inst
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
       }
     }
-    puts "eco: attempt $attempt stopped, no access point on $pin; [llength $near_cells] of the ECO's cells\
-      and [llength $near] cells in all within [ord::dbu_to_microns $reach] um"
-    global_route -start_incremental
-    if {[llength $near_cells]} {
-      set statuses [dict create]
-      foreach inst [$block getInsts] {
-        dict set statuses [$inst getName] [$inst getPlacementStatus]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-          $inst setPlacementStatus LOCKED
-        }
-      }
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      foreach inst $near_cells {
-        lassign [$inst getLocation] x y
-        set shift [um $block [expr {$x < $centre ? -2.0 : 2.0}]]
-        $inst setLocation [expr {$x + $shift}] $y
-        $inst setPlacementStatus PLACED
-      }
-      set_placement_padding -instances [lmap inst $near_cells {get_cells [$inst getName]}] -left 3 -right 3
-      detailed_placement
-      dict for {name status} $statuses {
-        [$block findInst $name] setPlacementStatus $status
-      }
-    }
-    set again [dict create]
-    foreach inst [expr {$attempt >= 3 ? $near : [concat $near_cells [list $stuck]]}] {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          dict set again [$net getName] $net
-        }
-      }
-    }
-    dict for {name net} $again {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: [llength $near_cells] cells moved, [dict size $again] nets routed again"
-    global_route -end_incremental
+    puts "eco: attempt $attempt stopped, no access point on $pin; the wires of all $destroyed signal nets go,\
+      and the route runs whole from the guides"
   }
   file delete $build/eco_placed.odb
   set before_markers [router_markers $input_drc]
   set after_markers [router_markers $build/reports/eco.drc]
-  if {$after_markers > $before_markers} {
+  # a few more markers than before are the repair stage's (repair.tcl); many more (cta_elig's delay cells:
+  # 354 against 6) keep the swapped database
+  if {$after_markers > $before_markers + 20} {
     puts "eco: the new cells' route left $after_markers router markers against $before_markers after the\
       detailed route, so the swapped database stands without them"
     file rename -force $build/eco_swapped.odb $build/eco.odb

@@ -24,12 +24,25 @@ if {[llength $markers] == 0} {
   exit
 }
 
+# REPAIR_ROUNDS (backend.mk, a level's own) bounds the rounds; with none the ECO's database stands
+set rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 3}]
+if {![string is integer -strict $rounds] || $rounds < 0 || $rounds > 3} {
+  error "repair: REPAIR_ROUNDS is $rounds, not 0 to 3"
+}
+if {$rounds == 0} {
+  puts "repair: no round for this level (REPAIR_ROUNDS = 0); [llength $markers] markers stand"
+  file copy $report $build/reports/repair_final.drc
+  read_db $input
+  write_stage repair
+  exit
+}
+
 set best [llength $markers]
 set best_db $input
 set best_report $report
 set current_db $input
 set current_report $report
-foreach {round reach} {1 0.0 2 1.5 3 3.0} {
+foreach {round reach} [lrange {1 0.0 2 1.5 3 3.0} 0 [expr {2 * $rounds - 1}]] {
   set placed $build/repair_placed.odb
   set routed $build/repair_routed_$round.odb
   set round_report $build/reports/repair_$round.drc
