@@ -67,3 +67,25 @@ spread along the north edge for the buses of the northern slices, is the next st
 
 The layout is merged with the slice of run ``cta_slice_backend_11`` and ``cta_elig`` of run 14 into the
 top's GDS (picture in the README). Not run on it: the sign-off command, the flow's final timing of the top.
+
+After the route
+---------------
+
+Read on this layout in the next session, with the slice of run ``cta_slice_backend_11`` and ``cta_elig`` of
+run 14 (its routed timing views written for the purpose, one session a corner):
+
+- The flow's final timing (``make top-timing``, RCX in the session, the partitions' routed views): setup
+  +141.3 ps at SS on ``clk``; hold -64.0 ps at SS and -47.0 ps at FF (``bf_state[22]`` into
+  ``bst_queued[22]``, whose capture clock comes through the five delay buffers of the top's register
+  branch). Sign-off run 2 read -161.1 ps of setup and -3.0 ps of hold on the same layout; the two
+  disagree by 300 ps of setup and 44 ps of hold, and the flow's final timing has not been compared with
+  the command's path by path. The sign-off's figures are the ones in the README.
+- Sign-off run 2 (``runs/cta_top_signoff_2.txt``), the first whole run of the top: SIGNOFF FAIL with 19
+  checks passing (bench, gate-level, RTL, equivalence, coverage, mutants, crossings, power, timing
+  constraints among them).
+- Flat timing across the levels (``runs/cta_top_19_flat.txt``): setup -339.1 ps at SS on a buffer return
+  into ``u_slice0``, hold -3.0 ps at FF; tap spread 39.9 ps SS and 46.4 ps FF; every tree below its tap 297
+  to 434 ps at SS against the window of 270 to 350 ps; insertion 667.2 ps against 595; skew across the
+  levels 145.7 ps against 100.
+- Scan shift on the routed netlists of all three levels (``runs/cta_top_19_scan.txt``): 25 of 25 chains,
+  38,967 flops, pass.

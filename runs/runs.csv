@@ -85,3 +85,7 @@ cta_elig_backend_14,cta_elig,final,8.9,0.0,1.4,0,6,3549.4,the commit that adds t
 cta_elig_signoff_3,cta_elig,sign-off,8.9,,1.4,,6,3549.4,the commit that adds this row,"whole run on run 14: OPEN, 24 pass; open: routing (6 markers, 2 M2 shorts), drc (one V4 spacing), lvs (2 shorted pairs), record; run 3a before it failed only on 20 pending rows of run 12's markers"
 cta_top_19,cta_top,route,-128.4,,-5.1,2186,599,,b561661,"abstracts obstructed over their outlines, routed slice view, 6 threads: tree -158.9 ps SS, tap spread 14.3 / 31.6 ps; global route 2,028 / 2,186 overflow; bounded detailed route 30,966 / 4,563 / 2,733 / 685 / 599 markers (479 in the north margin, 3 in the west column), 1 h 23 min, 28.6 GB; GDS merged with slice 11 and cta_elig 14"
 cta_elig_backend_15,cta_elig,repair,8.9,,1.4,0,6,3549.4,the commit that adds this row,"run 14's database through the repair stage, 6 threads: round 1 (8 nets of the 6 markers) routed the whole partition from the guides, 755 / 451 / 384 / 58 / 51 / 47 / 47 markers, pass 7 at 20 after 31 minutes; stopped after two hours; cta_elig keeps the ECO's database (REPAIR_ROUNDS 0)"
+cta_top_20,cta_top,global_route,-249.3,-17694.9,-2.4,1220,,,the commit that adds this row,"north margin 28 um with all of u_slice0's egress ports in it, PDN halo 0.3 um, rail check; slice 11 and cta_elig 14 routed views, 4 threads: die 88,491 um2, tap spread 31.3 / 38.1 ps, overflow 1,259 / 1,220 (flow's count 893, channels and margin 294 against 1,148); not routed further"
+cta_slice_backend_12,cta_slice,final,4.1,0.0,6.1,0,2,4844.4,the commit that adds this row,"keep-out two tracks above each SRAM's read clock pin, 6 threads: route 15,972 ... 23 / 2 markers (2,953 s), the nine SRAM clock markers gone; ECO 1,747 swaps, 18 slew buffers, 32 delay cells; its route stopped four times on DRT-1231 under the old rule, then ran whole from the guides (9 passes, 2 markers); repair's route stopped on DRT-1231; flow's shift hold -7.6 ps FF"
+cta_slice_signoff_7,cta_slice,sign-off,4.1,,-0.4,,2,4844.4,the commit that adds this row,"whole run on run 12, 8 cores: FAIL, 24 pass; failed: routing (a pending row of run 11's markers), slack (hold -0.4 ps FF, ct_data[417]); open: lvs (net3333 to VDD), record"
+cta_top_signoff_2,cta_top,sign-off,-161.1,,-3.0,,53,9410.7,0d2419f,"whole run on run 19 with slice 11 and cta_elig 14, 3 cores, 2 h 30 min: FAIL, 19 pass; failed: macros (abstract copies), routing (tiles out of memory; 185 shorts), drc (41 at u_slice0's north edge, 12 M6.W.3 in the west column), lvs (89 shorts, 2,721 wells), slack, clocks, electrical (758 slews), record; open: ir (VDD 4.15%, VSS 30.6%), levels, goals"

@@ -42,8 +42,12 @@ foreach inst [concat $slices $elig] {
 # The strips end at the east edge, where the egress ports stand over them. The margin north of u_slice0
 # holds the east edge's tracks for its egress ports and rows for its buffer ports' buffers. With 3.24 um
 # most of those ports sat over u_slice0, and their wires crossed the buffer returns of the slices below
-# on M7, where global route overflowed most.
-set north_margin 16.0
+# on M7, where global route overflowed most. At 16 um, u_slice0's landing data (545 wires from the west
+# column) and the egress wires that end in the margin cross every cut of it on M4 and M6, about 545 at
+# each, against about 530 tracks of the two layers: the detailed route of run cta_top_19 left 479 of its
+# 599 markers there, at the slice's north edge where egress wires turned down on M7 to ports over the
+# slice. At 28 um the two layers hold about 920 tracks, and every egress port of u_slice0 stands in it.
+set north_margin 28.0
 # The strips are a whole number of sites wide, and their origins stand on both the track grid and the
 # 54 nm site grid (a multiple of 0.432 um), so that their east edges meet the rows' end and the die's.
 set site 0.054

@@ -21,8 +21,19 @@ add_pdn_connect -grid top -layers {M5 M6}
 # pdngen packs V6 cuts 34 nm apart and the rule deck wants 45 nm
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# partitions: their M5 supply pins meet the top's M6 straps
-define_pdn_grid -name partitions -macro -cells {cta_slice cta_elig} -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+# partitions: their M5 supply pins meet the top's M6 straps. The halo keeps the top's own straps and rails
+# 0.3 um off each partition: at 0.5 um the first VSS rail above u_slice3, 0.54 um from its edge, got no via
+# stack, and sign-off run 2 (run cta_top_19) read 30.6% of drop at its east end; rails.tcl now stops the
+# floorplan on such a rail
+define_pdn_grid -name partitions -macro -cells {cta_slice cta_elig} -voltage_domains CORE -halo {0.3 0.3 0.3 0.3}
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen
+
+# Every M2 rail of the top's rows must reach the straps (rails.tcl)
+source $::env(TOP_FLOW)/rails.tcl
+set lost [rails_without_vias [ord::get_db_block]]
+if {[llength $lost]} {
+  error "pdn: [llength $lost] M2 rails go over 11 um without a via to the straps: [join [lrange $lost 0 9] {, }]"
+}
+puts "pdn: every M2 rail reaches the straps at least every 11 um"

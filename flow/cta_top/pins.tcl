@@ -149,9 +149,10 @@ spread west $west_pins [edge_slots {M4 M6} 0.5 [expr {$die_top - 0.5}]]
 # of the channel above it, so that the wires use the horizontal tracks of the whole strip instead of
 # crowding its north edge. The global router halves M6 over the partitions, whose M5 is obstructed, so a
 # strip holds about 440 wires east, and a channel about 220 on M4 and M6. Over u_slice0, M7 already
-# carries the 1,635 buffer returns of the slices below, so most of its ports stand in the north margin,
-# where a wire leaves its pin upward on M5.
-set margin_share 0.72
+# carries the 1,635 buffer returns of the slices below, so its ports stand in the north margin, where a
+# wire leaves its pin upward on M5; with 72% there (run cta_top_19) the rest turned down on M7 at the
+# slice's north edge, where the detailed route left most of its markers.
+set margin_share 1.0
 set channel_share 0.35
 set strip_order {u_slice0 u_slice1 u_elig u_slice2 u_slice3}
 
