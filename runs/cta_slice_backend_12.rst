@@ -40,4 +40,20 @@ in two trials outside the flow on a copy of the database: a route in the same se
 global route, and one that reads the access points stored in the database (``-no_pin_access``). Each
 partial route of a routed slice meets that fault; only a whole route computes every access point.
 
-Sign-off run 7 (``runs/cta_slice_signoff_7.txt``) followed.
+Sign-off run 7 (``runs/cta_slice_signoff_7.txt``) followed: SIGNOFF FAIL with 24 checks passing; the
+nine SRAM clock markers are gone (their pending row now fails as unused), one hold endpoint misses by
+0.4 ps at FF (``ct_data[417]`` into ``landing_data[417]``, the port path that run 6 passed by 2.1 ps), and
+the short of ``net3333`` to VDD stands in routing and LVS.
+
+Run 12b: the ECO's second round on sign-off run 7's parasitics
+--------------------------------------------------------------
+
+``make cta_slice-eco-signoff`` ran the ECO again on the final database with the sign-off run's SPEF: 10
+flavour swaps, no slew, 2 delay cells in front of 2 hold endpoints. Its incremental route stopped on
+DRT-1231 (``u_prefetch.request_valid``/SE) and the whole route from the guides went 16,220 / 4,037 /
+3,265 / 400 / 137 / 56 / 27 / 17 / 17 markers: 17 against run 12's 2 (10 shorts, 5 metal spacings, one end-of-line keep-out and one cut
+spacing, on M2 to M4 and V3; ``net3333``'s short among them again). The flow's timing
+was met in func (+4.9 ps setup SS, +5.9 ps hold FF). The rule that let a database with up to 20 more
+markers stand for the repair stage admitted it, and the repair stage's route stopped on DRT-1231 again.
+The build went back to run 12's layout, and the ECO keeps the swapped database whenever its route leaves
+more markers than before. Run 12 with its one hold miss of 0.4 ps stays the slice of record.

@@ -41,6 +41,19 @@ from the north edge, and the station registers of ``u_broadcast3`` (-118.4 ps). 
 SS after the H-tree), which the tree step's padding does not take up; flat timing of run 19 read a tap
 spread of 39.9 ps at SS.
 
+The worst path's report shows where the time goes::
+
+    587.00 1169.61 v input external delay
+    340.68 1510.30 v bf3_rd_sb[17] (in)
+    142.75 1653.04 v wire4919/Y (BUFx12f_ASAP7_75t_R)
+      0.26 1653.30 v u_slice3/bf_rd_sb[17] (cta_slice)
+           -249.30   slack (VIOLATED)
+
+The port drives the whole wire from the north edge down to its buffer in the channel above ``u_slice3``
+(340.7 ps), because ``place.tcl`` moves the port buffers of ``u_slice1`` to ``u_slice3`` into those
+channels so that the wires come down on M7 in one straight run. A buffer at the north edge for each such
+port, with repeaters in the channels on the way, is the change for the next run.
+
 Not run: the detailed route. The global route still overflows (893) and setup misses by 249 ps, so the
 run stops here by the rule of routing only a nearly closed global route; the flow's changes are committed
 for the next top run. Stage times on 4 threads: placement 6 minutes, tree and its repair 55 minutes

@@ -89,3 +89,5 @@ cta_top_20,cta_top,global_route,-249.3,-17694.9,-2.4,1220,,,the commit that adds
 cta_slice_backend_12,cta_slice,final,4.1,0.0,6.1,0,2,4844.4,the commit that adds this row,"keep-out two tracks above each SRAM's read clock pin, 6 threads: route 15,972 ... 23 / 2 markers (2,953 s), the nine SRAM clock markers gone; ECO 1,747 swaps, 18 slew buffers, 32 delay cells; its route stopped four times on DRT-1231 under the old rule, then ran whole from the guides (9 passes, 2 markers); repair's route stopped on DRT-1231; flow's shift hold -7.6 ps FF"
 cta_slice_signoff_7,cta_slice,sign-off,4.1,,-0.4,,2,4844.4,the commit that adds this row,"whole run on run 12, 8 cores: FAIL, 24 pass; failed: routing (a pending row of run 11's markers), slack (hold -0.4 ps FF, ct_data[417]); open: lvs (net3333 to VDD), record"
 cta_top_signoff_2,cta_top,sign-off,-161.1,,-3.0,,53,9410.7,0d2419f,"whole run on run 19 with slice 11 and cta_elig 14, 3 cores, 2 h 30 min: FAIL, 19 pass; failed: macros (abstract copies), routing (tiles out of memory; 185 shorts), drc (41 at u_slice0's north edge, 12 M6.W.3 in the west column), lvs (89 shorts, 2,721 wells), slack, clocks, electrical (758 slews), record; open: ir (VDD 4.15%, VSS 30.6%), levels, goals"
+cta_slice_backend_12b,cta_slice,eco_signoff,4.9,0.0,5.9,0,17,,the commit that adds this row,"ECO round on sign-off run 7's SPEF: 10 swaps, 2 delay cells; incremental route stopped on DRT-1231, whole route 16,220 ... 17 / 17 markers (10 shorts) against 2; rejected, the build back at run 12; the ECO now keeps the swapped database whenever markers rise"
+cta_slice_signoff_8,cta_slice,sign-off,4.1,,-0.4,,2,4844.4,the commit that adds this row,"whole run on run 12 (after 12b was set aside), 12 cores, pending list rewritten from run 7: OPEN, 24 pass; open: routing (net3333 short), lvs, slack (hold -0.4 ps FF), record"

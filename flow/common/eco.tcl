@@ -603,9 +603,10 @@ if {$new_cells && ([llength $slews] || [llength $func_misses] || [llength $shift
   file delete $build/eco_placed.odb
   set before_markers [router_markers $input_drc]
   set after_markers [router_markers $build/reports/eco.drc]
-  # a few more markers than before are the repair stage's (repair.tcl); many more (cta_elig's delay cells:
-  # 354 against 6) keep the swapped database
-  if {$after_markers > $before_markers + 20} {
+  # more markers than before keep the swapped database: cta_elig's delay cells left 354 against 6, and the
+  # slice's second round on its sign-off parasitics (run cta_slice_backend_12b) 17 against 2, which the
+  # repair stage could not take back, since a partial route of the routed slice stops on DRT-1231
+  if {$after_markers > $before_markers} {
     puts "eco: the new cells' route left $after_markers router markers against $before_markers after the\
       detailed route, so the swapped database stands without them"
     file rename -force $build/eco_swapped.odb $build/eco.odb

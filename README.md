@@ -16,24 +16,34 @@ through ahead of stored ones) and the reset of the AHB acknowledge synchronizer 
 that found its stages in a chain). The RTL assertions now wait for their module's reset, so that gate-level
 runs from random start states pass (`7b93a29`).
 
-The slice (run `cta_slice_backend_11`: the committed flow's 17-pass route, 12 markers, and an ECO that
-adds slew buffers and delay cells on the routed database) ends its sign-off run 6
-(`runs/cta_slice_signoff_6.txt`) OPEN with 25 checks passing: setup and hold at every corner in both
-modes, electrical, DRC, gate-level, RTL, bench, coverage and mutants among them. It fails only on the
-router's 12 markers on M4 (nine SRAM clock wires against the macros' obstruction, and one short at
-`g_merge[1]`'s data pins, which LVS reports too) and on the recorded figures, each in `signoff/pending`.
-`cta_elig` (run `cta_elig_backend_14`) now routes to the end: seventeen passes take its markers from 12,904
-to 6, and an ECO by flavour meets setup; its sign-off run 3 (`runs/cta_elig_signoff_3.txt`) passes 24
-checks and fails on the 6 router markers (two M2 shorts, also in LVS) and one DRC spacing error beside
-them, and the record row. The full-size top is laid out for the first time with the current RTL (run
-`cta_top_19`: registered station, 5.4 um grid, egress port buffers, abstracts obstructed over their whole
-outlines): five bounded passes of detailed routing take its markers from 30,966 to 599, 479 of them in the
-16 um margin north of `u_slice0`, and its GDS is merged with slice run 11 and `cta_elig` run 14. The top
-has had no sign-off run on this layout. Figures below name the commit or run that made them.
+The slice (run `cta_slice_backend_12`: the M4 keep-out above each SRAM's read clock pin two tracks
+clear, a 17-pass route, an ECO by flavour with slew buffers and delay cells whose route ran whole from the
+kept guides after the router's stop on a pin without access point) ends its sign-off run 7
+(`runs/cta_slice_signoff_7.txt`) with 24 checks passing: setup at every corner and mode, electrical, DRC,
+gate-level, RTL, bench, coverage and mutants among them. The nine SRAM clock markers of run 11 are gone;
+left are one short (`net3333` to the VDD pin at `g_merge[5]`'s west edge, two router markers, also in
+LVS), one hold endpoint at FF missed by 0.4 ps (`ct_data[417]`), and the recorded figures. An ECO round
+on that run's parasitics fixed the hold miss but its whole route left 17 markers (run 12b), so run 12
+stands. Sign-off run 8 on the same layout, with the pending list rewritten, ends OPEN
+(`runs/cta_slice_signoff_8.txt`).
 
-![Routed cta_slice, run 11](doc/images/cta_slice_backend_11.png)
+`cta_elig` keeps the layout of run `cta_elig_backend_14` (seventeen passes, 6 router markers, an ECO by
+flavour; sign-off run 3 OPEN with 24 checks passing); the new repair stage's first round on it routed the
+whole partition and had not converged after two hours (run `cta_elig_backend_15`), so `cta_elig` keeps its
+ECO's database. The full-size top of run `cta_top_19` had its first whole sign-off run (run 2,
+`runs/cta_top_signoff_2.txt`): SIGNOFF FAIL with 19 checks passing (bench, gate-level, RTL and
+equivalence, coverage, mutants, crossings, power and the audits of the constraints among them), and setup
+-161.1 ps at SS on the buffer returns, hold -3.0 ps at FF, 758 slews, the router's 599 markers with 185
+shorts and 41 DRC errors at `u_slice0`'s north edge, and 30.6% of VSS drop along one row that the PDN's
+halo had cut off from the straps. Flat timing across the routed levels, with the tap spread and the
+insertion and skew across the hierarchy, and the scan shift through the routed netlists of all levels ran
+for the first time on that layout (`runs/cta_top_19.rst`). The committed top floorplan widens the north
+margin to 28 um and narrows the halo (run `cta_top_20`: global-route overflow 893 against 1,903), and is
+not yet routed. Figures below name the commit or run that made them.
 
-The slice of run `cta_slice_backend_11` after its ECO (the layout of sign-off run 6): the nine SRAMs
+![Routed cta_slice, run 12](doc/images/cta_slice_backend_12.png)
+
+The slice of run `cta_slice_backend_12` after its ECO (the layout of sign-off runs 7 and 8): the nine SRAMs
 (hatched) along the south edge, the logic in the band above them and in their west gaps. Drawn by
 `flow/common/picture.py` from its GDS.
 
@@ -45,20 +55,22 @@ Drawn by `flow/common/picture.py` from its GDS.
 
 ![Assembled cta_top](doc/images/cta_top_routed.png)
 
-The assembled top (run `cta_top_19`, five passes of detailed routing, 599 markers left, fill): the west
+The assembled top (run `cta_top_19`, five passes of detailed routing, 599 markers left, fill; the layout of the top's sign-off run 2): the west
 column with the top's own logic, and the five strips flush with the east edge, north to south `u_slice0`,
 `u_slice1`, `u_elig`, `u_slice2`, `u_slice3`, drawn from the merged GDS by `flow/cta_top/final_picture.py`.
-The slices in it are run `cta_slice_backend_11` and `cta_elig` is run `cta_elig_backend_14`.
+The slices in it are run `cta_slice_backend_11` (the slice's pins and outline are the same in run 12) and
+`cta_elig` is run `cta_elig_backend_14`.
 
 ## Targets and measured results
 
 Bench figures are from the sign-off command's bench runs on commit `836245a` (the RTL and bench are
 unchanged since), mutant figures from its mutants runs on `555614a` (top) and `836245a` (`cta_elig`); the
-slice's rows marked sign-off run 6 come from the layout of run `cta_slice_backend_11` (commit `0be8d02`,
-`runs/cta_slice_signoff_6.txt`), `cta_elig`'s from its sign-off run
-3 on run `cta_elig_backend_14` (`runs/cta_elig_signoff_3.txt`), and the top's from run `cta_top_15` with
-its partial sign-off run (`runs/cta_top_signoff_1.txt`) and from run `cta_top_19`; others from the runs named, recorded in `runs/`. Nothing below is signed
-off.
+slice's rows marked sign-off run 7 come from the layout of run `cta_slice_backend_12` (commit `24b13d2`,
+`runs/cta_slice_signoff_7.txt`; run 8 on the same layout gave the same figures), `cta_elig`'s from its sign-off run
+3 on run `cta_elig_backend_14` (`runs/cta_elig_signoff_3.txt`), and the top's from sign-off run 2 on run
+`cta_top_19` (commit `0d2419f`, `runs/cta_top_signoff_2.txt`), from flat timing on that layout
+(`runs/cta_top_19_flat.txt`) and from run `cta_top_20`; others from the runs named, recorded in `runs/`.
+Nothing below is signed off.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -70,23 +82,25 @@ off.
 | Bench runs passing | all 12 | 12, the mixing run with its new pacing step | `signoff --only bench` | met |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, slice 100% and 100%, cta_elig 99.1% and 97.7% | `signoff --only coverage` in CI (figures of `5349016`; the check passed again on `7deddd6`) | met |
 | Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 and 17 (on commit `555614a`); cta_elig 28 of 30 and 20 of 20 (on `836245a`); slice passes in its sign-off runs | `signoff --only mutants` | met |
-| Setup and hold, slice, both modes, SS, TT and FF | 0 ps | met (36 of 36 items; worst setup +8.6 ps, hold +2.4 ps) | sign-off run 6 on `cta_slice_backend_11` | met |
-| Router markers and shorts, slice | 0 | 12 markers on M4 (nine SRAM clock wires against the macros' obstruction, three at `g_merge[1]`), one short of `_15488_` to VDD | `cta_slice_backend_11`, sign-off run 6 | open |
-| Electrical, slice | clean | no slew, capacitance or fanout over its limit; every input buffered (sign-off run 5 had 36 slews to 0.395 ns) | sign-off run 6 | met |
-| Global route without overflow | 0 | slice 0 (runs 8b, 9b and 11), cta_elig 0; top 2,186 after repair with the abstracts obstructed over their outlines (1,511 in run 17b, whose placed slice abstract left a strip of each slice open); run 15's detailed route showed the M6 overflow of its day to be the global router's model | `cta_slice_backend_11`, `cta_elig_backend_9a`, `cta_top_17b`, `cta_top_19`, `cta_top_15` | open for the top |
-| Detailed route, cta_elig | 0 markers | 6 after seventeen passes (12,904 after the first, 768 after the fifth); two M2 shorts among them | `cta_elig_backend_14`, its sign-off run 3 | open |
-| Detailed route, slice, committed flow | 0 markers | 16,044 after the first pass, 12 from the tenth on, 12 after the ECO's route | `cta_slice_backend_9d`, `cta_slice_backend_11` | open |
+| Setup and hold, slice, both modes, SS, TT and FF | 0 ps | 34 of 36 items met (worst setup +4.1 ps); hold -0.4 ps at FF on one port path (`ct_data[417]`) in both modes (run 6 on run 11: +2.4 ps) | sign-off run 7 on `cta_slice_backend_12` | open |
+| Router markers and shorts, slice | 0 | 2 markers on M4, one short of `net3333` to the VDD pin at `g_merge[5]`'s west edge; the nine SRAM clock markers of run 11 gone with the keep-out two tracks above the read clock pin | `cta_slice_backend_12`, sign-off run 7 | open |
+| Electrical, slice | clean | no slew, capacitance or fanout over its limit; every input buffered (sign-off run 5 had 36 slews to 0.395 ns) | sign-off run 7 | met |
+| Global route without overflow | 0 | slice 0 (runs 8b, 9b, 11 and 12), cta_elig 0; top 1,220 after repair in the committed floorplan (flow's count 893, of it 294 in the channels and margin), against 2,186 (1,903 and 1,148) with the 16 um margin | `cta_slice_backend_12`, `cta_elig_backend_9a`, `cta_top_20`, `cta_top_19` | open for the top |
+| Detailed route, cta_elig | 0 markers | 6 after seventeen passes (12,904 after the first, 768 after the fifth); two M2 shorts among them; a repair round on their 8 nets routed the whole partition and stood at 20 or more after two hours | `cta_elig_backend_14`, its sign-off run 3, `cta_elig_backend_15` | open |
+| Detailed route, slice, committed flow | 0 markers | 15,972 after the first pass, 2 from the seventh on; 2 after the ECO's whole route from the guides (run 11: 12) | `cta_slice_backend_12` | open |
 | Setup and hold, cta_elig | 0 ps | met at every corner and mode (flow's own: +8.9 ps setup SS, +1.4 ps hold FF) | sign-off run 3 of `cta_elig` | met |
-| Setup and hold, slice, flow's own figures | 0 ps | +7.1 ps setup SS and +6.1 ps hold FF (func); shift hold -7.0 ps FF on 15 buffer returns in the flow's own extraction, met in the sign-off run | `cta_slice_backend_11` | met at sign-off |
-| Setup, top | 0 ps | -429.4 ps SS, -182.2 ps TT, -46.6 ps FF on the station path (`u_slice0/ct_ready` to `ct_data[163]`) in the layout before the station register; with it, global route reads -128.4 ps SS on buffer returns and requests (65 endpoints) and hold -5.1 ps FF | the top's partial sign-off run on `cta_top_15`; `cta_top_19` | open |
-| Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.44 um at 50%; die 248.3 x 344.0 um (85,407 um2), 1.39:1, with a 16 um north margin | specification, *Floorplan*, `cta_top_11` | open |
+| Setup and hold, slice, flow's own figures | 0 ps | +4.1 ps setup SS and +6.1 ps hold FF (func); shift hold -7.6 ps FF in the flow's own extraction, met in the sign-off run | `cta_slice_backend_12` | met in the flow's func figures |
+| Setup and hold, top | 0 ps | setup -161.1 ps SS (740 endpoints, the buffer returns into the slices), -30.3 ps TT; output setup -91.0 ps SS on `u_slice3`'s buffer requests; hold -3.0 ps FF (6 endpoints); flat across the routed levels: setup -339.1 ps SS, -67.3 ps FF, hold -3.0 ps FF, shift met; the committed floorplan reads -249.3 ps SS at global route | sign-off run 2 on `cta_top_19`, flat timing, `cta_top_20` | open |
+| Electrical and clocks, top | clean | 758 pins over 0.32 ns at SS (worst 1.005 ns); port skew 72.1 ps SS against 53.3; clock slew 130.5 ps at 4 pins of the AHB slave | sign-off run 2 | open |
+| Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.71 um at 50%; die 248.3 x 344.0 um (85,475 um2 in sign-off run 2), 1.39:1, with a 16 um north margin; the committed floorplan's 28 um margin gives 248.3 x 356.4 um (88,491 um2) | specification, *Floorplan*, sign-off run 2, `cta_top_20` | open |
 | Channels between partitions | 10 um | 8 um, strips flush with the east edge | `cta_top_10` | met on the floorplan |
 | SLVT share | 32% of cells | slice 17.4%; top's own cells 10.8% | `scripts/vt_share.py` on run 8 and on `cta_top_15` | met in the slice and the top |
 | Hold buffers | 10% of cell area | slice 6.03%; top 2.56% | `scripts/hold_buffer_share.py` on run 8 and on `cta_top_15` | met in the slice and the top |
-| Tap arrival spread | 20 ps | 14.3 ps SS, 31.6 ps FF after the top's tree (placement parasitics; 9.6 and 26.3 ps with the placed slice view) | `cta_top_19`, `cta_top_17b` | open |
-| Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | not measured on routed levels | | open |
-| Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 6.82% at `u_slice3` with straps at 10.8 um (sign-off run 1); 0.85% VDD and 0.94% VSS with straps at 5.4 um in the project's stand-in model, not yet read by a sign-off run | sign-off run 6 of the slice, run 1 of `cta_elig`, the top's partial run, `scripts/partition_ir.py` on `cta_top_17b` | open for the top |
-| DRC, LVS | clean | slice: DRC clean, one shorted net (sign-off run 6); cta_elig: one V4 spacing error beside its markers, two shorted net pairs (sign-off run 3); top not run | `runs/cta_slice_signoff_6.txt`, `runs/cta_elig_signoff_3.txt` | open |
+| Tap arrival spread | 20 ps | 39.9 ps SS, 46.4 ps FF across the routed levels (`u_elig`'s tap 32 to 40 ps before the slices'); 31.3 and 38.1 ps after the tree in the committed floorplan | flat timing of `cta_top_19`, `cta_top_20` | open |
+| Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 667.2 ps and 145.7 ps at SS; every tree below its tap 297 to 434 ps against the window of 270 to 350 | flat timing of `cta_top_19` | open |
+| Scan shift, routed netlists | every chain | 25 of 25 chains of the assembled top (38,967 flops), each partition's 4 chains alone too | `scripts/scan_shift.py` on `cta_top_19`, slice 11, cta_elig 14 | met |
+| Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 4.15% VDD at `u_slice0` and 30.6% VSS along one row above `u_slice3` cut off from the straps by the PDN halo, with straps at 5.4 um (0.85% and 0.94% in the project's stand-in model); the halo and a rail check are in the committed floorplan, not yet judged | sign-off run 7 of the slice, run 1 of `cta_elig`, sign-off run 2 of the top, `cta_top_20` | open for the top |
+| DRC, LVS | clean | slice: DRC clean, one shorted net (`net3333` to VDD, sign-off run 7); cta_elig: one V4 spacing error beside its markers, two shorted net pairs (sign-off run 3); top: 53 DRC errors (41 at `u_slice0`'s north edge where the router's markers are, 12 M6 widths in the west column), 89 shorted net groups, 2,721 n-wells that reach no tap inside `u_slice1`'s outline (cause not found) | `runs/cta_slice_signoff_7.txt`, `runs/cta_elig_signoff_3.txt`, `runs/cta_top_signoff_2.txt` | open |
 
 ## Using the repository
 
@@ -100,7 +114,7 @@ Other targets:
 |---|---|
 | `make model` | the Murphi models of the claim stage and the message protocol (needs Debian's `rumur`; outside CI) |
 | `make cta_slice`, `make cta_elig` | a partition through synthesis, floorplan, placement and its timing views |
-| `make cta_slice-backend`, `make cta_elig-backend` | a partition's tree, global route (stops on overflow), detailed route, ECO, final views, timing reports and GDS |
+| `make cta_slice-backend`, `make cta_elig-backend` | a partition's tree, global route (stops on overflow), detailed route, ECO, repair of the router's last markers (rounds a level's own, `flow/backend.mk`), final views, timing reports and GDS |
 | `make cta_slice-eco-signoff` | the ECO stage again on the final database with the last sign-off run's parasitics, then the stages after it |
 | `make signoff` | every level to GDS, the sign-off command on each, then the project's checks (`scripts/signoff.sh`) |
 | `make top-place` | the top through placement, with the partitions' abstracts |
@@ -135,64 +149,74 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   rate admission lets a slice stream at most 19 units of 25 Gb/s (475 Gb/s), which caps four slices at 3.958
   cells per cycle, and a slice's rate comes back only after the last cell's arrive notice. The limit asks for
   the full 480 Gb/s per slice, which no mix of port speeds reaches under that rule.
-- **Slice.** The build's slice is run `cta_slice_backend_11`, the committed flow's layout of the frozen
-  outline: detailed route in 17 passes (16,044 markers after the first, 12 from the tenth on), an ECO by
-  threshold flavour (setup at SS from -93.4 to +5.4 ps), then 18 buffers in front of groups of loads on
-  the two nets over their slew limit and 22 delay cells in front of hold endpoints of both modes, routed
-  incrementally, and the fill of the corner blockages' rows. The ECO's router stopped once on a pin
-  without access point on a flop that the ECO had not touched (DRT-1231) and routed once that flop's
-  nets had lost their wires (`runs/cta_slice_backend_11.rst`). Sign-off run 6 passes 25 checks; it
-  fails on the 12 router markers, all on M4: the wire between each SRAM's read and write clock pins runs
-  against the macro's obstruction (nine), and one net at `g_merge[1]`'s data pins is shorted to VDD
-  (three markers, one short, also in LVS); and on the recorded figures (cut-through latency 7 against 6,
-  cell area and wire), which are written again with `--record` once the layout is clean. A clock pin each
-  on its own leaf net, so that no wire runs along the macro's edge between them, is the next step for the
-  nine markers (not tried). The tree's insertion is 341.8 to 401.4 ps at SS (run 9d), above the plan's
-  window of 270 to 350 ps, because the tree builder balances the register tree to the egress gates.
-  Utilization of the core is 67.3% (run 9d) against 56% +- 6.
-- **cta_elig.** The build's `cta_elig` is run `cta_elig_backend_14`: the 13-bit store-and-forward count,
-  input buffers and a 25% slew margin, no electrical violation at global route, a detailed route of
-  seventeen passes (12,904 markers after the first, 768 after the fifth, 6 after the last; 3 h 53 min on 6
-  threads) and an ECO by flavour to +8.9 ps at SS. The ECO's delay cells for its six hold endpoints under
-  the 6 ps margin were routed incrementally and did not converge in the ports' state region (385, 354, 354
-  markers); the stage now keeps the swaps alone where the new cells' route leaves more markers than the
-  detailed route did (`runs/cta_elig_backend_14.rst`), and the ECO ran with the swaps alone. Sign-off run 3
-  passes 24 checks (setup and hold at every corner and mode, electrical, gate-level, mutants among them)
-  and fails on the 6 router markers (two M2 shorts, also in LVS; three M3 spacings to VSS and one V4 cut
-  spacing at x 38 to 45 um), one V4 DRC spacing error beside them, and the missing record row. Its tree
-  reaches 367.1 ps at SS (run 12), above the plan's window.
-- **Top.** The last routed layout is run `cta_top_15` (three passes of detailed routing, 3,686 markers,
-  against run 8's slice and run 10b's `cta_elig`); its sign-off run without drc, lvs, gate-level, RTL and
-  function checks (`runs/cta_top_signoff_1.txt`) read setup -429.4 ps at SS on the station path, hold
-  -4.7 ps at FF, 129 slews, 2,180 unbuffered egress outputs, a static IR drop of 6.8% at `u_slice3` and
-  the router's markers. Since then: the broadcast station ends in a register (RTL; the station path has
-  +534.1 ps at placement, run `cta_top_16`); the tree step's stall inside the timing engine's search for
-  inferred clock-gating checks is gone (`sta_gated_clock_checks_enabled` 0 in the layout sessions; the
-  tree step takes 5 minutes); M6 and M7 straps stand at 5.4 um, where the project's stand-in model of the
-  grid (`scripts/partition_ir.py`, each partition's current spread along its pins) reads 0.85% (VDD) and
-  0.94% (VSS) against 3.58% at 10.8 um; each egress output keeps a port buffer held above its slice pin;
-  and the top reads its partitions' abstracts with obstructions over their whole outlines, since the
-  placed slice abstract left 2.1 um of the slice's south edge open to the top's M1 to M5 wires
-  (`runs/cta_top_18.rst`). Run `cta_top_19` takes that flow to global route with the routed slice: 2,186
-  overflows after repair (1,148 of the flow's 1,903 in the channels, horizontal, on the landing data and
-  repair buffers), setup -128.4 ps at SS on buffer returns and requests, hold -5.1 ps at FF; its bounded
-  detailed route (five passes, 1 h 23 min on 6 threads, 28.6 GB) leaves 599 markers, 479 of them on M6
-  and M7 in the 16 um margin north of `u_slice0`, where the landing data, egress and buffer returns of all
-  four slices turn from the west column (`runs/cta_top_19.rst`). A wider margin or ports spread along the
-  north edge is the next step. The top's ECO, final timing and sign-off run on this layout were not run. The sign-off command's own grid model feeds each partition at the middles of
-  its pin stripes (5.05% on the old grid), so its IR figure on the new grid is still to be read from a
-  sign-off run.
+- **Slice.** The build's slice is run `cta_slice_backend_12`, the committed flow's layout of the frozen
+  outline: the M4 keep-out above each SRAM's topmost west pin (the read clock) starts two tracks above
+  it, since at one track the wire next to the pin abutted it in all nine SRAMs (run 11's nine markers);
+  detailed route in 17 passes (15,972 markers after the first, 2 from the seventh on); an ECO by
+  threshold flavour (setup at SS from -108.0 to -9.6 ps), 18 buffers in front of groups of loads on the
+  two nets over their slew limit and 32 delay cells in front of 29 hold endpoints. The ECO's incremental
+  route stopped on a pin without access point (DRT-1231) four times on four flops' scan pins, which it had
+  not touched; after the first stop it now routes the whole partition from the kept guides (nine passes,
+  2 markers), and the repair stage's partial route stops the same way, so it could not take the last
+  short back (`runs/cta_slice_backend_12.rst`). Sign-off run 7 passes 24 checks and fails on that short
+  (`net3333` against the VDD pin that begins 48 nm inside `g_merge[5]`'s west edge, also in LVS), on a
+  hold miss of 0.4 ps at FF on the port path `ct_data[417]` and on the recorded figures (cut-through
+  latency 7 against 6, cell area and wire), which are written again with `--record` once the layout is
+  clean. A second ECO round on the run's parasitics met that hold with 2 delay cells, but its whole route
+  left 17 markers (run 12b), so the ECO now keeps its swaps alone whenever its route leaves more markers.
+  The tree's insertion is 341.8 to 401.4 ps at SS (run 9d), above the plan's window of 270 to 350 ps,
+  because the tree builder balances the register tree to the egress gates. Utilization of the core is
+  67.3% against 56% +- 6.
+- **cta_elig.** The build's `cta_elig` is the layout of run `cta_elig_backend_14`: the 13-bit
+  store-and-forward count, input buffers and a 25% slew margin, no electrical violation at global route, a
+  detailed route of seventeen passes (12,904 markers after the first, 768 after the fifth, 6 after the
+  last; 3 h 53 min on 6 threads) and an ECO by flavour to +8.9 ps at SS. The ECO's delay cells for its six
+  hold endpoints under the 6 ps margin did not converge in the ports' state region (385, 354, 354 markers)
+  and the ECO keeps its swaps alone (`runs/cta_elig_backend_14.rst`). The repair stage's first round on
+  the 8 nets of the 6 markers routed the whole partition from the guides (755, 451, 384, 58, 51, 47, 47
+  markers) and its eighth pass had not ended after half an hour, so the round was stopped after two hours
+  and `cta_elig` runs no repair round (`runs/cta_elig_backend_15.rst`); room in the ports' state region
+  at placement is the next step. Sign-off run 3 passes 24 checks (setup and hold at every corner and mode,
+  electrical, gate-level, mutants among them) and fails on the 6 router markers (two M2 shorts, also in
+  LVS; three M3 spacings to VSS and one V4 cut spacing at x 38 to 45 um), one V4 DRC spacing error beside
+  them, and the missing record row. Its tree reaches 367.1 ps at SS (run 12), above the plan's window.
+- **Top.** The last routed top is run `cta_top_19` (registered station, 5.4 um grid, egress port buffers,
+  abstracts obstructed over their whole outlines; five bounded passes of detailed routing leave 599
+  markers, 479 of them at `u_slice0`'s north edge in the 16 um margin). Its first whole sign-off run (run
+  2, 2 h 30 min on 3 cores) fails on: setup -161.1 ps at SS on the buffer returns into the slices (740
+  endpoints) and -91.0 ps on `u_slice3`'s buffer requests, hold -3.0 ps at FF on six station paths; 758
+  slews (the repair at global route ran on an overflowing route and no ECO follows the detailed route);
+  the port skew (72.1 ps) and four clock slews of the top's own tree; 185 routing shorts, 41 DRC errors at
+  the same north edge and 12 M6 widths in the west column; 2,721 n-wells without a tap that the command
+  finds inside `u_slice1`'s outline and the slice's own runs do not (cause not found); the macros check,
+  which compared each partition's own abstract with the obstructed copy that the layout was made with (the
+  configuration now names the copies); and an IR drop of 4.15% (VDD) and 30.6% (VSS). The VSS figure is
+  one row: the first VSS rail above `u_slice3`, 0.54 um from its edge, had via stacks only in the west
+  column under the partitions' PDN halo of 0.5 um. The routing check's tiles ran out of memory beside two
+  partition routes, so the run's own marker count is missing. Flat timing across the routed levels reads
+  setup -339.1 ps at SS, a tap spread of 39.9 ps (`u_elig`'s routed tap is earlier than the slices'),
+  trees of 297 to 434 ps below their taps, 667.2 ps of insertion and 145.7 ps of skew; the flow's own
+  final timing disagrees with the command's by 300 ps of setup and has not been compared path by path
+  (`runs/cta_top_19.rst`). The committed floorplan answers two of the causes: a 28 um north margin that
+  holds every egress port of `u_slice0` (at 16 um its landing data and egress crossed each cut of the
+  margin about 545 times against about 530 tracks of M4 and M6), and a halo of 0.3 um with a check that
+  stops the floorplan on a rail without vias (`flow/cta_top/rails.tcl`, which reports run 19's rail).
+  Run `cta_top_20` takes it to global route: overflow 893 in the flow's count against 1,903, 294 of it
+  in the channels and margin against 1,148, but setup -249.3 ps at SS on the same buffer returns, which
+  have repeaters only in the channels, and a tap spread of 31.3 ps; it is not routed further. On its worst
+  path the port `bf3_rd_sb[17]` itself drives the wire down to its buffer in the channel above `u_slice3`
+  (340.7 ps at SS), since the flow moves the port buffers of `u_slice1` to `u_slice3` there. Next: a buffer
+  at the north edge for each of those ports with repeaters in the channels on the way, an ECO on the
+  routed top (slews, hold), the tap balance with `u_elig`'s routed view, and the top's own tree.
 - **Mutants.** At the top 27 of 30 and 17 of 20. Three survivors cannot change a pin, by argument and not by
   proof: a queue SRAM's read enable held on only adds reads whose data is never sampled, `count_many` held
   on needs a store-and-forward leave on a port whose count is zero one cycle after its only pending
   decision, and slice 3's `count_up[71]` held at 0 needs a list of more than 127 cells where the prefetch
   window allows 21. The return FIFO's sideband bit and the write control's `late_idle` (two slices) only
   move `ct_ready` by a cycle, and no rule of the specification fixes that cycle.
-- **Not yet run.** `make signoff` end to end (its wall time is not recorded); the top's drc, lvs,
-  gate-level, RTL, function, clocks, record and goals checks; flat timing, the tap spread and the insertion
-  and skew across the routed levels (`scripts/flat_timing.py`); the scan shift through the chains of the
-  routed netlists (run on placed netlists only: 25 of 25 chains of the assembled top, 38,967 flops, pass,
-  `runs/cta_top_17.rst`).
+- **Not yet run.** `make signoff` end to end (its wall time is not recorded: the partitions' routes alone
+  take about five hours on this machine); a sign-off run on a top laid out with the committed floorplan;
+  `--record` rows for the three levels, which wait for clean layouts.
 - **Known weaknesses.** A 400G port whose short packets drain well below its speed still fills its port
   buffer and delays the cells behind it, since the egress returns credits for all ports in arrival order;
   only an allowance that follows the drain rate or per-port credits would remove that. The random stress of
