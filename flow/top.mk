@@ -198,9 +198,18 @@ TOP_DROUTE_END_ITER ?= 16
 $(TOP_BUILD)/sum/route: $(TOP_ROUTE_INPUTS) top-force
 	@$(call top_sum,$(TOP_ROUTE_INPUTS),end_iter=$(TOP_DROUTE_END_ITER))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/sum/route | $(TOP_PARTITION_LIBS)
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/sum/route | $(TOP_PARTITION_LIBS)
 	TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log $(TOP_FLOW)/detail_route.tcl \
 		> $(TOP_BUILD)/logs/5_2_route.out 2>&1
+
+# flavour swaps on the extracted parasitics, and the final database, DEF and netlist
+TOP_ECO_INPUTS = $(TOP_BUILD)/5_3_fill.odb $(TOP_SDC) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl
+
+$(TOP_BUILD)/sum/eco: $(TOP_ECO_INPUTS) top-force
+	@$(call top_sum,$(TOP_ECO_INPUTS))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/sum/eco | $(TOP_PARTITION_TIMING)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/5_3_eco.out 2>&1
 
 # extracted timing, one session for each mode and corner
 $(TOP_BUILD)/reports/6_final_%.rpt: $(TOP_BUILD)/final.odb $(TOP_FLOW)/final_timing.tcl $(TOP_FLOW)/load.tcl \

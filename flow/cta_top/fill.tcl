@@ -1,4 +1,4 @@
-# after the detailed route: the chains' ends, fill, and the final database, DEF and netlist
+# after the detailed route: the chains' ends and fill
 source $::env(TOP_FLOW)/chains.tcl
 check_chain_ends [ord::get_db_block] {20 21 22 23 24}
 
@@ -14,7 +14,5 @@ connect_supplies
 check_placement -verbose
 elapsed "fill"
 
-write_db $build/final.odb
-write_def $build/final.def
-# the fillers stay in the netlist, as in the partitions: they have no Liberty view to remove them by
-write_verilog $build/final.v
+# the ECO (eco.tcl) writes the final database, DEF and netlist from this one
+write_db $build/5_3_fill.odb

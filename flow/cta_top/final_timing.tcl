@@ -16,6 +16,10 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final_$corner.spef
+# The extraction is read back as the sign-off's timing reads it. Left as extracted in this session, the
+# timer saw little of the wires: run cta_top_19's clock_center took 22.2 ps here and 71.5 ps in the
+# sign-off run on the same parasitics, and the flow's setup slack stood 300 ps above the sign-off's.
+read_spef $build/final_$corner.spef
 elapsed "extracted"
 
 set report $build/reports/6_final_${mode}_$corner.rpt

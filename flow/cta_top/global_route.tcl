@@ -46,10 +46,29 @@ report_summary $build/reports/5_1_grt_before_repair.rpt
 # follows it take as long again, and without them the first route goes on to detailed routing.
 if {$::env(TOP_GRT_REPAIR)} {
   write_db $build/5_1_grt_unrepaired.odb
-  repair_design
+  # Slew and capacitance with a margin on the routed estimate: sign-off run 2 of run cta_top_19 found 758
+  # slews over Liberty's 320 ps on wires that this repair had passed, most of them under 500 ps, on two-pin
+  # nets that cross the channels (place18886 to _44128_, 165 um, 1.0 ns).
+  # The resizer cannot put a buffer in front of a cell held against repair (RSZ-3006 on the buffer returns'
+  # repeaters), so the nets into such cells are held too while it runs; their drivers were sized for them.
+  set held_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "global route: [llength $held_nets] nets into held cells held during repair"
+  repair_design -slew_margin 30 -cap_margin 20
   repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 20
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
   align_slice_returns [ord::get_db_block]
   detailed_placement
   connect_supplies
@@ -76,6 +95,7 @@ report_checks -path_delay max -scenes ss -group_path_count 200 -endpoint_path_co
 report_checks -path_delay min -scenes ff -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -format end \
   > $build/reports/5_1_grt_hold_endpoints.rpt
 report_design_area > $build/reports/5_1_grt_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_1_grt_electrical.rpt
 
 # the column's cuts and a picture of the globally routed top
 write_def $build/5_1_grt.def

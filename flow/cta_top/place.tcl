@@ -28,11 +28,14 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^eg\d_cell_} [$bterm getName]]} continue
   lappend egress_ports $bterm
 }
-# The port buffers of u_slice1 to u_slice3 stand in the channel above their slice, beside the slice's pin,
-# so that each buffer return and request runs straight down from the north edge on M7. Left in the north
-# margin, their 1,635 buffers spread sideways and the wires jogged on M6 over u_slice0, where global
-# route overflowed. Repeaters that global placement put between such a port buffer and its slice go
-# first, so that the buffer meets the pin; electrical repair buffers the wires again along their line.
+# The buffer returns and requests of u_slice1 to u_slice3 run straight down from the north edge on M7, in
+# line with the slice's pin. An input's port buffer stands at the top of the north margin, below its port,
+# and an output's in the channel above its slice, beside the pin; repeaters stand in the channels that
+# the wire crosses, no two stages more than 130 um apart. With the input's port buffer in the channel
+# above the slice, the port itself drove the 293 um wire down to u_slice3 (bf3_rd_sb[17], 340.7 ps, and
+# -249.3 ps at global route of run cta_top_20); left in the north margin, the 1,635 buffers had spread
+# sideways and the wires jogged on M6 over u_slice0, where global route overflowed. Repeaters that global
+# placement put between such a port buffer and its slice go first, so that the chain meets the pin.
 proc slice_pin_behind {port_buffer input slice} {
   set repeaters {}
   set far_side [$port_buffer findITerm [expr {$input ? "Y" : "A"}]]
@@ -79,17 +82,95 @@ foreach n {0 1 2 3} {
 if {[llength $repeaters]} {
   remove_buffers {*}$repeaters
 }
+set return_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set die_top [[$block getDieArea] yMax]
+set row_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
+# the channels' rows just above each strip, north to south
+set strip_bands {}
+foreach name {u_slice0 u_slice1 u_elig u_slice2 u_slice3} {
+  dict set strip_bands $name [expr {[[[$block findInst $name] getBBox] yMax] + [ord::microns_to_dbu 1.0]}]
+}
+set longest_stage [ord::microns_to_dbu 130.0]
+# the repeaters' rows between a chain's start and its end, nearest the start first: from each stage the
+# farthest channel within reach, until the end is within reach
+proc return_stages {start end bands reach} {
+  set stages {}
+  set at $start
+  while {abs($end - $at) > $reach} {
+    set next {}
+    foreach band $bands {
+      if {($band - $at) * ($end - $at) <= 0 || abs($band - $at) > $reach || abs($band - $end) >= abs($at - $end)} continue
+      if {$next eq {} || abs($band - $at) > abs($next - $at)} {
+        set next $band
+      }
+    }
+    if {$next eq {}} break
+    lappend stages $next
+    set at $next
+  }
+  return $stages
+}
 set moved 0
+set return_cells {}
+set return_stage_count 0
 foreach entry $slice_ports {
   lassign $entry buffer input slice
   lassign [slice_pin_behind $buffer $input $slice] pin
   if {$pin eq "NULL"} continue
   set box [$pin getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$slice getBBox] yMax] + [ord::microns_to_dbu 1.0]}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set own [expr {[[$slice getBBox] yMax] + [ord::microns_to_dbu 1.0]}]
+  set port [lindex [[[$buffer findITerm [expr {$input ? "A" : "Y"}]] getNet] getBTerms] 0]
+  if {![regexp {^bf\d_} [$port getName]]} {
+    $buffer setLocation $x $own
+    $buffer setPlacementStatus PLACED
+    incr moved
+    continue
+  }
+  # the channels that the wire crosses between the north margin and its own slice's channel
+  set crossed {}
+  foreach name {u_slice1 u_elig u_slice2 u_slice3} {
+    if {[$block findInst $name] eq $slice} break
+    lappend crossed [dict get $strip_bands $name]
+  }
+  $buffer swapMaster $return_master
+  set half [expr {[$return_master getWidth] / 2}]
+  if {$input} {
+    set start [expr {$row_top - [ord::microns_to_dbu 1.0]}]
+    set stages [return_stages $start [[$pin getBBox] yMax] $crossed $longest_stage]
+  } else {
+    set start $own
+    set stages [return_stages $start $die_top $crossed $longest_stage]
+  }
+  $buffer setLocation [expr {$x - $half}] $start
   $buffer setPlacementStatus PLACED
+  lappend return_cells [$buffer getName]
   incr moved
+  # each repeater goes in right after the port buffer, so the farthest goes in first
+  set index 0
+  foreach y [lreverse $stages] {
+    set name "[$buffer getName]_stage$index"
+    insert_buffer -buffer_cell [$return_master getName] -net [[[$buffer findITerm Y] getNet] getName] \
+      -location [list [ord::dbu_to_microns [expr {$x - $half}]] [ord::dbu_to_microns $y]] -buffer_name $name
+    # the new cell is the port buffer's one load, whatever name the resizer gave it
+    set added NULL
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer && [$iterm isInputSignal]} {
+        set added [$iterm getInst]
+      }
+    }
+    if {$added eq "NULL" || [$added getMaster] ne $return_master} {
+      error "no repeater after port buffer [$buffer getName]"
+    }
+    lappend return_cells [$added getName]
+    incr index
+    incr return_stage_count
+  }
 }
-puts "port buffers moved to the channels above their slices: $moved, [llength $repeaters] repeaters between them removed"
+puts "port buffers moved to the channels above their slices or the north margin: $moved, [llength $repeaters] repeaters between them removed"
+puts "buffer returns and requests: [llength $return_cells] port buffers and repeaters, $return_stage_count of them repeaters in the channels crossed"
+# their drive is chosen here, and repair neither resizes nor removes them
+set_dont_touch [get_cells $return_cells]
 set egress_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 foreach bterm $egress_ports {
   set pins [[$bterm getNet] getITerms]
@@ -186,7 +267,31 @@ foreach cell $pin_buffers {
 foreach bterm $egress_ports {
   [[lindex [[$bterm getNet] getITerms] 0] getInst] setPlacementStatus FIRM
 }
+# It had also taken 193 of u_slice0's 545 buffer-return port buffers from the north margin into the
+# channels above u_slice1 and u_slice3, up to 287 um from their port and pin (bf0_rd_sb[17], -205.9 ps
+# at global route of run cta_top_20). Every port's buffer, and the returns' repeaters, stay where
+# legalisation put them.
+set held_port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+    $inst setPlacementStatus FIRM
+    lappend held_port_buffers $inst
+  }
+}
+foreach name $return_cells {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+puts "port buffers held in place: [llength $held_port_buffers], with [llength $return_cells] return cells"
 improve_placement
+# repair may resize the port buffers later, and legalisation then moves them a little
+foreach inst $held_port_buffers {
+  if {[lsearch -exact $return_cells [$inst getName]] < 0} {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose
 elapsed "port buffers and electrical repair"
 

@@ -46,8 +46,9 @@ for {set round 0} {$round < 6 && $spread > 10.0} {incr round} {
   foreach master $candidates {
     if {[$master getWidth] > [[$end getMaster] getWidth] || $master eq [$end getMaster]} continue
     set kept [$end getMaster]
+    # A swap leaves the wires as they are, so a trial only re-times the taps (the chosen swap is estimated
+    # again below); with the wires estimated again for each trial the balance took 53 minutes (run cta_top_20).
     $end swapMaster $master
-    estimate_parasitics -placement
     set trial [lindex [tap_spread] 0]
     if {$trial < $best_spread - 0.5} {
       set best $master
