@@ -49,26 +49,12 @@ if {$::env(TOP_GRT_REPAIR)} {
   # Slew and capacitance with a margin on the routed estimate: sign-off run 2 of run cta_top_19 found 758
   # slews over Liberty's 320 ps on wires that this repair had passed, most of them under 500 ps, on two-pin
   # nets that cross the channels (place18886 to _44128_, 165 um, 1.0 ns).
-  # The resizer cannot put a buffer in front of a cell held against repair (RSZ-3006 on the buffer returns'
-  # repeaters), so the nets into such cells are held too while it runs; their drivers were sized for them.
-  set held_nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
-  puts "global route: [llength $held_nets] nets into held cells held during repair"
+  set held_nets [hold_nets_into_held_cells [ord::get_db_block]]
   repair_design -slew_margin 30 -cap_margin 20
   repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 20
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
+  release_nets $held_nets
   align_slice_returns [ord::get_db_block]
   detailed_placement
   connect_supplies

@@ -127,6 +127,8 @@ foreach bterm [$block getBTerms] {
 puts "hold: $delayed ingress port buffers are delay cells"
 detailed_placement
 estimate_parasitics -placement
+source $::env(TOP_FLOW)/returns.tcl
+set held_nets [hold_nets_into_held_cells $block]
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 20
 elapsed "setup repair"
@@ -138,8 +140,8 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
 }
+release_nets $held_nets
 elapsed "hold repair"
-source $::env(TOP_FLOW)/returns.tcl
 align_slice_returns $block
 detailed_placement
 check_placement -verbose

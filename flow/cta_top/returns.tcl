@@ -67,3 +67,28 @@ proc align_slice_returns {block} {
   }
   puts "returns: $aligned cells in line with their slice pins"
 }
+
+# The resizer cannot put a buffer in front of a cell held against repair (RSZ-3006 and RSZ-3009 on the
+# buffer returns' port buffers and repeaters), and the hold repair of run cta_top_21's tree step stopped on
+# the first such net. While a repair runs, the nets into held cells are held too; their drivers were sized
+# for them.
+proc hold_nets_into_held_cells {block} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "repair: [llength $held] nets into held cells held"
+  return $held
+}
+
+proc release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
