@@ -116,7 +116,7 @@ of the top, the floorplan check, and the project's clock reports. Entries marked
        spread their registers are 130 ps apart. The insertion budget also added up to 550 ps, not 595 ps.
      - The H-tree takes at most 245 ps to a tap, and every tree below a tap lies in one window from 270
        to 350 ps, with the faster trees padded at their roots.
-     - the clock arrivals of ``scripts/flat_timing.py``: insertion of every tree from its tap and skew across the hierarchy at SS and FF; on the routed levels of run ``cta_top_19`` it fails (trees 297 to 434 ps, insertion 667.2 ps, skew 145.7 ps at SS)
+     - the clock arrivals of ``scripts/flat_timing.py``: insertion of every tree from its tap and skew across the hierarchy at SS and FF; on the routed levels of run ``cta_top_19`` it fails (trees 297 to 434 ps, insertion 667.2 ps, skew 145.7 ps at SS), and of run ``cta_top_21`` (trees 304 to 393 ps, insertion 636.2 ps, skew 100.1 ps at SS)
    * - B4
      - medium
      - With the slice's clock pin on one edge, reaching ``u_slice1`` and ``u_slice3`` from taps at the
@@ -124,7 +124,7 @@ of the top, the floorplan check, and the project's clock reports. Entries marked
        does not, so the 20 ps spread fails at one corner.
      - Every partition's clock pin is at the middle of its west edge, and the H-tree's ends lie in the
        west column level with channels A and C.
-     - the clock arrivals of ``scripts/flat_timing.py``: spread of the six taps at SS and FF; on the routed levels of run ``cta_top_19`` it fails (39.9 ps SS, 46.4 ps FF, ``u_elig``'s tap the earliest); before routing, run ``cta_top_3``
+     - the clock arrivals of ``scripts/flat_timing.py``: spread of the six taps at SS and FF; on the routed levels of run ``cta_top_19`` it fails (39.9 ps SS, 46.4 ps FF, ``u_elig``'s tap the earliest), and of run ``cta_top_21`` (31.7 ps SS, 46.9 ps FF, the top's own root and ``u_elig``'s tap 20 to 30 ps before the slices'); before routing, run ``cta_top_3``
    * - R1
      - high
      - A slice requests a cell of a port whose packet is still entering the buffer. Returns came back in

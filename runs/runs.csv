@@ -91,3 +91,6 @@ cta_slice_signoff_7,cta_slice,sign-off,4.1,,-0.4,,2,4844.4,the commit that adds 
 cta_top_signoff_2,cta_top,sign-off,-161.1,,-3.0,,53,9410.7,0d2419f,"whole run on run 19 with slice 11 and cta_elig 14, 3 cores, 2 h 30 min: FAIL, 19 pass; failed: macros (abstract copies), routing (tiles out of memory; 185 shorts), drc (41 at u_slice0's north edge, 12 M6.W.3 in the west column), lvs (89 shorts, 2,721 wells), slack, clocks, electrical (758 slews), record; open: ir (VDD 4.15%, VSS 30.6%), levels, goals"
 cta_slice_backend_12b,cta_slice,eco_signoff,4.9,0.0,5.9,0,17,,the commit that adds this row,"ECO round on sign-off run 7's SPEF: 10 swaps, 2 delay cells; incremental route stopped on DRT-1231, whole route 16,220 ... 17 / 17 markers (10 shorts) against 2; rejected, the build back at run 12; the ECO now keeps the swapped database whenever markers rise"
 cta_slice_signoff_8,cta_slice,sign-off,4.1,,-0.4,,2,4844.4,the commit that adds this row,"whole run on run 12 (after 12b was set aside), 12 cores, pending list rewritten from run 7: OPEN, 24 pass; open: routing (net3333 short), lvs, slack (hold -0.4 ps FF), record"
+cta_top_21,cta_top,global_route,-55.4,-1105.2,-7.5,932,,,49758a9,"committed floorplan, 8 threads: buffer returns in stages of at most 130 um, port buffers held through improve_placement (placement -7.6 ps against -188.5), tap-balance trials without wire estimates (149 s), tree hold repair with the nets into held cells held (2,351 buffers), slew repair with a 30% margin (544 buffers); flow's count 625 (channels and margin 172); tap spread 13.7 / 30.9 ps"
+cta_top_21,cta_top,final,-125.7,-19747.6,0.5,932,118,9580.8,the commit that adds this row,"bounded route on 12 threads, 5 passes: 25,338 ... 175 / 118 markers (38 min, 31.1 GB peak); ECO 1,367 flavour swaps (-148.0 to -125.7 ps SS), no hold swap; worst path u_slice3/ct_hungry[2] to u_broadcast3.ct_data[382]; 43 slews at SS; the flow's final timing with the SDC after the parasitics"
+cta_top_signoff_3,cta_top,sign-off,-125.7,,0.5,,118,9580.8,49758a9,"--only slack electrical clocks routing lvs ir macros on run 21, 6 cores: FAIL (routing, slack and clocks outside run 2's pending list); macros pass; setup -125.7 ps SS on 417 endpoints (station path from ct_hungry), every hold and output item met, port skew met, clock slew 83.5 ps TT at 6 pins, 43 slews SS, 118 markers, 10 shorts, 2,721 wells, IR 4.15% VDD / 3.69% VSS"

@@ -17,9 +17,14 @@ read_timing {ss ff}
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
+# the constraints after the parasitics (the port budgets' reference pin is chosen from the arrivals that the
+# timer sees), and the parasitics again after the constraints' loads, as in the sign-off's own timing
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
 file mkdir $build/reports
 report_summary $build/reports/5_3_eco_before.rpt
 elapsed "extracted"

@@ -32,14 +32,13 @@ flavour; sign-off run 3 OPEN with 24 checks passing); the new repair stage's fir
 whole partition and had not converged after two hours (run `cta_elig_backend_15`), so `cta_elig` keeps its
 ECO's database. The full-size top of run `cta_top_19` had its first whole sign-off run (run 2,
 `runs/cta_top_signoff_2.txt`): SIGNOFF FAIL with 19 checks passing (bench, gate-level, RTL and
-equivalence, coverage, mutants, crossings, power and the audits of the constraints among them), and setup
--161.1 ps at SS on the buffer returns, hold -3.0 ps at FF, 758 slews, the router's 599 markers with 185
-shorts and 41 DRC errors at `u_slice0`'s north edge, and 30.6% of VSS drop along one row that the PDN's
-halo had cut off from the straps. Flat timing across the routed levels, with the tap spread and the
-insertion and skew across the hierarchy, and the scan shift through the routed netlists of all levels ran
-for the first time on that layout (`runs/cta_top_19.rst`). The committed top floorplan widens the north
-margin to 28 um and narrows the halo (run `cta_top_20`: global-route overflow 893 against 1,903), and is
-not yet routed. Figures below name the commit or run that made them.
+equivalence, coverage, mutants, crossings, power and the audits of the constraints among them). The top of
+the committed floorplan is now laid out to GDS (run `cta_top_21`, `runs/cta_top_21.rst`): buffer returns
+in stages of at most 130 um, an ECO by flavour on the routed database, 118 router markers against 599; a
+sign-off run of seven checks on it (run 3, `runs/cta_top_signoff_3.txt`, no DRC) reads setup -125.7 ps at
+SS (run 2: -161.1), every hold and output item met, 43 slews (758), 10 shorted net groups (89), IR 4.15%
+VDD and 3.69% VSS (30.6%), and the macros check passing. Figures below name the commit or run that made
+them.
 
 ![Routed cta_slice, run 12](doc/images/cta_slice_backend_12.png)
 
@@ -55,11 +54,11 @@ Drawn by `flow/common/picture.py` from its GDS.
 
 ![Assembled cta_top](doc/images/cta_top_routed.png)
 
-The assembled top (run `cta_top_19`, five passes of detailed routing, 599 markers left, fill; the layout of the top's sign-off run 2): the west
-column with the top's own logic, and the five strips flush with the east edge, north to south `u_slice0`,
-`u_slice1`, `u_elig`, `u_slice2`, `u_slice3`, drawn from the merged GDS by `flow/cta_top/final_picture.py`.
-The slices in it are run `cta_slice_backend_11` (the slice's pins and outline are the same in run 12) and
-`cta_elig` is run `cta_elig_backend_14`.
+The assembled top (run `cta_top_21`, five passes of detailed routing, 118 markers left, fill and the ECO;
+the layout of the top's sign-off run 3): the west column with the top's own logic, the 28 um north margin,
+and the five strips flush with the east edge, north to south `u_slice0`, `u_slice1`, `u_elig`, `u_slice2`,
+`u_slice3` (slice run `cta_slice_backend_12`, `cta_elig` run `cta_elig_backend_14`), drawn from the merged
+GDS by `flow/cta_top/final_picture.py`.
 
 ## Targets and measured results
 
@@ -67,9 +66,10 @@ Bench figures are from the sign-off command's bench runs on commit `836245a` (th
 unchanged since), mutant figures from its mutants runs on `555614a` (top) and `836245a` (`cta_elig`); the
 slice's rows marked sign-off run 7 come from the layout of run `cta_slice_backend_12` (commit `24b13d2`,
 `runs/cta_slice_signoff_7.txt`; run 8 on the same layout gave the same figures), `cta_elig`'s from its sign-off run
-3 on run `cta_elig_backend_14` (`runs/cta_elig_signoff_3.txt`), and the top's from sign-off run 2 on run
-`cta_top_19` (commit `0d2419f`, `runs/cta_top_signoff_2.txt`), from flat timing on that layout
-(`runs/cta_top_19_flat.txt`) and from run `cta_top_20`; others from the runs named, recorded in `runs/`.
+3 on run `cta_elig_backend_14` (`runs/cta_elig_signoff_3.txt`), and the top's from sign-off run 3 on run
+`cta_top_21` (the flow of commit `49758a9`, `runs/cta_top_signoff_3.txt`; seven checks) and flat timing on that
+layout (`runs/cta_top_21_flat.txt`), or where run 3 did not judge, from sign-off run 2 on run `cta_top_19`
+(commit `0d2419f`, `runs/cta_top_signoff_2.txt`); others from the runs named, recorded in `runs/`.
 Nothing below is signed off.
 
 | Target | Limit | Measured | Run | State |
@@ -85,22 +85,23 @@ Nothing below is signed off.
 | Setup and hold, slice, both modes, SS, TT and FF | 0 ps | 34 of 36 items met (worst setup +4.1 ps); hold -0.4 ps at FF on one port path (`ct_data[417]`) in both modes (run 6 on run 11: +2.4 ps) | sign-off run 7 on `cta_slice_backend_12` | open |
 | Router markers and shorts, slice | 0 | 2 markers on M4, one short of `net3333` to the VDD pin at `g_merge[5]`'s west edge; the nine SRAM clock markers of run 11 gone with the keep-out two tracks above the read clock pin | `cta_slice_backend_12`, sign-off run 7 | open |
 | Electrical, slice | clean | no slew, capacitance or fanout over its limit; every input buffered (sign-off run 5 had 36 slews to 0.395 ns) | sign-off run 7 | met |
-| Global route without overflow | 0 | slice 0 (runs 8b, 9b, 11 and 12), cta_elig 0; top 1,220 after repair in the committed floorplan (flow's count 893, of it 294 in the channels and margin), against 2,186 (1,903 and 1,148) with the 16 um margin | `cta_slice_backend_12`, `cta_elig_backend_9a`, `cta_top_20`, `cta_top_19` | open for the top |
+| Global route without overflow | 0 | slice 0 (runs 8b, 9b, 11 and 12), cta_elig 0; top 932 after repair (flow's count 625, of it 172 in the channels and margin), against 1,220 (893) in run 20 and 2,186 (1,903) with the 16 um margin | `cta_slice_backend_12`, `cta_elig_backend_9a`, `cta_top_21`, `cta_top_20`, `cta_top_19` | open for the top |
 | Detailed route, cta_elig | 0 markers | 6 after seventeen passes (12,904 after the first, 768 after the fifth); two M2 shorts among them; a repair round on their 8 nets routed the whole partition and stood at 20 or more after two hours | `cta_elig_backend_14`, its sign-off run 3, `cta_elig_backend_15` | open |
 | Detailed route, slice, committed flow | 0 markers | 15,972 after the first pass, 2 from the seventh on; 2 after the ECO's whole route from the guides (run 11: 12) | `cta_slice_backend_12` | open |
+| Detailed route, top | 0 markers | 118 after five bounded passes (25,338 after the first; run 19: 599), 70 of them over `u_slice1`'s east end among its egress wires, 20 in the north margin; the routing check counts them by rule | `cta_top_21`, sign-off run 3 | open |
 | Setup and hold, cta_elig | 0 ps | met at every corner and mode (flow's own: +8.9 ps setup SS, +1.4 ps hold FF) | sign-off run 3 of `cta_elig` | met |
 | Setup and hold, slice, flow's own figures | 0 ps | +4.1 ps setup SS and +6.1 ps hold FF (func); shift hold -7.6 ps FF in the flow's own extraction, met in the sign-off run | `cta_slice_backend_12` | met in the flow's func figures |
-| Setup and hold, top | 0 ps | setup -161.1 ps SS (740 endpoints, the buffer returns into the slices), -30.3 ps TT; output setup -91.0 ps SS on `u_slice3`'s buffer requests; hold -3.0 ps FF (6 endpoints); flat across the routed levels: setup -339.1 ps SS, -67.3 ps FF, hold -3.0 ps FF, shift met; the committed floorplan reads -249.3 ps SS at global route | sign-off run 2 on `cta_top_19`, flat timing, `cta_top_20` | open |
-| Electrical and clocks, top | clean | 758 pins over 0.32 ns at SS (worst 1.005 ns); port skew 72.1 ps SS against 53.3; clock slew 130.5 ps at 4 pins of the AHB slave | sign-off run 2 | open |
-| Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.71 um at 50%; die 248.3 x 344.0 um (85,475 um2 in sign-off run 2), 1.39:1, with a 16 um north margin; the committed floorplan's 28 um margin gives 248.3 x 356.4 um (88,491 um2) | specification, *Floorplan*, sign-off run 2, `cta_top_20` | open |
+| Setup and hold, top | 0 ps | setup -125.7 ps SS (417 endpoints; `u_slice3/ct_hungry[2]` through the station's selects to `u_broadcast3`), every other setup, hold and output item of both modes met; flat across the routed levels: setup -153.6 ps SS, hold -1.3 ps FF inside the slices (SRAM write data), FF setup and shift met; sign-off run 2 on run 19 read -161.1 ps SS and -3.0 ps FF | sign-off run 3 on `cta_top_21` (slack only), flat timing of `cta_top_21` | open |
+| Electrical and clocks, top | clean | 43 pins over 0.32 ns at SS (worst 0.469 ns), 8 at TT, 5 at FF (sign-off run 2: 758); clocks: the port skew met, clock slew 83.5 ps at TT against 60 ps at 6 pins of the AHB slave (run 2: 72.1 ps port skew, 130.5 ps clock slew) | sign-off run 3 on `cta_top_21` | open |
+| Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.71 um at 50%; die 248.3 x 344.0 um (85,475 um2 in sign-off run 2), 1.39:1, with a 16 um north margin; the committed floorplan's 28 um margin gives 248.3 x 356.4 um (88,491 um2), laid out in run `cta_top_21` | specification, *Floorplan*, sign-off run 2, `cta_top_21` | open |
 | Channels between partitions | 10 um | 8 um, strips flush with the east edge | `cta_top_10` | met on the floorplan |
-| SLVT share | 32% of cells | slice 17.4%; top's own cells 10.8% | `scripts/vt_share.py` on run 8 and on `cta_top_15` | met in the slice and the top |
-| Hold buffers | 10% of cell area | slice 6.03%; top 2.56% | `scripts/hold_buffer_share.py` on run 8 and on `cta_top_15` | met in the slice and the top |
-| Tap arrival spread | 20 ps | 39.9 ps SS, 46.4 ps FF across the routed levels (`u_elig`'s tap 32 to 40 ps before the slices'); 31.3 and 38.1 ps after the tree in the committed floorplan | flat timing of `cta_top_19`, `cta_top_20` | open |
-| Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 667.2 ps and 145.7 ps at SS; every tree below its tap 297 to 434 ps against the window of 270 to 350 | flat timing of `cta_top_19` | open |
+| SLVT share | 32% of cells | slice 17.4%; top's own cells 13.9% after its ECO | `scripts/vt_share.py` on run 8 and on `cta_top_21` | met in the slice and the top |
+| Hold buffers | 10% of cell area | slice 6.03%; top 3.13% (2,956 buffers) | `scripts/hold_buffer_share.py` on run 8 and on `cta_top_21` | met in the slice and the top |
+| Tap arrival spread | 20 ps | 31.7 ps SS, 46.9 ps FF across the routed levels (`u_elig`'s tap and the top's own root 20 to 30 ps before the slices'), 13.7 and 30.9 ps at the tree step on estimated wires | flat timing of `cta_top_21` | open |
+| Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 636.2 ps and 100.1 ps at SS (run 19: 667.2 and 145.7); every tree below its tap 304 to 393 ps against the window of 270 to 350 | flat timing of `cta_top_21` | open |
 | Scan shift, routed netlists | every chain | 25 of 25 chains of the assembled top (38,967 flops), each partition's 4 chains alone too | `scripts/scan_shift.py` on `cta_top_19`, slice 11, cta_elig 14 | met |
-| Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 4.15% VDD at `u_slice0` and 30.6% VSS along one row above `u_slice3` cut off from the straps by the PDN halo, with straps at 5.4 um (0.85% and 0.94% in the project's stand-in model); the halo and a rail check are in the committed floorplan, not yet judged | sign-off run 7 of the slice, run 1 of `cta_elig`, sign-off run 2 of the top, `cta_top_20` | open for the top |
-| DRC, LVS | clean | slice: DRC clean, one shorted net (`net3333` to VDD, sign-off run 7); cta_elig: one V4 spacing error beside its markers, two shorted net pairs (sign-off run 3); top: 53 DRC errors (41 at `u_slice0`'s north edge where the router's markers are, 12 M6 widths in the west column), 89 shorted net groups, 2,721 n-wells that reach no tap inside `u_slice1`'s outline (cause not found) | `runs/cta_slice_signoff_7.txt`, `runs/cta_elig_signoff_3.txt`, `runs/cta_top_signoff_2.txt` | open |
+| Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 4.15% VDD at `u_slice0` and 3.69% VSS at `u_slice1` with straps at 5.4 um (sign-off run 2: 30.6% VSS on one row that the PDN halo had cut off; 0.85% and 0.94% in the project's stand-in model) | sign-off run 7 of the slice, run 1 of `cta_elig`, sign-off run 3 of the top | open for the top |
+| DRC, LVS | clean | slice: DRC clean, one shorted net (`net3333` to VDD, sign-off run 7); cta_elig: one V4 spacing error beside its markers, two shorted net pairs (sign-off run 3); top: 10 shorted net groups among `u_slice1`'s egress wires at the east edge and the same 2,721 n-wells without a tap inside `u_slice1`'s outline (cause not found) in sign-off run 3 on `cta_top_21`; its DRC not run (run 2 on `cta_top_19`: 53 errors) | `runs/cta_slice_signoff_7.txt`, `runs/cta_elig_signoff_3.txt`, `runs/cta_top_signoff_3.txt`, `runs/cta_top_signoff_2.txt` | open |
 
 ## Using the repository
 
@@ -180,34 +181,31 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   electrical, gate-level, mutants among them) and fails on the 6 router markers (two M2 shorts, also in
   LVS; three M3 spacings to VSS and one V4 cut spacing at x 38 to 45 um), one V4 DRC spacing error beside
   them, and the missing record row. Its tree reaches 367.1 ps at SS (run 12), above the plan's window.
-- **Top.** The last routed top is run `cta_top_19` (registered station, 5.4 um grid, egress port buffers,
-  abstracts obstructed over their whole outlines; five bounded passes of detailed routing leave 599
-  markers, 479 of them at `u_slice0`'s north edge in the 16 um margin). Its first whole sign-off run (run
-  2, 2 h 30 min on 3 cores) fails on: setup -161.1 ps at SS on the buffer returns into the slices (740
-  endpoints) and -91.0 ps on `u_slice3`'s buffer requests, hold -3.0 ps at FF on six station paths; 758
-  slews (the repair at global route ran on an overflowing route and no ECO follows the detailed route);
-  the port skew (72.1 ps) and four clock slews of the top's own tree; 185 routing shorts, 41 DRC errors at
-  the same north edge and 12 M6 widths in the west column; 2,721 n-wells without a tap that the command
-  finds inside `u_slice1`'s outline and the slice's own runs do not (cause not found); the macros check,
-  which compared each partition's own abstract with the obstructed copy that the layout was made with (the
-  configuration now names the copies); and an IR drop of 4.15% (VDD) and 30.6% (VSS). The VSS figure is
-  one row: the first VSS rail above `u_slice3`, 0.54 um from its edge, had via stacks only in the west
-  column under the partitions' PDN halo of 0.5 um. The routing check's tiles ran out of memory beside two
-  partition routes, so the run's own marker count is missing. Flat timing across the routed levels reads
-  setup -339.1 ps at SS, a tap spread of 39.9 ps (`u_elig`'s routed tap is earlier than the slices'),
-  trees of 297 to 434 ps below their taps, 667.2 ps of insertion and 145.7 ps of skew; the flow's own
-  final timing disagrees with the command's by 300 ps of setup and has not been compared path by path
-  (`runs/cta_top_19.rst`). The committed floorplan answers two of the causes: a 28 um north margin that
-  holds every egress port of `u_slice0` (at 16 um its landing data and egress crossed each cut of the
-  margin about 545 times against about 530 tracks of M4 and M6), and a halo of 0.3 um with a check that
-  stops the floorplan on a rail without vias (`flow/cta_top/rails.tcl`, which reports run 19's rail).
-  Run `cta_top_20` takes it to global route: overflow 893 in the flow's count against 1,903, 294 of it
-  in the channels and margin against 1,148, but setup -249.3 ps at SS on the same buffer returns, which
-  have repeaters only in the channels, and a tap spread of 31.3 ps; it is not routed further. On its worst
-  path the port `bf3_rd_sb[17]` itself drives the wire down to its buffer in the channel above `u_slice3`
-  (340.7 ps at SS), since the flow moves the port buffers of `u_slice1` to `u_slice3` there. Next: a buffer
-  at the north edge for each of those ports with repeaters in the channels on the way, an ECO on the
-  routed top (slews, hold), the tap balance with `u_elig`'s routed view, and the top's own tree.
+- **Top.** The build's top is run `cta_top_21` (`runs/cta_top_21.rst`), the committed floorplan (28 um
+  north margin, PDN halo 0.3 um) laid out to GDS with slice run 12 and `cta_elig` run 14. The buffer
+  returns and requests of `u_slice1` to `u_slice3` now run in stages of at most 130 um (an input's port
+  buffer under its port at the top of the north margin, BUFx12f repeaters in the channels that the wire
+  crosses; in run 20 the port itself drove 293 um of wire), every port buffer stays where legalisation put
+  it (`improve_placement` had moved 193 of `u_slice0`'s into far channels), and the nets into held cells
+  are held while the repairs run, without which the tree step's hold repair had stopped at its first buffer.
+  Global route: overflow 625 in the flow's count (run 20: 893), setup -55.4 ps at SS. Five bounded passes
+  of detailed routing leave 118 markers (run 19: 599; 70 of them over `u_slice1`'s east end, among its
+  egress wires), and an ECO by threshold flavour on the extracted parasitics (1,367 swaps, setup -148.0 to
+  -125.7 ps at SS) precedes the final database. A sign-off run of some checks (slack, electrical, clocks,
+  routing, LVS, IR and macros; `runs/cta_top_signoff_3.txt`) on that layout reads setup -125.7 ps at SS on
+  417 endpoints, the worst from `u_slice3`'s `ct_hungry[2]` through the station's select logic in the west
+  column to `u_broadcast3` (three wires of 120 to 150 ps that no swap shortens), every hold and output
+  item met, the port skew met, clock slew 83.5 ps at TT at six pins of the AHB slave (60 ps allowed), 43 slews at SS (758 in run 2), 10 shorted net groups among `u_slice1`'s egress wires at the
+  east edge, the same 2,721 n-wells without a tap inside `u_slice1`'s outline, and IR drops of 4.15% (VDD)
+  and 3.69% (VSS, 30.6% in run 2: the halo fix). The macros check passes. DRC, the other checks and the
+  whole run were not run on this layout. Flat timing across the routed levels (`runs/cta_top_21_flat.txt`):
+  setup -153.6 ps at SS, hold -1.3 ps at FF inside the slices' SRAM write data, a tap spread of 31.7 ps at
+  SS and 46.9 ps at FF (`u_elig`'s tap and the top's own root are 20 to 30 ps early after routing, against
+  13.7 ps at the tree step), 636.2 ps of insertion and 100.1 ps of skew. The flow's own final timing now
+  reads the parasitics back from its SPEF and its constraints after them, as the sign-off's timing does; it
+  had read setup 300 ps too good on run 19 and, on run 21, a hold miss at FF that the command does not find.
+  Next: the station path from `ct_hungry` (placement of its select logic), the egress wires at `u_slice1`'s
+  east end, the tap balance on routed wires, and a whole sign-off run.
 - **Mutants.** At the top 27 of 30 and 17 of 20. Three survivors cannot change a pin, by argument and not by
   proof: a queue SRAM's read enable held on only adds reads whose data is never sampled, `count_many` held
   on needs a store-and-forward leave on a port whose count is zero one cycle after its only pending
@@ -215,8 +213,9 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   window allows 21. The return FIFO's sideband bit and the write control's `late_idle` (two slices) only
   move `ct_ready` by a cycle, and no rule of the specification fixes that cycle.
 - **Not yet run.** `make signoff` end to end (its wall time is not recorded: the partitions' routes alone
-  take about five hours on this machine); a sign-off run on a top laid out with the committed floorplan;
-  `--record` rows for the three levels, which wait for clean layouts.
+  take about five hours on this machine); a whole sign-off run on a top laid out with the committed
+  floorplan (run 21 had a run of seven checks only, without DRC); `--record` rows for the three levels,
+  which wait for clean layouts.
 - **Known weaknesses.** A 400G port whose short packets drain well below its speed still fills its port
   buffer and delays the cells behind it, since the egress returns credits for all ports in arrival order;
   only an allowance that follows the drain rate or per-port credits would remove that. The random stress of
