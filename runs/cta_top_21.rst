@@ -111,7 +111,8 @@ reference register from the clock arrivals that the timer sees when the SDC is r
 clock pin stood at 300.3 ps at FF. With the SDC after the parasitics, and the parasitics read again after
 the SDC's loads as the sign-off's timing does, hold at FF is +0.5 ps (the figures above). The ECO's session
 read the parasitics before the SDC (+0.7 ps), but not again after it; ``eco.tcl`` now reads them again,
-after this run.
+after this run; the committed ECO, run again on run 21's filled database in a folder of its own, made the
+same 1,367 swaps with the same figures.
 
 Cell figures of the final database (``scripts/vt_share.py``, ``scripts/hold_buffer_share.py``): 50,357
 standard cells, SLVT 13.9% of cells (limit 32%), hold buffers 2,956, 3.13% of cell area (limit 10%).

@@ -35,9 +35,10 @@ ECO's database. The full-size top of run `cta_top_19` had its first whole sign-o
 equivalence, coverage, mutants, crossings, power and the audits of the constraints among them). The top of
 the committed floorplan is now laid out to GDS (run `cta_top_21`, `runs/cta_top_21.rst`): buffer returns
 in stages of at most 130 um, an ECO by flavour on the routed database, 118 router markers against 599; a
-sign-off run of seven checks on it (run 3, `runs/cta_top_signoff_3.txt`, no DRC) reads setup -125.7 ps at
+sign-off run of seven checks on it (run 3, `runs/cta_top_signoff_3.txt`, DRC in a run of its own) reads setup -125.7 ps at
 SS (run 2: -161.1), every hold and output item met, 43 slews (758), 10 shorted net groups (89), IR 4.15%
-VDD and 3.69% VSS (30.6%), and the macros check passing. Figures below name the commit or run that made
+VDD and 3.69% VSS (30.6%), the macros check passing, and 20 DRC errors in the drawn windows, all in the west
+column (run 2: 53). Figures below name the commit or run that made
 them.
 
 ![Routed cta_slice, run 12](doc/images/cta_slice_backend_12.png)
@@ -101,7 +102,7 @@ Nothing below is signed off.
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 636.2 ps and 100.1 ps at SS (run 19: 667.2 and 145.7); every tree below its tap 304 to 393 ps against the window of 270 to 350 | flat timing of `cta_top_21` | open |
 | Scan shift, routed netlists | every chain | 25 of 25 chains of the assembled top (38,967 flops), each partition's 4 chains alone too | `scripts/scan_shift.py` on `cta_top_19`, slice 11, cta_elig 14 | met |
 | Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 4.15% VDD at `u_slice0` and 3.69% VSS at `u_slice1` with straps at 5.4 um (sign-off run 2: 30.6% VSS on one row that the PDN halo had cut off; 0.85% and 0.94% in the project's stand-in model) | sign-off run 7 of the slice, run 1 of `cta_elig`, sign-off run 3 of the top | open for the top |
-| DRC, LVS | clean | slice: DRC clean, one shorted net (`net3333` to VDD, sign-off run 7); cta_elig: one V4 spacing error beside its markers, two shorted net pairs (sign-off run 3); top: 10 shorted net groups among `u_slice1`'s egress wires at the east edge and the same 2,721 n-wells without a tap inside `u_slice1`'s outline (cause not found) in sign-off run 3 on `cta_top_21`; its DRC not run (run 2 on `cta_top_19`: 53 errors) | `runs/cta_slice_signoff_7.txt`, `runs/cta_elig_signoff_3.txt`, `runs/cta_top_signoff_3.txt`, `runs/cta_top_signoff_2.txt` | open |
+| DRC, LVS | clean | slice: DRC clean, one shorted net (`net3333` to VDD, sign-off run 7); cta_elig: one V4 spacing error beside its markers, two shorted net pairs (sign-off run 3); top: 10 shorted net groups among `u_slice1`'s egress wires at the east edge and the same 2,721 n-wells without a tap inside `u_slice1`'s outline (cause not found) in sign-off run 3 on `cta_top_21`; its DRC, in a run of its own on the 180 of the die's 900 windows that the command draws, 20 errors, all in the west column by the H-tree's centre buffers (M6 widths 14, M7 widths 4, bent M6 2), and none of run 2's 41 at `u_slice0`'s north edge (run 2 on `cta_top_19`: 53 errors) | `runs/cta_slice_signoff_7.txt`, `runs/cta_elig_signoff_3.txt`, `runs/cta_top_signoff_3.txt`, `runs/cta_top_signoff_2.txt` | open |
 
 ## Using the repository
 
@@ -197,8 +198,9 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   column to `u_broadcast3` (three wires of 120 to 150 ps that no swap shortens), every hold and output
   item met, the port skew met, clock slew 83.5 ps at TT at six pins of the AHB slave (60 ps allowed), 43 slews at SS (758 in run 2), 10 shorted net groups among `u_slice1`'s egress wires at the
   east edge, the same 2,721 n-wells without a tap inside `u_slice1`'s outline, and IR drops of 4.15% (VDD)
-  and 3.69% (VSS, 30.6% in run 2: the halo fix). The macros check passes. DRC, the other checks and the
-  whole run were not run on this layout. Flat timing across the routed levels (`runs/cta_top_21_flat.txt`):
+  and 3.69% (VSS, 30.6% in run 2: the halo fix). The macros check passes. DRC, in a run of its own,
+  finds 20 errors in the windows it draws, all in the west column by the H-tree's centre buffers; the
+  other checks and the whole run were not run on this layout. Flat timing across the routed levels (`runs/cta_top_21_flat.txt`):
   setup -153.6 ps at SS, hold -1.3 ps at FF inside the slices' SRAM write data, a tap spread of 31.7 ps at
   SS and 46.9 ps at FF (`u_elig`'s tap and the top's own root are 20 to 30 ps early after routing, against
   13.7 ps at the tree step), 636.2 ps of insertion and 100.1 ps of skew. The flow's own final timing now
@@ -214,7 +216,7 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   move `ct_ready` by a cycle, and no rule of the specification fixes that cycle.
 - **Not yet run.** `make signoff` end to end (its wall time is not recorded: the partitions' routes alone
   take about five hours on this machine); a whole sign-off run on a top laid out with the committed
-  floorplan (run 21 had a run of seven checks only, without DRC); `--record` rows for the three levels,
+  floorplan (run 21 had a run of seven checks and one of DRC); `--record` rows for the three levels,
   which wait for clean layouts.
 - **Known weaknesses.** A 400G port whose short packets drain well below its speed still fills its port
   buffer and delays the cells behind it, since the egress returns credits for all ports in arrival order;
