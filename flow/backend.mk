@@ -11,8 +11,10 @@ cta_elig_DROUTE_END_ITER = 16
 cta_slice_REPAIR_ROUNDS = 3
 cta_elig_REPAIR_ROUNDS = 0
 BACKEND_PYTHON ?= python3
-# ECO_NEW_CELLS = 0 keeps the ECO to its flavour swaps (eco.tcl)
-ECO_NEW_CELLS ?= 1
+# ECO_NEW_CELLS = 0 keeps the ECO to its flavour swaps (eco.tcl), a level's own unless set on the command
+# line: cta_elig's new cells' route did not converge in the ports' state region (run cta_elig_backend_14)
+cta_slice_ECO_NEW_CELLS = 1
+cta_elig_ECO_NEW_CELLS = 0
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
 # the synthesis list; the stages below free the hold cells themselves where they need them
@@ -31,7 +33,7 @@ $(1)_BACKEND = $(BACKEND_BUILD)/$(1)
 $(1)_BACKEND_SDC = $(BACKEND_ROOT)/constraints/$(1).func.sdc $(BACKEND_ROOT)/constraints/$(1).shift.sdc
 $(1)_BACKEND_RUN = mkdir -p $$($(1)_BACKEND) && cd $$($(1)_BACKEND) && env LEVEL=$(1) BUILD_DIR=$$($(1)_BACKEND) \
   PROJECT_ROOT=$(BACKEND_ROOT) PARTITION_THREADS=$(BACKEND_THREADS) DONT_USE="$(BACKEND_DONT_USE)" \
-  ECO_NEW_CELLS=$(ECO_NEW_CELLS) \
+  ECO_NEW_CELLS=$(or $(ECO_NEW_CELLS),$($(1)_ECO_NEW_CELLS)) \
   DROUTE_END_ITER=$(or $(DROUTE_END_ITER),$($(1)_DROUTE_END_ITER)) \
   REPAIR_ROUNDS=$(or $(REPAIR_ROUNDS),$($(1)_REPAIR_ROUNDS)) \
   $(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/run_stage.py
@@ -83,7 +85,7 @@ $$($(1)_BACKEND)/eco.sha: $$($(1)_BACKEND)/route.odb BACKEND_FORCE
 	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/stamp.py $$@ $$< $$($(1)_BACKEND_SDC) \
 	  $(BACKEND_ROOT)/flow/$(1)/settings.tcl $(BACKEND_COMMON) $(BACKEND_ROOT)/flow/common/eco.tcl \
 	  $(BACKEND_ROOT)/flow/common/eco_shift.tcl $(BACKEND_ROOT)/flow/common/eco_route.tcl \
-	  --text "$(BACKEND_DONT_USE) $(BACKEND_THREADS) new cells $(ECO_NEW_CELLS)"
+	  --text "$(BACKEND_DONT_USE) $(BACKEND_THREADS) new cells $(or $(ECO_NEW_CELLS),$($(1)_ECO_NEW_CELLS))"
 
 $$($(1)_BACKEND)/eco.odb: $$($(1)_BACKEND)/eco.sha
 	$$($(1)_BACKEND_RUN) eco $(BACKEND_ROOT)/flow/common/eco.tcl $$@
@@ -96,7 +98,7 @@ $(1)-eco-signoff:
 	cd $$($(1)_BACKEND) && env ECO_INPUT=$$($(1)_BACKEND)/final.odb \
 	  ECO_PARASITICS=$(BACKEND_ROOT)/build/signoff/$(1)/parasitics LEVEL=$(1) BUILD_DIR=$$($(1)_BACKEND) \
 	  PROJECT_ROOT=$(BACKEND_ROOT) PARTITION_THREADS=$(BACKEND_THREADS) DONT_USE="$(BACKEND_DONT_USE)" \
-	  ECO_NEW_CELLS=$(ECO_NEW_CELLS) DROUTE_END_ITER=$(or $(DROUTE_END_ITER),$($(1)_DROUTE_END_ITER)) \
+	  ECO_NEW_CELLS=$(or $(ECO_NEW_CELLS),$($(1)_ECO_NEW_CELLS)) DROUTE_END_ITER=$(or $(DROUTE_END_ITER),$($(1)_DROUTE_END_ITER)) \
 	  $(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/common/run_stage.py eco_signoff $(BACKEND_ROOT)/flow/common/eco.tcl \
 	  $$($(1)_BACKEND)/eco.odb
 	$$(MAKE) --no-print-directory -f $(BACKEND_ROOT)/Makefile -C $(BACKEND_ROOT) $(1)-backend

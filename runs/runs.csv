@@ -94,3 +94,5 @@ cta_slice_signoff_8,cta_slice,sign-off,4.1,,-0.4,,2,4844.4,the commit that adds 
 cta_top_21,cta_top,global_route,-55.4,-1105.2,-7.5,932,,,49758a9,"committed floorplan, 8 threads: buffer returns in stages of at most 130 um, port buffers held through improve_placement (placement -7.6 ps against -188.5), tap-balance trials without wire estimates (149 s), tree hold repair with the nets into held cells held (2,351 buffers), slew repair with a 30% margin (544 buffers); flow's count 625 (channels and margin 172); tap spread 13.7 / 30.9 ps"
 cta_top_21,cta_top,final,-125.7,-19747.6,0.5,932,118,9580.8,the commit that adds this row,"bounded route on 12 threads, 5 passes: 25,338 ... 175 / 118 markers (38 min, 31.1 GB peak); ECO 1,367 flavour swaps (-148.0 to -125.7 ps SS), no hold swap; worst path u_slice3/ct_hungry[2] to u_broadcast3.ct_data[382]; 43 slews at SS; the flow's final timing with the SDC after the parasitics"
 cta_top_signoff_3,cta_top,sign-off,-125.7,,0.5,,118,9580.8,49758a9,"--only slack electrical clocks routing lvs ir macros on run 21, 6 cores: FAIL (routing, slack and clocks outside run 2's pending list); macros pass; setup -125.7 ps SS on 417 endpoints (station path from ct_hungry), every hold and output item met, port skew met, clock slew 83.5 ps TT at 6 pins, 43 slews SS, 118 markers, 10 shorts, 2,721 wells, IR 4.15% VDD / 3.69% VSS"
+cta_slice_backend_13,cta_slice,final,4.1,0.0,6.1,0,2,4844.4,the commit that adds this row,"run 12 built again on a new machine from commit 9dde930, 6 threads: every stage gives run 12's figures (2 markers, the net3333 short); 1 h 51 min from synthesis to picture"
+cta_slice_signoff_9,cta_slice,sign-off,4.1,,-0.4,,2,4844.4,the commit that adds this row,"whole run on run 13 (run 12 built again), 3 cores, about 20 minutes: OPEN, 24 pass, run 8's figures; open: routing (net3333 short), lvs, slack (hold -0.4 ps FF), record"

@@ -3,7 +3,7 @@
 # each step runs even when an earlier one failed, and the wall time is printed at the end
 set -u
 cd "$(dirname "$0")/.."
-threads=${SIGNOFF_THREADS:-8}
+threads=${SIGNOFF_THREADS:-12}
 mkdir -p build/signoff
 started=$SECONDS
 failed=()
@@ -29,15 +29,13 @@ signoff_level() {
   [[ $(tail -n 1 "$log") == "SIGNOFF PASS" ]]
 }
 
-# layouts: the partitions side by side, then the top on their final views
+# layouts: the partitions side by side
 step partitions make --no-print-directory -j 2 PARTITION_THREADS=$((threads / 2)) BACKEND_THREADS=$((threads / 2)) \
   partitions-backend
-step top make --no-print-directory TOP_THREADS="$threads" top
 
-# the sign-off command, partitions first since the top's check of levels reads their runs; the top's
-# source points follow its final straps
-step power-sources python3 scripts/power_sources.py build/flow/cta_top/final.odb signoff/cta_top.power.toml
-# a partition that misses on slack gets the last repairs on the run's own parasitics, and a second run
+# the sign-off command on the partitions before the top is laid out, since the top's check of levels reads
+# their runs and the top takes their final views; a partition that misses on slack gets the last repairs on
+# the run's own parasitics, and a second run
 for level in cta_slice cta_elig; do
   step "signoff-$level" signoff_level "$level"
   if grep -q "^FAIL  slack" "build/signoff/$level.log"; then
@@ -45,6 +43,14 @@ for level in cta_slice cta_elig; do
     step "signoff-$level-again" signoff_level "$level"
   fi
 done
+
+# the top on the partitions' final views. Its global route still overflows over the strips, so the
+# detailed route is bounded to five passes, as in run cta_top_21 (the run's markers then stand in the
+# sign-off's pending list)
+step top make --no-print-directory TOP_THREADS="$threads" TOP_GRT_ALLOW_OVERFLOW=1 TOP_DROUTE_END_ITER=4 top
+
+# the top's source points follow its final straps
+step power-sources python3 scripts/power_sources.py build/flow/cta_top/final.odb signoff/cta_top.power.toml
 step signoff-cta_top signoff_level cta_top
 
 # the project's own checks on the final layouts and the sign-off command's netlists and parasitics
