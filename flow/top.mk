@@ -120,7 +120,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/sum/floorplan
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log $(TOP_FLOW)/floorplan.tcl > $(TOP_BUILD)/logs/2_floorplan.out 2>&1
 
 # global placement
-TOP_GLOBAL_PLACE_INPUTS = $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/global_place.tcl
+TOP_GLOBAL_PLACE_INPUTS = $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/global_place.tcl \
+	$(TOP_FLOW)/bands.tcl
 
 $(TOP_BUILD)/sum/global_place: $(TOP_GLOBAL_PLACE_INPUTS) top-force
 	@$(call top_sum,$(TOP_GLOBAL_PLACE_INPUTS))

@@ -96,3 +96,4 @@ cta_top_21,cta_top,final,-125.7,-19747.6,0.5,932,118,9580.8,the commit that adds
 cta_top_signoff_3,cta_top,sign-off,-125.7,,0.5,,118,9580.8,49758a9,"--only slack electrical clocks routing lvs ir macros on run 21, 6 cores: FAIL (routing, slack and clocks outside run 2's pending list); macros pass; setup -125.7 ps SS on 417 endpoints (station path from ct_hungry), every hold and output item met, port skew met, clock slew 83.5 ps TT at 6 pins, 43 slews SS, 118 markers, 10 shorts, 2,721 wells, IR 4.15% VDD / 3.69% VSS"
 cta_slice_backend_13,cta_slice,final,4.1,0.0,6.1,0,2,4844.4,the commit that adds this row,"run 12 built again on a new machine from commit 9dde930, 6 threads: every stage gives run 12's figures (2 markers, the net3333 short); 1 h 51 min from synthesis to picture"
 cta_slice_signoff_9,cta_slice,sign-off,4.1,,-0.4,,2,4844.4,the commit that adds this row,"whole run on run 13 (run 12 built again), 3 cores, about 20 minutes: OPEN, 24 pass, run 8's figures; open: routing (net3333 short), lvs, slack (hold -0.4 ps FF), record"
+cta_top_22,cta_top,global_route,-75.1,-332.0,-4.4,937,,,the commit that adds this row,"each broadcast station's grant logic (86 to 90 cells) set beside its slice's station pins and held through global placement; slice run 13 routed views, cta_elig placed views, 6 threads: placement -0.7 ps, tree -33.6 ps, 12 endpoints failing at global route (run 21: 115), none a station register; worst the buffer returns into u_slice3; flow's count 569"

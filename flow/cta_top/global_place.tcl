@@ -37,8 +37,14 @@ foreach {bottom top} $gaps {
 }
 puts "global placement: [expr {[llength $gaps] / 2 - 1}] channels and the margin east of x [format %.3f $column_right] um held soft"
 
+# each broadcast station's grant logic held beside its slice while the placer works (bands.tcl)
+source $::env(TOP_FLOW)/bands.tcl
+station_bands $block
+set seeded [seed_stations $block]
+
 # global placement
 global_placement -density 0.55 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 elapsed "global placement"
+free_stations $seeded
 
 write_db $build/3_1_global_place.odb
