@@ -100,3 +100,11 @@ The vertical overflow over ``u_slice1`` (39 of 569) lies in the gcells at x 244 
 200 um, the channel under ``u_slice1`` at the east edge: ``eg1_cell_data`` wires going down to the lowest
 egress ports (52 of them between y 196 and 203.4 um on M6), east of the last M7 strap pair of the grid
 (x 245.8 to 246.4 um). Run 21's detailed route left 70 of its 118 markers at that corner.
+
+Detailed route
+--------------
+
+Five bounded passes on 9 threads (46 minutes, beside ``cta_elig``'s last passes): 25,950 / 2,095 (third
+pass) / 180 / 137 markers, against run 21's 25,338 ... 175 / 118. The ECO, the final timing with
+``cta_elig``'s routed views, the GDS and a sign-off run on this layout were not run: the run was stopped
+when the session ended, so run 21 stays the top's routed layout of record.

@@ -97,3 +97,6 @@ cta_top_signoff_3,cta_top,sign-off,-125.7,,0.5,,118,9580.8,49758a9,"--only slack
 cta_slice_backend_13,cta_slice,final,4.1,0.0,6.1,0,2,4844.4,the commit that adds this row,"run 12 built again on a new machine from commit 9dde930, 6 threads: every stage gives run 12's figures (2 markers, the net3333 short); 1 h 51 min from synthesis to picture"
 cta_slice_signoff_9,cta_slice,sign-off,4.1,,-0.4,,2,4844.4,the commit that adds this row,"whole run on run 13 (run 12 built again), 3 cores, about 20 minutes: OPEN, 24 pass, run 8's figures; open: routing (net3333 short), lvs, slack (hold -0.4 ps FF), record"
 cta_top_22,cta_top,global_route,-75.1,-332.0,-4.4,937,,,the commit that adds this row,"each broadcast station's grant logic (86 to 90 cells) set beside its slice's station pins and held through global placement; slice run 13 routed views, cta_elig placed views, 6 threads: placement -0.7 ps, tree -33.6 ps, 12 endpoints failing at global route (run 21: 115), none a station register; worst the buffer returns into u_slice3; flow's count 569"
+cta_elig_backend_16,cta_elig,final,8.9,0.0,1.4,0,6,3549.4,the commit that adds this row,"run 14 built again on a new machine from commit 9dde930, 6 threads: every stage gives run 14's figures (6 markers); detailed route 12,539 s; 3 h 58 min from synthesis to picture"
+cta_elig_signoff_4,cta_elig,sign-off,8.9,,1.4,,6,3549.4,the commit that adds this row,"whole run on run 16 (run 14 built again), 6 cores: OPEN, 24 pass, run 3's findings; open: routing, drc, lvs, record"
+cta_top_22,cta_top,route,,,,937,137,,the commit that adds this row,"bounded detailed route of run 22's global route, 9 threads, 46 min: 25,950 ... 2,095 / 180 / 137 markers (run 21: 118); the ECO, GDS and final timing on the final views were not run before the session ended"

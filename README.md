@@ -41,6 +41,15 @@ VDD and 3.69% VSS (30.6%), the macros check passing, and 20 DRC errors in the dr
 column (run 2: 53). Figures below name the commit or run that made
 them.
 
+On a new machine (commit `9dde930`) both partitions were built again from the committed files on 6 threads:
+the slice (run `cta_slice_backend_13`, 1 h 51 min) and `cta_elig` (run `cta_elig_backend_16`, 3 h 58 min,
+88% of it detailed route) gave runs 12 and 14's figures at every stage, and their sign-off runs (slice run
+9, `cta_elig` run 4) ended OPEN with the same 24 checks passing. The top's placement now sets each
+broadcast station's grant logic beside its slice's station pins (`flow/cta_top/bands.tcl`); run
+`cta_top_22` (`runs/cta_top_22.rst`) took it to global route with 12 endpoints failing at SS against run
+21's 115, none a station register (worst -75.1 ps, the buffer returns into `u_slice3`), and its bounded
+detailed route left 137 markers; its ECO, GDS and sign-off were not run, so run 21 stays the top of record.
+
 ![Routed cta_slice, run 12](doc/images/cta_slice_backend_12.png)
 
 The slice of run `cta_slice_backend_12` after its ECO (the layout of sign-off runs 7 and 8): the nine SRAMs
@@ -214,8 +223,8 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   decision, and slice 3's `count_up[71]` held at 0 needs a list of more than 127 cells where the prefetch
   window allows 21. The return FIFO's sideband bit and the write control's `late_idle` (two slices) only
   move `ct_ready` by a cycle, and no rule of the specification fixes that cycle.
-- **Not yet run.** `make signoff` end to end (its wall time is not recorded: the partitions' routes alone
-  take about five hours on this machine); a whole sign-off run on a top laid out with the committed
+- **Not yet run.** `make signoff` end to end (its wall time is not recorded; its partitions step, side by side
+  on 6 threads each, took 3 h 58 min on commit `9dde930`, bounded by `cta_elig`'s detailed route); a whole sign-off run on a top laid out with the committed
   floorplan (run 21 had a run of seven checks and one of DRC); `--record` rows for the three levels,
   which wait for clean layouts.
 - **Known weaknesses.** A 400G port whose short packets drain well below its speed still fills its port
