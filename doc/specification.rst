@@ -615,7 +615,9 @@ freedom from deadlock. ``make model`` runs them outside CI.
 The self-checking testbench drives ``cta_top`` under Verilator with models of the pipelines, the buffer
 and the egress pipelines, which reset with ``rst_n``. Every run checks per-port order, cell integrity,
 egress underrun and the credit protocols. It is written from the *Interface* chapter, independently of
-the RTL.
+the RTL. Directed steps also lower port speeds under paced packets (run ``config``) and check a broadcast
+station's rotation while a port holds a cut-through packet and a store-and-forward packet behind it (run
+``mixing``).
 
 =============  ==================================================  ===========================================
 Run            Stimulus                                            Figure and target
@@ -628,6 +630,21 @@ decisions      every directed case of the reference model          every decisio
 directed runs  collisions, limits, resets and the review cases     no check fails
                (planned)
 =============  ==================================================  ===========================================
+
+Three mutants of the sign-off draw survive the testbench and are held to be equivalent. In ``cta_elig``,
+a port's state clock gate held open (its enable stuck at 1, whether through the leave term or the reset
+term) changes no output. In a cycle in which the enable is low, every state register of the port would
+load its present value, because the busy flag equals a nonzero count or pending decision. That holds
+while a store-and-forward leave notice never finds the port's count at zero and no more than 4,096
+packets are outstanding. The first follows from the slices sending leave notices only for decided
+packets, the second from the 12-bit sequence number. ``tests/state_gate/run.sh`` proves the match of
+claim, busy flag, count and sequence number by k-induction under exactly those two rules, and shows that
+it fails without the first. The need and rate registers have a gate of their own, opened from the claim,
+and so follow. The sign-off proof leaves the partition's inputs free and does not settle. In
+``cta_slice``, a list depth flag stuck at "more than two cells" lets a read refill the second cell of a
+list that held two cells or fewer. The refilled value is used only while the list still holds two cells,
+which needs a write to the list in the reading cycle, and that write has just set the link to the cell
+that the second-cell register takes anyway. This is an argument and not a proof.
 
 The sign-off command checks each hardened partition and the top: the testbench on the RTL and on the
 synthesized and final netlists, coverage and mutants, equivalence and structure, clock-domain crossings,

@@ -218,6 +218,7 @@ module cta_tb;
     end
     check_pins();
     env.tick();
+    check_station();
     if (now > CYCLE_LIMIT) begin
       fail("watchdog: cycle limit reached");
       finish_run();
@@ -289,6 +290,76 @@ module cta_tb;
     end
     if ($isunknown(scan_out)) begin
       fail("scan_out unknown");
+    end
+  endfunction
+
+  // Broadcast station grants, seen through the ingress credits: a cell presented at edge t can be granted at t+1,
+  // and its credit comes at the edge after its grant. Each station's pointer is followed from reset. While a test
+  // holds station_rotation_slice, it has made sure that no port of that slice is hungry, and the rotation alone
+  // must then pick among the waiting heads.
+  int station_cells[PIPES][$];
+  longint station_edges[PIPES][$];
+  int station_pointer[SLICES];
+  int station_rotation_slice = -1;
+  longint station_checked;
+
+  function automatic void check_station();
+    int granted[SLICES];
+    bit waiting[SLICES][PIPES];
+    if (!rst_n) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        station_cells[pipe].delete();
+        station_edges[pipe].delete();
+      end
+      station_pointer = '{default: 0};
+      return;
+    end
+
+    // heads at the grant edge, now - 1
+    granted = '{default: -1};
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        waiting[slice][pipe] = 0;
+      end
+      if (station_cells[pipe].size() != 0 && station_edges[pipe][0] <= now - 2) begin
+        waiting[station_cells[pipe][0]][pipe] = 1;
+      end
+      if (ig_cell_credit[pipe] === 1'b1 && station_cells[pipe].size() != 0) begin
+        if (granted[station_cells[pipe][0]] >= 0) begin
+          fail($sformatf("broadcast station %0d granted two cells in one cycle", station_cells[pipe][0]));
+        end
+        granted[station_cells[pipe][0]] = pipe;
+        void'(station_cells[pipe].pop_front());
+        void'(station_edges[pipe].pop_front());
+      end
+    end
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int expected;
+      if (granted[slice] < 0) begin
+        continue;
+      end
+      expected = -1;
+      for (int step = 0; step < PIPES; step++) begin
+        if (expected < 0 && waiting[slice][(station_pointer[slice] + step) % PIPES]) begin
+          expected = (station_pointer[slice] + step) % PIPES;
+        end
+      end
+      if (slice == station_rotation_slice && expected >= 0) begin
+        station_checked++;
+        if (granted[slice] != expected) begin
+          fail($sformatf("broadcast station %0d granted pipeline %0d ahead of pipeline %0d with no port hungry", slice,
+                         granted[slice], expected));
+        end
+      end
+      station_pointer[slice] = (granted[slice] + 1) % PIPES;
+    end
+
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (ig_cell_valid[pipe] === 1'b1) begin
+        station_cells[pipe].push_back(ig_cell_sb[pipe][4:3]);
+        station_edges[pipe].push_back(now);
+      end
     end
   endfunction
 
@@ -422,6 +493,12 @@ module cta_tb;
 
   task automatic set_eg_speeds(input int slice, input int codes[8]);
     reg_write(REG_EG_SPEED + slice * 4, speed_word(codes));
+  endtask
+
+  task automatic all_eg_speeds(input int code);
+    for (int group = 0; group < 4; group++) begin
+      reg_write(REG_EG_SPEED + group * 4, {8{code[3:0]}});
+    end
   endtask
 
   task automatic all_speeds(input int code);
@@ -2032,6 +2109,37 @@ module cta_tb;
     wait_idle(8000, "configuration under traffic");
     reg_expect(REG_CT_COUNT, env.board.ct_decisions);
     reg_expect(REG_SAF_COUNT, env.board.saf_decisions);
+
+    // speeds lowered under paced packets
+    speed_drops();
+  endtask
+
+  // A cut-through packet to one local port of every slice, paced at 100G, is lowered to 25G a few cells in, at eight
+  // points of the pacing for each local port. A port granted in the first cycle of its lower speed is short of a
+  // cell, and its allowance must then start from nothing, which the egress pacing check sees in its next cells.
+  task automatic speed_drops();
+    int codes[8];
+    cta_packet packet;
+    codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+    end
+    for (int local_port = 0; local_port < 8; local_port++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        all_eg_speeds(2);
+        for (int slice = 0; slice < SLICES; slice++) begin
+          packet = env.send(slice, slice * 8 + local_port, slice, 16);
+          env.expect_decision(packet, 1, 0, 0);
+          wait_decided(packet, 50);
+          cycles(6 + 4 * pass + slice);
+          set_eg_code(slice * 8 + local_port, 0);
+        end
+        cycles(30);
+        all_eg_speeds(2);
+        wait_idle(2000, "speed lowered under a cut-through packet");
+      end
+    end
+    all_speeds(1);
   endtask
 
   // each reset alone in mid-traffic, transfers and accesses in the first cycle after each, accesses during each
@@ -2356,8 +2464,52 @@ module cta_tb;
       wait_idle(6000, "port held by the merge buffer");
     end
 
+    // rotation at a station while a port holds both kinds of packet
+    for (int local_port = 0; local_port < 8; local_port++) begin
+      held_port_rotation(8 + local_port, 8 + (local_port + 2) % 8);
+    end
+
     // slow cut-through ports beside a 400G port that drains short packets below its pacing
     pacing_step();
+  endtask
+
+  // Two cut-through streams into slice 1 pile up in the merge buffer, so neither port is hungry, and a single-cell
+  // store-and-forward packet for the first port lands behind its open packet. That packet has not started, so
+  // the station must keep to its rotation between the two pipelines.
+  task automatic held_port_rotation(input int held_port, input int other_port);
+    int codes[8];
+    cta_packet held;
+    cta_packet other;
+    cta_packet single;
+    longint checked;
+    codes = '{3, 2, 1, 1, 1, 1, 1, 1};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+    end
+    codes = '{0, 0, 0, 0, 0, 0, 0, 0};
+    set_eg_speeds(1, codes);
+    cycles(6);
+    held = env.send(0, held_port, 0, 48);
+    other = env.send(1, other_port, 1, 24);
+    env.expect_decision(held, 1, 0, 0);
+    env.expect_decision(other, 1, 0, 0);
+    wait_decided(held, 50);
+    single = env.send(2, held_port, 2, 1);
+    env.expect_reason(single, 4);
+    while (other.sent < 8) begin
+      @(negedge clk);
+    end
+    checked = station_checked;
+    station_rotation_slice = 1;
+    while (held.sent < held.length || other.sent < other.length) begin
+      @(negedge clk);
+    end
+    cycles(4);
+    station_rotation_slice = -1;
+    if (station_checked == checked) begin
+      fail($sformatf("setup: no two heads met at station 1 with port %0d held", held_port));
+    end
+    wait_idle(3000, "rotation beside a held port");
   endtask
 
   // each slice in turn: every merge buffer cell in use, the prefetch rotation, a full store-and-forward table
