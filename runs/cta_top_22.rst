@@ -104,7 +104,61 @@ egress ports (52 of them between y 196 and 203.4 um on M6), east of the last M7 
 Detailed route
 --------------
 
-Five bounded passes on 9 threads (46 minutes, beside ``cta_elig``'s last passes): 25,950 / 2,095 (third
-pass) / 180 / 137 markers, against run 21's 25,338 ... 175 / 118. The ECO, the final timing with
-``cta_elig``'s routed views, the GDS and a sign-off run on this layout were not run: the run was stopped
-when the session ended, so run 21 stays the top's routed layout of record.
+Five bounded passes on 9 threads (46 minutes, beside ``cta_elig``'s last passes, 30.5 GB at its peak):
+25,950 / 3,257 / 2,095 / 180 / 137 markers, against run 21's 25,338 ... 175 / 118.
+
+ECO, final timing and sign-off
+------------------------------
+
+The stages after the route ran on a later day with both partitions' final views (``cta_elig`` run 16,
+whose abstract gives the same top LEF as its placed one, so nothing before the ECO ran again), 4 threads,
+15 minutes. The ECO by flavour took setup at SS from -142.2 ps (TNS -15,766.9 ps) to -80.4 ps with 1,666
+swaps and none for hold::
+
+    eco: setup round 0, 1084 cells one flavour faster, setup ss -98.8 ps, hold ff -0.5 ps
+    eco: setup round 1, 576 cells one flavour faster, setup ss -80.4 ps, hold ff -0.5 ps
+    eco: 1666 swaps for setup, 0 for hold
+
+The final timing (now with a list of failing endpoints, ``6_final_MODE_CORNER_setup_endpoints.rpt``) and
+the whole sign-off run 4 (``runs/cta_top_signoff_4.txt``, 1 h 17 min on 6 cores) agree: setup -81.6 ps at
+SS on 47 endpoints (TNS -878.9 ps), hold -0.36 ps at FF on one input path. The failing endpoints fall in
+three groups:
+
+- The buffer returns into ``u_slice3``'s sideband pins (``bf_rd_sb[0]``, -81.6 ps; ``[2]``, -70.1 ps) and
+  two data bits. These pins sit in the slice's first 20 um, next to the west column, and the global router
+  sent one stage 40 um into the column on M2 to M5 and back (the guide of ``net28831`` runs at x 14 to 17
+  um from y 141 to 259 um); that stage took 153.8 ps where a straight M7 run takes about 40.
+- 22 slot clock-gate enables of the input stations, worst ``u_input3.g_slot[0].u_slot_gate.u_icg/ENA``
+  (-62.7 ps). The port ``ig3_cell_valid`` stands at the die's north-west corner (0, 355.4 um), since the
+  valid bits led the west edge's list, and its gate logic at y 250 um drives the gates of every band of
+  the column down to y 103 um: four stages of long wire after the 427 ps input budget.
+- 22 landing registers of ``u_broadcast2`` and ``u_broadcast3`` (worst ``ct_data[379]``, -36.2 ps): the
+  select tree from the grant logic at the slice's height up the column, ending on an AO21x1 with 343 ps
+  of slew into a 30.7 fF wire.
+
+=============================================  ======================  ======================
+Sign-off figure                                run 3 on run 21         run 4 on run 22
+=============================================  ======================  ======================
+setup SS, endpoints                            -125.7 ps, 417          -81.6 ps, 47
+hold FF                                        met                     -0.36 ps, 1 endpoint
+routing check markers                          118                     139 (the router's 137)
+shorts (routing) / shorted groups (LVS)        10 / 10                 36 / 5
+slews over 0.32 ns at SS                       43                      60
+clock slew at TT                               83.5 ps, 6 pins         60.7 ps, 4 pins
+port skew, clk at SS                           met                     54.6 ps against 53.3
+DRC (drawn windows)                            20 errors               20 (M6.W.3 only)
+IR drop VDD / VSS                              4.15% / 3.69%           4.15% / 3.69%
+checks passing                                 of seven run            20 of the whole run
+=============================================  ======================  ======================
+
+Of the 139 markers, 101 lie at ``u_slice1``'s east end (x 243 to 247 um, y 195 to 200 um) among its
+egress wires to the lowest ports, which cross the returns of ``u_slice2`` and ``u_slice3`` there; 19 at
+the north edge and 15 at the east edge are port wires 0.05 um from a supply strap, where the layer's
+spacing table wants 0.072 um beside a wire wider than 0.033 um (``free_tracks`` in ``pins.tcl`` kept 0.05
+um); 4 lie against the strips' west edges on M2. The project's grid model
+(``scripts/partition_ir.py``, current along each partition's pin stripes) reads 0.85% VDD and 0.94% VSS
+on this layout; the command draws each partition's current at one node tied to its stripes' middles (one
+terminal a partition in its voltage list), where its 4.15% lies.
+
+Run 22 is the top's layout of record from here on (``build/flow/cta_top`` links to it for the sign-off
+configuration).

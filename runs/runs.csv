@@ -100,3 +100,6 @@ cta_top_22,cta_top,global_route,-75.1,-332.0,-4.4,937,,,the commit that adds thi
 cta_elig_backend_16,cta_elig,final,8.9,0.0,1.4,0,6,3549.4,the commit that adds this row,"run 14 built again on a new machine from commit 9dde930, 6 threads: every stage gives run 14's figures (6 markers); detailed route 12,539 s; 3 h 58 min from synthesis to picture"
 cta_elig_signoff_4,cta_elig,sign-off,8.9,,1.4,,6,3549.4,the commit that adds this row,"whole run on run 16 (run 14 built again), 6 cores: OPEN, 24 pass, run 3's findings; open: routing, drc, lvs, record"
 cta_top_22,cta_top,route,,,,937,137,,the commit that adds this row,"bounded detailed route of run 22's global route, 9 threads, 46 min: 25,950 ... 2,095 / 180 / 137 markers (run 21: 118); the ECO, GDS and final timing on the final views were not run before the session ended"
+cta_top_22,cta_top,final,-81.6,-878.9,-0.4,937,137,9626.3,the commit that adds this row,"ECO by flavour on the final views of both partitions (1,666 swaps, -142.2 to -80.4 ps), GDS and final timing, 4 threads, 15 min; 47 endpoints failing at SS: sideband returns into u_slice3, slot clock-gate enables from ig3_cell_valid, station landing registers"
+cta_top_signoff_4,cta_top,sign-off,-81.6,,-0.4,,139,9626.3,the commit that adds this row,"whole run on run 22, 6 cores, 1 h 17 min: FAIL, 20 pass; failed routing (139 markers, 101 at u_slice1's east end), drc (M6.W.3 20; two pending rows to remove), slack, clocks (port skew 54.6 ps SS, clock slew 60.7 ps TT), record; open ir, lvs, electrical, levels, goals"
+cta_top_23,cta_top,global_route,-106.4,-405.3,3.4,965,,,the commit that adds this row,"valid and credit pins in the middle of the west edge (slot clock gates off the failing list), -critical_nets_percentage 2 (returns into u_slice3 worse, -106.4 ps; taken out again), hold margin 10 ps; not routed"

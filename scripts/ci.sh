@@ -86,6 +86,7 @@ step project-checks-fail bash tests/faults/run.sh
 step partition-ir-fails bash tests/test_partition_ir.sh
 step repair-markers bash tests/test_markers.sh
 step four-state bash scripts/four_state.sh
+step state-gate-proof bash tests/state_gate/run.sh
 step slice-netlist openroad -exit -no_init -no_splash scripts/write_netlist.tcl
 step slice-scan-shift python3 scripts/scan_shift.py cta_slice build/flow/cta_slice/global_place.v
 step slice-vt-share python3 scripts/vt_share.py build/flow/cta_slice/global_place.odb

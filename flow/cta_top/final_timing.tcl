@@ -31,3 +31,9 @@ report_summary $report $corner
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# failing endpoints, one line each
+report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -format end \
+  > $build/reports/6_final_${mode}_${corner}_setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -format end \
+  > $build/reports/6_final_${mode}_${corner}_hold_endpoints.rpt

@@ -30,25 +30,27 @@ stands. Sign-off run 8 on the same layout, with the pending list rewritten, ends
 `cta_elig` keeps the layout of run `cta_elig_backend_14` (seventeen passes, 6 router markers, an ECO by
 flavour; sign-off run 3 OPEN with 24 checks passing); the new repair stage's first round on it routed the
 whole partition and had not converged after two hours (run `cta_elig_backend_15`), so `cta_elig` keeps its
-ECO's database. The full-size top of run `cta_top_19` had its first whole sign-off run (run 2,
-`runs/cta_top_signoff_2.txt`): SIGNOFF FAIL with 19 checks passing (bench, gate-level, RTL and
-equivalence, coverage, mutants, crossings, power and the audits of the constraints among them). The top of
-the committed floorplan is now laid out to GDS (run `cta_top_21`, `runs/cta_top_21.rst`): buffer returns
-in stages of at most 130 um, an ECO by flavour on the routed database, 118 router markers against 599; a
-sign-off run of seven checks on it (run 3, `runs/cta_top_signoff_3.txt`, DRC in a run of its own) reads setup -125.7 ps at
-SS (run 2: -161.1), every hold and output item met, 43 slews (758), 10 shorted net groups (89), IR 4.15%
-VDD and 3.69% VSS (30.6%), the macros check passing, and 20 DRC errors in the drawn windows, all in the west
-column (run 2: 53). Figures below name the commit or run that made
-them.
+ECO's database. The full-size top of the committed floorplan is laid out to GDS in run `cta_top_22`
+(`runs/cta_top_22.rst`): each broadcast station's grant logic seeded beside its slice's station pins,
+buffer returns in stages of at most 130 um, five bounded passes of detailed routing (137 router markers)
+and an ECO by flavour on both partitions' final views. Its whole sign-off run (run 4,
+`runs/cta_top_signoff_4.txt`, 1 h 17 min on 6 cores) ends SIGNOFF FAIL with 20 checks passing (bench,
+gate-level, RTL and equivalence, coverage, mutants, crossings, power, macros, grid, placement and the
+audits of the constraints among them). It reads setup -81.6 ps at SS on 47 endpoints (run 3 on run
+`cta_top_21`: -125.7 ps on 417), hold -0.36 ps at FF on one input path, 139 routing markers (101 of them
+at `u_slice1`'s east end among its egress wires), 5 shorted net groups in LVS (10), 60 slews at SS (43),
+a clock slew of 60.7 ps at TT (83.5 ps) and a port skew of 54.6 ps at SS against 53.3 ps, 20 DRC errors
+in the drawn windows (one rule, in the west column), and the IR drops of 4.15% and 3.69%, which the
+command computes with each partition's current at one node (`tool:` rows; the project's grid model reads
+0.85% and 0.94%). Figures below name the commit or run that made them.
 
 On a new machine (commit `9dde930`) both partitions were built again from the committed files on 6 threads:
 the slice (run `cta_slice_backend_13`, 1 h 51 min) and `cta_elig` (run `cta_elig_backend_16`, 3 h 58 min,
 88% of it detailed route) gave runs 12 and 14's figures at every stage, and their sign-off runs (slice run
-9, `cta_elig` run 4) ended OPEN with the same 24 checks passing. The top's placement now sets each
-broadcast station's grant logic beside its slice's station pins (`flow/cta_top/bands.tcl`); run
-`cta_top_22` (`runs/cta_top_22.rst`) took it to global route with 12 endpoints failing at SS against run
-21's 115, none a station register (worst -75.1 ps, the buffer returns into `u_slice3`), and its bounded
-detailed route left 137 markers; its ECO, GDS and sign-off were not run, so run 21 stays the top of record.
+9, `cta_elig` run 4) ended OPEN with the same 24 checks passing. Run `cta_top_23` (`runs/cta_top_23.rst`)
+moved the cells' valid bits to the middle of the west edge, which took every ingress slot clock gate off
+the failing list at global route; the router's critical-net option tried with it made the sideband
+returns into `u_slice3` worse (-106.4 ps) and came out again.
 
 ![Routed cta_slice, run 12](doc/images/cta_slice_backend_12.png)
 
@@ -64,10 +66,10 @@ Drawn by `flow/common/picture.py` from its GDS.
 
 ![Assembled cta_top](doc/images/cta_top_routed.png)
 
-The assembled top (run `cta_top_21`, five passes of detailed routing, 118 markers left, fill and the ECO;
-the layout of the top's sign-off run 3): the west column with the top's own logic, the 28 um north margin,
+The assembled top (run `cta_top_22`, five passes of detailed routing, 137 markers left, fill and the ECO;
+the layout of the top's sign-off run 4): the west column with the top's own logic, the 28 um north margin,
 and the five strips flush with the east edge, north to south `u_slice0`, `u_slice1`, `u_elig`, `u_slice2`,
-`u_slice3` (slice run `cta_slice_backend_12`, `cta_elig` run `cta_elig_backend_14`), drawn from the merged
+`u_slice3` (slice run `cta_slice_backend_13`, `cta_elig` run `cta_elig_backend_16`), drawn from the merged
 GDS by `flow/cta_top/final_picture.py`.
 
 ## Targets and measured results
@@ -76,10 +78,11 @@ Bench figures are from the sign-off command's bench runs on commit `836245a` (th
 unchanged since), mutant figures from its mutants runs on `555614a` (top) and `836245a` (`cta_elig`); the
 slice's rows marked sign-off run 7 come from the layout of run `cta_slice_backend_12` (commit `24b13d2`,
 `runs/cta_slice_signoff_7.txt`; run 8 on the same layout gave the same figures), `cta_elig`'s from its sign-off run
-3 on run `cta_elig_backend_14` (`runs/cta_elig_signoff_3.txt`), and the top's from sign-off run 3 on run
-`cta_top_21` (the flow of commit `49758a9`, `runs/cta_top_signoff_3.txt`; seven checks) and flat timing on that
-layout (`runs/cta_top_21_flat.txt`), or where run 3 did not judge, from sign-off run 2 on run `cta_top_19`
-(commit `0d2419f`, `runs/cta_top_signoff_2.txt`); others from the runs named, recorded in `runs/`.
+3 on run `cta_elig_backend_14` (`runs/cta_elig_signoff_3.txt`), and the top's from the whole sign-off run 4 on run `cta_top_22` (the flow of
+commit `6e4e69c`, its last stages on `37da5b6`; `runs/cta_top_signoff_4.txt`) and flat timing on that
+layout (`runs/cta_top_22_flat.txt`); others from the runs named, recorded in `runs/`. The bench's twelve
+runs pass again with the testbench of `e014de3`.
+
 Nothing below is signed off.
 
 | Target | Limit | Measured | Run | State |
@@ -91,27 +94,27 @@ Nothing below is signed off.
 | Cut-through latency | 8 cycles | 7 (6 before the station register) | bench `latency` | met |
 | Bench runs passing | all 12 | 12, the mixing run with its new pacing step | `signoff --only bench` | met |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, slice 100% and 100%, cta_elig 99.1% and 97.7% | `signoff --only coverage` in CI (figures of `5349016`; the check passed again on `7deddd6`) | met |
-| Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 and 17 (on commit `555614a`); cta_elig 28 of 30 and 20 of 20 (on `836245a`); slice passes in its sign-off runs | `signoff --only mutants` | met |
+| Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 and 17 (sign-off run 4, as on `555614a`); slice 30 of 30 and 19 of 20 with the testbench of `e014de3` (28 and 19 before); cta_elig 28 of 30 and 20 of 20, its two survivors proved equivalent under its interface rules by `tests/state_gate/run.sh` | `signoff --only mutants`, sign-off run 4 | met |
 | Setup and hold, slice, both modes, SS, TT and FF | 0 ps | 34 of 36 items met (worst setup +4.1 ps); hold -0.4 ps at FF on one port path (`ct_data[417]`) in both modes (run 6 on run 11: +2.4 ps) | sign-off run 7 on `cta_slice_backend_12` | open |
 | Router markers and shorts, slice | 0 | 2 markers on M4, one short of `net3333` to the VDD pin at `g_merge[5]`'s west edge; the nine SRAM clock markers of run 11 gone with the keep-out two tracks above the read clock pin | `cta_slice_backend_12`, sign-off run 7 | open |
 | Electrical, slice | clean | no slew, capacitance or fanout over its limit; every input buffered (sign-off run 5 had 36 slews to 0.395 ns) | sign-off run 7 | met |
-| Global route without overflow | 0 | slice 0 (runs 8b, 9b, 11 and 12), cta_elig 0; top 932 after repair (flow's count 625, of it 172 in the channels and margin), against 1,220 (893) in run 20 and 2,186 (1,903) with the 16 um margin | `cta_slice_backend_12`, `cta_elig_backend_9a`, `cta_top_21`, `cta_top_20`, `cta_top_19` | open for the top |
+| Global route without overflow | 0 | slice 0 (runs 8b, 9b, 11 and 12), cta_elig 0; top 937 after repair (flow's count 569) in run 22, against 932 (625) in run 21 and 2,186 (1,903) with the 16 um margin | `cta_slice_backend_12`, `cta_elig_backend_9a`, `cta_top_22`, `cta_top_21`, `cta_top_19` | open for the top |
 | Detailed route, cta_elig | 0 markers | 6 after seventeen passes (12,904 after the first, 768 after the fifth); two M2 shorts among them; a repair round on their 8 nets routed the whole partition and stood at 20 or more after two hours | `cta_elig_backend_14`, its sign-off run 3, `cta_elig_backend_15` | open |
 | Detailed route, slice, committed flow | 0 markers | 15,972 after the first pass, 2 from the seventh on; 2 after the ECO's whole route from the guides (run 11: 12) | `cta_slice_backend_12` | open |
-| Detailed route, top | 0 markers | 118 after five bounded passes (25,338 after the first; run 19: 599), 70 of them over `u_slice1`'s east end among its egress wires, 20 in the north margin; the routing check counts them by rule | `cta_top_21`, sign-off run 3 | open |
+| Detailed route, top | 0 markers | 137 after five bounded passes (25,950 after the first; run 21: 118), 101 of the routing check's 139 at `u_slice1`'s east end among its egress wires, 34 port wires at the north and east edges too close to a supply strap | `cta_top_22`, sign-off run 4 | open |
 | Setup and hold, cta_elig | 0 ps | met at every corner and mode (flow's own: +8.9 ps setup SS, +1.4 ps hold FF) | sign-off run 3 of `cta_elig` | met |
 | Setup and hold, slice, flow's own figures | 0 ps | +4.1 ps setup SS and +6.1 ps hold FF (func); shift hold -7.6 ps FF in the flow's own extraction, met in the sign-off run | `cta_slice_backend_12` | met in the flow's func figures |
-| Setup and hold, top | 0 ps | setup -125.7 ps SS (417 endpoints; `u_slice3/ct_hungry[2]` through the station's selects to `u_broadcast3`), every other setup, hold and output item of both modes met; flat across the routed levels: setup -153.6 ps SS, hold -1.3 ps FF inside the slices (SRAM write data), FF setup and shift met; sign-off run 2 on run 19 read -161.1 ps SS and -3.0 ps FF | sign-off run 3 on `cta_top_21` (slack only), flat timing of `cta_top_21` | open |
-| Electrical and clocks, top | clean | 43 pins over 0.32 ns at SS (worst 0.469 ns), 8 at TT, 5 at FF (sign-off run 2: 758); clocks: the port skew met, clock slew 83.5 ps at TT against 60 ps at 6 pins of the AHB slave (run 2: 72.1 ps port skew, 130.5 ps clock slew) | sign-off run 3 on `cta_top_21` | open |
-| Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.71 um at 50%; die 248.3 x 344.0 um (85,475 um2 in sign-off run 2), 1.39:1, with a 16 um north margin; the committed floorplan's 28 um margin gives 248.3 x 356.4 um (88,491 um2), laid out in run `cta_top_21` | specification, *Floorplan*, sign-off run 2, `cta_top_21` | open |
+| Setup and hold, top | 0 ps | setup -81.6 ps SS on 47 endpoints (the sideband returns into `u_slice3`, the ingress slot clock-gate enables, station landing registers), hold -0.36 ps FF on one input path, every other item of both modes met (sign-off run 3 on run 21: -125.7 ps on 417 endpoints); flat across the routed levels: setup -95.8 ps SS (the same returns), hold -2.0 ps SS and -0.8 ps FF (a scan input and SRAM write data inside the slices), -5.7 ps in shift at SS on `bst_queued[30]`; run 21 flat: -153.6 ps | sign-off run 4 and flat timing (`runs/cta_top_22_flat.txt`) on `cta_top_22` | open |
+| Electrical and clocks, top | clean | 60 pins over 0.32 ns at SS (worst 0.686 ns), 16 at TT, 12 at FF (run 3: 43); clocks: port skew 54.6 ps at SS against 53.3 ps (14 of 8,909 port registers; TT and FF met), clock slew 60.7 ps at TT against 60 ps at 4 pins of the AHB slave (run 3: 83.5 ps) | sign-off run 4 on `cta_top_22` | open |
+| Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.71 um at 50%; die 248.3 x 356.4 um (88,491 um2), 1.44:1, with a 28 um north margin (85,475 um2 with the 16 um margin of run 19) | specification, *Floorplan*, sign-off runs 2 and 4 | open |
 | Channels between partitions | 10 um | 8 um, strips flush with the east edge | `cta_top_10` | met on the floorplan |
-| SLVT share | 32% of cells | slice 17.4%; top's own cells 13.9% after its ECO | `scripts/vt_share.py` on run 8 and on `cta_top_21` | met in the slice and the top |
-| Hold buffers | 10% of cell area | slice 6.03%; top 3.13% (2,956 buffers) | `scripts/hold_buffer_share.py` on run 8 and on `cta_top_21` | met in the slice and the top |
-| Tap arrival spread | 20 ps | 31.7 ps SS, 46.9 ps FF across the routed levels (`u_elig`'s tap and the top's own root 20 to 30 ps before the slices'), 13.7 and 30.9 ps at the tree step on estimated wires | flat timing of `cta_top_21` | open |
-| Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 636.2 ps and 100.1 ps at SS (run 19: 667.2 and 145.7); every tree below its tap 304 to 393 ps against the window of 270 to 350 | flat timing of `cta_top_21` | open |
+| SLVT share | 32% of cells | slice 17.4%; top's own cells 13.6% after its ECO | `scripts/vt_share.py` on run 8 and on `cta_top_22` | met in the slice and the top |
+| Hold buffers | 10% of cell area | slice 6.03%; top 2.91% (2,754 buffers) | `scripts/hold_buffer_share.py` on run 8 and on `cta_top_22` | met in the slice and the top |
+| Tap arrival spread | 20 ps | 46.9 ps SS, 45.1 ps FF across the routed levels (`u_elig`'s tap and the top's own root 26 to 47 ps before the slices'; run 21: 31.7 and 46.9 ps) | flat timing of `cta_top_22` | open |
+| Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 677.5 ps and 166.6 ps at SS (run 21: 636.2 and 100.1); every tree below its tap 293 to 441 ps against the window of 270 to 350 | flat timing of `cta_top_22` | open |
 | Scan shift, routed netlists | every chain | 25 of 25 chains of the assembled top (38,967 flops), each partition's 4 chains alone too | `scripts/scan_shift.py` on `cta_top_19`, slice 11, cta_elig 14 | met |
-| Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 4.15% VDD at `u_slice0` and 3.69% VSS at `u_slice1` with straps at 5.4 um (sign-off run 2: 30.6% VSS on one row that the PDN halo had cut off; 0.85% and 0.94% in the project's stand-in model) | sign-off run 7 of the slice, run 1 of `cta_elig`, sign-off run 3 of the top | open for the top |
-| DRC, LVS | clean | slice: DRC clean, one shorted net (`net3333` to VDD, sign-off run 7); cta_elig: one V4 spacing error beside its markers, two shorted net pairs (sign-off run 3); top: 10 shorted net groups among `u_slice1`'s egress wires at the east edge and the same 2,721 n-wells without a tap inside `u_slice1`'s outline (cause not found) in sign-off run 3 on `cta_top_21`; its DRC, in a run of its own on the 180 of the die's 900 windows that the command draws, 20 errors, all in the west column by the H-tree's centre buffers (M6 widths 14, M7 widths 4, bent M6 2), and none of run 2's 41 at `u_slice0`'s north edge (run 2 on `cta_top_19`: 53 errors) | `runs/cta_slice_signoff_7.txt`, `runs/cta_elig_signoff_3.txt`, `runs/cta_top_signoff_3.txt`, `runs/cta_top_signoff_2.txt` | open |
+| Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 0.85% VDD and 0.94% VSS in `scripts/partition_ir.py`, which stands in because the sign-off command draws each partition's whole current at one node (4.15% and 3.69% there, `tool:` rows) | sign-off run 7 of the slice, run 1 of `cta_elig`, `partition_ir.py` and sign-off run 4 on `cta_top_22` | open (tool) for the top |
+| DRC, LVS | clean | slice: DRC clean, one shorted net (`net3333` to VDD, sign-off run 7); cta_elig: one V4 spacing error beside its markers, two shorted net pairs (sign-off run 3); top: 5 shorted net groups among `u_slice1`'s egress wires at its east end and the same 2,721 n-wells without a tap inside `u_slice1`'s outline (cause not found); DRC on the 180 of the die's 900 windows that the command draws, 20 M6 width errors in the west column by the H-tree's centre buffers, and none of run 3's M7 width and bent M6 errors | `runs/cta_slice_signoff_7.txt`, `runs/cta_elig_signoff_3.txt`, `runs/cta_top_signoff_4.txt` | open |
 
 ## Using the repository
 
@@ -135,7 +138,7 @@ Other targets:
 
 Tools needed, all installed on the project's machines: the sign-off command `signoff`, Verilator, Yosys with
 `read_slang`, Icarus Verilog, OpenROAD with OpenROAD-flow-scripts (ASAP7 platform), KLayout, Python 3 with pytest,
-and Rumur for `make model`. Only `signoff run` giving SIGNOFF PASS counts as sign-off.
+SymbiYosys with Yices (the state-gate proof), and Rumur for `make model`. Only `signoff run` giving SIGNOFF PASS counts as sign-off.
 
 ## Layout of the repository
 
@@ -191,42 +194,51 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   electrical, gate-level, mutants among them) and fails on the 6 router markers (two M2 shorts, also in
   LVS; three M3 spacings to VSS and one V4 cut spacing at x 38 to 45 um), one V4 DRC spacing error beside
   them, and the missing record row. Its tree reaches 367.1 ps at SS (run 12), above the plan's window.
-- **Top.** The build's top is run `cta_top_21` (`runs/cta_top_21.rst`), the committed floorplan (28 um
-  north margin, PDN halo 0.3 um) laid out to GDS with slice run 12 and `cta_elig` run 14. The buffer
-  returns and requests of `u_slice1` to `u_slice3` now run in stages of at most 130 um (an input's port
-  buffer under its port at the top of the north margin, BUFx12f repeaters in the channels that the wire
-  crosses; in run 20 the port itself drove 293 um of wire), every port buffer stays where legalisation put
-  it (`improve_placement` had moved 193 of `u_slice0`'s into far channels), and the nets into held cells
-  are held while the repairs run, without which the tree step's hold repair had stopped at its first buffer.
-  Global route: overflow 625 in the flow's count (run 20: 893), setup -55.4 ps at SS. Five bounded passes
-  of detailed routing leave 118 markers (run 19: 599; 70 of them over `u_slice1`'s east end, among its
-  egress wires), and an ECO by threshold flavour on the extracted parasitics (1,367 swaps, setup -148.0 to
-  -125.7 ps at SS) precedes the final database. A sign-off run of some checks (slack, electrical, clocks,
-  routing, LVS, IR and macros; `runs/cta_top_signoff_3.txt`) on that layout reads setup -125.7 ps at SS on
-  417 endpoints, the worst from `u_slice3`'s `ct_hungry[2]` through the station's select logic in the west
-  column to `u_broadcast3` (three wires of 120 to 150 ps that no swap shortens), every hold and output
-  item met, the port skew met, clock slew 83.5 ps at TT at six pins of the AHB slave (60 ps allowed), 43 slews at SS (758 in run 2), 10 shorted net groups among `u_slice1`'s egress wires at the
-  east edge, the same 2,721 n-wells without a tap inside `u_slice1`'s outline, and IR drops of 4.15% (VDD)
-  and 3.69% (VSS, 30.6% in run 2: the halo fix). The macros check passes. DRC, in a run of its own,
-  finds 20 errors in the windows it draws, all in the west column by the H-tree's centre buffers; the
-  other checks and the whole run were not run on this layout. Flat timing across the routed levels (`runs/cta_top_21_flat.txt`):
-  setup -153.6 ps at SS, hold -1.3 ps at FF inside the slices' SRAM write data, a tap spread of 31.7 ps at
-  SS and 46.9 ps at FF (`u_elig`'s tap and the top's own root are 20 to 30 ps early after routing, against
-  13.7 ps at the tree step), 636.2 ps of insertion and 100.1 ps of skew. The flow's own final timing now
-  reads the parasitics back from its SPEF and its constraints after them, as the sign-off's timing does; it
-  had read setup 300 ps too good on run 19 and, on run 21, a hold miss at FF that the command does not find.
-  Next: the station path from `ct_hungry` (placement of its select logic), the egress wires at `u_slice1`'s
-  east end, the tap balance on routed wires, and a whole sign-off run.
-- **Mutants.** At the top 27 of 30 and 17 of 20. Three survivors cannot change a pin, by argument and not by
-  proof: a queue SRAM's read enable held on only adds reads whose data is never sampled, `count_many` held
-  on needs a store-and-forward leave on a port whose count is zero one cycle after its only pending
-  decision, and slice 3's `count_up[71]` held at 0 needs a list of more than 127 cells where the prefetch
-  window allows 21. The return FIFO's sideband bit and the write control's `late_idle` (two slices) only
-  move `ct_ready` by a cycle, and no rule of the specification fixes that cycle.
+- **Top.** The build's top is run `cta_top_22` (`runs/cta_top_22.rst`), the committed floorplan (28 um
+  north margin, PDN halo 0.3 um) laid out to GDS with slice run 13 and `cta_elig` run 16. Each broadcast
+  station's grant logic (about 90 cells feeding nearly all of its registers) is set beside its slice's
+  `ct_hungry` and `ct_ready` pins and held through global placement (`flow/cta_top/bands.tcl`); the
+  buffer returns and requests of `u_slice1` to `u_slice3` run in stages of at most 130 um; every port
+  buffer stays where legalisation put it, and the nets into held cells are held while the repairs run.
+  Global route: overflow 569 in the flow's count (937 in the layer table), so the detailed route is
+  bounded at five passes (137 markers). The ECO by threshold flavour on the final views took setup at SS
+  from -142.2 to -80.4 ps with 1,666 swaps. The whole sign-off run 4 (`runs/cta_top_signoff_4.txt`) passes
+  20 checks and fails on: setup -81.6 ps at SS on 47 endpoints (the returns into `u_slice3`'s sideband
+  pins, which the global router sent 40 um into the west column; the ingress slot clock-gate enables from
+  `ig3_cell_valid` at the die's north-west corner; 22 station landing registers), hold -0.36 ps at FF on
+  the input `bf_state[30]`, 139 routing markers (101 at `u_slice1`'s east end, where its egress wires to
+  the lowest ports cross the returns of the two slices below, 36 shorts among them and 5 shorted groups in
+  LVS; 34 port wires at the north and east edges 0.05 um from a strap, where 0.072 um is needed), 60
+  slews over 0.32 ns at SS, a port skew of 54.6 ps against 53.3 ps at SS and a clock slew of 60.7 ps at
+  TT at four AHB slave registers, 20 M6 width errors by the H-tree's centre buffers, the same 2,721
+  n-wells without a tap inside `u_slice1`'s outline, and two pending rows whose findings are gone
+  (removed since). Its IR drop, 4.15% VDD and 3.69% VSS, stands as a `tool:` row: the command draws
+  each partition's whole current (75.68 mW a slice) at one node tied to the middles of its M5 pin
+  stripes, and the worst drop is at that node. The project's `scripts/partition_ir.py`, with the current
+  along the stripes of the same grid, stands in and reads 0.85% and 0.94% (limit 1%). Flat timing across
+  the routed levels (`runs/cta_top_22_flat.txt`): setup -95.8 ps at SS on the same returns, hold -2.0 ps
+  at SS and -0.8 ps at FF, a tap spread of 46.9 ps (`u_elig`'s tap and the top's own root early), 677.5
+  ps of insertion and 166.6 ps of skew. Run `cta_top_23` (`runs/cta_top_23.rst`) put the cells' valid and
+  credit pins in the middle of the west edge, which cleared the slot clock gates at global route; the
+  global router's critical-net option made the returns worse and was taken out. Run `cta_top_24`, the
+  valid pins in the middle, 0.08 um between port wires and straps and a hold margin of 10 ps at global
+  route, was under way when these figures were written. Next: the sideband returns next to the column,
+  the egress wires at `u_slice1`'s east end, the tap balance on routed wires, slews after routing, and
+  a global route without overflow so that the detailed route can run to the end.
+- **Mutants.** At the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
+  argument and not by proof: a queue SRAM's read enable held on only adds reads whose data is never sampled,
+  slice 3's `count_up[71]` held at 0 needs a list of more than 127 cells where the prefetch window allows
+  21, and the return FIFO's sideband bit and the write control's `late_idle` (two slices) only move
+  `ct_ready` by a cycle, which no rule of the specification fixes. The port state gate's enable of
+  `cta_elig` held on (`elig_port.sv`, survivors at the top and twice at `cta_elig`) is proved equivalent by
+  k-induction under the partition's interface rules (`tests/state_gate/run.sh`, in CI); the sign-off check
+  leaves the partition's inputs free, so it does not settle it. At the slice, two new testbench steps catch
+  both survivors of the full draw (30 of 30); the control draw's `deep[9]` held at 1 (19 of 20) is argued
+  equivalent, not proved.
 - **Not yet run.** `make signoff` end to end (its wall time is not recorded; its partitions step, side by side
-  on 6 threads each, took 3 h 58 min on commit `9dde930`, bounded by `cta_elig`'s detailed route); a whole sign-off run on a top laid out with the committed
-  floorplan (run 21 had a run of seven checks and one of DRC); `--record` rows for the three levels,
-  which wait for clean layouts.
+  on 6 threads each, took 3 h 58 min on commit `9dde930`, bounded by `cta_elig`'s detailed route, and the
+  top's whole sign-off run takes 1 h 17 min on 6 cores); `--record` rows for the three levels, which wait
+  for clean layouts.
 - **Known weaknesses.** A 400G port whose short packets drain well below its speed still fills its port
   buffer and delays the cells behind it, since the egress returns credits for all ports in arrival order;
   only an allowance that follows the drain rate or per-port credits would remove that. The random stress of
