@@ -53,7 +53,9 @@ if {$::env(TOP_GRT_REPAIR)} {
   repair_design -slew_margin 30 -cap_margin 20
   repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 20
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  # 10 ps, as at the tree step: the extracted route read the input path bf_state[30] 5.4 ps worse than
+  # this estimate, and it missed hold by 0.4 ps at FF with a margin of 5 (run cta_top_22)
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
   release_nets $held_nets
   align_slice_returns [ord::get_db_block]
   detailed_placement

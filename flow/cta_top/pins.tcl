@@ -36,7 +36,9 @@ proc free_tracks {layer_name lo hi step} {
     if {$count % $step == 0} {
       set clear 1
       foreach strap $straps {
-        if {$centre + $half_width + 0.05 > [lindex $strap 0] && $centre - $half_width - 0.05 < [lindex $strap 1]} {
+        # a strap is wider than 0.033 um, so a wire beside it keeps 0.072 um (the layer's spacing table);
+        # at 0.05 um, 34 port wires at the north and east edges broke it (sign-off run 4)
+        if {$centre + $half_width + 0.08 > [lindex $strap 0] && $centre - $half_width - 0.08 < [lindex $strap 1]} {
           set clear 0
           break
         }
@@ -125,17 +127,22 @@ proc instance_box {name} {
 # west edge: ingress
 # Bit b of the four pipelines' cells stand side by side, so each bit's FIFO slots, head multiplexers and
 # the four stations' selects for it are placed together, and only each slice's selected 545 bits run
-# along the column. The descriptor and decision pins sit in the middle, at u_elig's height.
-set descriptor_pins {}
+# along the column. The descriptor and decision pins sit in the middle, at u_elig's height, and so do the
+# cells' valid and credit: a valid enables the slot gates of every band of the column, and from the top
+# corner it missed setup by 62.7 ps at the bottom band's gate (run cta_top_22).
+set middle_pins {}
 for {set n 0} {$n < 4} {incr n} {
-  lappend descriptor_pins ig${n}_desc_valid {*}[bus ig${n}_desc 64] ig${n}_dec_valid {*}[bus ig${n}_dec 16]
+  lappend middle_pins ig${n}_cell_valid ig${n}_cell_credit
 }
-set cell_bits [list cell_valid cell_credit {*}[bus cell_sb 32] {*}[bus cell_data 512]]
+for {set n 0} {$n < 4} {incr n} {
+  lappend middle_pins ig${n}_desc_valid {*}[bus ig${n}_desc 64] ig${n}_dec_valid {*}[bus ig${n}_dec 16]
+}
+set cell_bits [list {*}[bus cell_sb 32] {*}[bus cell_data 512]]
 set west_pins {}
 set middle [expr {[llength $cell_bits] / 2}]
 for {set bit 0} {$bit < [llength $cell_bits]} {incr bit} {
   if {$bit == $middle} {
-    lappend west_pins {*}$descriptor_pins
+    lappend west_pins {*}$middle_pins
   }
   for {set n 0} {$n < 4} {incr n} {
     lappend west_pins ig${n}_[lindex $cell_bits $bit]

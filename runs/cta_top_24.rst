@@ -1,0 +1,37 @@
+Top level: valid pins in the middle, port wires clear of the straps, hold margin at global route
+================================================================================================
+
+Run 24 is run 22's flow with three changes, both partitions' final views, 6 threads to global route
+(``build/flow/cta_top_24``):
+
+- ``pins.tcl``: the four pipelines' ``ig_cell_valid`` and ``ig_cell_credit`` stand in the middle of the
+  west edge with the descriptor and decision pins (as in run 23). From the die's north-west corner,
+  ``ig3_cell_valid`` had missed setup at its slot clock gates by up to 62.7 ps after routing.
+- ``pins.tcl``: a port's track keeps 0.08 um from a supply strap instead of 0.05 um. The straps are
+  0.288 um wide, and the spacing table of M6 and M7 wants 0.072 um beside a wire wider than 0.033 um;
+  sign-off run 4 found 34 port wires at the north and east edges that broke it.
+- ``global_route.tcl``: the hold repair's margin from 5 to 10 ps, as at the tree step, since the
+  extracted route read the input ``bf_state[30]`` 5.4 ps worse than the estimate (-0.36 ps at FF in
+  sign-off run 4).
+
+Global route
+------------
+
+=============================================  ======================  ======================
+Figure (flow's own, SS setup, FF hold)         Run 22                  Run 24
+=============================================  ======================  ======================
+placement, setup SS                            -0.7 ps                 -3.3 ps
+tree: setup SS after repair                    -33.6 ps                -41.9 ps
+global route before repair, setup SS / TNS     -157.1 / -5,713.7 ps    -146.0 / -2,977.8 ps
+global route after repair, setup SS            -75.1 ps                -72.0 ps
+  endpoints failing, TNS                       12, -332.0 ps           14, -251.2 ps
+  slot clock-gate enables among them           6 (-22.7 ps)            none
+hold FF                                        -4.4 ps                 +6.1 ps
+overflow, flow's count / layer table           569 / 937               591 / 830
+global route, first and after repair           616 s, 580 s            821 s, 734 s
+=============================================  ======================  ======================
+
+The slot clock gates are off the list, hold has margin and the layer table's overflow fell by 107. The
+worst endpoints are still returns into ``u_slice3``'s sideband pins (``bf_rd_sb[1]``, -72.0 ps) and,
+new, ``u_slice1/bf_rd_valid`` (-36.3 ps) and the egress output ``eg2_cell_sb[15]`` (-28.5 ps), then
+landing registers of ``u_broadcast0`` and ``u_broadcast3`` (-14.1 ps and less).
