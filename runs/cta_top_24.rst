@@ -35,3 +35,32 @@ The slot clock gates are off the list, hold has margin and the layer table's ove
 worst endpoints are still returns into ``u_slice3``'s sideband pins (``bf_rd_sb[1]``, -72.0 ps) and,
 new, ``u_slice1/bf_rd_valid`` (-36.3 ps) and the egress output ``eg2_cell_sb[15]`` (-28.5 ps), then
 landing registers of ``u_broadcast0`` and ``u_broadcast3`` (-14.1 ps and less).
+
+Detailed route, ECO and final timing
+------------------------------------
+
+Five bounded passes on 9 threads (about 58 minutes, 28 GB): 27,725 / 4,143 / 2,451 / 202 / 94 markers,
+against run 22's 25,950 ... 180 / 137. None is left at the north and east edges beside the straps (34 in
+sign-off run 4); 85 of the 94 lie at ``u_slice1``'s east end, as before, 3 on M3 and 3 on M6 in the west
+column, 2 at the strips' west edges and 1 on M5 over ``u_slice2``.
+
+The ECO by flavour took setup at SS from -135.0 ps (TNS -21,814.6 ps) to -87.1 ps with 2,283 swaps::
+
+    eco: setup round 0, 1209 cells one flavour faster, setup ss -91.9 ps, hold ff -2.7 ps
+    eco: setup round 1, 1074 cells one flavour faster, setup ss -87.1 ps, hold ff -2.7 ps
+
+=============================================  ======================  ======================
+Final figure (flow's own extraction)           Run 22                  Run 24
+=============================================  ======================  ======================
+router markers                                 137                     94
+setup SS, endpoints, TNS                       -81.6 ps, 47, -878.9    -87.1 ps, 116, -2,898.0
+hold FF, endpoints                             -0.4 ps, 1              -2.9 ps, 8
+shift hold FF                                  met                     +8.9 ps
+=============================================  ======================  ======================
+
+The route is cleaner, but timing after it is worse than global route predicted. The worst setup
+endpoints are now landing registers of ``u_broadcast3`` (``ct_data[302]``, -87.1 ps, and most of the
+116), then the sideband return ``u_slice3/bf_rd_sb[1]`` (-73.5 ps). The hold misses are eight data
+inputs of ``u_input0``'s slot 3 (``data[134]``, -2.9 ps), whose ports moved when the valid and credit
+pins joined the middle of the edge. These paths were not read further, and no sign-off run was made on
+this layout, so run 22 stays the top's layout of record.

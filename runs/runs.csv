@@ -103,3 +103,5 @@ cta_top_22,cta_top,route,,,,937,137,,the commit that adds this row,"bounded deta
 cta_top_22,cta_top,final,-81.6,-878.9,-0.4,937,137,9626.3,the commit that adds this row,"ECO by flavour on the final views of both partitions (1,666 swaps, -142.2 to -80.4 ps), GDS and final timing, 4 threads, 15 min; 47 endpoints failing at SS: sideband returns into u_slice3, slot clock-gate enables from ig3_cell_valid, station landing registers"
 cta_top_signoff_4,cta_top,sign-off,-81.6,,-0.4,,139,9626.3,the commit that adds this row,"whole run on run 22, 6 cores, 1 h 17 min: FAIL, 20 pass; failed routing (139 markers, 101 at u_slice1's east end), drc (M6.W.3 20; two pending rows to remove), slack, clocks (port skew 54.6 ps SS, clock slew 60.7 ps TT), record; open ir, lvs, electrical, levels, goals"
 cta_top_23,cta_top,global_route,-106.4,-405.3,3.4,965,,,the commit that adds this row,"valid and credit pins in the middle of the west edge (slot clock gates off the failing list), -critical_nets_percentage 2 (returns into u_slice3 worse, -106.4 ps; taken out again), hold margin 10 ps; not routed"
+cta_top_24,cta_top,global_route,-72.0,-251.2,6.1,830,,,41284ce,"valid and credit pins in the middle of the west edge, port tracks 0.08 um from the straps, hold margin 10 ps; 14 endpoints failing at SS, no slot clock gate; flow's count 591"
+cta_top_24,cta_top,final,-87.1,-2898.0,-2.9,830,94,,the commit that adds this row,"bounded detailed route (94 markers against 137, none beside the straps), ECO by flavour (2,283 swaps, -135.0 to -87.1 ps); 116 endpoints at SS, worst u_broadcast3's landing registers; hold -2.9 ps FF at u_input0 slot 3 data inputs; no sign-off run, run 22 stays the record"

@@ -50,7 +50,9 @@ the slice (run `cta_slice_backend_13`, 1 h 51 min) and `cta_elig` (run `cta_elig
 9, `cta_elig` run 4) ended OPEN with the same 24 checks passing. Run `cta_top_23` (`runs/cta_top_23.rst`)
 moved the cells' valid bits to the middle of the west edge, which took every ingress slot clock gate off
 the failing list at global route; the router's critical-net option tried with it made the sideband
-returns into `u_slice3` worse (-106.4 ps) and came out again.
+returns into `u_slice3` worse (-106.4 ps) and came out again. Run `cta_top_24` (`runs/cta_top_24.rst`) kept the
+valid pins in the middle and gave the port wires room beside the straps: 94 router markers against 137, but
+-87.1 ps of setup on 116 endpoints after its ECO, so run 22 stays the top of record.
 
 ![Routed cta_slice, run 12](doc/images/cta_slice_backend_12.png)
 
@@ -220,9 +222,11 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   at SS and -0.8 ps at FF, a tap spread of 46.9 ps (`u_elig`'s tap and the top's own root early), 677.5
   ps of insertion and 166.6 ps of skew. Run `cta_top_23` (`runs/cta_top_23.rst`) put the cells' valid and
   credit pins in the middle of the west edge, which cleared the slot clock gates at global route; the
-  global router's critical-net option made the returns worse and was taken out. Run `cta_top_24`, the
-  valid pins in the middle, 0.08 um between port wires and straps and a hold margin of 10 ps at global
-  route, was under way when these figures were written. Next: the sideband returns next to the column,
+  global router's critical-net option made the returns worse and was taken out. Run `cta_top_24`
+  (`runs/cta_top_24.rst`), the valid pins in the middle, 0.08 um between port wires and straps and a hold
+  margin of 10 ps at global route, routed to 94 markers (137) with none left beside the straps, but its
+  final timing reads -87.1 ps at SS on 116 endpoints (`u_broadcast3`'s landing registers) and -2.9 ps of
+  hold at FF on `u_input0`'s slot 3 data inputs; it had no sign-off run, and run 22 stays the record. Next: the sideband returns next to the column,
   the egress wires at `u_slice1`'s east end, the tap balance on routed wires, slews after routing, and
   a global route without overflow so that the detailed route can run to the end.
 - **Mutants.** At the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
