@@ -226,7 +226,8 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   (`runs/cta_top_24.rst`), the valid pins in the middle, 0.08 um between port wires and straps and a hold
   margin of 10 ps at global route, routed to 94 markers (137) with none left beside the straps, but its
   final timing reads -87.1 ps at SS on 116 endpoints (`u_broadcast3`'s landing registers) and -2.9 ps of
-  hold at FF on `u_input0`'s slot 3 data inputs; it had no sign-off run, and run 22 stays the record. Next: the sideband returns next to the column,
+  hold at FF on `u_input0`'s slot 3 data inputs; it had no sign-off run, and run 22 stays the record. The committed flow builds run 24's layout; run 22's
+  comes from the flow of commit `6e4e69c`. Next: the sideband returns next to the column,
   the egress wires at `u_slice1`'s east end, the tap balance on routed wires, slews after routing, and
   a global route without overflow so that the detailed route can run to the end.
 - **Mutants.** At the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
