@@ -346,7 +346,9 @@ proc stronger_master {name} {
   return ""
 }
 
-set hold_margin 6.0
+# The margin to which the new cells mend hold, a level's own: the slice's flow extraction read the port
+# path ct_data[417] at +6.1 ps at FF, over the 6 ps margin, where its sign-off runs 7 and 9 read -0.4 ps
+set hold_margin [dict get {cta_slice 10.0 cta_elig 6.0} $level]
 # HB1xp67 into one register: 12 to 16 ps at FF, counted low for hold, and 26 to 34 ps at SS, counted high
 # against setup
 set delay_step 10.0
