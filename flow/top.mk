@@ -209,8 +209,29 @@ TOP_ECO_INPUTS = $(TOP_BUILD)/5_3_fill.odb $(TOP_SDC) $(TOP_FLOW)/load.tcl $(TOP
 $(TOP_BUILD)/sum/eco: $(TOP_ECO_INPUTS) top-force
 	@$(call top_sum,$(TOP_ECO_INPUTS))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/sum/eco | $(TOP_PARTITION_TIMING)
+$(TOP_BUILD)/5_4_swapped.odb: $(TOP_BUILD)/sum/eco | $(TOP_PARTITION_TIMING)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/5_3_eco.out 2>&1
+
+# larger and new cells on the swapped database, their nets routed again (eco_size.tcl), with TOP_ECO_SIZE =
+# 1; TOP_ECO_END_ITER bounds the router's passes. Off by default: in run cta_top_25 its detailed route of
+# the changed nets stood at 7,605 markers half way through its first pass, and the swapped database was
+# handed on as the final one
+TOP_ECO_SIZE ?= 0
+TOP_ECO_END_ITER ?= 3
+TOP_SIZE_INPUTS = $(TOP_BUILD)/5_4_swapped.odb $(TOP_SDC) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/eco_size.tcl \
+	$(TOP_FLOW)/extract.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_attempts.tcl
+
+$(TOP_BUILD)/sum/eco_size: $(TOP_SIZE_INPUTS) top-force
+	@$(call top_sum,$(TOP_SIZE_INPUTS),size $(TOP_ECO_SIZE) end_iter=$(TOP_ECO_END_ITER))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/sum/eco_size | $(TOP_PARTITION_TIMING)
+	rm -f $(TOP_BUILD)/5_4_placed.odb
+	TOP_ECO_SIZE=$(TOP_ECO_SIZE) TOP_ECO_END_ITER=$(TOP_ECO_END_ITER) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_4_size.log \
+		$(TOP_FLOW)/eco_size.tcl > $(TOP_BUILD)/logs/5_4_size.out 2>&1
+	if [ -f $(TOP_BUILD)/5_4_placed.odb ]; then \
+		env TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) TOP_PARTITION_LEFS="$(TOP_PARTITION_LEFS)" \
+		TOP_PARTITION_LIBS="$(TOP_PARTITION_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_THREADS=$(TOP_THREADS) \
+		TOP_ECO_END_ITER=$(TOP_ECO_END_ITER) tclsh $(TOP_FLOW)/eco_attempts.tcl; fi
 
 # extracted timing, one session for each mode and corner
 $(TOP_BUILD)/reports/6_final_%.rpt: $(TOP_BUILD)/final.odb $(TOP_FLOW)/final_timing.tcl $(TOP_FLOW)/load.tcl \

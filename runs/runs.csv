@@ -105,3 +105,7 @@ cta_top_signoff_4,cta_top,sign-off,-81.6,,-0.4,,139,9626.3,the commit that adds 
 cta_top_23,cta_top,global_route,-106.4,-405.3,3.4,965,,,the commit that adds this row,"valid and credit pins in the middle of the west edge (slot clock gates off the failing list), -critical_nets_percentage 2 (returns into u_slice3 worse, -106.4 ps; taken out again), hold margin 10 ps; not routed"
 cta_top_24,cta_top,global_route,-72.0,-251.2,6.1,830,,,41284ce,"valid and credit pins in the middle of the west edge, port tracks 0.08 um from the straps, hold margin 10 ps; 14 endpoints failing at SS, no slot clock gate; flow's count 591"
 cta_top_24,cta_top,final,-87.1,-2898.0,-2.9,830,94,,the commit that adds this row,"bounded detailed route (94 markers against 137, none beside the straps), ECO by flavour (2,283 swaps, -135.0 to -87.1 ps); 116 endpoints at SS, worst u_broadcast3's landing registers; hold -2.9 ps FF at u_input0 slot 3 data inputs; no sign-off run, run 22 stays the record"
+cta_slice_backend_14,cta_slice,final,0.8,0.0,4.7,0,2,,the commit that adds this row,"the ECO mends hold to 10 ps (102 delay cells, 32 in run 13); 6 threads on a new machine: route passes 12,327 ... 2 (run 13: 15,972 ... 2), net3333's short again; shift hold -15.6 ps FF in the flow's own figures"
+cta_slice_signoff_10,cta_slice,sign-off,4.0,,-5.5,,2,4848.5,the commit that adds this row,"whole run on run 14, 3 cores, 23 min: OPEN, 24 pass; ct_data[417] met, scan_in[0] to speed[3]/SI -5.5 ps FF (left by the ECO: two delay cells did not fit 74.9 ps of setup); open: routing, lvs (net3333), slack, record"
+cta_top_25,cta_top,global_route,-45.3,-279.6,3.5,964,,,the commit that adds this row,"committed flow on the partitions' placed views, 4 threads: 21 endpoints failing at SS, all station landing registers; flow's count 611"
+cta_top_25,cta_top,final,-72.7,-538.2,0.7,964,104,,the commit that adds this row,"bounded route, 9 threads, 1 h 0 min (25,830 ... 156 / 104 markers, 82 at u_slice1's east end); ECO by flavour on slice run 14's final and cta_elig's placed views (1,895 swaps, -162.6 to -73.0 ps); 29 endpoints (24 landing registers, 5 returns); sizing stage tried and stopped (DRT-1231, then 7,605 markers half way through its first pass); no GDS or sign-off"

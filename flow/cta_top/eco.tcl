@@ -176,7 +176,5 @@ puts "eco: $swapped_setup swaps for setup, $swapped_hold for hold"
 elapsed "swaps"
 
 report_summary $build/reports/5_3_eco_after.rpt
-write_db $build/final.odb
-write_def $build/final.def
-# the fillers stay in the netlist, as in the partitions: they have no Liberty view to remove them by
-write_verilog $build/final.v
+# the sizing stage (eco_size.tcl) writes the final database, DEF and netlist from this one
+write_db $build/5_4_swapped.odb

@@ -54,6 +54,20 @@ returns into `u_slice3` worse (-106.4 ps) and came out again. Run `cta_top_24` (
 valid pins in the middle and gave the port wires room beside the straps: 94 router markers against 137, but
 -87.1 ps of setup on 116 endpoints after its ECO, so run 22 stays the top of record.
 
+On another new machine every level was built again from the committed files. The slice's run
+`cta_slice_backend_14` (`runs/cta_slice_backend_14.rst`) mends hold in its ECO to a margin of 10 ps instead of 6
+ps: its sign-off run 10 (`runs/cta_slice_signoff_10.txt`) meets `ct_data[417]` but finds the scan input of
+`speed[3]` at -5.5 ps at FF, which the ECO had left because two delay cells did not fit its setup, and the
+same `net3333` short; it ends OPEN with the same 24 checks passing. `cta_elig`'s rebuild (run 14's flow,
+6 threads) was still in its detailed route when the session ended, so it has no final layout, views or
+sign-off run on this machine. The top's run `cta_top_25` (`runs/cta_top_25.rst`) takes the committed flow
+through its bounded route (104 markers) and ECO by flavour on the slice's final views and `cta_elig`'s
+placed views: -72.7 ps at SS on 29 endpoints (24 station landing registers, 5 buffer returns), hold met,
+89 pins over their slew limit, in the flow's own figures; no GDS or sign-off run. A new sizing stage after
+the flavour ECO (`flow/cta_top/eco_size.tcl`, off by default) took TNS from -546.0 to -194.0 ps in its own
+figures, but its reroute of the changed nets stopped on a pin without access point and then stood at 7,605
+markers half way through its first pass, and was stopped. Run 22 stays the top of record.
+
 ![Routed cta_slice, run 12](doc/images/cta_slice_backend_12.png)
 
 The slice of run `cta_slice_backend_12` after its ECO (the layout of sign-off runs 7 and 8): the nine SRAMs
@@ -97,16 +111,16 @@ Nothing below is signed off.
 | Bench runs passing | all 12 | 12, the mixing run with its new pacing step | `signoff --only bench` | met |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, slice 100% and 100%, cta_elig 99.1% and 97.7% | `signoff --only coverage` in CI (figures of `5349016`; the check passed again on `7deddd6`) | met |
 | Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 and 17 (sign-off run 4, as on `555614a`); slice 30 of 30 and 19 of 20 with the testbench of `e014de3` (28 and 19 before); cta_elig 28 of 30 and 20 of 20, its two survivors proved equivalent under its interface rules by `tests/state_gate/run.sh` | `signoff --only mutants`, sign-off run 4 | met |
-| Setup and hold, slice, both modes, SS, TT and FF | 0 ps | 34 of 36 items met (worst setup +4.1 ps); hold -0.4 ps at FF on one port path (`ct_data[417]`) in both modes (run 6 on run 11: +2.4 ps) | sign-off run 7 on `cta_slice_backend_12` | open |
+| Setup and hold, slice, both modes, SS, TT and FF | 0 ps | 34 of 36 items met (worst setup +4.1 ps); hold -0.4 ps at FF on one port path (`ct_data[417]`) in both modes (run 6 on run 11: +2.4 ps); on run 14, with the ECO's 10 ps hold margin: `ct_data[417]` met, `scan_in[0]` to `speed[3]` -5.5 ps at FF in both modes, setup +4.0 ps | sign-off run 7 on `cta_slice_backend_12`, sign-off run 10 on `cta_slice_backend_14` | open |
 | Router markers and shorts, slice | 0 | 2 markers on M4, one short of `net3333` to the VDD pin at `g_merge[5]`'s west edge; the nine SRAM clock markers of run 11 gone with the keep-out two tracks above the read clock pin | `cta_slice_backend_12`, sign-off run 7 | open |
 | Electrical, slice | clean | no slew, capacitance or fanout over its limit; every input buffered (sign-off run 5 had 36 slews to 0.395 ns) | sign-off run 7 | met |
 | Global route without overflow | 0 | slice 0 (runs 8b, 9b, 11 and 12), cta_elig 0; top 937 after repair (flow's count 569) in run 22, against 932 (625) in run 21 and 2,186 (1,903) with the 16 um margin | `cta_slice_backend_12`, `cta_elig_backend_9a`, `cta_top_22`, `cta_top_21`, `cta_top_19` | open for the top |
 | Detailed route, cta_elig | 0 markers | 6 after seventeen passes (12,904 after the first, 768 after the fifth); two M2 shorts among them; a repair round on their 8 nets routed the whole partition and stood at 20 or more after two hours | `cta_elig_backend_14`, its sign-off run 3, `cta_elig_backend_15` | open |
 | Detailed route, slice, committed flow | 0 markers | 15,972 after the first pass, 2 from the seventh on; 2 after the ECO's whole route from the guides (run 11: 12) | `cta_slice_backend_12` | open |
-| Detailed route, top | 0 markers | 137 after five bounded passes (25,950 after the first; run 21: 118), 101 of the routing check's 139 at `u_slice1`'s east end among its egress wires, 34 port wires at the north and east edges too close to a supply strap | `cta_top_22`, sign-off run 4 | open |
+| Detailed route, top | 0 markers | 137 after five bounded passes (25,950 after the first; run 21: 118), 101 of the routing check's 139 at `u_slice1`'s east end among its egress wires, 34 port wires at the north and east edges too close to a supply strap; run 24: 94, run 25: 104 (82 at `u_slice1`'s east end) | `cta_top_22`, sign-off run 4 | open |
 | Setup and hold, cta_elig | 0 ps | met at every corner and mode (flow's own: +8.9 ps setup SS, +1.4 ps hold FF) | sign-off run 3 of `cta_elig` | met |
 | Setup and hold, slice, flow's own figures | 0 ps | +4.1 ps setup SS and +6.1 ps hold FF (func); shift hold -7.6 ps FF in the flow's own extraction, met in the sign-off run | `cta_slice_backend_12` | met in the flow's func figures |
-| Setup and hold, top | 0 ps | setup -81.6 ps SS on 47 endpoints (the sideband returns into `u_slice3`, the ingress slot clock-gate enables, station landing registers), hold -0.36 ps FF on one input path, every other item of both modes met (sign-off run 3 on run 21: -125.7 ps on 417 endpoints); flat across the routed levels: setup -95.8 ps SS (the same returns), hold -2.0 ps SS and -0.8 ps FF (a scan input and SRAM write data inside the slices), -5.7 ps in shift at SS on `bst_queued[30]`; run 21 flat: -153.6 ps | sign-off run 4 and flat timing (`runs/cta_top_22_flat.txt`) on `cta_top_22` | open |
+| Setup and hold, top | 0 ps | setup -81.6 ps SS on 47 endpoints (the sideband returns into `u_slice3`, the ingress slot clock-gate enables, station landing registers), hold -0.36 ps FF on one input path, every other item of both modes met (sign-off run 3 on run 21: -125.7 ps on 417 endpoints); flat across the routed levels: setup -95.8 ps SS (the same returns), hold -2.0 ps SS and -0.8 ps FF (a scan input and SRAM write data inside the slices), -5.7 ps in shift at SS on `bst_queued[30]`; run 21 flat: -153.6 ps; run 25 in the flow's own figures (slice final, `cta_elig` placed views, no sign-off): -72.7 ps SS on 29 endpoints, hold met | sign-off run 4 and flat timing (`runs/cta_top_22_flat.txt`) on `cta_top_22` | open |
 | Electrical and clocks, top | clean | 60 pins over 0.32 ns at SS (worst 0.686 ns), 16 at TT, 12 at FF (run 3: 43); clocks: port skew 54.6 ps at SS against 53.3 ps (14 of 8,909 port registers; TT and FF met), clock slew 60.7 ps at TT against 60 ps at 4 pins of the AHB slave (run 3: 83.5 ps) | sign-off run 4 on `cta_top_22` | open |
 | Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.71 um at 50%; die 248.3 x 356.4 um (88,491 um2), 1.44:1, with a 28 um north margin (85,475 um2 with the 16 um margin of run 19) | specification, *Floorplan*, sign-off runs 2 and 4 | open |
 | Channels between partitions | 10 um | 8 um, strips flush with the east edge | `cta_top_10` | met on the floorplan |
@@ -180,6 +194,11 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   latency 7 against 6, cell area and wire), which are written again with `--record` once the layout is
   clean. A second ECO round on the run's parasitics met that hold with 2 delay cells, but its whole route
   left 17 markers (run 12b), so the ECO now keeps its swaps alone whenever its route leaves more markers.
+  Run `cta_slice_backend_14` mends hold in the ECO to 10 ps (102 delay cells): sign-off run 10 meets
+  `ct_data[417]` and misses the scan input of `speed[3]` by 5.5 ps at FF, which the ECO left because two
+  delay cells did not fit its setup; placing as many as fit is the next step. The `net3333` short is the
+  address buffer east of `g_merge[5]` whose wire comes down on M5 over the SRAM's west strip and drops to
+  M4 inside the SRAM's outline, on a VDD pin, before jogging west into the pin channel.
   The tree's insertion is 341.8 to 401.4 ps at SS (run 9d), above the plan's window of 270 to 350 ps,
   because the tree builder balances the register tree to the egress gates. Utilization of the core is
   67.3% against 56% +- 6.
@@ -229,7 +248,11 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   hold at FF on `u_input0`'s slot 3 data inputs; it had no sign-off run, and run 22 stays the record. The committed flow builds run 24's layout; run 22's
   comes from the flow of commit `6e4e69c`. Next: the sideband returns next to the column,
   the egress wires at `u_slice1`'s east end, the tap balance on routed wires, slews after routing, and
-  a global route without overflow so that the detailed route can run to the end.
+  a global route without overflow so that the detailed route can run to the end. The station landing
+  registers' paths keep 262 to 409 ps of setup on their way out to the slices (run 25, placement
+  estimate), so a later clock at those registers (useful skew) is the next thing to try for them; sizing
+  belongs before the detailed route, since a reroute of the sized nets on the routed top did not converge
+  (run 25).
 - **Mutants.** At the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
   argument and not by proof: a queue SRAM's read enable held on only adds reads whose data is never sampled,
   slice 3's `count_up[71]` held at 0 needs a list of more than 127 cells where the prefetch window allows
@@ -241,8 +264,9 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   both survivors of the full draw (30 of 30); the control draw's `deep[9]` held at 1 (19 of 20) is argued
   equivalent, not proved.
 - **Not yet run.** `make signoff` end to end (its wall time is not recorded; its partitions step, side by side
-  on 6 threads each, took 3 h 58 min on commit `9dde930`, bounded by `cta_elig`'s detailed route, and the
-  top's whole sign-off run takes 1 h 17 min on 6 cores); `--record` rows for the three levels, which wait
+  on 6 threads each, took 3 h 58 min on commit `9dde930`, bounded by `cta_elig`'s detailed route, which
+  had not ended after almost five hours beside the top's stages on the latest machine, and the top's whole sign-off run takes
+  1 h 17 min on 6 cores); `--record` rows for the three levels, which wait
   for clean layouts.
 - **Known weaknesses.** A 400G port whose short packets drain well below its speed still fills its port
   buffer and delays the cells behind it, since the egress returns credits for all ports in arrival order;
