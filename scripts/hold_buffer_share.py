@@ -12,8 +12,9 @@ import sys
 import tempfile
 
 LIMIT = 0.10
-# hold repair names each buffer it inserts hold<N> (hold_<N> in some releases)
-HOLD_BUFFER = re.compile(r"^hold_?\d+$")
+# cells inserted for hold: the resizer's hold<N> (hold_<N> in some releases), the ECO's delay cells
+# eco_hold_<N> and the top sizing stage's eco_size_hold_<N>
+HOLD_BUFFER = re.compile(r"^(hold_?|eco_hold_|eco_size_hold_)\d+$")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"}
 

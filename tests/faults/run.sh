@@ -49,7 +49,7 @@ expect scan-shift 1 "FAIL chain 0: 3 flops" "FAIL chain 1 cannot be traced" "FAI
 expect vt-share 1 "FAIL SLVT share 40.0%" -- \
   python3 scripts/vt_share.py tests/faults/vt_heavy.v
 
-# hold buffers: two of four cells, and a file that is no database
+# hold buffers: two of the repair and one of the ECO among five cells, and a file that is no database
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 openroad -exit -no_init -no_splash >"$scratch/hold_heavy.log" 2>&1 <<EOF
 read_lef $flow_home/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -58,7 +58,7 @@ read_verilog tests/faults/hold_heavy.v
 link_design hold_heavy
 write_db $scratch/hold_heavy.odb
 EOF
-expect hold-buffer-share 1 "2 hold buffers" "FAIL hold buffer area" -- \
+expect hold-buffer-share 1 "3 hold buffers" "FAIL hold buffer area" -- \
   python3 scripts/hold_buffer_share.py "$scratch/hold_heavy.odb"
 echo "not a database" >"$scratch/unreadable.odb"
 expect hold-buffer-unreadable 2 "cannot read" -- \
