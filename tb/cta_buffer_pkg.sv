@@ -12,6 +12,12 @@ package cta_buffer_pkg;
     int occupancy_override;
     longint cells_stored;
 
+    // cycles from a decision until its packet is whole, or -1 for the pipeline's ingress speed
+    int whole_delay;
+
+    // requests that found their packet whole keep exactly BF_LATENCY, and those that waited take the cycles left
+    bit exact_latency;
+
     // bf_state from case words instead of the queues
     bit case_state;
     logic [31:0] case_queued;
@@ -39,6 +45,8 @@ package cta_buffer_pkg;
 
     function new();
       occupancy_override = -1;
+      whole_delay = -1;
+      exact_latency = 0;
       window_check_from = 0;
       late_answers = 0;
       answers = 0;
@@ -87,7 +95,13 @@ package cta_buffer_pkg;
     // the pipeline writes a store-and-forward packet at its ingress speed from the decision on, while a directed
     // case takes it as whole at once and holds it only by its own words
     function void add(cta_packet packet);
-      packet.ready_edge = case_state ? now : now + cycles_at_speed(packet.length, packet.ig_code);
+      if (case_state) begin
+        packet.ready_edge = now;
+      end else if (whole_delay >= 0) begin
+        packet.ready_edge = now + whole_delay;
+      end else begin
+        packet.ready_edge = now + cycles_at_speed(packet.length, packet.ig_code);
+      end
       queue[packet.port].push_back(packet);
       decided_cells[packet.port] += packet.length;
       cells_stored += packet.length;
@@ -183,7 +197,8 @@ package cta_buffer_pkg;
           if (ready > now) begin
             continue;
           end
-          if (chosen < 0 || deadline < chosen_deadline) begin
+          if (chosen < 0 || (exact_latency && on_time && !chosen_on_time) ||
+              ((!exact_latency || on_time == chosen_on_time) && deadline < chosen_deadline)) begin
             chosen = port;
             chosen_deadline = deadline;
             chosen_on_time = on_time;
@@ -245,6 +260,15 @@ package cta_buffer_pkg;
         window = prefetch_window(eg_code[packet.port]);
       end
       return (packet.length < window) ? packet.length : window;
+    endfunction
+
+    // a packet in step behind its port's previous one needs the window less an 18-cycle round trip
+    function int following_start_cells(cta_packet packet);
+      int code;
+      int lead;
+      code = (eg_code[packet.port] > 4) ? 4 : eg_code[packet.port];
+      lead = prefetch_window(code) - (18 * (5 << code) + 95) / 96;
+      return (packet.length < lead) ? packet.length : lead;
     endfunction
 
     function void egress_cell(cta_packet packet);

@@ -10,6 +10,7 @@ package cta_egress_pkg;
     bit withhold;
     int arrival_port[$];
     bit arrival_last[$];
+    longint arrival_edge[$];
     bit port_cells[8][$];
     bit busy[8];
     bit broken[8];
@@ -28,15 +29,21 @@ package cta_egress_pkg;
     bit exempt[8];
 
     longint cells;
+    longint port_cells_out[8];
     longint underruns;
     int underrun_port;
+
+    // cycles from capturing a cell to moving it into its port buffer, whose credit follows in the next cycle
+    int move_delay;
 
     function new(int slice);
       this.slice = slice;
       cells = 0;
       underruns = 0;
       underrun_check_from = 0;
+      move_delay = 0;
       for (int local_port = 0; local_port < 8; local_port++) begin
+        port_cells_out[local_port] = 0;
         pace_code[local_port] = 1;
         drain_code[local_port] = 1;
       end
@@ -48,6 +55,7 @@ package cta_egress_pkg;
       withhold = 0;
       arrival_port.delete();
       arrival_last.delete();
+      arrival_edge.delete();
       for (int local_port = 0; local_port < 8; local_port++) begin
         port_cells[local_port].delete();
         busy[local_port] = 0;
@@ -88,6 +96,7 @@ package cta_egress_pkg;
       if (valid) begin
         local_port = sb[2:0];
         cells++;
+        port_cells_out[local_port]++;
         if (outstanding >= cta_pkg::EG_CREDITS) begin
           fail($sformatf("eg%0d_cell_valid with %0d cells already outstanding", slice, outstanding));
         end
@@ -99,6 +108,7 @@ package cta_egress_pkg;
         allowance[local_port] -= 96;
         arrival_port.push_back(local_port);
         arrival_last.push_back(sb[6]);
+        arrival_edge.push_back(now);
       end
       if (credit_on_pins) begin
         outstanding--;
@@ -110,11 +120,12 @@ package cta_egress_pkg;
     function void step(int active_earn);
 
       // into the port buffer, one credit per cell moved; withheld credits are returned later
-      if (arrival_port.size() != 0) begin
+      if (arrival_port.size() != 0 && now >= arrival_edge[0] + move_delay) begin
         if (port_cells[arrival_port[0]].size() < 8) begin
           port_cells[arrival_port[0]].push_back(arrival_last[0]);
           void'(arrival_port.pop_front());
           void'(arrival_last.pop_front());
+          void'(arrival_edge.pop_front());
           credits_due++;
         end
       end

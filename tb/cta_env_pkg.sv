@@ -407,6 +407,12 @@ package cta_env_pkg;
       if (!promised(packet.port) || egress[slice].exempt[packet.port % 8]) begin
         return;
       end
+      // The slice's in-step state is not seen here, so a packet that starts within two cell periods and
+      // eight cycles of its port's previous packet leaving is held to the short lead.
+      if (port_free_edge[packet.port] != 0
+          && now - (port_free_edge[packet.port] - 2) <= 2 * cycles_at_speed(1, eg_code[packet.port]) + 8) begin
+        needed = buffer.following_start_cells(packet);
+      end
       if (packet.return_edges.size() < needed || packet.return_edges[needed - 1] > now - 2) begin
         fail($sformatf("eg%0d %s started with %0d of its first %0d cells returned", slice, packet.name(),
                        count_before(packet.return_edges, now - 2), needed));

@@ -98,8 +98,9 @@ package cta_scoreboard_pkg;
           fail($sformatf("store-and-forward decision 0x%04h without a reason for %s", word, packet.name()));
         end
 
-        // the first two conditions depend on the configuration alone
-        if (packet.desc_edge >= config_stable_from) begin
+        // The first two conditions depend on the configuration alone, as it stands in the claim cycle, two edges
+        // before the pipeline captures the decision. A descriptor that waited across a write is judged by the new one.
+        if (packet.dec_edge - 2 >= config_stable_from) begin
           bit slower;
           slower = speed_units(packet.ig_code) < speed_units(packet.eg_code);
           if (!ct_enable && (packet.ct || packet.reason != 7)) begin

@@ -1727,6 +1727,9 @@ module cta_tb;
     end
 
     count_wrap_step();
+
+    // backlogged ports at their line rates
+    run_saf_rate();
   endtask
 
   // merge-credit and rate boundaries, the 200G stream among 50G streams, and a full prefetch share
@@ -2112,6 +2115,9 @@ module cta_tb;
 
     // speeds lowered under paced packets
     speed_drops();
+
+    // a speed write while a candidate waits for a table entry
+    run_speed_write();
   endtask
 
   // A cut-through packet to one local port of every slice, paced at 100G, is lowered to 25G a few cells in, at eight
@@ -2381,6 +2387,9 @@ module cta_tb;
       env.buffer.force_queued[17] = 0;
       wait_idle(6000, "slow beside fast");
     end
+
+    // slices at 475 Gb/s with one egress credit or none
+    run_pacing_cap();
   endtask
 
   // the slice's writes under pressure from both paths
@@ -2471,6 +2480,9 @@ module cta_tb;
 
     // slow cut-through ports beside a 400G port that drains short packets below its pacing
     pacing_step();
+
+    // a burst of returns beside a streaming cut-through packet
+    run_ct_returns();
   endtask
 
   // Two cut-through streams into slice 1 pile up in the merge buffer, so neither port is hungry, and a single-cell
@@ -2620,6 +2632,310 @@ module cta_tb;
     wait_idle(10000, "random traffic");
   endtask
 
+  // Four 25G streams hold every table entry of slice 0 while a 50G candidate for port 5 waits for one. Its ingress
+  // port is then lowered to 25G, below its egress port, and from the first claim after the write it and the
+  // descriptor queued behind it are stored for reason 1.
+  task automatic run_speed_write();
+    int codes[8];
+    int ports[4];
+    cta_packet streams[4];
+    cta_packet waiting;
+    cta_packet behind;
+    longint start;
+    longint written;
+    reset_all();
+    codes = '{1, 0, 1, 1, 1, 1, 1, 1};
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      set_ig_speeds(pipe, codes);
+    end
+    codes = '{0, 1, 1, 0, 0, 1, 1, 0};
+    set_eg_speeds(0, codes);
+    cycles(6);
+
+    ports = '{0, 3, 4, 7};
+    start = now + 3;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      streams[pipe] = env.send(pipe, ports[pipe], 1, 20, 0, start + pipe);
+      env.expect_decision(streams[pipe], 1, 0, 0);
+    end
+    wait_decided(streams[PIPES - 1], 50);
+
+    waiting = env.send(0, 5, 2, 3);
+    env.expect_decision(waiting, 0, 1, 0);
+    behind = env.send(0, 13, 2, 2);
+    env.expect_decision(behind, 0, 1, 0);
+    while (waiting.desc_edge < 0) begin
+      @(negedge clk);
+    end
+    until_edge(waiting.desc_edge + 20);
+    if (waiting.decided) begin
+      fail("setup: the 50G candidate for port 5 was decided before the speed write");
+    end
+
+    codes = '{1, 0, 0, 1, 1, 1, 1, 1};
+    set_ig_speeds(0, codes);
+    written = now;
+    wait_decided(waiting, 500);
+    wait_decided(behind, 50);
+
+    // a claim at written + 2, the first edge the bench takes as stable, decides at written + 4; two edges are spare
+    if (waiting.decided && waiting.dec_edge > written + 6) begin
+      fail($sformatf("%s decided %0d edges after the speed write completed", waiting.name(),
+                     waiting.dec_edge - written));
+    end
+    wait_idle(3000, "speed write under a waiting candidate");
+  endtask
+
+  // Slices at 475 Gb/s in all with every packet stored, in two set-ups: a 25G port's long packets behind a 400G
+  // port's mixed ones, and every slice's three ports fed at their line rates while the egress moves each cell
+  // three cycles after capturing it.
+  task automatic run_pacing_cap();
+    reset_all();
+    random_seed(seed);
+    pacing_cap_slow_behind_fast();
+    reset_all();
+    pacing_cap_one_credit();
+  endtask
+
+  task automatic pacing_cap_slow_behind_fast();
+    int codes[8];
+    int ports[$];
+    int lengths[$];
+    cta_packet slow;
+    longint start;
+    reg_write(REG_CTRL, 0);
+    codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+    end
+    codes = '{4, 1, 0, 1, 1, 1, 1, 1};
+    set_eg_speeds(0, codes);
+    env.egress[0].move_delay = 1;
+    env.buffer.exact_latency = 1;
+    cycles(6);
+
+    for (int k = 0; k < 300; k++) begin
+      if (k < 3) begin
+        ports.push_back(2);
+        lengths.push_back(255);
+      end
+      ports.push_back(0);
+      lengths.push_back((k % 2 == 0) ? 1 : 30);
+      if (k % 8 == 7) begin
+        ports.push_back(1);
+        lengths.push_back(60);
+      end
+    end
+
+    // One descriptor per pipeline per cycle. The 50G port's packets would take some 21,000 cycles, so the case ends
+    // once the 25G port's first packet has left, and the next reset discards the rest.
+    start = now + 3;
+    foreach (ports[i]) begin
+      cta_packet packet;
+      packet = env.send(i % PIPES, ports[i], i % 8, lengths[i], 0, start + i / PIPES);
+      env.expect_reason(packet, 7);
+      if (ports[i] == 2 && slow == null) begin
+        slow = packet;
+      end
+    end
+    wait_left(slow, 8000);
+    env.egress[0].move_delay = 0;
+    env.buffer.exact_latency = 0;
+  endtask
+
+  task automatic pacing_cap_one_credit();
+    int codes[8];
+    int shortest[3];
+    int longest[3];
+    longint fed[PIPES][3];
+    longint start;
+    reg_write(REG_CTRL, 0);
+    codes = '{4, 1, 0, 1, 1, 1, 1, 1};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+      set_eg_speeds(group, codes);
+    end
+    env.buffer.whole_delay = 0;
+    env.buffer.exact_latency = 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.egress[slice].move_delay = 3;
+    end
+    cycles(6);
+
+    // pipeline n feeds slice n, each port at its line rate from the port's first cycle on
+    shortest = '{24, 1, 1};
+    longest = '{255, 30, 10};
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      fed[pipe] = '{0, 0, 0};
+    end
+    start = now + 3;
+    while (now < start + 6000) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        int chosen;
+        longint chosen_due;
+        if (env.pipes[pipe].pending.size() != 0) begin
+          continue;
+        end
+        chosen = -1;
+        chosen_due = 0;
+        for (int k = 0; k < 3; k++) begin
+          longint due;
+          due = start + k + cycles_at_speed(fed[pipe][k], codes[k]);
+          if (due <= now + 1 && (chosen < 0 || due < chosen_due)) begin
+            chosen = k;
+            chosen_due = due;
+          end
+        end
+        if (chosen >= 0) begin
+          cta_packet packet;
+          int length;
+          length = random_range(shortest[chosen], longest[chosen]);
+          packet = env.send(pipe, pipe * 8 + chosen, chosen, length);
+          env.expect_reason(packet, 7);
+          fed[pipe][chosen] += length;
+        end
+      end
+      @(negedge clk);
+    end
+    wait_idle(6000, "ports fed at line rate with one credit or none");
+    env.buffer.whole_delay = -1;
+    env.buffer.exact_latency = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.egress[slice].move_delay = 0;
+    end
+  endtask
+
+  // A 400G cut-through packet to port 1 with six stored packets behind it. The buffer holds their cells until 40
+  // cycles after their decisions and then returns them one per cycle, while the open packet streams in.
+  task automatic run_ct_returns();
+    int codes[8];
+    cta_packet open_packet;
+    reset_all();
+    codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+      set_eg_speeds(group, codes);
+    end
+    env.buffer.whole_delay = 40;
+    cycles(6);
+
+    open_packet = env.send(0, 1, 0, 120);
+    env.expect_decision(open_packet, 1, 0, 0);
+    wait_decided(open_packet, 50);
+    for (int k = 0; k < 6; k++) begin
+      cta_packet packet;
+      packet = env.send(1 + k % 3, 1, 1, 10, 0, open_packet.dec_edge + 2 + k);
+      env.expect_decision(packet, 0, (k == 0) ? 4 : 2, k);
+    end
+    wait_idle(3000, "returns behind a cut-through packet");
+    env.buffer.whole_delay = -1;
+  endtask
+
+  // Backlogged ports with stored packets that are whole at their decisions: one 400G port with 20-cell packets,
+  // then the 400G, 50G and 25G ports of every slice with 32 to 128 cells. Each is measured from cycle 400 to 2400
+  // of its traffic.
+  task automatic run_saf_rate();
+    reset_all();
+    random_seed(seed);
+    env.buffer.whole_delay = 0;
+    env.buffer.exact_latency = 1;
+    saf_rate_one_port();
+    saf_rate_every_slice();
+    env.buffer.whole_delay = -1;
+    env.buffer.exact_latency = 0;
+  endtask
+
+  task automatic saf_rate_one_port();
+    int codes[8];
+    longint start;
+    longint cells_before;
+    real rate;
+    reg_write(REG_CTRL, 0);
+    codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+    end
+    codes = '{4, 1, 1, 1, 1, 1, 1, 1};
+    set_eg_speeds(0, codes);
+    cycles(6);
+
+    start = now + 3;
+    for (int k = 0; k < 200; k++) begin
+      cta_packet packet;
+      packet = env.send(k % PIPES, 0, k % 8, 20, 0, start + k / PIPES);
+      env.expect_reason(packet, 7);
+    end
+    until_edge(start + 400);
+    cells_before = env.egress[0].port_cells_out[0];
+    until_edge(start + 2400);
+    rate = real'(env.egress[0].port_cells_out[0] - cells_before) / 2000.0;
+    $display("saf_rate: port 0 sent %0.3f cells per cycle with 20-cell packets, line rate %0.3f", rate,
+             speed_earn(4) / 96.0);
+    if (rate < 0.80) begin
+      fail($sformatf("backlogged 400G port 0 sent %0.3f cells per cycle with 20-cell packets, below 0.80", rate));
+    end
+    wait_idle(6000, "one backlogged 400G port");
+  endtask
+
+  task automatic saf_rate_every_slice();
+    int codes[8];
+    int wanted[3];
+    longint start;
+    longint cells_before;
+    real rate;
+    codes = '{4, 1, 0, 1, 1, 1, 1, 1};
+    for (int group = 0; group < 4; group++) begin
+      set_eg_speeds(group, codes);
+    end
+    cycles(6);
+
+    // pipeline n feeds slice n with some 2,700 cycles of each port's line rate, the three ports in turn
+    for (int k = 0; k < 3; k++) begin
+      wanted[k] = 2700 * speed_earn(codes[k]) / 96;
+    end
+    start = now + 3;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      int fed[3];
+      bit more;
+      fed = '{0, 0, 0};
+      more = 1;
+      while (more) begin
+        more = 0;
+        for (int k = 0; k < 3; k++) begin
+          if (fed[k] < wanted[k]) begin
+            cta_packet packet;
+            int length;
+            length = random_range(32, 128);
+            packet = env.send(pipe, pipe * 8 + k, k, length);
+            env.expect_reason(packet, 7);
+            fed[k] += length;
+            more = 1;
+          end
+        end
+      end
+    end
+    until_edge(start + 400);
+    cells_before = egress_cells();
+    until_edge(start + 2400);
+    rate = real'(egress_cells() - cells_before) / 2000.0;
+    $display("saf_rate: the four slices sent %0.3f cells per cycle with 32 to 128-cell packets, line rate %0.3f",
+             rate, 4.0 * (speed_earn(4) + speed_earn(1) + speed_earn(0)) / 96.0);
+    if (rate < 3.819) begin
+      fail($sformatf("backlogged 400G, 50G and 25G ports of every slice sent %0.3f cells per cycle, below 3.819",
+                     rate));
+    end
+    wait_idle(6000, "every slice backlogged");
+  endtask
+
+  function automatic longint egress_cells();
+    longint sum;
+    sum = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      sum += env.egress[slice].cells;
+    end
+    return sum;
+  endfunction
+
   initial begin
     rst_n = 0;
     hresetn = 0;
@@ -2674,6 +2990,10 @@ module cta_tb;
       "merge": run_merge();
       "pacing": run_pacing();
       "count_wrap": run_count_wrap();
+      "speed_write": run_speed_write();
+      "pacing_cap": run_pacing_cap();
+      "ct_returns": run_ct_returns();
+      "saf_rate": run_saf_rate();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
