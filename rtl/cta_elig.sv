@@ -33,7 +33,6 @@ module cta_elig
   localparam int ENTRY_WIDTH = $clog2(CT_ENTRIES + 1);
   localparam int MERGE_WIDTH = $clog2(CT_CELLS + 1);
   localparam int RATE_WIDTH = $clog2(RATE_LIMIT + 1);
-  localparam int TERM_WIDTH = NEED_WIDTH + 17;
   localparam int ENTRY_BASE_WIDTH = ENTRY_WIDTH + 1;
   localparam int MERGE_BASE_WIDTH = NEED_WIDTH + 2;
   localparam int RATE_BASE_WIDTH = RATE_WIDTH + 2;
@@ -54,9 +53,8 @@ module cta_elig
   logic [31:0][2:0]                 eg_speed_q;
   logic                             above_threshold;
 
-  logic [3:0][TERM_WIDTH-1:0]       in_terms;
   logic [3:0]                       head_valid;
-  logic [3:0][TERM_WIDTH-1:0]       head_terms;
+  logic [3:0][15:0]                 head_desc;
   logic [3:0]                       take;
   logic [3:0]                       cand_valid;
   logic [3:0][4:0]                  cand_port;
@@ -74,6 +72,8 @@ module cta_elig
   logic [3:0][4:0]                  head_port;
   logic [3:0][NEED_WIDTH-1:0]       head_need;
   logic [3:0][4:0]                  head_rate;
+  logic [3:0][NEED_WIDTH-1:0]       kept_need;
+  logic [3:0][4:0]                  kept_rate;
   logic [3:0][3:0]                  ahead_port;
   logic [3:0][3:0][1:0]             pair_entries;
   logic [3:0][3:0][NEED_WIDTH:0]    pair_need;
@@ -135,23 +135,16 @@ module cta_elig
     above_threshold <= (bst_occupancy_q >= threshold_q);
   end
 
-  // condition terms, descriptor queues and candidate registers
+  // descriptor queues, condition terms and candidate registers
   for (genvar p = 0; p < 4; p++) begin : g_pipeline
-    elig_terms u_terms (
-      .desc     (desc_q[p]),
-      .ig_speed (ig_speed_q[p]),
-      .eg_speed (eg_speed_q),
-      .terms    (in_terms[p])
-    );
-
     elig_queue u_queue (
       .clk        (clk),
       .reset_n    (reset_n),
       .in_valid   (desc_valid_q[p]),
-      .in_terms   (in_terms[p]),
+      .in_desc    (desc_q[p]),
       .take       (take[p]),
       .head_valid (head_valid[p]),
-      .head_terms (head_terms[p])
+      .head_desc  (head_desc[p])
     );
 
     elig_candidate u_candidate (
@@ -160,13 +153,17 @@ module cta_elig
       .take           (take[p]),
       .granted        (cut_through[p]),
       .head_valid     (head_valid[p]),
-      .head_terms     (head_terms[p]),
+      .head_desc      (head_desc[p]),
+      .ig_speed       (ig_speed_q[p]),
+      .eg_speed       (eg_speed_q),
       .entries_next   (entries_next),
       .merge_next     (merge_next),
       .rate_next      (rate_next),
       .head_port      (head_port[p]),
       .head_need      (head_need[p]),
       .head_rate      (head_rate[p]),
+      .kept_need      (kept_need[p]),
+      .kept_rate      (kept_rate[p]),
       .cand_valid     (cand_valid[p]),
       .cand_port      (cand_port[p]),
       .cand_onehot    (cand_onehot[p]),
@@ -197,6 +194,8 @@ module cta_elig
     .cand_port    (cand_port),
     .cand_need    (cand_need),
     .cand_rate    (cand_rate),
+    .kept_need    (kept_need),
+    .kept_rate    (kept_rate),
     .head_valid   (head_valid),
     .head_port    (head_port),
     .head_need    (head_need),

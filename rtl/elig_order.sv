@@ -12,6 +12,8 @@ module elig_order
   input  logic [3:0][4:0]               cand_port,
   input  logic [3:0][NEED_WIDTH-1:0]    cand_need,
   input  logic [3:0][4:0]               cand_rate,
+  input  logic [3:0][NEED_WIDTH-1:0]    kept_need,
+  input  logic [3:0][4:0]               kept_rate,
   input  logic [3:0]                    head_valid,
   input  logic [3:0][4:0]               head_port,
   input  logic [3:0][NEED_WIDTH-1:0]    head_need,
@@ -57,7 +59,8 @@ module elig_order
   // that the claim stage starts from them. Each is formed for the four ways the two
   // candidate registers can load and for both rotations, and the late decisions only
   // pick one. Candidate q is charged for p with p's grant of this cycle when that is
-  // for q's next slice, and with p's next claim when p is ahead of q in that slice.
+  // for q's next slice, and with p's next claim when p is ahead of q in that slice. A
+  // waiting p's next claim is the one re-formed with this cycle's speeds.
   for (genvar q = 0; q < 4; q++) begin : g_candidate
     for (genvar p = 0; p < 4; p++) begin : g_other
       if (p == q) begin : g_self
@@ -79,7 +82,8 @@ module elig_order
         logic                    ahead_loaded;
         logic                    grant_chosen;
         logic                    pick_both;
-        logic                    pick_cand;
+        logic                    pick_grant;
+        logic                    pick_kept;
         logic                    pick_head;
         logic                    port_q;
         logic [1:0]              entries_q;
@@ -102,12 +106,13 @@ module elig_order
         assign choice = {take[p], take[q]};
         assign higher_chosen = advance ? higher_next : higher;
 
-        // one pick of three operands, zero for none
+        // one pick of four operands, zero for none, and a grant implies a take
         assign ahead_kept = higher_chosen && same_slice[{1'b0, take[q]}];
         assign ahead_loaded = higher_chosen && same_slice[{1'b1, take[q]}];
         assign grant_chosen = cut_through[p] && same_slice[{1'b0, take[q]}];
         assign pick_both = grant_chosen && ahead_loaded;
-        assign pick_cand = take[p] ? (grant_chosen && !ahead_loaded) : ahead_kept;
+        assign pick_grant = grant_chosen && !ahead_loaded;
+        assign pick_kept = !take[p] && ahead_kept;
         assign pick_head = take[p] && ahead_loaded && !grant_chosen;
 
         always_ff @(posedge clk) begin
@@ -118,12 +123,13 @@ module elig_order
             rate_q <= '0;
           end else begin
             port_q <= higher_chosen && same_port[choice];
-            entries_q <= {pick_both, pick_cand || pick_head};
+            entries_q <= {pick_both, pick_grant || pick_kept || pick_head};
             need_q <= ({(NEED_WIDTH + 1){pick_both}} & need_both[p])
-                    | ({(NEED_WIDTH + 1){pick_cand}} & (NEED_WIDTH + 1)'(cand_need[p]))
+                    | ({(NEED_WIDTH + 1){pick_grant}} & (NEED_WIDTH + 1)'(cand_need[p]))
+                    | ({(NEED_WIDTH + 1){pick_kept}} & (NEED_WIDTH + 1)'(kept_need[p]))
                     | ({(NEED_WIDTH + 1){pick_head}} & (NEED_WIDTH + 1)'(head_need[p]));
-            rate_q <= ({6{pick_both}} & rate_both[p]) | ({6{pick_cand}} & 6'(cand_rate[p]))
-                    | ({6{pick_head}} & 6'(head_rate[p]));
+            rate_q <= ({6{pick_both}} & rate_both[p]) | ({6{pick_grant}} & 6'(cand_rate[p]))
+                    | ({6{pick_kept}} & 6'(kept_rate[p])) | ({6{pick_head}} & 6'(head_rate[p]));
           end
         end
 

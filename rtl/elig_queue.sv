@@ -1,16 +1,13 @@
 module elig_queue
   import cta_pkg::*;
-#(
-  localparam int NEED_WIDTH = $clog2(CT_CELLS + 2),
-  localparam int TERM_WIDTH = NEED_WIDTH + 17
-) (
-  input  logic                  clk,
-  input  logic                  reset_n,
-  input  logic                  in_valid,
-  input  logic [TERM_WIDTH-1:0] in_terms,
-  input  logic                  take,
-  output logic                  head_valid,
-  output logic [TERM_WIDTH-1:0] head_terms
+(
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        in_valid,
+  input  logic [15:0] in_desc,
+  input  logic        take,
+  output logic        head_valid,
+  output logic [15:0] head_desc
 );
 
   localparam int ADDRESS_WIDTH = $clog2(DESC_QUEUE_DEPTH);
@@ -19,7 +16,10 @@ module elig_queue
   logic [ADDRESS_WIDTH-1:0]          write_pointer;
   logic [ADDRESS_WIDTH-1:0]          read_pointer;
   logic                              read_pending;
-  logic [STAGES-1:0][TERM_WIDTH-1:0] stage;
+  logic [STAGES-1:0][15:0]           stage;
+  logic [STAGES-1:0][15:0]           stage_next;
+  logic [15:0]                       stage_first;
+  logic                              staged;
   logic [1:0]                        stage_head;
   logic [1:0]                        stage_count;
   logic [1:0]                        stage_tail;
@@ -38,7 +38,7 @@ module elig_queue
   logic [1:0]                        stage_count_taken;
   logic [1:0]                        stage_head_taken;
   logic [63:0]                       read_data;
-  logic [63-TERM_WIDTH:0]            unused_read_data;
+  logic [63:16]                      unused_read_data;
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
     return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
@@ -59,9 +59,10 @@ module elig_queue
   assign array_write = in_valid && !in_to_stage;
   assign in_slot = read_pending ? stage_after_tail : stage_tail;
 
-  // head of the queue
-  assign head_valid = (stage_count != 2'd0) || in_valid;
-  assign head_terms = (stage_count != 2'd0) ? stage[stage_head] : in_terms;
+  // The head comes from two registers, so that the condition terms formed from it see
+  // one two-way pick and no slot select.
+  assign head_valid = staged || in_valid;
+  assign head_desc = staged ? stage_first : in_desc;
 
   // Both next occupancies are formed, the one with the head taken and the one without,
   // and the late take only picks one.
@@ -85,6 +86,7 @@ module elig_queue
       stage_head <= 2'd0;
       stage_tail <= 2'd0;
       stage_count <= 2'd0;
+      staged <= 1'b0;
     end else begin
       write_pointer <= write_pointer + ADDRESS_WIDTH'(array_write);
       read_pointer <= read_pointer + ADDRESS_WIDTH'(array_read);
@@ -92,30 +94,42 @@ module elig_queue
       stage_head <= take ? stage_head_taken : stage_head;
       stage_tail <= take ? stage_tail_taken : stage_tail_kept;
       stage_count <= take ? stage_count_taken : stage_count_kept;
+      staged <= take ? (stage_count_taken != 2'd0) : (stage_count_kept != 2'd0);
     end
   end
 
   // staging slots
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int slot = 0; slot < STAGES; slot++) begin
       if (read_pending && (stage_tail == 2'(slot))) begin
-        stage[slot] <= read_data[TERM_WIDTH-1:0];
+        stage_next[slot] = read_data[15:0];
       end else if (in_to_stage && (in_slot == 2'(slot))) begin
-        stage[slot] <= in_terms;
+        stage_next[slot] = in_desc;
+      end else begin
+        stage_next[slot] = stage[slot];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage <= stage_next;
+  end
+
+  // copy of the staging head, taken from the slots as they load
+  always_ff @(posedge clk) begin
+    stage_first <= take ? stage_next[stage_head_taken] : stage_next[stage_head];
   end
 
   cta_sram_64x64 u_array (
     .clk           (clk),
     .write_enable  (array_write),
     .write_address (write_pointer),
-    .write_data    (64'(in_terms)),
+    .write_data    (64'(in_desc)),
     .read_enable   (array_read),
     .read_address  (read_pointer),
     .read_data     (read_data)
   );
 
-  assign unused_read_data = read_data[63:TERM_WIDTH];
+  assign unused_read_data = read_data[63:16];
 
 endmodule
