@@ -77,6 +77,8 @@ module cta_slice (
   logic [7:0][4:0]       window;
   logic [7:0]            needy;
   logic                  fill_stalled;
+  logic [7:0]            fetch_break;
+  logic [7:0]            ct_current;
 
   logic                  read_valid;
   logic [6:0]            read_address;
@@ -250,7 +252,7 @@ module cta_slice (
   );
 
   // prefetcher
-  slice_prefetch u_prefetch (
+  slice_prefetch #(.RETURN_DEPTH(RETURN_DEPTH)) u_prefetch (
     .clk               (clk),
     .reset_n           (reset_n),
     .notice_valid      (notice_valid),
@@ -262,8 +264,11 @@ module cta_slice (
     .saf_sent_last     (read_valid && !read_ct && read_last),
     .saf_written       (fifo_pop),
     .saf_written_first (head_sideband[5]),
+    .saf_count         (cell_count[15:8]),
+    .ct_current        (ct_current),
     .window            (window),
     .fill_stalled      (fill_stalled),
+    .fetch_break       (fetch_break),
     .request_valid     (bf_req_valid),
     .request_port      (bf_req_port)
   );
@@ -282,6 +287,7 @@ module cta_slice (
     .head_address  (head_address),
     .head_last     (head_last),
     .whole_packets (whole_packets),
+    .fetch_break   (fetch_break),
     .read_valid    (read_valid),
     .read_address  (read_address),
     .read_select   (read_select),
@@ -289,7 +295,8 @@ module cta_slice (
     .read_port     (read_port),
     .read_ct       (read_ct),
     .needy         (needy),
-    .hungry        (ct_hungry)
+    .hungry        (ct_hungry),
+    .ct_current    (ct_current)
   );
 
   // read in flight

@@ -1,6 +1,8 @@
 module slice_prefetch
   import cta_pkg::*;
-(
+#(
+  parameter int RETURN_DEPTH = 4
+) (
   input  logic            clk,
   input  logic            reset_n,
   input  logic [3:0]      notice_valid,
@@ -12,8 +14,11 @@ module slice_prefetch
   input  logic            saf_sent_last,
   input  logic            saf_written,
   input  logic            saf_written_first,
+  input  logic [7:0][7:0] saf_count,
+  input  logic [7:0]      ct_current,
   output logic [7:0][4:0] window,
   output logic            fill_stalled,
+  output logic [7:0]      fetch_break,
   output logic            request_valid,
   output logic [2:0]      request_port
 );
@@ -75,14 +80,26 @@ module slice_prefetch
     end
   end
 
-  // who may ask
+  // Who may ask. Behind an open cut-through packet a port keeps fewer cells asked for and not yet written
+  // than the return fifo holds: its requests may wait in the buffer and come back in a burst of one per
+  // cycle, while the open packet, at the port's own speed, takes most write slots.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      eligible[port] = owed_any[port] && pending[port] < window[port];
+      logic [4:0] unwritten;
+      unwritten = pending[port] - saf_count[port][4:0];
+      eligible[port] = owed_any[port] && pending[port] < window[port]
+                    && (!ct_current[port] || unwritten < 5'(RETURN_DEPTH));
     end
   end
 
   assign room = share_used < SHARE_BITS'(SAF_CELLS) && entries_used < ENTRY_BITS'(SAF_ENTRIES);
+
+  // the window has room that the prefetcher cannot fill, so the port's requests fall out of step
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      fetch_break[port] = pending[port] < window[port] && !(owed_any[port] && room);
+    end
+  end
 
   // With every request answered and no room left, the leads being filled cannot grow. This only
   // happens when the windows of the ports being fetched add up to more than the share (speeds over

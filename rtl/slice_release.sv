@@ -13,6 +13,7 @@ module slice_release
   input  logic [15:0][6:0] head_address,
   input  logic [15:0]      head_last,
   input  logic [7:0][5:0]  whole_packets,
+  input  logic [7:0]       fetch_break,
   output logic             read_valid,
   output logic [6:0]       read_address,
   output logic [15:0]      read_select,
@@ -20,7 +21,8 @@ module slice_release
   output logic [2:0]       read_port,
   output logic             read_ct,
   output logic [7:0]       needy,
-  output logic [7:0]       hungry
+  output logic [7:0]       hungry,
+  output logic [7:0]       ct_current
 );
 
   localparam int CREDIT_BITS = $clog2(EG_CREDITS + 1);
@@ -31,8 +33,8 @@ module slice_release
 
   logic [7:0]             request;
   logic [2:0]             pointer;
-  logic [7:0]             ct_current;
   logic [7:0]             saf_started;
+  logic [7:0]             in_step;
   logic [7:0][7:0]        allowance;
   logic [CREDIT_BITS-1:0] credits;
 
@@ -41,7 +43,6 @@ module slice_release
   logic [7:0]             grant;
 
   logic [7:0][8:0]        earned;
-  logic [7:0][8:0]        reach;
   logic [7:0][7:0]        allowance_held;
   logic [7:0][7:0]        allowance_sent;
   logic [7:0][6:0]        current_head;
@@ -50,10 +51,18 @@ module slice_release
   logic [7:0]             start_again;
   logic [7:0]             ready_held;
   logic [7:0]             ready_sent;
-  logic [7:0]             ready_next;
+  logic [7:0]             due_held;
+  logic [7:0]             due_sent;
+  logic [7:0]             capped_held;
+  logic [7:0]             plain_held;
+  logic [7:0]             plain_sent;
+  logic [7:0]             due_next;
+  logic [7:0]             capped_next;
+  logic [7:0]             plain_next;
   logic [7:0][2:0]        rank;
+  logic [7:0][7:0]        faster;
   logic                   credits_short;
-  logic [7:0]             outranked;
+  logic [7:0]             request_next;
   logic                   credit_next;
 
   // egress credits left after this cycle
@@ -68,36 +77,93 @@ module slice_release
       logic       saf_written;
       logic       held_cell;
       logic       sent_cell;
+      logic [7:0] lead_cells;
+      logic [7:0] next_lead;
+      logic [8:0] level;
+      logic [8:0] ready_level;
+      logic [8:0] again_level;
+      logic [8:0] due_level;
+      logic [8:0] due_again_level;
+      logic [8:0] capped_level;
 
       ct_count = cell_count[port];
       saf_count = cell_count[8 + port];
       ct_written = write_select[port];
       saf_written = write_select[8 + port];
+      lead_cells = 8'(window[port]);
 
-      // pacing, 2**e * 5 ninety-sixths per cycle
+      // Pacing earns e = 2**code * 5 ninety-sixths per cycle. The allowance levels, set here so that no adder
+      // stands in front of the request register: ready next cycle 96 - 2e, ready again after a cell sent now
+      // 192 - 2e, due to pass the cap next cycle unless sent then 193 - 2e (289 - 2e after a cell sent now),
+      // and held at the cap 192 - e.
       case (speed[3*port +: 3])
-        3'd0:    earning = 9'd5;
-        3'd1:    earning = 9'd10;
-        3'd2:    earning = 9'd20;
-        3'd3:    earning = 9'd40;
-        default: earning = 9'd80;
+        3'd0: begin
+          earning = 9'd5;
+          ready_level = 9'd86;
+          again_level = 9'd182;
+          due_level = 9'd183;
+          due_again_level = 9'd279;
+          capped_level = 9'd187;
+          next_lead = 8'd1;
+        end
+        3'd1: begin
+          earning = 9'd10;
+          ready_level = 9'd76;
+          again_level = 9'd172;
+          due_level = 9'd173;
+          due_again_level = 9'd269;
+          capped_level = 9'd182;
+          next_lead = 8'd1;
+        end
+        3'd2: begin
+          earning = 9'd20;
+          ready_level = 9'd56;
+          again_level = 9'd152;
+          due_level = 9'd153;
+          due_again_level = 9'd249;
+          capped_level = 9'd172;
+          next_lead = 8'd1;
+        end
+        3'd3: begin
+          earning = 9'd40;
+          ready_level = 9'd16;
+          again_level = 9'd112;
+          due_level = 9'd113;
+          due_again_level = 9'd209;
+          capped_level = 9'd152;
+          next_lead = 8'd2;
+        end
+        default: begin
+          earning = 9'd80;
+          ready_level = 9'd0;
+          again_level = 9'd32;
+          due_level = 9'd33;
+          due_again_level = 9'd129;
+          capped_level = 9'd112;
+          next_lead = 8'd5;
+        end
       endcase
-      earned[port] = 9'(allowance[port]) + earning;
-      reach[port] = earned[port] + earning;
-      allowance_held[port] = (earned[port] > ALLOWANCE_CAP) ? 8'(ALLOWANCE_CAP) : 8'(earned[port]);
+      level = 9'(allowance[port]);
+      earned[port] = level + earning;
 
-      // a speed lowered under a ready port can leave it short of a cell once
+      // A sent cell is charged before the cap, so the cap only meets a port not sent (a sent port keeps at
+      // most 176). A speed lowered under a ready port can leave it short of a cell once.
+      allowance_held[port] = (earned[port] > ALLOWANCE_CAP) ? 8'(ALLOWANCE_CAP) : 8'(earned[port]);
       allowance_sent[port] = (earned[port] < CELL_ALLOWANCE) ? 8'd0 : 8'(earned[port] - CELL_ALLOWANCE);
+
+      rank[port] = (speed[3*port +: 3] > 3'd4) ? 3'd4 : speed[3*port +: 3];
 
       // the open cut-through packet goes first
       current_head[port] = ct_current[port] ? head_address[port] : head_address[8 + port];
       current_last[port] = ct_current[port] ? head_last[port] : head_last[8 + port];
 
-      // a store-and-forward packet starts with its lead or all of its cells
+      // A store-and-forward packet starts with its lead or all of its cells. Directly behind the port's
+      // previous packet and in step, the window less an 18-cycle round trip of cells will do, as every later
+      // cell was asked for when the cell a window ahead of it left.
       start_now[port] = !ct_current[port] && !saf_started[port]
-                      && (saf_count >= 8'(window[port]) || whole_packets[port] != 6'd0
+                      && (saf_count >= lead_cells || whole_packets[port] != 6'd0
                           || (fill_stalled && saf_count != 8'd0));
-      start_again[port] = saf_count > 8'(window[port]) || whole_packets[port] > 6'd1;
+      start_again[port] = saf_count > (in_step[port] ? next_lead : lead_cells) || whole_packets[port] > 6'd1;
 
       // ready next cycle on that cycle's earning, with and without a cell sent now
       if (ct_current[port]) begin
@@ -107,33 +173,43 @@ module slice_release
         held_cell = (saf_started[port] || start_now[port]) && (saf_count != 8'd0 || saf_written);
         sent_cell = current_last[port] ? start_again[port] : (saf_count > 8'd1 || saf_written);
       end
-      ready_held[port] = held_cell && reach[port] >= CELL_ALLOWANCE && credit_next;
-      ready_sent[port] = sent_cell && reach[port] >= ALLOWANCE_CAP && credit_next;
+      ready_held[port] = held_cell && level >= ready_level;
+      ready_sent[port] = sent_cell && level >= again_level;
+
+      // ready ports by their allowance next cycle: due to pass the cap, held at it, or neither
+      capped_held[port] = ready_held[port] && level >= capped_level;
+      due_held[port] = ready_held[port] && level >= due_level && level < capped_level;
+      plain_held[port] = ready_held[port] && level < due_level;
+      due_sent[port] = ready_sent[port] && level >= due_again_level;
+      plain_sent[port] = ready_sent[port] && level < due_again_level;
     end
   end
 
-  // Faster ports go first, and the rotation only orders ports of one speed. A ready port overflows its
-  // allowance after one period of its own speed, 1.2 cycles at 400 Gb/s but 19.2 at 25 Gb/s.
-  // With one credit or none left the rotation alone decides. The credits are then held by cells of a port
-  // that drains slower than its pacing, and ranking by speed would give that port every returned credit.
+  // Ports due to pass the cap go first, then ports held at it, each group by rotation, and then the others
+  // fastest first. With one credit or none left the others go by rotation alone: the credits are then held
+  // by cells of a port that drains below its pacing, and that port, held at the cap, must not take every
+  // returned credit.
   assign credits_short = credits <= CREDIT_BITS'(1);
 
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      if (credits_short) begin
-        rank[port] = 3'd0;
-      end else begin
-        rank[port] = (speed[3*port +: 3] > 3'd4) ? 3'd4 : speed[3*port +: 3];
+      for (int other = 0; other < 8; other++) begin
+        faster[port][other] = !credits_short && rank[other] > rank[port];
       end
-      ready_next[port] = grant[port] ? ready_sent[port] : ready_held[port];
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      due_next[port] = grant[port] ? due_sent[port] : due_held[port];
+      capped_next[port] = !grant[port] && capped_held[port];
+      plain_next[port] = grant[port] ? plain_sent[port] : plain_held[port];
     end
     for (int port = 0; port < 8; port++) begin
-      outranked[port] = 1'b0;
-      for (int other = 0; other < 8; other++) begin
-        if (ready_next[other] && rank[other] > rank[port]) begin
-          outranked[port] = 1'b1;
-        end
-      end
+      request_next[port] = credit_next
+                        && (due_next[port] || (capped_next[port] && due_next == '0)
+                            || (plain_next[port] && due_next == '0 && capped_next == '0
+                                && (plain_next & faster[port]) == '0));
     end
   end
 
@@ -184,6 +260,7 @@ module slice_release
       pointer <= '0;
       ct_current <= '0;
       saf_started <= '0;
+      in_step <= '0;
       credits <= CREDIT_BITS'(EG_CREDITS);
       hungry <= '0;
       for (int port = 0; port < 8; port++) begin
@@ -198,6 +275,9 @@ module slice_release
           saf_started[port] <= saf_started[port] || start_now[port];
         end
         allowance[port] <= grant[port] ? allowance_sent[port] : allowance_held[port];
+
+        // in step from a whole window in the merge buffer until the prefetcher breaks off
+        in_step[port] <= !fetch_break[port] && (in_step[port] || cell_count[8 + port] >= 8'(window[port]));
         hungry[port] <= (ct_current[port] && cell_count[port] < 8'd2)
                      || (saf_started[port] && cell_count[8 + port] < 8'd2);
       end
@@ -206,7 +286,7 @@ module slice_release
       end else if (!credit_return && grant_valid) begin
         credits <= credits - CREDIT_BITS'(1);
       end
-      request <= ready_next & ~outranked;
+      request <= request_next;
       if (grant_valid) begin
         pointer <= grant_index + 3'd1;
       end
