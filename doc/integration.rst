@@ -76,8 +76,10 @@ Egress pipelines
 
 Each egress pipeline takes at most one cell per cycle from its slice and holds the slice's 8 credits. It
 returns a credit when it moves a cell into the port's own buffer, not when the cell is transmitted. Each
-port's buffer holds at least 8 cells. The pipeline starts a packet when four of its cells, or all of
-them, are in the port buffer.
+port's buffer holds at least 8 cells. The pipeline paces each packet on its own. It starts a packet once
+the previous packet of the port has left and four of the new packet's cells, or all of them, are in the
+port buffer, and then takes each later cell one period of the port's speed after the one before. A port
+whose packets are shorter than about four cells therefore drains below its configured speed.
 
 The slice paces every port at its configured speed. ``EG_SPEED`` must therefore hold the port's line
 speed, and the configured speeds of a slice's active ports must sum to 480 Gb/s at most. A slower setting

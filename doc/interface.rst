@@ -159,11 +159,12 @@ cycle had already been decided:
 A candidate that passes reasons 7 to 6 but finds no free cut-through table entry of its slice waits. It
 makes no decision in that cycle, and the later descriptors of its pipeline wait behind it. A waiting
 candidate still counts as a higher-priority candidate for the others. It is tried again in every cycle,
-with the state of that cycle.
+with the state and the configured speeds of that cycle.
 
 A store-and-forward decision takes the port's next sequence number (12 bits, 0 after reset, wrapping),
 and increments the port's store-and-forward count. Same-cycle store-and-forward decisions for one port
-take successive numbers in priority order.
+take successive numbers in priority order. At most 4,096 store-and-forward packets of one port may be
+decided and not yet sent. The buffer keeps this limit.
 
 Cut-through admission
 ---------------------
@@ -198,7 +199,7 @@ outside them.
   cycles after the cycle in which the packet's last cell is presented on ``egn_cell_*``, and for none
   presented four or more cycles before it.
 - The table entry and rate returned by an arrive notice are available to every descriptor presented two
-  or more cycles after the cycle in which the slice wrote the last cell, which without contention is two
+  or more cycles after the cycle in which the slice wrote the last cell, which without contention is three
   cycles after the cell was presented on ``ign_cell_*``.
 - A store-and-forward count decremented by a leave notice follows the same rule as the port release.
 
@@ -230,16 +231,23 @@ Egress
 Each slice presents at most one cell per cycle on ``egn_cell_*``, and holds ``EG_CREDITS = 8`` egress
 credits after reset. The egress pipeline returns a credit when it moves the cell into the port's own
 buffer, which holds at least 8 cells per port. The slice sends each port's cells no faster than the
-port's configured speed: a port earns ``2**e * 5`` ninety-sixths of a cell per cycle (80/96 at 400 Gb/s),
-holds at most two cells of allowance, and spends one for each cell sent.
+port's configured speed. A port earns ``2**e * 5`` ninety-sixths of a cell per cycle (80/96 at 400 Gb/s).
+Each cycle its allowance becomes ``min(192, allowance + earning - 96 * sent)``, the charge for a cell sent
+coming before the cap of two cells, so a port sent a cell keeps at most 176. Every port starts with two
+cells of allowance after reset. A port is ready when its allowance covers a cell and it has a cell to
+send. Ready ports whose allowance would pass the cap in the next cycle unless sent now go first, then
+ports held at the cap, each group in rotation, and then the others, fastest first, or in rotation alone
+while the slice has one egress credit or none left.
 
 For each egress port, packets leave in decision order: the open cut-through packet first, then the
 store-and-forward packets in sequence order. Cells of one packet leave in order and are not interleaved
 with another packet of the same port. Cells of different ports interleave freely. The egress pipeline
 starts transmitting a packet when four of its cells, or all of them, are in the port's buffer, and then
-needs each later cell at the port's speed. A packet that finds the port buffer empty before its last
-cell has underrun, which must never happen while the configured speeds of the slice's active ports sum
-to at most 480 Gb/s.
+needs each later cell at the port's speed, as given in the integration notes (*Egress pipelines*). A
+packet that finds the port buffer empty before its last cell has underrun. An underrun must never happen
+while the configured speeds of the slice's active ports sum to at most 480 Gb/s, every active port drains
+at its configured speed, and the egress pipeline returns each credit within four cycles of the cell's
+presentation on ``egn_cell_*``.
 
 Shared buffer contract
 ----------------------
@@ -251,7 +259,10 @@ cell of that port's queue, and only once the packet that holds that cell is whol
 may be outstanding while the port's queue is empty, and is then answered with the first cell of the next
 packet queued for the port. Answers for different ports may come in any order. The buffer returns at
 most one cell per slice per cycle on ``bfn_rd_*``, and answers a request for a cell of a whole packet at
-most ``BF_LATENCY = 12`` cycles after the edge that captured it. Returns have no backpressure. The slice
+most ``BF_LATENCY = 12`` cycles after the edge that captured it. A request captured before the packet that
+holds its cell is whole is answered within 12 cycles of the packet becoming whole, or in the cycle after the
+slice's previous answer if that is later. Requests for cells of whole packets of other ports keep their
+own bound. Returns have no backpressure. The slice
 never has more requests outstanding than it has reserved merge space for.
 
 ``bf_state`` is registered at the top and then in cta_elig. It may lag the buffer by any number of
@@ -266,13 +277,21 @@ The merge buffer holds 128 cells. 96 cells are the cut-through share, which cta_
 of ``max(2, 2**e * 5 / 4)`` cells rounded up (20 at 400 Gb/s, 10 at 200, 5 at 100, 3 at 50, 2 at 25). The
 prefetcher asks for cells of a port only while the port has store-and-forward packets decided and not
 fully returned, while the port's cells requested and not yet sent are fewer than its window, while the
-share has room, and while a store-and-forward table entry is free for every request outstanding. It asks
-for at most one cell per cycle, rotating among the ports that may ask.
+share has room, and while a store-and-forward table entry is free for every request outstanding. Behind
+an open cut-through packet of the same port it also keeps fewer than four of the port's cells requested
+and not yet written. It asks for at most one cell per cycle, rotating among the ports that may ask, and
+keeps no reservation for a port.
 
-A store-and-forward packet starts on the egress only once ``min(L, window)`` of its cells are in the
-merge buffer (its lead), or all of them. A window covers 24 cycles of the port's speed, against at most
-18 cycles from a request to the merge write (one cycle to the buffer, 12 in it, the return register, the
-return FIFO and at most two cycles of write arbitration), so a started packet never runs dry.
+A store-and-forward packet starts on the egress once ``min(L, window)`` of its cells are in the merge
+buffer (its lead), or all of them, or, while the store-and-forward share is full with no request
+outstanding, with the cells it has. A packet that directly follows the port's previous packet while the
+port is in step starts with ``min(L, window - R)`` cells, where ``R`` is the cells of an 18-cycle round
+trip at the port's speed (5 at 400 Gb/s, 2 at 200 Gb/s and 1 below). A port is in step from a cycle with
+a whole window of its cells in the merge buffer until a cycle in which its window has room that it cannot
+fill (no decided cell left to request, or the share or the table full). A window covers 24 cycles of the
+port's speed, against at most 18 cycles from a request to the merge write (one cycle to the buffer, 12 in
+it, the return register, the return FIFO and at most two cycles of write arbitration), so a started
+packet never runs dry.
 
 Writes to the merge buffer (one per cycle) go first to the return of a started store-and-forward packet
 whose cells in the merge buffer are fewer than its floor, then to the landing register, then to the
@@ -363,8 +382,10 @@ Registers
 
 The registers are 32 bits wide at word addresses (``haddr[1:0]`` = 0, ``hsize`` = 2). ``haddr[31:8]`` is
 not decoded, so the map repeats every 256 bytes. Writes to read-only registers and to unused bits are
-ignored. An access to an unmapped address, or with another ``hsize``, gets ERROR. Configuration takes
-effect for decisions made after the write has crossed, and for the egress pacing at once.
+ignored. An access to an unmapped address, or with another ``hsize``, gets ERROR. Every decision presented
+on ``ign_dec`` after the data phase of a configuration write has ended is made with the new value, and a
+decision from its address phase on may be. Packets already decided keep the need and rate they took. The
+port's pacing follows the new speed at once, and such a packet may underrun.
 
 =========  ===============  ====  ===========  ===================================================
 Address    Name             Type  Reset        Fields
@@ -390,8 +411,7 @@ Speed nibbles read back bit 3 as 0. The reset speed of every port is 50 Gb/s, so
 
 An access is carried into the core domain by a request and acknowledge handshake. The slave holds
 ``hreadyout`` low for the access's data phase until the acknowledge returns, which takes about six
-``hclk`` cycles. A write that increments a counter in the same core cycle as the clearing write leaves
-the counter at 0. A read returns the value of the register in the core cycle in which the request is
+``hclk`` cycles. A decision counted in the core cycle of the clearing write is lost. A read returns the value of the register in the core cycle in which the request is
 served.
 
 Resets
@@ -421,9 +441,9 @@ sampling it high                          transfer presented in the cycle that e
                                           and no request is raised. An access already waiting for its
                                           acknowledge gets ERROR, and its write may or may not have
                                           taken effect before the reset.
-``rst_n`` rises                           Core ready rises two ``hclk`` edges after ``rst_n`` is
-                                          sampled high in ``hclk``. The first access whose address
-                                          phase ends after that gets OKAY.
+``rst_n`` rises                           With H0 the first ``hclk`` edge that samples ``rst_n`` high,
+                                          an access whose address phase ends at edge H0+2 or later
+                                          gets OKAY, and one that ends earlier gets ERROR.
 ``hresetn`` low, ``rst_n`` high           The slave and the ``hclk`` half of the crossing are reset.
                                           Traffic goes on under the last configuration. The core half
                                           of the crossing is reset by ``hresetn`` synchronized into

@@ -42,17 +42,17 @@ Store-and-forward share
 With the prefetch rules as first written, the message model stopped for good. Two ports had each
 requested one cell of a two-cell packet, the two cells filled the share, and neither packet could reach
 its lead. In the full design the same happens to two 400 Gb/s ports with long packets, 16 cells each
-against leads of 20. The prefetcher therefore gives a port a reservation of its whole window in the
-store-and-forward share, and the port asks for cells only while it holds one. The reservation is taken
-when the unreserved part of the share covers the window. It is given back when the port has no cell left
-to fetch and none requested and not yet sent. A first version gave it back as soon as nothing was
-requested, and the model stopped again, because a second port took the share in the middle of a started
-packet.
+against leads of 20. The message model resolves it with a reservation of a port's whole window in the
+store-and-forward share, taken when the unreserved part covers the window and given back when the port
+has no cell left to fetch and none requested and not yet sent.
 
-While the egress speeds of a slice's ports sum to at most 480 Gb/s, their windows add up to at most 28
-cells, so every port holds its reservation at once and the rule never delays a request. Above that sum a
-port can wait for another port's reservation, but a started packet always gets its cells. The case
-``saf_share_split`` sends 48-cell packets to three 400 Gb/s ports of one slice at once.
+The design keeps no reservation. While the share is full and no request is outstanding, the release
+scheduler starts the waiting packets with the cells they have, so the share is never held by leads that
+cannot grow. This happens only while the windows of the ports being fetched add up to more than the
+share, which needs active ports above 480 Gb/s in one slice, against the integration notes, and no cell
+is lost. The case ``saf_share_split`` sends 48-cell packets to three 400 Gb/s ports of one slice at once:
+all three have requests outstanding (windows of 60 cells against the share of 32), and a packet starts
+with 11 of its cells. Below 480 Gb/s the windows add up to at most 28 cells, so the rule never applies.
 
 Cells to fetch
 --------------

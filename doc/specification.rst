@@ -133,6 +133,7 @@ Edge    Descriptor stage                                    Level
 E0      launched by the pipeline                            outside
 E1      input station register                              top
 E2      input register, queue bypass, condition terms       elig
+        into the candidate register
 E3      claim: read, resolve, set, decide                   elig
 E4      decision register, notice to the slice              elig
 E5      captured by the pipeline                            outside
@@ -154,6 +155,11 @@ the table entry, merge need and rate of every higher-priority candidate are subt
 not it is granted. The plan first judged every candidate of a cycle against the same slice credits, so
 that four candidates could spend one free entry. The subtraction is conservative, and makes the test
 exact without a second pass.
+
+The queue holds each descriptor's port, ingress port and length. Its speed check, merge need and rate are
+formed with the speed registers of the cycle, from the queue head as the candidate register loads and
+again from the candidate's own descriptor in every cycle that it waits, so a speed write reaches every
+descriptor not yet decided. A decided packet keeps the need and rate it took, and its notices return them.
 
 A candidate short only of a table entry waits and is tried again in the next cycle, and its pipeline's
 later descriptors wait behind it. This is the one case in which full rate is lost, and it holds only
@@ -303,8 +309,11 @@ next cell of that port's queue. Each port has a prefetch window of ``max(2, 2**e
 up (20 at 400 Gb/s, 10 at 200, 5 at 100, 3 at 50, 2 at 25). The prefetcher asks for a cell of a port
 while the port has store-and-forward packets decided and not fully returned, its cells requested and not
 yet sent are fewer than its window, the share has room and a table entry is free for every request
-outstanding. It asks for at most one cell per cycle, rotating among the ports that may ask, and reserves
-the merge space before each request, so a return is never refused.
+outstanding. Behind an open cut-through packet of the same port it also keeps fewer than four of the
+port's cells requested and not yet written (the return FIFO's depth), because such requests can wait in
+the buffer and come back one per cycle while the open packet needs most write slots. It asks for at most
+one cell per cycle, rotating among the ports that may ask, and reserves the merge space before each
+request, so a return is never refused.
 
 The window covers 24 cycles of the port's speed. A replacement request made when a cell leaves is written
 to the merge buffer at most 18 cycles later:
@@ -326,6 +335,16 @@ buffer, or all of them. That lead lasts 24 cycles at the port's speed, and every
 when the cell a window ahead of it left, so it arrives with at least 6 cycles to spare. A started packet
 does not run dry while the buffer keeps its stated latency.
 
+A packet that directly follows its port's previous packet while the port is in step needs only the window
+less the cells of one round trip, ``min(L, window - R)`` with ``R = ceil(18 * 2**e * 5 / 96)`` (5 cells
+at 400 Gb/s, 2 at 200 Gb/s, 1 below). In step, the port's requests have run a whole window ahead of its
+sent cells since a cycle in which a window of its cells was in the merge buffer, so every cell of the new
+packet past its lead was requested when the cell a window ahead of it left, as within one packet. The
+port falls out of step in a cycle in which its window has room that the prefetcher cannot fill. The lead
+and the round trip are then covered together, and a backlogged port is sent its cells at its speed
+whatever the packet length. Windows of lead and round trip added (35 cells at 400 Gb/s) would not fit the
+32-cell share.
+
 In the plan a request named a packet's sequence and cell, and a port's next packet was fetched only after
 the previous one had been released or started. Each short packet then waited a whole buffer round trip,
 and short store-and-forward packets could not reach line rate. Requests now run by credit against the
@@ -339,12 +358,15 @@ Release and pacing
 
 For each port, packets leave in decision order: the open cut-through packet first, then the
 store-and-forward packets in sequence order. Cells of one packet leave in order and do not interleave
-with another packet of the same port. The release scheduler picks one ready port per cycle, the fastest
-first and by rotation among ports of equal speed, and needs an egress credit and the port's pacing
-allowance. With one credit or none left, the rotation alone picks the port. A port is ready in the first cycle in which its allowance, with that cycle's earning, covers a
-cell. Serving the fastest port first matters because it overflows the two-cell cap soonest: a ready
-400 Gb/s port loses allowance after 1.2 cycles, a 25 Gb/s port after 19.2. The slice sends ``cta_elig`` an arrive notice
-when a cut-through packet's last cell is written and a leave notice when any packet's last cell leaves.
+with another packet of the same port. The release scheduler picks one ready port per cycle and needs an
+egress credit and the port's pacing allowance. A port is ready in the first cycle in which its allowance,
+with that cycle's earning, covers a cell. Ports whose allowance would pass the cap in the next cycle unless
+sent now go first, then ports held at the cap, each group by rotation, and then the others, the fastest
+first and by rotation among ports of equal speed, or by rotation alone with one credit or none left.
+Allowance lost at the cap is line time that the port never gets back, so a ready port about to reach the
+cap must not lose the slot to a port that can wait. The readiness and urgency tests compare the allowance
+register with a constant for each speed code. The slice sends ``cta_elig`` an arrive notice when a
+cut-through packet's last cell is written and a leave notice when any packet's last cell leaves.
 
 ``EG_CREDITS`` comes from the egress credit loop. A credit spent on a cell presented in cycle t comes
 back on ``egn_credit`` in cycle t+2 when the egress pipeline moves the cell into the port's buffer in the
@@ -354,7 +376,8 @@ other two give the egress pipeline two more cycles for its move.
 
 A port earns allowance at its configured speed. One cell per cycle is 480 Gb/s, so a port at
 ``25 * 2**e`` Gb/s earns ``2**e * 5 / 96`` of a cell per cycle (80/96 at 400 Gb/s, 5/96 at 25 Gb/s). The
-allowance is kept in 96ths, is capped at two cells (192) and is charged 96 for each cell sent. While the
+allowance is kept in 96ths. Each cycle it takes the earning and is charged 96 for a cell sent, and is then
+capped at two cells (192), so a port sent a cell keeps at most 176. While the
 configured speeds of a slice's active ports sum to 480 Gb/s at most, the allowances add up to at most one
 cell per cycle, which the one read per cycle can serve.
 
@@ -366,12 +389,13 @@ cells with which the egress pipeline starts a packet, two cells of allowance, an
 way.
 
 That holds only while every port drains at its configured speed. A 400 Gb/s port that streams packets of
-three cells drains three cells in four cycles, since the egress restarts its pacing at each packet, but
-earns five in six. Its cells then fill its port buffer and hold the credits, and ranking by speed would
+three cells drains three cells in four cycles, since the egress paces each packet on its own (integration
+notes, *Egress pipelines*), but earns five in six. Its cells then fill its port buffer and hold the credits, and ranking by speed would
 hand it every credit that comes back, so that slower cut-through packets underrun (a 400 Gb/s port beside
 three 25 Gb/s ports, 475 Gb/s in all, starved one of them for about 125 cycles). Once the slice is down to
-one credit, the scheduler therefore picks by rotation alone, and every ready port gets a credit within a
-few grants. A port whose short packets drain well below its speed still fills its own buffer and delays
+one credit, the ports that are neither about to reach the cap nor held at it go by rotation alone, and
+a slower port goes ahead of the draining one before it loses allowance, so every ready port gets a credit
+within a few grants. A port whose short packets drain well below its speed still fills its own buffer and delays
 the cells queued behind it, since the egress returns credits in arrival order for all ports; only an
 allowance that follows the measured drain rate or per-port credits would remove that.
 
@@ -385,9 +409,8 @@ without backpressure. ``bf_state`` shows which ports have packets queued and the
 contract is in the *Interface* chapter, section *Shared buffer contract*.
 
 The egress pipeline returns a credit when it moves a cell into the port's buffer of at least 8 cells,
-starts a packet with four cells or all of them, and then needs each cell at the port's speed. A packet
-must never find the port buffer empty before its last cell while the configured speeds of the slice's
-active ports sum to 480 Gb/s at most. The rules are in the *Interface* chapter, section *Egress*.
+starts a packet with four cells or all of them, and then needs each cell at the port's speed. The
+underrun rule is in the *Interface* chapter, section *Egress*.
 
 Registers
 ---------
@@ -617,7 +640,15 @@ and the egress pipelines, which reset with ``rst_n``. Every run checks per-port 
 egress underrun and the credit protocols. It is written from the *Interface* chapter, independently of
 the RTL. Directed steps also lower port speeds under paced packets (run ``config``) and check a broadcast
 station's rotation while a port holds a cut-through packet and a store-and-forward packet behind it (run
-``mixing``).
+``mixing``). Four more steps end runs of their own and can run alone (``+test=NAME``): ``speed_write``
+(end of ``config``) writes ``IG_SPEED0`` under a waiting candidate and a descriptor queued behind it, and
+expects store-and-forward with reason 1 for both. ``pacing_cap`` (end of ``credits``) runs a 475 Gb/s
+slice of 400, 50 and 25 Gb/s ports, once with a slow port behind a fast one and once at one credit with
+the buffer answering in exactly 12 cycles, under the underrun check. ``ct_returns`` (end of ``mixing``)
+returns six store-and-forward packets one cell per cycle behind a streaming 120-cell cut-through packet of
+the same port. ``saf_rate`` (end of ``saf``) measures a backlogged 400 Gb/s port with 20-cell packets (at
+least 0.80 cells per cycle) and every slice backlogged with 32 to 128-cell packets (at least 3.819 cells
+per cycle).
 
 =============  ==================================================  ===========================================
 Run            Stimulus                                            Figure and target
@@ -712,6 +743,19 @@ A fourth change followed from a failing test. With all 4,096 sequence numbers of
 packet gone, the 12-bit store-and-forward count had wrapped to zero on the 4,096th decision, so the port
 read free and the next packet cut through ahead of 4,095 stored ones. The count now has 13 bits. The
 store-and-forward run of the bench ends with that case, which failed before the change.
+
+Four more changes followed from failing tests, each a bench step named in *Verification and sign-off*
+that failed before the change. ``cta_elig`` judged a descriptor with the speeds of the cycle in which it
+entered, so a candidate waiting across a speed write cut through from a port that had become slower; the
+queue now holds the descriptor and the terms are formed at the candidate (*Decisions*), which adds about
+1,800 cells and no register stage. The release scheduler ranked ready ports by speed, and at one credit
+by rotation alone, so a ready port could lose allowance at its cap and underrun; it now serves the ports
+about to reach the cap first (*Release and pacing*). The prefetcher asked for a port's cells behind its
+own open cut-through packet up to the window, and the returns, one per cycle, took the write slots that
+the packet needed; it now keeps fewer than four of them outstanding (*Prefetcher*). A store-and-forward
+packet waited for a whole lead at every start, so a backlogged 400 Gb/s port with 20-cell packets sent
+0.515 cells per cycle; a packet in step behind its port's previous one now starts with the window less a
+round trip. The slice grows by about 490 cells.
 
 A fifth change followed from a report. The AHB slave's acknowledge synchronizer had its reset tied high,
 so the top's scan insertion took its two stages for plain flops and stitched them into a chain, against
