@@ -502,8 +502,14 @@ if {$new_cells && ([llength $slews] || [llength $func_misses] || [llength $shift
     set count [expr {min(4, int(ceil(($hold_margin - $slack) / $delay_step)))}]
     set setup [get_property $pin slack_max]
     if {$setup < 10 + $count * $delay_setup} {
-      puts "eco: $name keeps hold $slack ps, setup $setup ps"
-      continue
+      # as many as the setup allows, where they bring the endpoint to hold without the margin
+      set fit [expr {int(floor(($setup - 10) / $delay_setup))}]
+      if {$fit < 1 || $slack + $fit * $delay_step < 0} {
+        puts "eco: $name keeps hold $slack ps, setup $setup ps"
+        continue
+      }
+      puts "eco: $name gets $fit of $count delay cells, setup $setup ps"
+      set count $fit
     }
     set inst [db_instance $block [get_full_name [get_cells -of_objects $pin]]]
     if {$inst eq "NULL"} {

@@ -21,7 +21,9 @@ if {[info exists route_adjustments]} {
 }
 set congestion $build/reports/global_route.congestion
 file delete $congestion
-global_route -congestion_report_file $congestion -congestion_iterations 10 -verbose -allow_congestion
+# 40 passes of rip-up: after 10, cta_elig with its terms formed at the candidate kept 6 overflows (3 spots
+# of one track, among the port state and the north pins), and 40 cleared them in 99 s
+global_route -congestion_report_file $congestion -congestion_iterations 40 -verbose -allow_congestion
 
 # detailed routing starts only from global routes without overflow
 proc require_no_overflow {report} {
@@ -62,7 +64,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 detailed_placement
 file delete $congestion.repaired
-global_route -congestion_report_file $congestion.repaired -congestion_iterations 10 -verbose -allow_congestion
+global_route -congestion_report_file $congestion.repaired -congestion_iterations 40 -verbose -allow_congestion
 require_no_overflow $congestion.repaired
 global_connect
 if {[info exists buffer_inputs] && $buffer_inputs} {
