@@ -640,13 +640,16 @@ and the egress pipelines, which reset with ``rst_n``. Every run checks per-port 
 egress underrun and the credit protocols. It is written from the *Interface* chapter, independently of
 the RTL. Directed steps also lower port speeds under paced packets (run ``config``) and check a broadcast
 station's rotation while a port holds a cut-through packet and a store-and-forward packet behind it (run
-``mixing``). Four more steps end runs of their own and can run alone (``+test=NAME``): ``speed_write``
+``mixing``). Five more steps end runs of their own and can run alone (``+test=NAME``): ``speed_write``
 (end of ``config``) writes ``IG_SPEED0`` under a waiting candidate and a descriptor queued behind it, and
 expects store-and-forward with reason 1 for both. ``pacing_cap`` (end of ``credits``) runs a 475 Gb/s
 slice of 400, 50 and 25 Gb/s ports, once with a slow port behind a fast one and once at one credit with
 the buffer answering in exactly 12 cycles, under the underrun check. ``ct_returns`` (end of ``mixing``)
 returns six store-and-forward packets one cell per cycle behind a streaming 120-cell cut-through packet of
-the same port. ``saf_rate`` (end of ``saf``) measures a backlogged 400 Gb/s port with 20-cell packets (at
+the same port. ``release_order`` (end of ``credits``) oversubscribes slice 0 with stored packets to ports
+at 400, 200, 50 and 25 Gb/s and checks every released cell's port against the release groups (about to
+pass the cap, held at the cap, the others) from an allowance model fed by the cells at the pins.
+``saf_rate`` (end of ``saf``) measures a backlogged 400 Gb/s port with 20-cell packets (at
 least 0.80 cells per cycle) and every slice backlogged with 32 to 128-cell packets (at least 3.819 cells
 per cycle).
 

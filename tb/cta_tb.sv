@@ -219,6 +219,7 @@ module cta_tb;
     check_pins();
     env.tick();
     check_station();
+    check_release_order();
     if (now > CYCLE_LIMIT) begin
       fail("watchdog: cycle limit reached");
       finish_run();
@@ -360,6 +361,137 @@ module cta_tb;
         station_cells[pipe].push_back(ig_cell_sb[pipe][4:3]);
         station_edges[pipe].push_back(now);
       end
+    end
+  endfunction
+
+  // Release order of one slice, judged at its egress pins. The allowances follow the cells sent from 192 with every
+  // port idle. A port counts as ready only inside a packet and with its next cell returned ORDER_MARGIN edges
+  // before, well past the merge write and the request register. Speeds rank the other ports only while the slice
+  // surely holds two credits or more.
+  localparam int ORDER_MARGIN = 10;
+  int order_slice = -1;
+  int order_allowance[8];
+  bit order_inside[8];
+  longint order_returns[8][$];
+  longint order_sent[$];
+  longint order_credited[$];
+  longint order_cells;
+  longint order_mixed;
+  longint order_ranked;
+
+  function automatic string order_group_name(int group);
+    case (group)
+      2: return "due to pass the cap";
+      1: return "held at the cap";
+      default: return "neither due nor capped";
+    endcase
+  endfunction
+
+  function automatic void order_begin(int slice);
+    order_slice = slice;
+    for (int i = 0; i < 8; i++) begin
+      order_allowance[i] = 192;
+      order_inside[i] = 0;
+      order_returns[i].delete();
+    end
+    order_sent.delete();
+    order_credited.delete();
+    order_cells = 0;
+    order_mixed = 0;
+    order_ranked = 0;
+  endfunction
+
+  function automatic void check_release_order();
+    int slice;
+    int chosen;
+    int group[8];
+    int rank[8];
+    bit ready[8];
+    bit mixed;
+    bit credits_spare;
+    if (order_slice < 0 || !rst_n) begin
+      return;
+    end
+    slice = order_slice;
+
+    // Credits in the cycle before the grant: the cells granted until then, less the credits counted by then. The
+    // cell of edge n was granted two or three cycles before it, and a credit on the pins at edge m counts from m + 1,
+    // so cells seen up to n - 1 and credits up to n - 6 bound them.
+    order_sent.push_back(env.egress[slice].cells);
+    order_credited.push_back(env.egress[slice].cells - env.egress[slice].outstanding);
+    if (order_sent.size() > 7) begin
+      void'(order_sent.pop_front());
+      void'(order_credited.pop_front());
+    end
+    credits_spare = order_sent.size() == 7 && cta_pkg::EG_CREDITS - (order_sent[5] - order_credited[0]) >= 2;
+
+    // groups in the grant cycle of this edge's cell
+    chosen = env.obs_eg_valid[slice] ? int'(env.obs_eg_sb[slice][2:0]) : -1;
+    for (int i = 0; i < 8; i++) begin
+      int earn;
+      earn = speed_earn(env.eg_code[slice * 8 + i]);
+      rank[i] = (env.eg_code[slice * 8 + i] > 4) ? 4 : env.eg_code[slice * 8 + i];
+      if (order_allowance[i] == 192) begin
+        group[i] = 1;
+      end else if (order_allowance[i] + earn > 192) begin
+        group[i] = 2;
+      end else begin
+        group[i] = 0;
+      end
+      ready[i] = i != chosen && order_inside[i] && order_allowance[i] + earn >= 96 && order_returns[i].size() != 0
+                 && order_returns[i][0] <= now - ORDER_MARGIN;
+    end
+
+    if (chosen >= 0) begin
+      order_cells++;
+      mixed = 0;
+      if (order_allowance[chosen] + speed_earn(env.eg_code[slice * 8 + chosen]) < 96) begin
+        fail($sformatf("eg%0d port %0d released with allowance %0d/96", slice, slice * 8 + chosen,
+                       order_allowance[chosen]));
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (!ready[i]) begin
+          continue;
+        end
+        if (group[i] != group[chosen]) begin
+          mixed = 1;
+        end
+        if (group[i] > group[chosen]) begin
+          fail($sformatf("eg%0d port %0d (%s, allowance %0d) released ahead of ready port %0d (%s, allowance %0d)",
+                         slice, slice * 8 + chosen, order_group_name(group[chosen]), order_allowance[chosen],
+                         slice * 8 + i, order_group_name(group[i]), order_allowance[i]));
+        end else if (group[i] == 0 && group[chosen] == 0 && credits_spare) begin
+          order_ranked++;
+          if (rank[i] > rank[chosen]) begin
+            fail($sformatf("eg%0d port %0d (speed code %0d, allowance %0d) released ahead of faster ready port %0d (speed code %0d, allowance %0d)",
+                           slice, slice * 8 + chosen, rank[chosen], order_allowance[chosen], slice * 8 + i, rank[i],
+                           order_allowance[i]));
+          end
+        end
+      end
+      if (mixed) begin
+        order_mixed++;
+      end
+      order_inside[chosen] = !env.obs_eg_sb[slice][6];
+      if (order_returns[chosen].size() != 0) begin
+        void'(order_returns[chosen].pop_front());
+      end
+    end
+
+    // allowances of the next cycle, charged before the cap
+    for (int i = 0; i < 8; i++) begin
+      int earned;
+      earned = order_allowance[i] + speed_earn(env.eg_code[slice * 8 + i]);
+      if (i == chosen) begin
+        order_allowance[i] = (earned < 96) ? 0 : earned - 96;
+      end else begin
+        order_allowance[i] = (earned > 192) ? 192 : earned;
+      end
+    end
+
+    // returns on the pins at the next edge
+    if (env.buffer.rd_valid[slice] && env.buffer.rd_sb[slice][4:3] == slice[1:0]) begin
+      order_returns[env.buffer.rd_sb[slice][2:0]].push_back(now + 1);
     end
   endfunction
 
@@ -2390,6 +2522,9 @@ module cta_tb;
 
     // slices at 475 Gb/s with one egress credit or none
     run_pacing_cap();
+
+    // release order of an oversubscribed slice
+    run_release_order();
   endtask
 
   // the slice's writes under pressure from both paths
@@ -2805,6 +2940,53 @@ module cta_tb;
     end
   endtask
 
+  // Slice 0 oversubscribed by a 400G, a 200G, a 50G and a 25G port, each backlogged with stored packets that are
+  // whole at their decisions. Ports wait at and near the cap, and the release order is judged at the egress pins.
+  task automatic run_release_order();
+    int codes[8];
+    int lengths[4];
+    int counts[4];
+    longint start;
+    int sent;
+    reset_all();
+    reg_write(REG_CTRL, 0);
+    codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+    end
+    codes = '{4, 3, 1, 0, 1, 1, 1, 1};
+    set_eg_speeds(0, codes);
+    env.buffer.whole_delay = 0;
+    env.buffer.exact_latency = 1;
+    cycles(50);
+
+    // allowances are at the cap after 50 idle cycles
+    order_begin(0);
+    lengths = '{255, 128, 80, 40};
+    counts = '{3, 3, 2, 2};
+    start = now + 3;
+    sent = 0;
+    for (int k = 0; k < 3; k++) begin
+      for (int port = 0; port < 4; port++) begin
+        if (k < counts[port]) begin
+          cta_packet packet;
+          packet = env.send(sent % PIPES, port, port, lengths[port], 0, start + sent / PIPES);
+          env.expect_reason(packet, 7);
+          sent++;
+        end
+      end
+    end
+    wait_idle(8000, "oversubscribed slice");
+    order_slice = -1;
+    $display("release_order: %0d cells judged, %0d with ready ports of another group, %0d ranked by speed",
+             order_cells, order_mixed, order_ranked);
+    if (order_mixed < 50) begin
+      fail($sformatf("release order: only %0d cells with ready ports of another group", order_mixed));
+    end
+    env.buffer.whole_delay = -1;
+    env.buffer.exact_latency = 0;
+  endtask
+
   // A 400G cut-through packet to port 1 with six stored packets behind it. The buffer holds their cells until 40
   // cycles after their decisions and then returns them one per cycle, while the open packet streams in.
   task automatic run_ct_returns();
@@ -2994,6 +3176,7 @@ module cta_tb;
       "pacing_cap": run_pacing_cap();
       "ct_returns": run_ct_returns();
       "saf_rate": run_saf_rate();
+      "release_order": run_release_order();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
