@@ -152,14 +152,17 @@ $(TOP_BUILD)/3_congestion.rpt: $(TOP_BUILD)/sum/congestion
 
 # H-tree and the top's own trees, then padding and repair with the tree built
 TOP_CTS_INPUTS = $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/htree.tcl \
-	$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/returns.tcl $(TOP_FLOW)/clock_report.tcl
+	$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/returns.tcl $(TOP_FLOW)/clock_report.tcl \
+	$(TOP_FLOW)/skew.tcl
+# TOP_SKEW = 1 takes the landing register bands' clocks through one more buffer (skew.tcl), on trial
+TOP_SKEW ?= 0
 
 $(TOP_BUILD)/sum/cts: $(TOP_CTS_INPUTS) top-force
-	@$(call top_sum,$(TOP_CTS_INPUTS))
+	@$(call top_sum,$(TOP_CTS_INPUTS),skew $(TOP_SKEW))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/sum/cts | $(TOP_PARTITION_TIMING)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts.log $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/4_1_cts.out 2>&1
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_2_post_cts.log $(TOP_FLOW)/post_cts.tcl > $(TOP_BUILD)/logs/4_2_post_cts.out 2>&1
+	TOP_SKEW=$(TOP_SKEW) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_2_post_cts.log $(TOP_FLOW)/post_cts.tcl > $(TOP_BUILD)/logs/4_2_post_cts.out 2>&1
 
 # global route and repair on its estimate
 TOP_GRT_INPUTS = $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_FLOW)/load.tcl \

@@ -96,6 +96,16 @@ estimate_parasitics -placement
 report_taps $build/reports/4_cts_taps.rpt {ss ff}
 elapsed "taps"
 
+# The landing paths lose 50 to 70 ps from this estimate to the global route's (run cta_top_25), so every
+# band under 60 ps of setup here is a candidate.
+if {[info exists ::env(TOP_SKEW)] && $::env(TOP_SKEW)} {
+  source $::env(TOP_FLOW)/skew.tcl
+  skew_landing_bands $block 60.0 placement
+  detailed_placement
+  estimate_parasitics -placement
+  elapsed "skew"
+}
+
 # setup, then hold at both corners
 # The H-tree stays as drawn.
 foreach inst $htree_insts {
