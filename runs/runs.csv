@@ -109,3 +109,6 @@ cta_slice_backend_14,cta_slice,final,0.8,0.0,4.7,0,2,,the commit that adds this 
 cta_slice_signoff_10,cta_slice,sign-off,4.0,,-5.5,,2,4848.5,the commit that adds this row,"whole run on run 14, 3 cores, 23 min: OPEN, 24 pass; ct_data[417] met, scan_in[0] to speed[3]/SI -5.5 ps FF (left by the ECO: two delay cells did not fit 74.9 ps of setup); open: routing, lvs (net3333), slack, record"
 cta_top_25,cta_top,global_route,-45.3,-279.6,3.5,964,,,the commit that adds this row,"committed flow on the partitions' placed views, 4 threads: 21 endpoints failing at SS, all station landing registers; flow's count 611"
 cta_top_25,cta_top,final,-72.7,-538.2,0.7,964,104,,the commit that adds this row,"bounded route, 9 threads, 1 h 0 min (25,830 ... 156 / 104 markers, 82 at u_slice1's east end); ECO by flavour on slice run 14's final and cta_elig's placed views (1,895 swaps, -162.6 to -73.0 ps); 29 endpoints (24 landing registers, 5 returns); sizing stage tried and stopped (DRT-1231, then 7,605 markers half way through its first pass); no GDS or sign-off"
+cta_elig_backend_18,cta_elig,global_route,-69.3,-1562.6,4.7,0,,,the commit that adds this row,"RTL of 1edcce6 (terms at the candidate, 28,020 cells, die 192.996 x 49.95 um); first route stopped on 3 overflows after 10 rip-up passes, 40 passes cleared them; detailed route 19,846 / 8,534 / 8,686 / 4,082 ... markers, not ended at this commit"
+cta_slice_backend_15,cta_slice,global_route,-66.7,-2614.1,-29.5,0,,,the commit that adds this row,"RTL of 24656ed (urgency release, prefetch limit, in-step lead, 27,102 cells); worst paths into u_prefetch.pending and u_release.request, hold on notice_length at FF; detailed route 19,210 / 6,511 ... markers, not ended at this commit"
+cta_top_26,cta_top,global_route,-45.3,-279.6,3.5,964,,,the commit that adds this row,"run 25's flow again, 4 threads: the same figures; the landing register skew trial (TOP_SKEW=1) not ended at this commit"

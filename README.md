@@ -16,6 +16,14 @@ through ahead of stored ones) and the reset of the AHB acknowledge synchronizer 
 that found its stages in a chain). The RTL assertions now wait for their module's reset, so that gate-level
 runs from random start states pass (`7b93a29`).
 
+Four repairs followed, each from a bench step that fails on the RTL before it (commit `a62d9df`): `cta_elig`
+forms its speed check, merge need and rate in every claim cycle from the speeds of that cycle (`1edcce6`),
+and the slice releases the ports about to reach their allowance cap first, keeps fewer than four cells
+requested behind a port's own open cut-through packet, and starts a packet in step behind its port's
+previous one on the window less a round trip (`24656ed`). **Every layout and sign-off figure below comes
+from the RTL before these repairs** (commit `3edb7df` and earlier), unless it names run
+`cta_slice_backend_15` or `cta_elig_backend_18`, the first layouts of the repaired RTL (see *Open items*).
+
 The slice (run `cta_slice_backend_12`: the M4 keep-out above each SRAM's read clock pin two tracks
 clear, a 17-pass route, an ECO by flavour with slew buffers and delay cells whose route ran whole from the
 kept guides after the router's stop on a pin without access point) ends its sign-off run 7
@@ -108,7 +116,8 @@ Nothing below is signed off.
 | Cell throughput | 1,920 Gb/s | 1,833 Gb/s | from the cell rate | open |
 | Decision latency | 6 cycles | 5 | bench `latency` | met |
 | Cut-through latency | 8 cycles | 7 (6 before the station register) | bench `latency` | met |
-| Bench runs passing | all 12 | 12, the mixing run with its new pacing step | `signoff --only bench` | met |
+| Bench runs passing | all 12 | 12 (16 of 16 items) with the steps `speed_write`, `pacing_cap`, `ct_returns`, `saf_rate` and `release_order` on the repaired RTL; on the RTL of `3edb7df` the config, credits, mixing and saf runs fail | `signoff --only bench` on commits `24656ed` and `f22dd1e` | met |
+| Store-and-forward rate, backlogged 400 Gb/s port, 20-cell packets | its line rate, 0.833 cells per cycle (bench: at least 0.80) | 0.834 (0.515 before the repair); every slice backlogged with 32 to 128-cell packets: 3.957 cells per cycle (3.501) | bench step `saf_rate` on `24656ed` | met |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, slice 100% and 100%, cta_elig 99.1% and 97.7% | `signoff --only coverage` in CI (figures of `5349016`; the check passed again on `7deddd6`) | met |
 | Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 and 17 (sign-off run 4, as on `555614a`); slice 30 of 30 and 19 of 20 with the testbench of `e014de3` (28 and 19 before); cta_elig 28 of 30 and 20 of 20, its two survivors proved equivalent under its interface rules by `tests/state_gate/run.sh` | `signoff --only mutants`, sign-off run 4 | met |
 | Setup and hold, slice, both modes, SS, TT and FF | 0 ps | 34 of 36 items met (worst setup +4.1 ps); hold -0.4 ps at FF on one port path (`ct_data[417]`) in both modes (run 6 on run 11: +2.4 ps); on run 14, with the ECO's 10 ps hold margin: `ct_data[417]` met, `scan_in[0]` to `speed[3]` -5.5 ps at FF in both modes, setup +4.0 ps | sign-off run 7 on `cta_slice_backend_12`, sign-off run 10 on `cta_slice_backend_14` | open |
@@ -125,7 +134,7 @@ Nothing below is signed off.
 | Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.71 um at 50%; die 248.3 x 356.4 um (88,491 um2), 1.44:1, with a 28 um north margin (85,475 um2 with the 16 um margin of run 19) | specification, *Floorplan*, sign-off runs 2 and 4 | open |
 | Channels between partitions | 10 um | 8 um, strips flush with the east edge | `cta_top_10` | met on the floorplan |
 | SLVT share | 32% of cells | slice 17.4%; top's own cells 13.6% after its ECO | `scripts/vt_share.py` on run 8 and on `cta_top_22` | met in the slice and the top |
-| Hold buffers | 10% of cell area | slice 6.03%; top 2.91% (2,754 buffers) | `scripts/hold_buffer_share.py` on run 8 and on `cta_top_22` | met in the slice and the top |
+| Hold buffers | 10% of cell area | counted with the ECO's delay cells since commit `0f95174`, and to be measured again on the layouts of the repaired RTL (see *Open items*); before that, by the resizer's names alone, slice 6.03% (run 8) and top 2.91% (2,754 buffers, `cta_top_22`); `cta_elig` never measured | `scripts/hold_buffer_share.py` | open until measured |
 | Tap arrival spread | 20 ps | 46.9 ps SS, 45.1 ps FF across the routed levels (`u_elig`'s tap and the top's own root 26 to 47 ps before the slices'; run 21: 31.7 and 46.9 ps) | flat timing of `cta_top_22` | open |
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 677.5 ps and 166.6 ps at SS (run 21: 636.2 and 100.1); every tree below its tap 293 to 441 ps against the window of 270 to 350 | flat timing of `cta_top_22` | open |
 | Scan shift, routed netlists | every chain | 25 of 25 chains of the assembled top (38,967 flops), each partition's 4 chains alone too | `scripts/scan_shift.py` on `cta_top_19`, slice 11, cta_elig 14 | met |
@@ -174,6 +183,20 @@ SymbiYosys with Yices (the state-gate proof), and Rumur for `make model`. Only `
 ## Open items
 
 Every item stands here and, where the sign-off command judges it, in `signoff/pending`.
+
+- **Layouts of the repaired RTL.** None is finished. The slice's run `cta_slice_backend_15`
+  (`runs/cta_slice_backend_15.rst`) reads setup -66.7 ps at SS and hold -29.5 ps at FF at global route
+  (the prefetcher's new subtraction in front of its rotation, the release requests, the notice length
+  registers), against -38.1 and -1.6 ps in run 14, and its detailed route starts from 19,210 markers
+  (12,327). `cta_elig`'s run `cta_elig_backend_18` (`runs/cta_elig_backend_18.rst`) grows to a die of
+  192.996 x 49.95 um; its first global route stopped on 3 overflows after 10 rip-up passes, which 40
+  passes clear (the flow now runs 40), and it reads -69.3 ps at SS at global route (from the descriptor
+  input register through the queue bypass and the terms into `merge_base`), with a detailed route that
+  converges far more slowly than run 14's. Both were still in detailed route at this commit, so there is
+  no final timing, hold buffer share, GDS or sign-off run of the repaired RTL, and the top has not been
+  laid out with it. The top's trial of a later clock at the station landing registers
+  (`flow/cta_top/skew.tcl`, `TOP_SKEW=1`, off by default; `runs/cta_top_26.rst`) had not reached its global
+  route either.
 
 - **Cell rate.** The workload run measures 3.819 cells per cycle (3.831 before the station register) against the limit of 4.0. The specification's
   rate admission lets a slice stream at most 19 units of 25 Gb/s (475 Gb/s), which caps four slices at 3.958
@@ -253,7 +276,7 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   estimate), so a later clock at those registers (useful skew) is the next thing to try for them; sizing
   belongs before the detailed route, since a reroute of the sized nets on the routed top did not converge
   (run 25).
-- **Mutants.** At the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
+- **Mutants.** On the repaired RTL the CI draw at the top caught 25 of 30 with the bench of `24656ed`: two mutants of the release scheduler's held-at-the-cap levels survived, and the step `release_order` (`f22dd1e`) catches both (see the CI figures of this commit's run). Before the repairs, at the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
   argument and not by proof: a queue SRAM's read enable held on only adds reads whose data is never sampled,
   slice 3's `count_up[71]` held at 0 needs a list of more than 127 cells where the prefetch window allows
   21, and the return FIFO's sideband bit and the write control's `late_idle` (two slices) only move
@@ -270,9 +293,15 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   for clean layouts.
 - **Known weaknesses.** A 400G port whose short packets drain well below its speed still fills its port
   buffer and delays the cells behind it, since the egress returns credits for all ports in arrival order;
-  only an allowance that follows the drain rate or per-port credits would remove that. The random stress of
-  the slice with store-and-forward mixed in still shows cut-through underruns when buffer returns crowd out
-  landing writes. Bench random seeds 17 and 20 (not in the sign-off set) failed on a station credit wait before the station
+  only an allowance that follows the drain rate or per-port credits would remove that. The prefetch limit
+  behind an open cut-through packet holds only the same port's requests: returns of other ports requested
+  before a cut-through packet opened can still lower `ct_ready` under it, estimated at two cycles at most
+  within 480 Gb/s (by reasoning and three stimulus cases, not by a bench step). The bench's start check
+  cannot see the slice's in-step state and holds a packet that starts within two cell periods and eight
+  cycles of its port's previous packet to the short lead, so it is looser there than the rule. The
+  workload's cell rate stays 3.819, since it counts cut-through cells; the store-and-forward repair shows
+  in `saf_rate`. `cta_elig`'s terms at the candidate add about 1,800 cells, so its outline grows from
+  46.44 to 49.95 um in height at the same utilization. Bench random seeds 17 and 20 (not in the sign-off set) failed on a station credit wait before the station
   register; they have not been run since. The
   Murphi message model stops at two packets in flight. The fault tests of the flat-timing and channel checks
   use small hand-written netlists, SPEF and DEF under `tests/faults/`.
