@@ -646,7 +646,7 @@ expects store-and-forward with reason 1 for both. ``pacing_cap`` (end of ``credi
 slice of 400, 50 and 25 Gb/s ports, once with a slow port behind a fast one and once at one credit with
 the buffer answering in exactly 12 cycles, under the underrun check. ``ct_returns`` (end of ``mixing``)
 returns six store-and-forward packets one cell per cycle behind a streaming 120-cell cut-through packet of
-the same port. ``release_order`` (end of ``credits``) oversubscribes slice 0 with stored packets to ports
+the same port. ``release_order`` (end of ``credits``) oversubscribes each slice in turn with stored packets to ports
 at 400, 200, 50 and 25 Gb/s and checks every released cell's port against the release groups (about to
 pass the cap, held at the cap, the others) from an allowance model fed by the cells at the pins.
 ``saf_rate`` (end of ``saf``) measures a backlogged 400 Gb/s port with 20-cell packets (at

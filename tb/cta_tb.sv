@@ -2940,8 +2940,9 @@ module cta_tb;
     end
   endtask
 
-  // Slice 0 oversubscribed by a 400G, a 200G, a 50G and a 25G port, each backlogged with stored packets that are
-  // whole at their decisions. Ports wait at and near the cap, and the release order is judged at the egress pins.
+  // Each slice in turn oversubscribed by a 400G, a 200G, a 50G and a 25G port, each backlogged with stored
+  // packets that are whole at their decisions. Ports wait at and near the cap, and the release order is judged
+  // at the egress pins.
   task automatic run_release_order();
     int codes[8];
     int lengths[4];
@@ -2954,34 +2955,40 @@ module cta_tb;
     for (int group = 0; group < 4; group++) begin
       set_ig_speeds(group, codes);
     end
-    codes = '{4, 3, 1, 0, 1, 1, 1, 1};
-    set_eg_speeds(0, codes);
     env.buffer.whole_delay = 0;
     env.buffer.exact_latency = 1;
-    cycles(50);
 
-    // allowances are at the cap after 50 idle cycles
-    order_begin(0);
-    lengths = '{255, 128, 80, 40};
-    counts = '{3, 3, 2, 2};
-    start = now + 3;
-    sent = 0;
-    for (int k = 0; k < 3; k++) begin
-      for (int port = 0; port < 4; port++) begin
-        if (k < counts[port]) begin
-          cta_packet packet;
-          packet = env.send(sent % PIPES, port, port, lengths[port], 0, start + sent / PIPES);
-          env.expect_reason(packet, 7);
-          sent++;
+    for (int slice = 0; slice < 4; slice++) begin
+      codes = '{4, 3, 1, 0, 1, 1, 1, 1};
+      set_eg_speeds(slice, codes);
+      cycles(50);
+
+      // allowances are at the cap after 50 idle cycles
+      order_begin(slice);
+      lengths = '{255, 128, 80, 40};
+      counts = '{3, 3, 2, 2};
+      start = now + 3;
+      sent = 0;
+      for (int k = 0; k < 3; k++) begin
+        for (int port = 0; port < 4; port++) begin
+          if (k < counts[port]) begin
+            cta_packet packet;
+            packet = env.send(sent % PIPES, slice * 8 + port, port, lengths[port], 0, start + sent / PIPES);
+            env.expect_reason(packet, 7);
+            sent++;
+          end
         end
       end
-    end
-    wait_idle(8000, "oversubscribed slice");
-    order_slice = -1;
-    $display("release_order: %0d cells judged, %0d with ready ports of another group, %0d ranked by speed",
-             order_cells, order_mixed, order_ranked);
-    if (order_mixed < 50) begin
-      fail($sformatf("release order: only %0d cells with ready ports of another group", order_mixed));
+      wait_idle(8000, "oversubscribed slice");
+      order_slice = -1;
+      $display("release_order: slice %0d, %0d cells judged, %0d with ready ports of another group, %0d ranked by speed",
+               slice, order_cells, order_mixed, order_ranked);
+      if (order_mixed < 50) begin
+        fail($sformatf("release order: slice %0d, only %0d cells with ready ports of another group", slice,
+                       order_mixed));
+      end
+      codes = '{1, 1, 1, 1, 1, 1, 1, 1};
+      set_eg_speeds(slice, codes);
     end
     env.buffer.whole_delay = -1;
     env.buffer.exact_latency = 0;
