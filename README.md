@@ -276,7 +276,7 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   estimate), so a later clock at those registers (useful skew) is the next thing to try for them; sizing
   belongs before the detailed route, since a reroute of the sized nets on the routed top did not converge
   (run 25).
-- **Mutants.** On the repaired RTL the CI draw at the top caught 25 of 30 with the bench of `24656ed`: two mutants of the release scheduler's held-at-the-cap levels survive (CI's mutants step fails, 21 of 22 CI steps passing on commit `cd2fd0a`'s tree): the 400 Gb/s level with bit 6 inverted in `u_slice3` (112 read as 48) and the 200 Gb/s case match stuck at 1 in `u_slice0` (the 400 Gb/s level read as 152). Both move a held 400 Gb/s port between the groups about to pass the cap and held at the cap. The step `release_order` (each slice in turn) catches a 200 Gb/s level mutant and a level shared by every port in private builds, but not these two, since a held 400 Gb/s port seldom competes there with a port of the other group. A step that holds a 400 Gb/s port back at 48 to 151 ninety-sixths beside a port at the cap is the next test. Before the repairs, at the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
+- **Mutants.** On the repaired RTL the CI draw at the top caught 25 of 30 with the bench of `24656ed`: two mutants of the release scheduler's held-at-the-cap levels survive (CI's mutants step fails, 21 of 22 CI steps passing on commit `c50cd52`): the 400 Gb/s level with bit 6 inverted in `u_slice3` (112 read as 48) and the 200 Gb/s case match stuck at 1 in `u_slice0` (the 400 Gb/s level read as 152). Both move a held 400 Gb/s port between the groups about to pass the cap and held at the cap. The step `release_order` (each slice in turn) catches a 200 Gb/s level mutant and a level shared by every port in private builds, but not these two, since a held 400 Gb/s port seldom competes there with a port of the other group. A step that holds a 400 Gb/s port back at 48 to 151 ninety-sixths beside a port at the cap is the next test. Before the repairs, at the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
   argument and not by proof: a queue SRAM's read enable held on only adds reads whose data is never sampled,
   slice 3's `count_up[71]` held at 0 needs a list of more than 127 cells where the prefetch window allows
   21, and the return FIFO's sideband bit and the write control's `late_idle` (two slices) only move
