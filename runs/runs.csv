@@ -111,4 +111,5 @@ cta_top_25,cta_top,global_route,-45.3,-279.6,3.5,964,,,the commit that adds this
 cta_top_25,cta_top,final,-72.7,-538.2,0.7,964,104,,the commit that adds this row,"bounded route, 9 threads, 1 h 0 min (25,830 ... 156 / 104 markers, 82 at u_slice1's east end); ECO by flavour on slice run 14's final and cta_elig's placed views (1,895 swaps, -162.6 to -73.0 ps); 29 endpoints (24 landing registers, 5 returns); sizing stage tried and stopped (DRT-1231, then 7,605 markers half way through its first pass); no GDS or sign-off"
 cta_elig_backend_18,cta_elig,global_route,-69.3,-1562.6,4.7,0,,,the commit that adds this row,"RTL of 1edcce6 (terms at the candidate, 28,020 cells, die 192.996 x 49.95 um); first route stopped on 3 overflows after 10 rip-up passes, 40 passes cleared them; detailed route 19,846 / 8,534 / 8,686 / 4,082 ... markers, not ended at this commit"
 cta_slice_backend_15,cta_slice,global_route,-66.7,-2614.1,-29.5,0,,,the commit that adds this row,"RTL of 24656ed (urgency release, prefetch limit, in-step lead, 27,102 cells); worst paths into u_prefetch.pending and u_release.request, hold on notice_length at FF; detailed route 19,210 / 6,511 ... markers, not ended at this commit"
-cta_top_26,cta_top,global_route,-45.3,-279.6,3.5,964,,,the commit that adds this row,"run 25's flow again, 4 threads: the same figures; the landing register skew trial (TOP_SKEW=1) not ended at this commit"
+cta_top_26,cta_top,global_route,-45.3,-279.6,3.5,964,,,the commit that adds this row,"run 25's flow again, 4 threads: the same figures"
+cta_top_26_skew,cta_top,global_route,-10.1,-36.9,6.3,903,,,the commit that adds this row,"TOP_SKEW=1 from the same tree database: all 36 landing bands one BUFx6f later (14.6 ps SS, 8.9 ps FF); 7 endpoints (4 landing registers, 3 buffer returns); not routed in detail"

@@ -195,8 +195,9 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   converges far more slowly than run 14's. Both were still in detailed route at this commit, so there is
   no final timing, hold buffer share, GDS or sign-off run of the repaired RTL, and the top has not been
   laid out with it. The top's trial of a later clock at the station landing registers
-  (`flow/cta_top/skew.tcl`, `TOP_SKEW=1`, off by default; `runs/cta_top_26.rst`) had not reached its global
-  route either.
+  (`flow/cta_top/skew.tcl`, `TOP_SKEW=1`, off by default; `runs/cta_top_26.rst`, the RTL of `3edb7df` on
+  placed partition views) took the global route from -45.3 ps at SS on 21 endpoints to -10.1 ps on 7
+  (TNS -279.6 to -36.9 ps), hold still met, overflow 964 to 903; it was not routed in detail.
 
 - **Cell rate.** The workload run measures 3.819 cells per cycle (3.831 before the station register) against the limit of 4.0. The specification's
   rate admission lets a slice stream at most 19 units of 25 Gb/s (475 Gb/s), which caps four slices at 3.958
