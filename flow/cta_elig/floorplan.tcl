@@ -30,13 +30,15 @@ sram_keep_outs $block $srams
 place_taps
 build_power_grid
 
-# the queues west of the last SRAM reach the claim logic through the band above the SRAMs west of them,
+# the queues west of the last SRAM reach the claim logic through a band above the SRAMs west of them,
 # so global placement keeps that band free of cells for their wires; a hard blockage would fail the taps
-# standing in it
+# standing in it. The band is as tall as the wires need (sram_band_height), and the rest of the strip
+# above the SRAMs takes cells
 set band_west [expr {[to_um $block [[[lindex $srams 0] getBBox] xMin]] - $sram_halo}]
 set band_east [expr {[to_um $block [[[lindex $srams end-1] getBBox] xMax]] + $sram_halo}]
 set band_south [expr {[to_um $block [[[lindex $srams 0] getBBox] yMax]] + $sram_halo}]
-create_blockage -region [list $band_west $band_south $band_east $core_north] -soft
+set band_north [expr {min($core_north, $band_south + $sram_band_height)}]
+create_blockage -region [list $band_west $band_south $band_east $band_north] -soft
 
 # west: configuration and buffer state at the south end, each pipeline's descriptor and decision
 # together above the clock, pipeline 0 at the north as at the top's ingress edge

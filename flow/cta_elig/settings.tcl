@@ -18,6 +18,10 @@ set min_logic_height 5.4
 # macros and keep-outs
 set sram_halo 1.08
 set sram_pin_channel 3.24
+# the band above the SRAMs that carries the queues' wires west: 6.48 um hold about 290 tracks on M2 and
+# M4, for the three queues' 16-bit descriptors and controls; the full strip above the SRAMs (17.6 um at a
+# 45.63 um core) left the placer 78% of the free area to fill (run cta_elig_backend_18)
+set sram_band_height 6.48
 set queue_share 17.28
 
 # pins
