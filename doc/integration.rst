@@ -79,7 +79,8 @@ returns a credit when it moves a cell into the port's own buffer, not when the c
 port's buffer holds at least 8 cells. The pipeline paces each packet on its own. It starts a packet once
 the previous packet of the port has left and four of the new packet's cells, or all of them, are in the
 port buffer, and then takes each later cell one period of the port's speed after the one before. A port
-whose packets are shorter than about four cells therefore drains below its configured speed.
+whose packets are shorter than about four cells therefore drains below its configured speed; the slice's
+other ports keep their speed beside it.
 
 The slice paces every port at its configured speed. ``EG_SPEED`` must therefore hold the port's line
 speed, and the configured speeds of a slice's active ports must sum to 480 Gb/s at most. A slower setting

@@ -237,7 +237,9 @@ coming before the cap of two cells, so a port sent a cell keeps at most 176. Eve
 cells of allowance after reset. A port is ready when its allowance covers a cell and it has a cell to
 send. Ready ports whose allowance would pass the cap in the next cycle unless sent now go first, then
 ports held at the cap, each group in rotation, and then the others, fastest first, or in rotation alone
-while the slice has one egress credit or none left.
+while the slice has one egress credit or none left. A port goes after every other ready port while the
+oldest cell whose credit is still out is its own and was presented on ``egn_cell_*`` more than five cycles
+ago: the egress pipeline then holds the cell because the port drains below its configured speed.
 
 For each egress port, packets leave in decision order: the open cut-through packet first, then the
 store-and-forward packets in sequence order. Cells of one packet leave in order and are not interleaved
@@ -245,9 +247,8 @@ with another packet of the same port. Cells of different ports interleave freely
 starts transmitting a packet when four of its cells, or all of them, are in the port's buffer, and then
 needs each later cell at the port's speed, as given in the integration notes (*Egress pipelines*). A
 packet that finds the port buffer empty before its last cell has underrun. An underrun must never happen
-while the configured speeds of the slice's active ports sum to at most 480 Gb/s, every active port drains
-at its configured speed, and the egress pipeline returns each credit within four cycles of the cell's
-presentation on ``egn_cell_*``.
+while the configured speeds of the slice's active ports sum to at most 480 Gb/s and the egress pipeline
+returns each credit within four cycles of the cell's presentation on ``egn_cell_*``.
 
 Shared buffer contract
 ----------------------
@@ -261,8 +262,9 @@ packet queued for the port. Answers for different ports may come in any order. T
 most one cell per slice per cycle on ``bfn_rd_*``, and answers a request for a cell of a whole packet at
 most ``BF_LATENCY = 12`` cycles after the edge that captured it. A request captured before the packet that
 holds its cell is whole is answered within 12 cycles of the packet becoming whole, or in the cycle after the
-slice's previous answer if that is later. Requests for cells of whole packets of other ports keep their
-own bound. Returns have no backpressure. The slice
+slice's previous answer if that is later. A later request of the same port is answered within 12 cycles of
+its capture, or in the cycle after the slice's previous answer if that is later. Requests for cells of
+whole packets of other ports keep their own bound. Returns have no backpressure. The slice
 never has more requests outstanding than it has reserved merge space for.
 
 ``bf_state`` is registered at the top and then in cta_elig. It may lag the buffer by any number of
@@ -278,16 +280,17 @@ of ``max(2, 2**e * 5 / 4)`` cells rounded up (20 at 400 Gb/s, 10 at 200, 5 at 10
 prefetcher asks for cells of a port only while the port has store-and-forward packets decided and not
 fully returned, while the port's cells requested and not yet sent are fewer than its window, while the
 share has room, and while a store-and-forward table entry is free for every request outstanding. Behind
-an open cut-through packet of the same port it also keeps fewer than four of the port's cells requested
-and not yet written. It asks for at most one cell per cycle, rotating among the ports that may ask, and
+an open cut-through packet of the same port it also keeps at most two of the port's cells requested and
+not yet written. It asks for at most one cell per cycle, rotating among the ports that may ask, and
 keeps no reservation for a port.
 
 A store-and-forward packet starts on the egress once ``min(L, window)`` of its cells are in the merge
 buffer (its lead), or all of them, or, while the store-and-forward share is full with no request
-outstanding, with the cells it has. A packet that directly follows the port's previous packet while the
-port is in step starts with ``min(L, window - R)`` cells, where ``R`` is the cells of an 18-cycle round
-trip at the port's speed (5 at 400 Gb/s, 2 at 200 Gb/s and 1 below). A port is in step from a cycle with
-a whole window of its cells in the merge buffer until a cycle in which its window has room that it cannot
+outstanding, with the cells it has. While the port is in step a packet starts with
+``min(L, window - R)`` cells, where ``R`` is the cells of an 18-cycle round
+trip at the port's speed (15 cells at 400 Gb/s, 8 at 200, 4 at 100, 2 at 50 and 1 at 25 Gb/s, so the
+in-step lead is 5, 2, 1, 1 and 1 cells). A port is in step from 18 cycles after a cycle in which its
+whole window is requested and not yet sent, until a cycle in which its window has room that it cannot
 fill (no decided cell left to request, or the share or the table full). A window covers 24 cycles of the
 port's speed, against at most 18 cycles from a request to the merge write (one cycle to the buffer, 12 in
 it, the return register, the return FIFO and at most two cycles of write arbitration), so a started

@@ -309,9 +309,9 @@ next cell of that port's queue. Each port has a prefetch window of ``max(2, 2**e
 up (20 at 400 Gb/s, 10 at 200, 5 at 100, 3 at 50, 2 at 25). The prefetcher asks for a cell of a port
 while the port has store-and-forward packets decided and not fully returned, its cells requested and not
 yet sent are fewer than its window, the share has room and a table entry is free for every request
-outstanding. Behind an open cut-through packet of the same port it also keeps fewer than four of the
-port's cells requested and not yet written (the return FIFO's depth), because such requests can wait in
-the buffer and come back one per cycle while the open packet needs most write slots. It asks for at most
+outstanding. Behind an open cut-through packet of the same port it also keeps at most two of the port's
+cells requested and not yet written, because such requests can wait in the buffer and come back one per
+cycle while the open packet needs most write slots, and three returns waiting lower ``ct_ready``. It asks for at most
 one cell per cycle, rotating among the ports that may ask, and reserves the merge space before each
 request, so a return is never refused.
 
@@ -335,12 +335,14 @@ buffer, or all of them. That lead lasts 24 cycles at the port's speed, and every
 when the cell a window ahead of it left, so it arrives with at least 6 cycles to spare. A started packet
 does not run dry while the buffer keeps its stated latency.
 
-A packet that directly follows its port's previous packet while the port is in step needs only the window
-less the cells of one round trip, ``min(L, window - R)`` with ``R = ceil(18 * 2**e * 5 / 96)`` (5 cells
-at 400 Gb/s, 2 at 200 Gb/s, 1 below). In step, the port's requests have run a whole window ahead of its
-sent cells since a cycle in which a window of its cells was in the merge buffer, so every cell of the new
-packet past its lead was requested when the cell a window ahead of it left, as within one packet. The
-port falls out of step in a cycle in which its window has room that the prefetcher cannot fill. The lead
+A packet of a port in step needs only the window less the cells of one round trip,
+``min(L, window - R)`` with ``R = ceil(18 * 2**e * 5 / 96)`` (the figures are in the *Interface* chapter,
+section *Store-and-forward in the slice*). A port is in step from a round trip after a cycle in which its
+whole window was requested. From then on every request is made when the cell a window ahead of it
+leaves, and the cells requested before have come back, so every cell of a new packet past its lead was
+requested when the cell a window ahead of it left, as within one packet, whether the packet follows its
+port's previous one at once or later. The port falls out of step in a cycle in which its window has room
+that the prefetcher cannot fill. The lead
 and the round trip are then covered together, and a backlogged port is sent its cells at its speed
 whatever the packet length. Windows of lead and round trip added (35 cells at 400 Gb/s) would not fit the
 32-cell share.
@@ -362,7 +364,8 @@ with another packet of the same port. The release scheduler picks one ready port
 egress credit and the port's pacing allowance. A port is ready in the first cycle in which its allowance,
 with that cycle's earning, covers a cell. Ports whose allowance would pass the cap in the next cycle unless
 sent now go first, then ports held at the cap, each group by rotation, and then the others, the fastest
-first and by rotation among ports of equal speed, or by rotation alone with one credit or none left.
+first and by rotation among ports of equal speed, or by rotation alone with one credit or none left. A
+port whose cell the egress pipeline holds past its credit's time goes after every other ready port.
 Allowance lost at the cap is line time that the port never gets back, so a ready port about to reach the
 cap must not lose the slot to a port that can wait. The readiness and urgency tests compare the allowance
 register with a constant for each speed code. The slice sends ``cta_elig`` an arrive notice when a
@@ -388,16 +391,21 @@ port's own buffer the credits circulate at the slice's rate. The port buffer the
 cells with which the egress pipeline starts a packet, two cells of allowance, and two for cells on the
 way.
 
-That holds only while every port drains at its configured speed. A 400 Gb/s port that streams packets of
-three cells drains three cells in four cycles, since the egress paces each packet on its own (integration
-notes, *Egress pipelines*), but earns five in six. Its cells then fill its port buffer and hold the credits, and ranking by speed would
-hand it every credit that comes back, so that slower cut-through packets underrun (a 400 Gb/s port beside
-three 25 Gb/s ports, 475 Gb/s in all, starved one of them for about 125 cycles). Once the slice is down to
-one credit, the ports that are neither about to reach the cap nor held at it go by rotation alone, and
-a slower port goes ahead of the draining one before it loses allowance, so every ready port gets a credit
-within a few grants. A port whose short packets drain well below its speed still fills its own buffer and delays
-the cells queued behind it, since the egress returns credits in arrival order for all ports; only an
-allowance that follows the measured drain rate or per-port credits would remove that.
+A port can drain below its configured speed: a 400 Gb/s port that streams packets of three cells drains
+three cells in four cycles, since the egress paces each packet on its own (integration notes, *Egress
+pipelines*), but earns five in six. Its cells then fill its port buffer and hold the credits, and the port
+sits at the allowance cap in every cycle. Ranking by speed, or serving the ports at the cap first, would
+hand it every credit that comes back, and the egress pipeline would fill with its cells while the cells of
+the other ports wait behind them and their packets underrun (a 400 Gb/s port beside three 25 Gb/s ports,
+475 Gb/s in all, starved one of them for about 125 cycles). Rotation alone among every ready port at one
+credit would cure that, but a 400 Gb/s port that drains at its speed would then lose allowance at the cap
+to slower ports that can wait. The slice therefore tells the draining port by its credits: the egress
+returns credits in the order of the cells, within four cycles of the presentation while every port drains,
+so the slice keeps the port of each cell whose credit is out, oldest first, and a port whose oldest cell is
+still out eight cycles after its grant (a cycle past that bound) is late. A late port goes after every
+other ready port, and takes only the credits that no other port can use. The grant times are kept in a 6-bit count, so
+while one cell holds its credit for 64 cycles or more its port reads as not late for 8 cycles in every 64;
+the order of those cycles is the only thing that changes.
 
 Shared buffer and egress
 ------------------------
@@ -637,21 +645,33 @@ freedom from deadlock. ``make model`` runs them outside CI.
 
 The self-checking testbench drives ``cta_top`` under Verilator with models of the pipelines, the buffer
 and the egress pipelines, which reset with ``rst_n``. Every run checks per-port order, cell integrity,
-egress underrun and the credit protocols. It is written from the *Interface* chapter, independently of
-the RTL. Directed steps also lower port speeds under paced packets (run ``config``) and check a broadcast
+egress underrun and the credit protocols, and the start of each store-and-forward packet: its first
+``min(L, window)`` cells, or its in-step lead's while its port may be in step, must have come back at least
+six edges before its first cell leaves. The bench takes a port as possibly in step from 16 cycles after its
+cells requested and not yet sent reach its window, until that count is below the window with every decided
+cell requested, so the first packet to an idle port is always held to the full lead. It is written from
+the *Interface* chapter, independently of the RTL. Directed steps also lower port speeds under paced packets (run ``config``) and check a broadcast
 station's rotation while a port holds a cut-through packet and a store-and-forward packet behind it (run
 ``mixing``). Five more steps end runs of their own and can run alone (``+test=NAME``): ``speed_write``
 (end of ``config``) writes ``IG_SPEED0`` under a waiting candidate and a descriptor queued behind it, and
 expects store-and-forward with reason 1 for both. ``pacing_cap`` (end of ``credits``) runs a 475 Gb/s
-slice of 400, 50 and 25 Gb/s ports, once with a slow port behind a fast one and once at one credit with
-the buffer answering in exactly 12 cycles, under the underrun check. ``ct_returns`` (end of ``mixing``)
-returns six store-and-forward packets one cell per cycle behind a streaming 120-cell cut-through packet of
-the same port. ``release_order`` (end of ``credits``) oversubscribes each slice in turn with stored packets to ports
-at 400, 200, 50 and 25 Gb/s and checks every released cell's port against the release groups (about to
-pass the cap, held at the cap, the others) from an allowance model fed by the cells at the pins.
-``saf_rate`` (end of ``saf``) measures a backlogged 400 Gb/s port with 20-cell packets (at
-least 0.80 cells per cycle) and every slice backlogged with 32 to 128-cell packets (at least 3.819 cells
-per cycle).
+slice of 400, 50 and 25 Gb/s ports, once with a slow port behind a fast one, once at one credit with
+the buffer answering in exactly 12 cycles, and once with the 400 Gb/s port fed 2 and 3-cell packets that it
+drains below its speed beside long packets to the others, under the underrun check. ``ct_returns`` (end
+of ``mixing``) returns six store-and-forward packets one cell per cycle behind a streaming 120-cell
+cut-through packet of the same port, once as the packets become whole and once with every request
+answered one cycle after capture, and fails if the open packet falls more than a cycle behind its ingress
+speed. ``release_order`` (end of ``credits``) oversubscribes each slice in turn with stored packets to
+ports at 400, 200, 50 and 25 Gb/s, and then a 400 Gb/s port beside six 25 Gb/s ports, and checks every
+released cell's port against the release order: ports about to pass the cap, then ports held at the cap,
+each group by rotation, then the others, fastest first with two credits or more and by rotation alone with
+one or none, and a late port after every other ready port. Allowances, credits and the late port are
+followed from the cells and credits at the egress pins; a cell whose oldest outstanding cell is 64 cycles
+old or more is not judged and is counted. ``saf_rate`` (end of ``saf``) measures a backlogged 400 Gb/s
+port with 20-cell packets (at least 0.80 cells per cycle), every slice backlogged with 32 to 128-cell
+packets (at least 3.819 cells per cycle), and ports backlogged with packets shorter than their windows
+(400 Gb/s with 8, 12 and 16 cells, 200 Gb/s with 5, 6 and 8, 100 Gb/s with 3 and 5), each within 1% of
+its line rate or of what the egress drains if that is less (0.800 for 8 and 12 cells at 400 Gb/s).
 
 =============  ==================================================  ===========================================
 Run            Stimulus                                            Figure and target
@@ -765,3 +785,16 @@ so the top's scan insertion took its two stages for plain flops and stitched the
 the rule that keeps synchronizer stages out of the chains. It now takes the slave's reset, as the request's
 synchronizer does, and both stages stay out of the chains (12 synchronizer stages kept where the
 floorplan's scan step kept 10).
+
+Three more changes followed from failing tests (bench steps ``pacing_cap``, ``ct_returns`` and
+``saf_rate``). A port whose short packets drained below its speed sat at the allowance cap, took every
+returned credit, and the other ports of its slice underran behind its cells; the release scheduler now
+puts a port whose oldest cell holds its credit past the egress bound after every other ready port
+(*Release and pacing*). Behind its own open cut-through packet a port kept up to four cells requested and
+not yet written, and three returns waiting lowered ``ct_ready`` under a 400 Gb/s packet, which underran;
+the limit is now two, counted in a register of its own ahead of the prefetch rotation (*Prefetcher*). A
+port whose store-and-forward packets were shorter than its window never had a whole window in the merge
+buffer, so it never got in step, and a packet that missed the cycle of its predecessor's last cell fell
+back to the full lead (16-cell packets at 400 Gb/s went at 0.552 cells per cycle); a port is now in step a
+round trip after its whole window was requested, and every packet of a port in step starts on the short
+lead. The slice grows by about 300 cells.

@@ -78,6 +78,7 @@ module cta_slice (
   logic [7:0]            needy;
   logic                  fill_stalled;
   logic [7:0]            fetch_break;
+  logic [7:0]            window_asked;
   logic [7:0]            ct_current;
 
   logic                  read_valid;
@@ -264,11 +265,12 @@ module cta_slice (
     .saf_sent_last     (read_valid && !read_ct && read_last),
     .saf_written       (fifo_pop),
     .saf_written_first (head_sideband[5]),
-    .saf_count         (cell_count[15:8]),
+    .saf_write_select  (write_select[15:8]),
     .ct_current        (ct_current),
     .window            (window),
     .fill_stalled      (fill_stalled),
     .fetch_break       (fetch_break),
+    .window_asked      (window_asked),
     .request_valid     (bf_req_valid),
     .request_port      (bf_req_port)
   );
@@ -288,6 +290,7 @@ module cta_slice (
     .head_last     (head_last),
     .whole_packets (whole_packets),
     .fetch_break   (fetch_break),
+    .window_asked  (window_asked),
     .read_valid    (read_valid),
     .read_address  (read_address),
     .read_select   (read_select),

@@ -14,11 +14,12 @@ module slice_prefetch
   input  logic            saf_sent_last,
   input  logic            saf_written,
   input  logic            saf_written_first,
-  input  logic [7:0][7:0] saf_count,
+  input  logic [7:0]      saf_write_select,
   input  logic [7:0]      ct_current,
   output logic [7:0][4:0] window,
   output logic            fill_stalled,
   output logic [7:0]      fetch_break,
+  output logic [7:0]      window_asked,
   output logic            request_valid,
   output logic [2:0]      request_port
 );
@@ -31,6 +32,9 @@ module slice_prefetch
   logic [7:0][OWED_BITS-1:0] owed;
   logic [7:0]                owed_any;
   logic [7:0][4:0]           pending;
+  logic [7:0][4:0]           unwritten;
+  logic [7:0][4:0]           asked_cycles;
+  logic [7:0]                unwritten_few;
   logic [SHARE_BITS-1:0]     share_used;
   logic [ENTRY_BITS-1:0]     entries_used;
   logic [SHARE_BITS-1:0]     in_transit;
@@ -80,24 +84,24 @@ module slice_prefetch
     end
   end
 
-  // Who may ask. Behind an open cut-through packet a port keeps fewer cells asked for and not yet written
-  // than the return fifo holds: its requests may wait in the buffer and come back in a burst of one per
-  // cycle, while the open packet, at the port's own speed, takes most write slots.
+  // Who may ask. Behind an open cut-through packet a port keeps at most two cells asked for and not yet
+  // written: its requests may wait in the buffer and come back in a burst of one per cycle, the open packet
+  // at the port's own speed takes most write slots, and three returns waiting lower ct_ready.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      logic [4:0] unwritten;
-      unwritten = pending[port] - saf_count[port][4:0];
-      eligible[port] = owed_any[port] && pending[port] < window[port]
-                    && (!ct_current[port] || unwritten < 5'(RETURN_DEPTH));
+      eligible[port] = owed_any[port] && pending[port] < window[port] && (!ct_current[port] || unwritten_few[port]);
     end
   end
 
   assign room = share_used < SHARE_BITS'(SAF_CELLS) && entries_used < ENTRY_BITS'(SAF_ENTRIES);
 
-  // the window has room that the prefetcher cannot fill, so the port's requests fall out of step
+  // The window has room that the prefetcher cannot fill, so the port's requests fall out of step. They
+  // are in step again a round trip after the whole window was asked for, once the cells asked for
+  // before it have come back.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
       fetch_break[port] = pending[port] < window[port] && !(owed_any[port] && room);
+      window_asked[port] = asked_cycles[port] == 5'd18;
     end
   end
 
@@ -143,6 +147,9 @@ module slice_prefetch
       owed <= '0;
       owed_any <= '0;
       pending <= '0;
+      unwritten <= '0;
+      asked_cycles <= '0;
+      unwritten_few <= '1;
     end else begin
       for (int port = 0; port < 8; port++) begin
         if (grant[port]) begin
@@ -157,6 +164,23 @@ module slice_prefetch
         end else if (!grant[port] && saf_sent[port]) begin
           pending[port] <= pending[port] - 5'd1;
         end
+      end
+
+      // cycles since the whole window was asked for without a break
+      for (int port = 0; port < 8; port++) begin
+        if (fetch_break[port]) begin
+          asked_cycles[port] <= '0;
+        end else if ((asked_cycles[port] != '0 || pending[port] >= window[port]) && asked_cycles[port] != 5'd18) begin
+          asked_cycles[port] <= asked_cycles[port] + 5'd1;
+        end
+      end
+
+      // asked for and not yet written, and its limit, ahead of the rotation
+      for (int port = 0; port < 8; port++) begin
+        logic [4:0] unwritten_next;
+        unwritten_next = unwritten[port] + 5'(grant[port]) - 5'(saf_write_select[port]);
+        unwritten[port] <= unwritten_next;
+        unwritten_few[port] <= unwritten_next < 5'(RETURN_DEPTH - 2);
       end
     end
   end

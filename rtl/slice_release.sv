@@ -14,6 +14,7 @@ module slice_release
   input  logic [15:0]      head_last,
   input  logic [7:0][5:0]  whole_packets,
   input  logic [7:0]       fetch_break,
+  input  logic [7:0]       window_asked,
   output logic             read_valid,
   output logic [6:0]       read_address,
   output logic [15:0]      read_select,
@@ -26,6 +27,11 @@ module slice_release
 );
 
   localparam int CREDIT_BITS = $clog2(EG_CREDITS + 1);
+  localparam int SENT_BITS = $clog2(EG_CREDITS);
+
+  // A credit comes back at most 7 cycles after its grant: two to the pins, four in the egress pipeline and
+  // the credit register. One still out after 8 belongs to a cell that the egress holds for its port.
+  localparam logic [5:0] CREDIT_LATE = 6'd8;
 
   // allowance is kept in 96ths of a cell, one cell per cycle being 480 Gb/s
   localparam logic [8:0] CELL_ALLOWANCE = 9'd96;
@@ -37,6 +43,13 @@ module slice_release
   logic [7:0]             in_step;
   logic [7:0][7:0]        allowance;
   logic [CREDIT_BITS-1:0] credits;
+  logic [EG_CREDITS-1:0][2:0] sent_port;
+  logic [EG_CREDITS-1:0][5:0] sent_time;
+  logic [SENT_BITS-1:0]   sent_head;
+  logic [SENT_BITS-1:0]   sent_tail;
+  logic [5:0]             cycle_count;
+  logic                   head_late;
+  logic [7:0]             late;
 
   logic                   grant_valid;
   logic [2:0]             grant_index;
@@ -62,6 +75,10 @@ module slice_release
   logic [7:0][2:0]        rank;
   logic [7:0][7:0]        faster;
   logic                   credits_short;
+  logic [7:0]             due_fresh;
+  logic [7:0]             capped_fresh;
+  logic [7:0]             plain_fresh;
+  logic [7:0]             ready_next;
   logic [7:0]             request_next;
   logic                   credit_next;
 
@@ -157,13 +174,16 @@ module slice_release
       current_head[port] = ct_current[port] ? head_address[port] : head_address[8 + port];
       current_last[port] = ct_current[port] ? head_last[port] : head_last[8 + port];
 
-      // A store-and-forward packet starts with its lead or all of its cells. Directly behind the port's
-      // previous packet and in step, the window less an 18-cycle round trip of cells will do, as every later
-      // cell was asked for when the cell a window ahead of it left.
+      // A store-and-forward packet starts with its lead or all of its cells. While the port is in step, the
+      // window less an 18-cycle round trip of cells will do, as every later cell was asked for when the cell
+      // a window ahead of it left.
+      if (in_step[port]) begin
+        lead_cells = next_lead;
+      end
       start_now[port] = !ct_current[port] && !saf_started[port]
                       && (saf_count >= lead_cells || whole_packets[port] != 6'd0
                           || (fill_stalled && saf_count != 8'd0));
-      start_again[port] = saf_count > (in_step[port] ? next_lead : lead_cells) || whole_packets[port] > 6'd1;
+      start_again[port] = saf_count > lead_cells || whole_packets[port] > 6'd1;
 
       // ready next cycle on that cycle's earning, with and without a cell sent now
       if (ct_current[port]) begin
@@ -186,9 +206,9 @@ module slice_release
   end
 
   // Ports due to pass the cap go first, then ports held at it, each group by rotation, and then the others
-  // fastest first. With one credit or none left the others go by rotation alone: the credits are then held
-  // by cells of a port that drains below its pacing, and that port, held at the cap, must not take every
-  // returned credit.
+  // fastest first, or by rotation alone with one credit or none left. A port whose cell the egress holds
+  // past its credit's time drains below its pacing and sits at the cap: it goes after every other ready
+  // port, since its cells would take every returned credit and hold the other ports' cells behind them.
   assign credits_short = credits <= CREDIT_BITS'(1);
 
   always_comb begin
@@ -205,11 +225,49 @@ module slice_release
       capped_next[port] = !grant[port] && capped_held[port];
       plain_next[port] = grant[port] ? plain_sent[port] : plain_held[port];
     end
+    ready_next = due_next | capped_next | plain_next;
+    due_fresh = due_next & ~late;
+    capped_fresh = capped_next & ~late;
+    plain_fresh = plain_next & ~late;
     for (int port = 0; port < 8; port++) begin
-      request_next[port] = credit_next
-                        && (due_next[port] || (capped_next[port] && due_next == '0)
-                            || (plain_next[port] && due_next == '0 && capped_next == '0
-                                && (plain_next & faster[port]) == '0));
+      if ((ready_next & ~late) == '0) begin
+        request_next[port] = credit_next && ready_next[port];
+      end else begin
+        request_next[port] = credit_next
+                          && (due_fresh[port] || (capped_fresh[port] && due_fresh == '0)
+                              || (plain_fresh[port] && due_fresh == '0 && capped_fresh == '0
+                                  && (plain_fresh & faster[port]) == '0));
+      end
+    end
+  end
+
+  // ports of the cells whose credits are out, oldest first
+  assign head_late = credits != CREDIT_BITS'(EG_CREDITS) && cycle_count - sent_time[sent_head] >= CREDIT_LATE;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sent_head <= '0;
+      sent_tail <= '0;
+      cycle_count <= '0;
+      late <= '0;
+    end else begin
+      cycle_count <= cycle_count + 6'd1;
+      if (grant_valid) begin
+        sent_tail <= sent_tail + SENT_BITS'(1);
+      end
+      if (credit_return) begin
+        sent_head <= sent_head + SENT_BITS'(1);
+      end
+      for (int port = 0; port < 8; port++) begin
+        late[port] <= head_late && !credit_return && sent_port[sent_head] == 3'(port);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      sent_port[sent_tail] <= grant_index;
+      sent_time[sent_tail] <= cycle_count;
     end
   end
 
@@ -276,8 +334,8 @@ module slice_release
         end
         allowance[port] <= grant[port] ? allowance_sent[port] : allowance_held[port];
 
-        // in step from a whole window in the merge buffer until the prefetcher breaks off
-        in_step[port] <= !fetch_break[port] && (in_step[port] || cell_count[8 + port] >= 8'(window[port]));
+        // in step from a whole window asked for until the prefetcher breaks off
+        in_step[port] <= !fetch_break[port] && (in_step[port] || window_asked[port]);
         hungry[port] <= (ct_current[port] && cell_count[port] < 8'd2)
                      || (saf_started[port] && cell_count[8 + port] < 8'd2);
       end

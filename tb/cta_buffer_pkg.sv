@@ -15,8 +15,12 @@ package cta_buffer_pkg;
     // cycles from a decision until its packet is whole, or -1 for the pipeline's ingress speed
     int whole_delay;
 
-    // requests that found their packet whole keep exactly BF_LATENCY, and those that waited take the cycles left
+    // requests that found their packet whole are answered exactly latency cycles after capture, and those that
+    // waited take the cycles left
     bit exact_latency;
+
+    // answer time in cycles, at most BF_LATENCY
+    int latency;
 
     // bf_state from case words instead of the queues
     bit case_state;
@@ -47,6 +51,7 @@ package cta_buffer_pkg;
       occupancy_override = -1;
       whole_delay = -1;
       exact_latency = 0;
+      latency = BF_LATENCY;
       window_check_from = 0;
       late_answers = 0;
       answers = 0;
@@ -161,7 +166,7 @@ package cta_buffer_pkg;
     endfunction
 
     // One return per slice per cycle, earliest deadline first. A request that finds its cell whole is answered
-    // exactly BF_LATENCY cycles after its capture edge, and one that waited for its packet is answered from the cycle
+    // exactly latency cycles after its capture edge, and one that waited for its packet is answered from the cycle
     // after the packet became whole.
     function void drive(bit allowed);
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -192,7 +197,7 @@ package cta_buffer_pkg;
           end
           capture = requests[port][0];
           on_time = (packet.whole_edge <= capture);
-          deadline = (on_time ? capture : packet.whole_edge) + BF_LATENCY - 1;
+          deadline = (on_time ? capture : packet.whole_edge) + latency - 1;
           ready = on_time ? deadline : packet.whole_edge;
           if (ready > now) begin
             continue;
@@ -262,7 +267,7 @@ package cta_buffer_pkg;
       return (packet.length < window) ? packet.length : window;
     endfunction
 
-    // a packet in step behind its port's previous one needs the window less an 18-cycle round trip
+    // a packet of a port in step needs the window less an 18-cycle round trip
     function int following_start_cells(cta_packet packet);
       int code;
       int lead;

@@ -81,6 +81,16 @@ package cta_env_pkg;
     bit random_port_allowed[PORTS];
     int random_iport_max;
 
+    // Store-and-forward starts. A port may be in step from 18 cycles after a cycle with its whole window asked for
+    // and not sent, until a cycle in which its window has room and every decided cell has been asked for. The
+    // bound below counts the cells asked for and not yet on the pins, which is never less than the slice's count,
+    // so it may call a port in step that is not, but never the other way round.
+    int step_cycles[PORTS];
+    longint step_edge[PORTS];
+    longint saf_cells_out[PORTS];
+    longint starts_full;
+    longint starts_short;
+
     function new();
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         pipes[pipe] = new(pipe);
@@ -111,6 +121,8 @@ package cta_env_pkg;
       for (int port = 0; port < PORTS; port++) begin
         random_port_allowed[port] = 0;
       end
+      starts_full = 0;
+      starts_short = 0;
       reset_models();
     endfunction
 
@@ -128,6 +140,9 @@ package cta_env_pkg;
       random_on = 0;
       for (int port = 0; port < PORTS; port++) begin
         port_free_edge[port] = 0;
+        step_cycles[port] = -1;
+        step_edge[port] = -1;
+        saf_cells_out[port] = 0;
       end
       for (int slice = 0; slice < SLICES; slice++) begin
         for (int slot = 0; slot < 3; slot++) begin
@@ -398,24 +413,63 @@ package cta_env_pkg;
       return slice_earn(port / 8, fetching) <= 96;
     endfunction
 
-    // A cell returned at edge r is in the merge buffer at r + 2 at the earliest and is read two edges before it
-    // leaves, so the start cells must have come back two edges before the first cell leaves. They are promised only
-    // while the slice's sending ports fit in one cell per cycle, as their windows then fit in the share.
+    // A cell returned at edge r passes the return register and is written from the return fifo at r + 2 at the
+    // earliest. A start counts it from the next cycle, and the first cell is read in the cycle after the start and
+    // leaves two edges later, so the start cells must have come back six edges before the first cell leaves. They
+    // are promised only while the slice's sending ports fit in one cell per cycle, as their windows then fit in the
+    // share. A port that may have been in step since its packet's first return is held to the in-step lead.
     function void check_start(int slice, cta_packet packet);
       int needed;
       needed = buffer.start_cells(packet);
       if (!promised(packet.port) || egress[slice].exempt[packet.port % 8]) begin
         return;
       end
-      // The slice's in-step state is not seen here, so a packet that starts within two cell periods and
-      // eight cycles of its port's previous packet leaving is held to the short lead.
-      if (port_free_edge[packet.port] != 0
-          && now - (port_free_edge[packet.port] - 2) <= 2 * cycles_at_speed(1, eg_code[packet.port]) + 8) begin
+      if (packet.return_edges.size() != 0 && step_edge[packet.port] >= packet.return_edges[0] - 4) begin
         needed = buffer.following_start_cells(packet);
+        starts_short++;
+      end else begin
+        starts_full++;
       end
-      if (packet.return_edges.size() < needed || packet.return_edges[needed - 1] > now - 2) begin
+      if (packet.return_edges.size() < needed || packet.return_edges[needed - 1] > now - 6) begin
         fail($sformatf("eg%0d %s started with %0d of its first %0d cells returned", slice, packet.name(),
-                       count_before(packet.return_edges, now - 2), needed));
+                       count_before(packet.return_edges, now - 6), needed));
+      end
+    endfunction
+
+    // the smallest window the slice may use while a speed write is on its way
+    function int least_window(int port);
+      int window;
+      window = prefetch_window(eg_code[port]);
+      if (prefetch_window(egress[port / 8].pace_code[port % 8]) < window) begin
+        window = prefetch_window(egress[port / 8].pace_code[port % 8]);
+      end
+      if (prefetch_window(egress[port / 8].drain_code[port % 8]) < window) begin
+        window = prefetch_window(egress[port / 8].drain_code[port % 8]);
+      end
+      return window;
+    endfunction
+
+    // A break needs the window short and nothing decided left to ask for, and ends the state from the next cycle
+    // on. The start counts from 16 for a margin.
+    function void track_step();
+      for (int port = 0; port < PORTS; port++) begin
+        longint asked;
+        int window;
+        asked = buffer.requested_cells[port] - saf_cells_out[port];
+        window = least_window(port);
+        if (step_cycles[port] >= 16) begin
+          step_edge[port] = now;
+        end
+        if (asked < window && buffer.requested_cells[port] == buffer.decided_cells[port]) begin
+          step_cycles[port] = -1;
+        end else if (step_cycles[port] >= 0 || asked >= window) begin
+          if (step_cycles[port] < 16) begin
+            step_cycles[port]++;
+          end
+        end
+        if (step_cycles[port] >= 16) begin
+          step_edge[port] = now;
+        end
       end
     endfunction
 
@@ -507,6 +561,7 @@ package cta_env_pkg;
           packet = board.egress_cell(slice, obs_eg_data[slice], obs_eg_sb[slice]);
           if (packet != null) begin
             if (!packet.ct) begin
+              saf_cells_out[packet.port]++;
               buffer.egress_cell(packet);
               if (packet.received == 1) begin
                 check_start(slice, packet);
@@ -537,6 +592,7 @@ package cta_env_pkg;
         end
       end
       buffer.update_whole();
+      track_step();
 
       // a slice whose credits are withheld, or whose ports need more than it can give, cannot promise its packets
       // in flight that they never run dry

@@ -185,6 +185,9 @@ package cta_pipeline_pkg;
             if (packet.sent == 0) begin
               packet.first_ig_edge = now + 1;
             end
+            if (now + 1 - chosen_due > packet.worst_lag) begin
+              packet.worst_lag = now + 1 - chosen_due;
+            end
             packet.sent++;
             cell_credits--;
             cells_sent++;

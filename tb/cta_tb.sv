@@ -219,6 +219,7 @@ module cta_tb;
     check_pins();
     env.tick();
     check_station();
+    track_credits();
     check_release_order();
     if (now > CYCLE_LIMIT) begin
       fail("watchdog: cycle limit reached");
@@ -366,8 +367,10 @@ module cta_tb;
 
   // Release order of one slice, judged at its egress pins. The allowances follow the cells sent from 192 with every
   // port idle. A port counts as ready only inside a packet and with its next cell returned ORDER_MARGIN edges
-  // before, well past the merge write and the request register. Speeds rank the other ports only while the slice
-  // surely holds two credits or more.
+  // before, well past the merge write and the request register. Ports due to pass the cap go first, then ports held
+  // at it, each group by rotation, then the others, fastest first with two credits or more and by rotation alone
+  // with one credit or none. A late port goes after every other ready port. The rotation pointer follows the cells
+  // from the first one seen.
   localparam int ORDER_MARGIN = 10;
   int order_slice = -1;
   int order_allowance[8];
@@ -375,9 +378,54 @@ module cta_tb;
   longint order_returns[8][$];
   longint order_sent[$];
   longint order_credited[$];
+  int order_pointer;
   longint order_cells;
   longint order_mixed;
   longint order_ranked;
+  longint order_due_capped;
+  longint order_rotated;
+  longint order_late;
+  longint order_skipped;
+
+  // Cells whose credits are out, oldest first, as the slice counts them for a cell on the pins at edge n: credits
+  // seen up to n - 6 have come back, and one seen at n - 5 clears the late state. The oldest cell left is late if it
+  // was on the pins at n - 10 or before (granted 8 cycles or more before the cycle that sets the late state).
+  longint late_cell_edges[SLICES][$];
+  int late_cell_ports[SLICES][$];
+  bit late_credit_pins[SLICES][$];
+
+  function automatic void track_credits();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!rst_n || env.released < 3) begin
+        late_cell_edges[slice].delete();
+        late_cell_ports[slice].delete();
+        late_credit_pins[slice] = '{0, 0, 0, 0, 0, 0};
+        continue;
+      end
+      late_credit_pins[slice].push_back(eg_credit[slice] === 1'b1);
+      if (late_credit_pins[slice].pop_front() && late_cell_edges[slice].size() != 0) begin
+        void'(late_cell_edges[slice].pop_front());
+        void'(late_cell_ports[slice].pop_front());
+      end
+      if (eg_cell_valid[slice] === 1'b1) begin
+        late_cell_edges[slice].push_back(now);
+        late_cell_ports[slice].push_back(int'(eg_cell_sb[slice][2:0]));
+      end
+    end
+  endfunction
+
+  // the late port for this edge's cell, -1 for none, or -2 past the slice's 6-bit cycle count
+  function automatic int late_port(int slice);
+    longint age;
+    if (late_credit_pins[slice][0] || late_cell_edges[slice].size() == 0) begin
+      return -1;
+    end
+    age = now - 2 - late_cell_edges[slice][0];
+    if (age >= 64) begin
+      return -2;
+    end
+    return (age >= 8) ? late_cell_ports[slice][0] : -1;
+  endfunction
 
   function automatic string order_group_name(int group);
     case (group)
@@ -396,37 +444,52 @@ module cta_tb;
     end
     order_sent.delete();
     order_credited.delete();
+    order_pointer = -1;
     order_cells = 0;
     order_mixed = 0;
     order_ranked = 0;
+    order_due_capped = 0;
+    order_rotated = 0;
+    order_late = 0;
+    order_skipped = 0;
+  endfunction
+
+  function automatic string order_port(int slice, int port, int group, int allowance);
+    return $sformatf("port %0d (%s, allowance %0d)", slice * 8 + port, order_group_name(group), allowance);
   endfunction
 
   function automatic void check_release_order();
     int slice;
     int chosen;
+    int late;
     int group[8];
     int rank[8];
     bit ready[8];
     bit mixed;
+    bit due_seen;
+    bit capped_seen;
     bit credits_spare;
+    bit credits_short;
     if (order_slice < 0 || !rst_n) begin
       return;
     end
     slice = order_slice;
 
-    // Credits in the cycle before the grant: the cells granted until then, less the credits counted by then. The
-    // cell of edge n was granted two or three cycles before it, and a credit on the pins at edge m counts from m + 1,
-    // so cells seen up to n - 1 and credits up to n - 6 bound them.
+    // Credits in the cycle before the grant: a cell on the pins at edge n was granted in the cycle ending at n - 2,
+    // so the slice had spent the cells seen up to n - 2 and counted the credits seen up to n - 5. A credit seen at
+    // n - 4 may count as well.
     order_sent.push_back(env.egress[slice].cells);
     order_credited.push_back(env.egress[slice].cells - env.egress[slice].outstanding);
     if (order_sent.size() > 7) begin
       void'(order_sent.pop_front());
       void'(order_credited.pop_front());
     end
-    credits_spare = order_sent.size() == 7 && cta_pkg::EG_CREDITS - (order_sent[5] - order_credited[0]) >= 2;
+    credits_spare = order_sent.size() == 7 && cta_pkg::EG_CREDITS - (order_sent[4] - order_credited[1]) >= 2;
+    credits_short = order_sent.size() == 7 && cta_pkg::EG_CREDITS - (order_sent[4] - order_credited[2]) <= 1;
 
     // groups in the grant cycle of this edge's cell
     chosen = env.obs_eg_valid[slice] ? int'(env.obs_eg_sb[slice][2:0]) : -1;
+    late = late_port(slice);
     for (int i = 0; i < 8; i++) begin
       int earn;
       earn = speed_earn(env.eg_code[slice * 8 + i]);
@@ -445,37 +508,78 @@ module cta_tb;
     if (chosen >= 0) begin
       order_cells++;
       mixed = 0;
+      due_seen = group[chosen] == 2;
+      capped_seen = group[chosen] == 1;
       if (order_allowance[chosen] + speed_earn(env.eg_code[slice * 8 + chosen]) < 96) begin
         fail($sformatf("eg%0d port %0d released with allowance %0d/96", slice, slice * 8 + chosen,
                        order_allowance[chosen]));
       end
-      for (int i = 0; i < 8; i++) begin
+      if (late == -2 && ready.or()) begin
+        order_skipped++;
+      end
+      for (int i = 0; i < 8 && late != -2; i++) begin
+        bit rotation;
         if (!ready[i]) begin
           continue;
         end
+        if (i == late || chosen == late) begin
+          order_late++;
+          if (chosen == late) begin
+            fail($sformatf("eg%0d late %s released ahead of ready %s", slice,
+                           order_port(slice, chosen, group[chosen], order_allowance[chosen]),
+                           order_port(slice, i, group[i], order_allowance[i])));
+          end
+          continue;
+        end
+        due_seen |= group[i] == 2;
+        capped_seen |= group[i] == 1;
         if (group[i] != group[chosen]) begin
           mixed = 1;
         end
         if (group[i] > group[chosen]) begin
-          fail($sformatf("eg%0d port %0d (%s, allowance %0d) released ahead of ready port %0d (%s, allowance %0d)",
-                         slice, slice * 8 + chosen, order_group_name(group[chosen]), order_allowance[chosen],
-                         slice * 8 + i, order_group_name(group[i]), order_allowance[i]));
-        end else if (group[i] == 0 && group[chosen] == 0 && credits_spare) begin
-          order_ranked++;
-          if (rank[i] > rank[chosen]) begin
-            fail($sformatf("eg%0d port %0d (speed code %0d, allowance %0d) released ahead of faster ready port %0d (speed code %0d, allowance %0d)",
-                           slice, slice * 8 + chosen, rank[chosen], order_allowance[chosen], slice * 8 + i, rank[i],
-                           order_allowance[i]));
+          fail($sformatf("eg%0d %s released ahead of ready %s", slice,
+                         order_port(slice, chosen, group[chosen], order_allowance[chosen]),
+                         order_port(slice, i, group[i], order_allowance[i])));
+          continue;
+        end
+        if (group[i] < group[chosen]) begin
+          continue;
+        end
+
+        // same group: speeds first among the others with credits to spare, rotation otherwise
+        rotation = 1;
+        if (group[i] == 0 && rank[i] != rank[chosen]) begin
+          rotation = credits_short;
+          if (credits_spare) begin
+            order_ranked++;
+            if (rank[i] > rank[chosen]) begin
+              fail($sformatf("eg%0d port %0d (speed code %0d, allowance %0d) released ahead of faster ready port %0d (speed code %0d, allowance %0d)",
+                             slice, slice * 8 + chosen, rank[chosen], order_allowance[chosen], slice * 8 + i, rank[i],
+                             order_allowance[i]));
+            end
+          end
+        end
+        if (rotation && order_pointer >= 0) begin
+          order_rotated++;
+          if ((i - order_pointer + 8) % 8 < (chosen - order_pointer + 8) % 8) begin
+            fail($sformatf("eg%0d %s released%s ahead of ready %s, which comes first in the rotation from local port %0d",
+                           slice, order_port(slice, chosen, group[chosen], order_allowance[chosen]),
+                           (rank[i] != rank[chosen]) ? " with one credit or none" : "",
+                           order_port(slice, i, group[i], order_allowance[i]), order_pointer));
           end
         end
       end
       if (mixed) begin
         order_mixed++;
       end
+      if (credits_spare && due_seen && capped_seen) begin
+        order_due_capped++;
+      end
       order_inside[chosen] = !env.obs_eg_sb[slice][6];
       if (order_returns[chosen].size() != 0) begin
         void'(order_returns[chosen].pop_front());
       end
+      order_pointer = (chosen + 1) % 8;
     end
 
     // allowances of the next cycle, charged before the cap
@@ -648,6 +752,8 @@ module cta_tb;
              env.pipes[0].decisions + env.pipes[1].decisions + env.pipes[2].decisions + env.pipes[3].decisions,
              env.board.reason_count[0], env.egress[0].cells + env.egress[1].cells + env.egress[2].cells +
              env.egress[3].cells, env.buffer.answers, env.buffer.late_answers, env.resets);
+    $display("store-and-forward starts judged with the full lead %0d, with the in-step lead %0d", env.starts_full,
+             env.starts_short);
     $display("checked decisions %0d, reasons 1..7: %0d %0d %0d %0d %0d %0d %0d", env.board.checked_decisions,
              env.board.reason_count[1], env.board.reason_count[2], env.board.reason_count[3],
              env.board.reason_count[4], env.board.reason_count[5], env.board.reason_count[6],
@@ -2618,6 +2724,9 @@ module cta_tb;
 
     // a burst of returns beside a streaming cut-through packet
     run_ct_returns();
+
+    // returns one cycle after their requests beside a streaming cut-through packet
+    ct_returns_quick_answers();
   endtask
 
   // Two cut-through streams into slice 1 pile up in the merge buffer, so neither port is hungry, and a single-cell
@@ -2830,6 +2939,8 @@ module cta_tb;
     pacing_cap_slow_behind_fast();
     reset_all();
     pacing_cap_one_credit();
+    reset_all();
+    pacing_cap_short_beside_long();
   endtask
 
   task automatic pacing_cap_slow_behind_fast();
@@ -2940,6 +3051,75 @@ module cta_tb;
     end
   endtask
 
+  // Slice 1 at 475 Gb/s with every packet stored. Port 8 (400G) is fed 2- and 3-cell packets by two 400G ingress
+  // ports at 60% of their line rate each, more than it drains, so it waits at the cap with its port buffer full.
+  // Ports 9 (50G) and 10 (25G) are fed long packets at their line rates, the buffer answers as late as it may, and
+  // the egress moves each cell three cycles after capturing it. Their packets must not underrun. The case ends
+  // after 8,000 cycles, and the next reset discards the backlog.
+  task automatic pacing_cap_short_beside_long();
+    int codes[8];
+    int source_pipe[4];
+    int source_iport[4];
+    int source_port[4];
+    int source_percent[4];
+    int shortest[4];
+    int longest[4];
+    longint fed[4];
+    longint start;
+    longint sent_before[3];
+    reg_write(REG_CTRL, 0);
+    codes = '{4, 1, 0, 1, 1, 1, 1, 1};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+    end
+    set_eg_speeds(1, codes);
+    env.buffer.exact_latency = 1;
+    env.egress[1].move_delay = 3;
+    cycles(6);
+
+    source_pipe = '{0, 1, 2, 3};
+    source_iport = '{0, 0, 1, 2};
+    source_port = '{8, 8, 9, 10};
+    source_percent = '{60, 60, 100, 100};
+    shortest = '{2, 2, 30, 20};
+    longest = '{3, 3, 120, 60};
+    fed = '{0, 0, 0, 0};
+    for (int i = 0; i < 3; i++) begin
+      sent_before[i] = env.egress[1].port_cells_out[i];
+    end
+    order_begin(1);
+    start = now + 3;
+    while (now < start + 8000) begin
+      for (int k = 0; k < 4; k++) begin
+        int earn;
+        longint due;
+        if (env.pipes[source_pipe[k]].pending.size() != 0) begin
+          continue;
+        end
+        earn = speed_earn(codes[source_iport[k]]) * source_percent[k];
+        due = start + k + (fed[k] * 9600 + earn - 1) / earn;
+        if (due <= now + 1) begin
+          cta_packet packet;
+          int length;
+          length = random_range(shortest[k], longest[k]);
+          packet = env.send(source_pipe[k], source_port[k], source_iport[k], length);
+          env.expect_reason(packet, 7);
+          fed[k] += length;
+        end
+      end
+      @(negedge clk);
+    end
+    order_slice = -1;
+    $display("pacing_cap: ports 8, 9 and 10 sent %0d, %0d and %0d cells in 8000 cycles, %0d ready ports judged by rotation, %0d beside a late port, %0d cells not judged past the cycle count",
+             env.egress[1].port_cells_out[0] - sent_before[0], env.egress[1].port_cells_out[1] - sent_before[1],
+             env.egress[1].port_cells_out[2] - sent_before[2], order_rotated, order_late, order_skipped);
+    if (env.egress[1].port_cells_out[1] - sent_before[1] < 600) begin
+      fail("setup: port 9 sent fewer than 600 cells beside the short packets of port 8");
+    end
+    env.buffer.exact_latency = 0;
+    env.egress[1].move_delay = 0;
+  endtask
+
   // Each slice in turn oversubscribed by a 400G, a 200G, a 50G and a 25G port, each backlogged with stored
   // packets that are whole at their decisions. Ports wait at and near the cap, and the release order is judged
   // at the egress pins.
@@ -2981,8 +3161,8 @@ module cta_tb;
       end
       wait_idle(8000, "oversubscribed slice");
       order_slice = -1;
-      $display("release_order: slice %0d, %0d cells judged, %0d with ready ports of another group, %0d ranked by speed",
-               slice, order_cells, order_mixed, order_ranked);
+      $display("release_order: slice %0d, %0d cells judged, %0d with ready ports of another group, %0d ranked by speed, %0d beside a late port, %0d not judged past the cycle count",
+               slice, order_cells, order_mixed, order_ranked, order_late, order_skipped);
       if (order_mixed < 50) begin
         fail($sformatf("release order: slice %0d, only %0d cells with ready ports of another group", slice,
                        order_mixed));
@@ -2990,8 +3170,44 @@ module cta_tb;
       codes = '{1, 1, 1, 1, 1, 1, 1, 1};
       set_eg_speeds(slice, codes);
     end
+
+    // a 400G port due to pass the cap beside 25G ports held at it
+    for (int slice = 0; slice < 4; slice++) begin
+      release_order_due_beside_capped(slice);
+    end
     env.buffer.whole_delay = -1;
     env.buffer.exact_latency = 0;
+  endtask
+
+  // A backlogged 400G port beside six backlogged 25G ports, with credits to spare. Each time a 25G port at the cap
+  // takes the slot from the 400G port, the 400G port's allowance comes back due to pass the cap (176 to 191, 80 to
+  // 111 in the slice's register) while other 25G ports may still wait at the cap, and it must go first.
+  task automatic release_order_due_beside_capped(input int slice);
+    int codes[8];
+    longint start;
+    codes = '{4, 0, 0, 0, 0, 0, 0, 1};
+    set_eg_speeds(slice, codes);
+    cycles(50);
+
+    order_begin(slice);
+    start = now + 3;
+    for (int k = 0; k < 9; k++) begin
+      int port;
+      cta_packet packet;
+      port = (k < 3) ? 0 : k - 2;
+      packet = env.send(k % PIPES, slice * 8 + port, k % 8, (port == 0) ? 160 : 24, 0, start + k / PIPES);
+      env.expect_reason(packet, 7);
+    end
+    wait_idle(3000, "400G port beside 25G ports at the cap");
+    order_slice = -1;
+    $display("release_order: slice %0d, %0d cells judged, %0d with ready ports due and at the cap, %0d not judged past the cycle count",
+             slice, order_cells, order_due_capped, order_skipped);
+    if (order_due_capped < 20) begin
+      fail($sformatf("release order: slice %0d, only %0d cells with ready ports due and at the cap", slice,
+                     order_due_capped));
+    end
+    codes = '{1, 1, 1, 1, 1, 1, 1, 1};
+    set_eg_speeds(slice, codes);
   endtask
 
   // A 400G cut-through packet to port 1 with six stored packets behind it. The buffer holds their cells until 40
@@ -3020,6 +3236,43 @@ module cta_tb;
     env.buffer.whole_delay = -1;
   endtask
 
+  // The open packet of run_ct_returns with six stored packets behind it, whole 40 cycles after their decisions.
+  // The buffer answers the requests captured until then one per cycle, and later ones one cycle after capture,
+  // so returns come back as fast as the slice asks. The open packet must keep its ingress speed.
+  task automatic ct_returns_quick_answers();
+    int codes[8];
+    cta_packet open_packet;
+    reset_all();
+    codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+      set_eg_speeds(group, codes);
+    end
+    env.buffer.whole_delay = 40;
+    env.buffer.latency = 1;
+    env.buffer.exact_latency = 1;
+    cycles(6);
+
+    open_packet = env.send(0, 1, 0, 120);
+    env.expect_decision(open_packet, 1, 0, 0);
+    wait_decided(open_packet, 50);
+    for (int k = 0; k < 6; k++) begin
+      cta_packet packet;
+      packet = env.send(1 + k % 3, 1, 1, 10, 0, open_packet.dec_edge + 2 + k);
+      env.expect_decision(packet, 0, (k == 0) ? 4 : 2, k);
+    end
+    wait_idle(3000, "quick returns behind a cut-through packet");
+    $display("ct_returns: the open packet's cells were up to %0d cycles behind its ingress speed",
+             open_packet.worst_lag);
+    if (open_packet.worst_lag > 1) begin
+      fail($sformatf("%s was sent up to %0d cycles behind its ingress speed", open_packet.name(),
+                     open_packet.worst_lag));
+    end
+    env.buffer.whole_delay = -1;
+    env.buffer.latency = BF_LATENCY;
+    env.buffer.exact_latency = 0;
+  endtask
+
   // Backlogged ports with stored packets that are whole at their decisions: one 400G port with 20-cell packets,
   // then the 400G, 50G and 25G ports of every slice with 32 to 128 cells. Each is measured from cycle 400 to 2400
   // of its traffic.
@@ -3030,6 +3283,7 @@ module cta_tb;
     env.buffer.exact_latency = 1;
     saf_rate_one_port();
     saf_rate_every_slice();
+    saf_rate_short_packets();
     env.buffer.whole_delay = -1;
     env.buffer.exact_latency = 0;
   endtask
@@ -3116,6 +3370,68 @@ module cta_tb;
     wait_idle(6000, "every slice backlogged");
   endtask
 
+  // Ports backlogged with packets shorter than their windows, one port per slice in two rounds, are measured from
+  // cycle 400 to 2400 of their traffic. Each must reach its line rate, or what the egress drains if that is less:
+  // a packet starts with its first cell and takes the others one period apart, so 8 and 12-cell packets at 400G
+  // drain 0.800. A rate 1% short fails.
+  task automatic saf_rate_short_packets();
+    int codes[8];
+    int rounds[2][4][2];
+    rounds = '{'{'{4, 8}, '{4, 12}, '{4, 16}, '{3, 6}}, '{'{3, 8}, '{2, 3}, '{2, 5}, '{3, 5}}};
+    reg_write(REG_CTRL, 0);
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      longint cells_before[SLICES];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        codes = '{1, 1, 1, 1, 1, 1, 1, 1};
+        codes[0] = rounds[round][slice][0];
+        set_eg_speeds(slice, codes);
+      end
+      cycles(6);
+
+      start = now + 3;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int length;
+        int packets;
+        length = rounds[round][slice][1];
+        packets = (2440 * speed_earn(rounds[round][slice][0]) / 96 + length - 1) / length;
+        for (int k = 0; k < packets; k++) begin
+          cta_packet packet;
+          packet = env.send(slice, slice * 8, k % 8, length);
+          env.expect_reason(packet, 7);
+        end
+      end
+      until_edge(start + 400);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        cells_before[slice] = env.egress[slice].port_cells_out[0];
+      end
+      until_edge(start + 2400);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int code;
+        int length;
+        int earn;
+        real line;
+        real drained;
+        real wanted;
+        real rate;
+        code = rounds[round][slice][0];
+        length = rounds[round][slice][1];
+        earn = speed_earn(code);
+        line = earn / 96.0;
+        drained = real'(length) / real'((96 * (length - 1) + earn - 1) / earn + 1);
+        wanted = (drained < line) ? drained : line;
+        rate = real'(env.egress[slice].port_cells_out[0] - cells_before[slice]) / 2000.0;
+        $display("saf_rate: port %0d at %0d Gb/s sent %0.3f cells per cycle with %0d-cell packets, expected %0.3f",
+                 slice * 8, 25 * speed_units(code), rate, length, wanted);
+        if (rate < 0.99 * wanted) begin
+          fail($sformatf("backlogged %0dG port %0d sent %0.3f cells per cycle with %0d-cell packets, below %0.3f",
+                         25 * speed_units(code), slice * 8, rate, length, wanted));
+        end
+      end
+      wait_idle(3000, "ports backlogged with short packets");
+    end
+  endtask
+
   function automatic longint egress_cells();
     longint sum;
     sum = 0;
@@ -3184,6 +3500,18 @@ module cta_tb;
       "ct_returns": run_ct_returns();
       "saf_rate": run_saf_rate();
       "release_order": run_release_order();
+      "short_beside_long": begin
+        reset_all();
+        random_seed(seed);
+        pacing_cap_short_beside_long();
+      end
+      "ct_quick_returns": ct_returns_quick_answers();
+      "saf_short_rate": begin
+        reset_all();
+        env.buffer.whole_delay = 0;
+        env.buffer.exact_latency = 1;
+        saf_rate_short_packets();
+      end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -141,6 +141,7 @@ package cta_tb_pkg;
     longint start_edge = -1;
     int sent;
     longint first_ig_edge = -1;
+    int worst_lag;
 
     // buffer
     longint ready_edge = -1;
