@@ -149,8 +149,10 @@ of the top, the floorplan check, and the project's clock reports. Entries marked
        previous one has been released or started, so each waits a whole buffer round trip of about
        18 cycles, and the port runs far below line rate.
      - Requests run by credit per port against the port's prefetch window, across packet boundaries, and
-       a request may wait in the buffer while the port's queue is empty.
-     - bench run ``saf`` (one-cell store-and-forward packets at line rate on 400 Gb/s ports)
+       a request may wait in the buffer while the port's queue is empty. A port in step starts each packet
+       on the window less a round trip.
+     - bench run ``saf`` (one-cell store-and-forward packets at line rate on 400 Gb/s ports; step
+       ``saf_rate`` with packets shorter than the window at 400, 200 and 100 Gb/s)
    * - R4
      - high
      - Four candidates for different ports of one slice arrive in one cycle with one free table entry.
@@ -173,8 +175,10 @@ of the top, the floorplan check, and the project's clock reports. Entries marked
        drains them, its cells waiting in the egress pipeline hold all eight shared credits, and the fast
        port's started packet underruns.
      - Each port is paced at its configured speed with at most two cells of allowance, and the egress
-       pipeline returns a credit when it moves a cell into the port's own buffer of at least 8 cells.
-     - bench runs ``credits`` (a 25 Gb/s port beside a 400 Gb/s port) and ``workload``, with the pacing and underrun checks
+       pipeline returns a credit when it moves a cell into the port's own buffer of at least 8 cells. A
+       port whose cell the egress holds past its credit's time goes after every other ready port.
+     - bench runs ``credits`` (a 25 Gb/s port beside a 400 Gb/s port; step ``pacing_cap`` with a 400 Gb/s
+       port draining 2 and 3-cell packets below its speed) and ``workload``, with the pacing and underrun checks
 
 The first round also recomputed these and found them to hold: the decision latency of 5 cycles against 6
 and the cut-through latency of 6 against 8 (7 since the broadcast station ends in a register), the 4-cell
