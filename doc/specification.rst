@@ -656,13 +656,15 @@ station's rotation while a port holds a cut-through packet and a store-and-forwa
 (end of ``config``) writes ``IG_SPEED0`` under a waiting candidate and a descriptor queued behind it, and
 expects store-and-forward with reason 1 for both. ``pacing_cap`` (end of ``credits``) runs a 475 Gb/s
 slice of 400, 50 and 25 Gb/s ports, once with a slow port behind a fast one, once at one credit with
-the buffer answering in exactly 12 cycles, and once with the 400 Gb/s port fed 2 and 3-cell packets that it
-drains below its speed beside long packets to the others, under the underrun check. ``ct_returns`` (end
+the buffer answering in exactly 12 cycles, and once on each slice with a 400 Gb/s port fed 2 and 3-cell
+packets that it drains below its speed beside long packets to the others, on a different local port on
+each slice, under the underrun check. ``ct_returns`` (end
 of ``mixing``) returns six store-and-forward packets one cell per cycle behind a streaming 120-cell
 cut-through packet of the same port, once as the packets become whole and once with every request
 answered one cycle after capture, and fails if the open packet falls more than a cycle behind its ingress
 speed. ``release_order`` (end of ``credits``) oversubscribes each slice in turn with stored packets to
-ports at 400, 200, 50 and 25 Gb/s, and then a 400 Gb/s port beside six 25 Gb/s ports, and checks every
+ports at 400, 200, 50 and 25 Gb/s, then a 400 Gb/s port beside six 25 Gb/s ports and a 200 Gb/s port
+beside a 400 Gb/s port and five 25 Gb/s ports, each on every local port of every slice, and checks every
 released cell's port against the release order: ports about to pass the cap, then ports held at the cap,
 each group by rotation, then the others, fastest first with two credits or more and by rotation alone with
 one or none, and a late port after every other ready port. Allowances, credits and the late port are

@@ -115,3 +115,4 @@ cta_top_26,cta_top,global_route,-45.3,-279.6,3.5,964,,,the commit that adds this
 cta_top_26_skew,cta_top,global_route,-10.1,-36.9,6.3,903,,,the commit that adds this row,"TOP_SKEW=1 from the same tree database: all 36 landing bands one BUFx6f later (14.6 ps SS, 8.9 ps FF); 7 endpoints (4 landing registers, 3 buffer returns); not routed in detail"
 cta_top_27,cta_top,global_route,-40.7,-158.1,3.7,600,,,the commit that adds this row,"TOP_SKEW=1 (35 of 36 bands a buffer later) on cta_elig run 19's and slice run 16's placed views, 4 threads; 14 endpoints (buffer returns into u_slice3, landing registers of u_broadcast0 and u_broadcast3); not routed in detail"
 cta_slice_backend_16,cta_slice,global_route,-62.5,-1091.0,-15.6,0,,,an uncommitted intermediate RTL,"rotation alone among every ready port at one credit, return limit two, in step once the window was asked; 27,404 cells; stopped after the first detailed pass (16,101 markers), the RTL having failed the bench's one-credit and short-packet rates"
+cta_slice_backend_17,cta_slice,global_route,-51.6,-1745.0,-22.8,0,,,the commit that adds this row,"RTL of 1eca91e (28,227 cells) in the freeze's outline; placer fill 86.3% of the free area; detailed route 24,408 / 10,023 / 9,261 markers, stopped"

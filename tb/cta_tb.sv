@@ -5,6 +5,11 @@ module cta_tb;
 
   localparam int CYCLE_LIMIT = 60000;
 
+  // The release order is judged on every local port of every slice, which takes the credits run to some 115,000
+  // cycles, so the runs that judge it have a limit of their own.
+  localparam int CREDITS_CYCLE_LIMIT = 160000;
+  int cycle_limit = CYCLE_LIMIT;
+
   // clocks and resets
   logic clk;
   logic hclk;
@@ -221,7 +226,7 @@ module cta_tb;
     check_station();
     track_credits();
     check_release_order();
-    if (now > CYCLE_LIMIT) begin
+    if (now > cycle_limit) begin
       fail("watchdog: cycle limit reached");
       finish_run();
     end
@@ -383,6 +388,7 @@ module cta_tb;
   longint order_mixed;
   longint order_ranked;
   longint order_due_capped;
+  longint order_capped_beside_due[5];
   longint order_rotated;
   longint order_late;
   longint order_skipped;
@@ -449,6 +455,7 @@ module cta_tb;
     order_mixed = 0;
     order_ranked = 0;
     order_due_capped = 0;
+    order_capped_beside_due = '{0, 0, 0, 0, 0};
     order_rotated = 0;
     order_late = 0;
     order_skipped = 0;
@@ -574,6 +581,11 @@ module cta_tb;
       end
       if (credits_spare && due_seen && capped_seen) begin
         order_due_capped++;
+        for (int i = 0; i < 8; i++) begin
+          if (ready[i] && i != late && group[i] == 1) begin
+            order_capped_beside_due[rank[i]]++;
+          end
+        end
       end
       order_inside[chosen] = !env.obs_eg_sb[slice][6];
       if (order_returns[chosen].size() != 0) begin
@@ -2503,6 +2515,7 @@ module cta_tb;
   // egress credits withheld, a congested slow port, a slow port beside a fast one
   task automatic run_credits();
     int codes[8];
+    cycle_limit = CREDITS_CYCLE_LIMIT;
     reset_all();
 
     // cut-through then store-and-forward on one port while the slice holds no egress credit
@@ -2939,8 +2952,23 @@ module cta_tb;
     pacing_cap_slow_behind_fast();
     reset_all();
     pacing_cap_one_credit();
-    reset_all();
-    pacing_cap_short_beside_long();
+    pacing_cap_short_beside_long_slices();
+  endtask
+
+  // the draining 400G port on local port 0 of slice 1, and on other local ports of the other slices
+  task automatic pacing_cap_short_beside_long_slices();
+    int slices[4];
+    int fast[4];
+    int middle[4];
+    int slow[4];
+    slices = '{1, 2, 3, 0};
+    fast = '{0, 5, 6, 3};
+    middle = '{1, 1, 2, 6};
+    slow = '{2, 3, 4, 1};
+    for (int i = 0; i < 4; i++) begin
+      reset_all();
+      pacing_cap_short_beside_long(slices[i], fast[i], middle[i], slow[i]);
+    end
   endtask
 
   task automatic pacing_cap_slow_behind_fast();
@@ -3051,13 +3079,15 @@ module cta_tb;
     end
   endtask
 
-  // Slice 1 at 475 Gb/s with every packet stored. Port 8 (400G) is fed 2- and 3-cell packets by two 400G ingress
+  // One slice at 475 Gb/s with every packet stored. Its 400G port is fed 2- and 3-cell packets by two 400G ingress
   // ports at 60% of their line rate each, more than it drains, so it waits at the cap with its port buffer full.
-  // Ports 9 (50G) and 10 (25G) are fed long packets at their line rates, the buffer answers as late as it may, and
-  // the egress moves each cell three cycles after capturing it. Their packets must not underrun. The case ends
-  // after 8,000 cycles, and the next reset discards the backlog.
-  task automatic pacing_cap_short_beside_long();
+  // Its 50G and 25G ports are fed long packets at their line rates, the buffer answers as late as it may, and the
+  // egress moves each cell three cycles after capturing it. Their packets must not underrun. The case ends after
+  // 8,000 cycles, and the next reset discards the backlog. The 400G port sits on local port 0 or elsewhere, so a
+  // late port named by a stale credit record is seen either way.
+  task automatic pacing_cap_short_beside_long(input int slice, input int fast, input int middle, input int slow);
     int codes[8];
+    int local_ports[3];
     int source_pipe[4];
     int source_iport[4];
     int source_port[4];
@@ -3067,27 +3097,34 @@ module cta_tb;
     longint fed[4];
     longint start;
     longint sent_before[3];
+    longint sent[3];
     reg_write(REG_CTRL, 0);
     codes = '{4, 1, 0, 1, 1, 1, 1, 1};
     for (int group = 0; group < 4; group++) begin
       set_ig_speeds(group, codes);
     end
-    set_eg_speeds(1, codes);
+    codes = '{1, 1, 1, 1, 1, 1, 1, 1};
+    codes[fast] = 4;
+    codes[middle] = 1;
+    codes[slow] = 0;
+    set_eg_speeds(slice, codes);
+    codes = '{4, 1, 0, 1, 1, 1, 1, 1};
     env.buffer.exact_latency = 1;
-    env.egress[1].move_delay = 3;
+    env.egress[slice].move_delay = 3;
     cycles(6);
 
+    local_ports = '{fast, middle, slow};
     source_pipe = '{0, 1, 2, 3};
     source_iport = '{0, 0, 1, 2};
-    source_port = '{8, 8, 9, 10};
+    source_port = '{slice * 8 + fast, slice * 8 + fast, slice * 8 + middle, slice * 8 + slow};
     source_percent = '{60, 60, 100, 100};
     shortest = '{2, 2, 30, 20};
     longest = '{3, 3, 120, 60};
     fed = '{0, 0, 0, 0};
     for (int i = 0; i < 3; i++) begin
-      sent_before[i] = env.egress[1].port_cells_out[i];
+      sent_before[i] = env.egress[slice].port_cells_out[local_ports[i]];
     end
-    order_begin(1);
+    order_begin(slice);
     start = now + 3;
     while (now < start + 8000) begin
       for (int k = 0; k < 4; k++) begin
@@ -3110,14 +3147,21 @@ module cta_tb;
       @(negedge clk);
     end
     order_slice = -1;
-    $display("pacing_cap: ports 8, 9 and 10 sent %0d, %0d and %0d cells in 8000 cycles, %0d ready ports judged by rotation, %0d beside a late port, %0d cells not judged past the cycle count",
-             env.egress[1].port_cells_out[0] - sent_before[0], env.egress[1].port_cells_out[1] - sent_before[1],
-             env.egress[1].port_cells_out[2] - sent_before[2], order_rotated, order_late, order_skipped);
-    if (env.egress[1].port_cells_out[1] - sent_before[1] < 600) begin
-      fail("setup: port 9 sent fewer than 600 cells beside the short packets of port 8");
+    for (int i = 0; i < 3; i++) begin
+      sent[i] = env.egress[slice].port_cells_out[local_ports[i]] - sent_before[i];
+    end
+    $display("pacing_cap: ports %0d, %0d and %0d sent %0d, %0d and %0d cells in 8000 cycles, %0d ready ports judged by rotation, %0d beside a late port, %0d cells not judged past the cycle count",
+             source_port[0], source_port[2], source_port[3], sent[0], sent[1], sent[2],
+             order_rotated, order_late, order_skipped);
+    if (sent[1] < 600) begin
+      fail($sformatf("setup: port %0d sent fewer than 600 cells beside the short packets of port %0d", source_port[2],
+                     source_port[0]));
+    end
+    if (order_late < 100) begin
+      fail($sformatf("setup: only %0d ready ports judged beside late port %0d", order_late, source_port[0]));
     end
     env.buffer.exact_latency = 0;
-    env.egress[1].move_delay = 0;
+    env.egress[slice].move_delay = 0;
   endtask
 
   // Each slice in turn oversubscribed by a 400G, a 200G, a 50G and a 25G port, each backlogged with stored
@@ -3129,6 +3173,7 @@ module cta_tb;
     int counts[4];
     longint start;
     int sent;
+    cycle_limit = CREDITS_CYCLE_LIMIT;
     reset_all();
     reg_write(REG_CTRL, 0);
     codes = '{4, 4, 4, 4, 4, 4, 4, 4};
@@ -3171,21 +3216,28 @@ module cta_tb;
       set_eg_speeds(slice, codes);
     end
 
-    // a 400G port due to pass the cap beside 25G ports held at it
+    // A 400G port due to pass the cap beside 25G ports held at it, and a 200G port held at the cap beside them. Each
+    // local port of each slice compares its allowance with its own constants, so the 400G port visits every one.
     for (int slice = 0; slice < 4; slice++) begin
-      release_order_due_beside_capped(slice);
+      for (int fast = 0; fast < 8; fast++) begin
+        release_order_due_beside_capped(slice, fast);
+        release_order_capped_beside_due(slice, fast);
+      end
     end
     env.buffer.whole_delay = -1;
     env.buffer.exact_latency = 0;
   endtask
 
-  // A backlogged 400G port beside six backlogged 25G ports, with credits to spare. Each time a 25G port at the cap
-  // takes the slot from the 400G port, the 400G port's allowance comes back due to pass the cap (176 to 191, 80 to
-  // 111 in the slice's register) while other 25G ports may still wait at the cap, and it must go first.
-  task automatic release_order_due_beside_capped(input int slice);
+  // A backlogged 400G port on local port fast and six backlogged 25G ports after it, with credits to spare. Each
+  // time a 25G port at the cap takes the slot from the 400G port, the 400G port's allowance comes back due to pass
+  // the cap (176 to 191, 80 to 111 in the slice's register) while other 25G ports may still wait at the cap, and it
+  // must go first.
+  task automatic release_order_due_beside_capped(input int slice, input int fast);
     int codes[8];
     longint start;
-    codes = '{4, 0, 0, 0, 0, 0, 0, 1};
+    codes = '{0, 0, 0, 0, 0, 0, 0, 0};
+    codes[fast] = 4;
+    codes[(fast + 7) % 8] = 1;
     set_eg_speeds(slice, codes);
     cycles(50);
 
@@ -3194,17 +3246,53 @@ module cta_tb;
     for (int k = 0; k < 9; k++) begin
       int port;
       cta_packet packet;
-      port = (k < 3) ? 0 : k - 2;
-      packet = env.send(k % PIPES, slice * 8 + port, k % 8, (port == 0) ? 160 : 24, 0, start + k / PIPES);
+      port = (k < 3) ? fast : (fast + k - 2) % 8;
+      packet = env.send(k % PIPES, slice * 8 + port, k % 8, (port == fast) ? 160 : 24, 0, start + k / PIPES);
       env.expect_reason(packet, 7);
     end
     wait_idle(3000, "400G port beside 25G ports at the cap");
     order_slice = -1;
-    $display("release_order: slice %0d, %0d cells judged, %0d with ready ports due and at the cap, %0d not judged past the cycle count",
-             slice, order_cells, order_due_capped, order_skipped);
+    $display("release_order: 400G port %0d, %0d cells judged, %0d with ready ports due and at the cap, %0d not judged past the cycle count",
+             slice * 8 + fast, order_cells, order_due_capped, order_skipped);
     if (order_due_capped < 20) begin
-      fail($sformatf("release order: slice %0d, only %0d cells with ready ports due and at the cap", slice,
-                     order_due_capped));
+      fail($sformatf("release order: 400G port %0d, only %0d cells with ready ports due and at the cap",
+                     slice * 8 + fast, order_due_capped));
+    end
+    codes = '{1, 1, 1, 1, 1, 1, 1, 1};
+    set_eg_speeds(slice, codes);
+  endtask
+
+  // A backlogged 200G port between a backlogged 400G port on local port fast and five backlogged 25G ports, with
+  // credits to spare. The 400G port comes back due to pass the cap after each cell while the 200G port waits at the
+  // cap (152 to 191 in the slice's register), so the 400G port must go first although the rotation favours the 200G
+  // port, and the 200G port takes its turn among the 25G ports held at the cap.
+  task automatic release_order_capped_beside_due(input int slice, input int fast);
+    int codes[8];
+    longint start;
+    codes = '{0, 0, 0, 0, 0, 0, 0, 0};
+    codes[fast] = 4;
+    codes[(fast + 1) % 8] = 3;
+    codes[(fast + 7) % 8] = 1;
+    set_eg_speeds(slice, codes);
+    cycles(50);
+
+    order_begin(slice);
+    start = now + 3;
+    for (int k = 0; k < 10; k++) begin
+      int place;
+      cta_packet packet;
+      place = (k < 3) ? 0 : (k < 5) ? 1 : k - 3;
+      packet = env.send(k % PIPES, slice * 8 + (fast + place) % 8, k % 8,
+                        (place == 0) ? 160 : (place == 1) ? 120 : 24, 0, start + k / PIPES);
+      env.expect_reason(packet, 7);
+    end
+    wait_idle(3000, "200G port at the cap beside a 400G port due to pass it");
+    order_slice = -1;
+    $display("release_order: 200G port %0d, %0d cells judged, %0d with it ready at the cap beside a port due to pass it, %0d not judged past the cycle count",
+             slice * 8 + (fast + 1) % 8, order_cells, order_capped_beside_due[3], order_skipped);
+    if (order_capped_beside_due[3] < 20) begin
+      fail($sformatf("release order: 200G port %0d, only %0d cells with it ready at the cap beside a port due to pass it",
+                     slice * 8 + (fast + 1) % 8, order_capped_beside_due[3]));
     end
     codes = '{1, 1, 1, 1, 1, 1, 1, 1};
     set_eg_speeds(slice, codes);
@@ -3501,9 +3589,8 @@ module cta_tb;
       "saf_rate": run_saf_rate();
       "release_order": run_release_order();
       "short_beside_long": begin
-        reset_all();
         random_seed(seed);
-        pacing_cap_short_beside_long();
+        pacing_cap_short_beside_long_slices();
       end
       "ct_quick_returns": ct_returns_quick_answers();
       "saf_short_rate": begin
