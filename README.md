@@ -16,13 +16,16 @@ through ahead of stored ones) and the reset of the AHB acknowledge synchronizer 
 that found its stages in a chain). The RTL assertions now wait for their module's reset, so that gate-level
 runs from random start states pass (`7b93a29`).
 
-Four repairs followed, each from a bench step that fails on the RTL before it (commit `a62d9df`): `cta_elig`
-forms its speed check, merge need and rate in every claim cycle from the speeds of that cycle (`1edcce6`),
-and the slice releases the ports about to reach their allowance cap first, keeps fewer than four cells
-requested behind a port's own open cut-through packet, and starts a packet in step behind its port's
-previous one on the window less a round trip (`24656ed`). **Every layout and sign-off figure below comes
-from the RTL before these repairs** (commit `3edb7df` and earlier), unless it names run
-`cta_slice_backend_15` or `cta_elig_backend_18`, the first layouts of the repaired RTL (see *Open items*).
+Seven repairs followed, each from a bench step that fails on the RTL before it. `cta_elig` forms its speed
+check, merge need and rate in every claim cycle from the speeds of that cycle (`1edcce6`). The slice
+releases the ports about to reach their allowance cap first (`24656ed`) and puts a port whose oldest cell
+holds its egress credit past the egress bound after every other ready port; it keeps at most two cells
+requested behind a port's own open cut-through packet; and a port is in step a round trip after its whole
+window was requested, so that every packet of a port in step starts on the window less a round trip,
+whatever its length (`1eca91e`). **Every layout and sign-off figure below comes from the RTL before these
+repairs** (commit `3edb7df` and earlier), unless it names run `cta_slice_backend_16` or later,
+`cta_elig_backend_18` or later, or `cta_top_27`, the layouts of the repaired RTL (see *Open items*; none
+has reached sign-off).
 
 The slice (run `cta_slice_backend_12`: the M4 keep-out above each SRAM's read clock pin two tracks
 clear, a 17-pass route, an ECO by flavour with slew buffers and delay cells whose route ran whole from the
@@ -116,10 +119,10 @@ Nothing below is signed off.
 | Cell throughput | 1,920 Gb/s | 1,833 Gb/s | from the cell rate | open |
 | Decision latency | 6 cycles | 5 | bench `latency` | met |
 | Cut-through latency | 8 cycles | 7 (6 before the station register) | bench `latency` | met |
-| Bench runs passing | all 12 | 12 (16 of 16 items) with the steps `speed_write`, `pacing_cap`, `ct_returns`, `saf_rate` and `release_order` on the repaired RTL; on the RTL of `3edb7df` the config, credits, mixing and saf runs fail | `signoff --only bench` on commits `24656ed` and `f22dd1e` | met |
-| Store-and-forward rate, backlogged 400 Gb/s port, 20-cell packets | its line rate, 0.833 cells per cycle (bench: at least 0.80) | 0.834 (0.515 before the repair); every slice backlogged with 32 to 128-cell packets: 3.957 cells per cycle (3.501) | bench step `saf_rate` on `24656ed` | met |
+| Bench runs passing | all 12 | 12 (16 of 16 items); the steps `pacing_cap`, `ct_returns` and `saf_rate` fail on the RTL of `668953e` in their new cases (a 400 Gb/s port draining short packets below its speed, returns answered a cycle after capture, packets shorter than the window), and `speed_write`, `pacing_cap`, `ct_returns`, `saf_rate` and `release_order` fail on that of `3edb7df` | `signoff --only bench` on commit `1eca91e` | met |
+| Store-and-forward rate, backlogged port | its line rate, or what the egress drains if less (bench: within 1%; 20-cell packets at 400 Gb/s at least 0.80) | 400 Gb/s: 20-cell 0.834 (0.515 on `3edb7df`), 8 and 12-cell 0.800 (egress drain 0.800; 0.762 and 0.572 on `668953e`), 16-cell 0.834 (0.552); 200 Gb/s 5, 6, 8-cell 0.416 to 0.417 (0.400, 0.315, 0.296); 100 Gb/s 3 and 5-cell 0.208 (0.167, 0.156); every slice backlogged with 32 to 128-cell packets: 3.957 cells per cycle (3.501 on `3edb7df`) | bench step `saf_rate` on `1eca91e` | met |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, slice 100% and 100%, cta_elig 99.1% and 97.7% | `signoff --only coverage` in CI (figures of `5349016`; the check passed again on `7deddd6`) | met |
-| Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 and 17 (sign-off run 4, as on `555614a`); slice 30 of 30 and 19 of 20 with the testbench of `e014de3` (28 and 19 before); cta_elig 28 of 30 and 20 of 20, its two survivors proved equivalent under its interface rules by `tests/state_gate/run.sh` | `signoff --only mutants`, sign-off run 4 | met |
+| Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 26 of 30 and 16 of 20 on the repaired RTL (`signoff --only mutants` on `1eca91e`); slice 30 of 30 and 19 of 20 with the testbench of `e014de3` (28 and 19 before); cta_elig 28 of 30 and 20 of 20, its two survivors proved equivalent under its interface rules by `tests/state_gate/run.sh` | `signoff --only mutants` | met at the top on `1eca91e`; the partitions' figures predate the repairs |
 | Setup and hold, slice, both modes, SS, TT and FF | 0 ps | 34 of 36 items met (worst setup +4.1 ps); hold -0.4 ps at FF on one port path (`ct_data[417]`) in both modes (run 6 on run 11: +2.4 ps); on run 14, with the ECO's 10 ps hold margin: `ct_data[417]` met, `scan_in[0]` to `speed[3]` -5.5 ps at FF in both modes, setup +4.0 ps | sign-off run 7 on `cta_slice_backend_12`, sign-off run 10 on `cta_slice_backend_14` | open |
 | Router markers and shorts, slice | 0 | 2 markers on M4, one short of `net3333` to the VDD pin at `g_merge[5]`'s west edge; the nine SRAM clock markers of run 11 gone with the keep-out two tracks above the read clock pin | `cta_slice_backend_12`, sign-off run 7 | open |
 | Electrical, slice | clean | no slew, capacitance or fanout over its limit; every input buffered (sign-off run 5 had 36 slews to 0.395 ns) | sign-off run 7 | met |
@@ -277,7 +280,7 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   estimate), so a later clock at those registers (useful skew) is the next thing to try for them; sizing
   belongs before the detailed route, since a reroute of the sized nets on the routed top did not converge
   (run 25).
-- **Mutants.** On the repaired RTL the CI draw at the top caught 25 of 30 with the bench of `24656ed`: two mutants of the release scheduler's held-at-the-cap levels survive (CI's mutants step fails, 21 of 22 CI steps passing on commit `c50cd52`): the 400 Gb/s level with bit 6 inverted in `u_slice3` (112 read as 48) and the 200 Gb/s case match stuck at 1 in `u_slice0` (the 400 Gb/s level read as 152). Both move a held 400 Gb/s port between the groups about to pass the cap and held at the cap. The step `release_order` (each slice in turn) catches a 200 Gb/s level mutant and a level shared by every port in private builds, but not these two, since a held 400 Gb/s port seldom competes there with a port of the other group. A step that holds a 400 Gb/s port back at 48 to 151 ninety-sixths beside a port at the cap is the next test. Before the repairs, at the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
+- **Mutants.** On the RTL of `1eca91e` the draw at the top catches 26 of 30 and 16 of 20 (`signoff --only mutants`, with the bench of that commit). The step `release_order` holds a 400 Gb/s port due to pass the cap beside 25 Gb/s ports at the cap, which kills the two held-at-the-cap level mutants that survived on `668953e`. That draw's new survivors, the 400 Gb/s held-at-the-cap level read as 48 in the copy for local port 7 of `u_slice3` and, in the control draw, the record of which port holds each outstanding credit never written in `u_slice2`, fail the credits run of the bench of `6bb4b39` in private builds (the 400 and 200 Gb/s cases now on every local port of every slice, the draining-port case on every slice); the draw has not been run again on that bench. Before the repairs, at the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
   argument and not by proof: a queue SRAM's read enable held on only adds reads whose data is never sampled,
   slice 3's `count_up[71]` held at 0 needs a list of more than 127 cells where the prefetch window allows
   21, and the return FIFO's sideband bit and the write control's `late_idle` (two slices) only move
@@ -292,14 +295,18 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   had not ended after almost five hours beside the top's stages on the latest machine, and the top's whole sign-off run takes
   1 h 17 min on 6 cores); `--record` rows for the three levels, which wait
   for clean layouts.
-- **Known weaknesses.** A 400G port whose short packets drain well below its speed still fills its port
-  buffer and delays the cells behind it, since the egress returns credits for all ports in arrival order;
-  only an allowance that follows the drain rate or per-port credits would remove that. The prefetch limit
+- **Known weaknesses.** A port whose short packets drain below its speed still holds the credits of the
+  cells that wait for its full buffer and delays the cells behind them, since the egress returns credits
+  for all ports in arrival order; the late rule keeps it from taking credits that another port can use, and
+  only per-port credits would remove the rest. The release scheduler times each outstanding cell with a
+  6-bit cycle count, so a cell that holds its credit 64 cycles or more leaves its port unmarked as late for
+  8 cycles in every 64. The prefetch limit
   behind an open cut-through packet holds only the same port's requests: returns of other ports requested
   before a cut-through packet opened can still lower `ct_ready` under it, estimated at two cycles at most
   within 480 Gb/s (by reasoning and three stimulus cases, not by a bench step). The bench's start check
-  cannot see the slice's in-step state and holds a packet that starts within two cell periods and eight
-  cycles of its port's previous packet to the short lead, so it is looser there than the rule. The
+  bounds the slice's in-step state from the pins and allows the short lead wherever the port may be in
+  step, so it is looser than the rule there (in the random run, about 28,000 port-cycles allowed that the
+  slice does not count as in step); a 400 Gb/s lead of 2 cells fails 3 of the 12 runs. The
   workload's cell rate stays 3.819, since it counts cut-through cells; the store-and-forward repair shows
   in `saf_rate`. `cta_elig`'s terms at the candidate add about 1,800 cells, so its outline grows from
   46.44 to 49.95 um in height at the same utilization. Bench random seeds 17 and 20 (not in the sign-off set) failed on a station credit wait before the station
