@@ -10,9 +10,11 @@ set utilization_tolerance 0.06
 set core_width 190.836
 set core_margin_x 1.08
 set core_margin_y 2.16
-# the core height of the RTL freeze's netlist (die 62.37 um); the RTL changes after the freeze moved the
-# synthesized area by a fraction of a row
-set frozen_core_height 58.05
+# The core height is held apart from the synthesized area. At the freeze's 58.05 um the repaired RTL
+# (28,227 cells) filled 86% of the area that the SRAMs and their keep-outs leave, the rows above the SRAMs
+# held 94% cell area in 5.4 um tiles, and the detailed route stood at 9,261 markers after three passes
+# (run cta_slice_backend_17). 14 rows more bring the placer's fill near 78%.
+set frozen_core_height 61.83
 set min_logic_height 16.2
 
 # macros and keep-outs
