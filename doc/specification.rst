@@ -487,7 +487,12 @@ at 50% for now, a core of 190.836 x 42.12 um and a strip of 193.0 x 46.44 um, wh
 detailed-route markers; 42% gave more wire and more markers (run records *cta_elig at 50% with padded
 cells and lighter M2 guides* and *cta_elig at 42%*). The markers sat on the AND-OR gates of five and more
 inputs, whose pins stand on neighbouring M1 columns, so synthesis of ``cta_elig`` no longer uses them (run
-record *cta_elig with the wide AND-OR gates barred*). It has not routed to the end yet. With the strips flush
+record *cta_elig with the wide AND-OR gates barred*). It has not routed to the end yet. The repairs after the freeze
+add about 1,700 cells to ``cta_elig`` (28,020), whose strip grows to 49.95 um at the same 50%, and about
+2,100 to the slice (28,227), which filled the freeze's outline to 86% of the area the SRAMs leave to the
+placer and did not route (run record *Slice: the repaired RTL in the freeze's outline*). The slice's core
+is therefore 61.83 um tall, 14 rows more, a strip of 193.0 x 66.15 um at 54.5% over its core, and the
+die is 4 x 3.78 um taller once the top is laid out with it. With the strips flush
 with the die's east edge, a west column of 55.296 um (a strip's origin must meet both the 48 nm track grid
 and the 54 nm site grid) and a north margin of 16 um for the wiring above ``u_slice0`` (run record *Top
 level: a wider margin above u_slice0*), the die is 248.292 x 343.980 um (85,407 um2), 1.39:1.

@@ -187,20 +187,21 @@ SymbiYosys with Yices (the state-gate proof), and Rumur for `make model`. Only `
 
 Every item stands here and, where the sign-off command judges it, in `signoff/pending`.
 
-- **Layouts of the repaired RTL.** None is finished. The slice's run `cta_slice_backend_15`
-  (`runs/cta_slice_backend_15.rst`) reads setup -66.7 ps at SS and hold -29.5 ps at FF at global route
-  (the prefetcher's new subtraction in front of its rotation, the release requests, the notice length
-  registers), against -38.1 and -1.6 ps in run 14, and its detailed route starts from 19,210 markers
-  (12,327). `cta_elig`'s run `cta_elig_backend_18` (`runs/cta_elig_backend_18.rst`) grows to a die of
-  192.996 x 49.95 um; its first global route stopped on 3 overflows after 10 rip-up passes, which 40
-  passes clear (the flow now runs 40), and it reads -69.3 ps at SS at global route (from the descriptor
-  input register through the queue bypass and the terms into `merge_base`), with a detailed route that
-  converges far more slowly than run 14's. Both were still in detailed route at this commit, so there is
-  no final timing, hold buffer share, GDS or sign-off run of the repaired RTL, and the top has not been
-  laid out with it. The top's trial of a later clock at the station landing registers
-  (`flow/cta_top/skew.tcl`, `TOP_SKEW=1`, off by default; `runs/cta_top_26.rst`, the RTL of `3edb7df` on
-  placed partition views) took the global route from -45.3 ps at SS on 21 endpoints to -10.1 ps on 7
-  (TNS -279.6 to -36.9 ps), hold still met, overflow 964 to 903; it was not routed in detail.
+- **Layouts of the repaired RTL.** None has reached sign-off. The slice's run `cta_slice_backend_17`
+  (`runs/cta_slice_backend_17.rst`, RTL of `1eca91e`, the freeze's outline) filled 86.3% of the placer's
+  free area, the rows under the north edge at 90 to 102% cell area in 5.4 um tiles, and its detailed route
+  stood at 24,408 / 10,023 / 9,261 markers after three passes (run 14: 12,327 / 3,536 / 3,136), so it was
+  stopped. Run `cta_slice_backend_18` (`runs/cta_slice_backend_18.rst`) takes the core 14 rows taller
+  (61.83 um, die 66.15 um, commit `9da7210`): placer fill 77.8%, global route -36.6 ps at SS and -7.7 ps
+  hold at FF after repair, no overflow. `cta_elig`'s run `cta_elig_backend_19`
+  (`runs/cta_elig_backend_19.rst`) keeps only 6.48 um above the SRAMs free for the queues' wires (commit
+  `bd59d8b`): placer fill 72.7% (77.8% in run 18), global route -35.4 ps at SS (-69.3), no overflow; its
+  detailed route, bounded at five passes for this session, read 18,501 / 8,231 / 7,363 markers after three
+  (run 18: 19,846 / 8,534 / 8,686; run 14: 12,904 / 4,366 / 4,020), end-of-line keep-outs on M2 and M4
+  first. The top's run `cta_top_27` (`runs/cta_top_27.rst`) takes the landing register skew
+  (`TOP_SKEW=1`) on the repaired partitions' placed views to global route: -40.7 ps at SS on 14 endpoints
+  (the buffer returns into `u_slice3`, landing registers), hold met, overflow 600; it was not routed in
+  detail. The figures of these runs at this commit are in their records.
 
 - **Cell rate.** The workload run measures 3.819 cells per cycle (3.831 before the station register) against the limit of 4.0. The specification's
   rate admission lets a slice stream at most 19 units of 25 Gb/s (475 Gb/s), which caps four slices at 3.958
