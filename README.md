@@ -122,7 +122,7 @@ Nothing below is signed off.
 | Bench runs passing | all 12 | 12 (16 of 16 items); the steps `pacing_cap`, `ct_returns` and `saf_rate` fail on the RTL of `668953e` in their new cases (a 400 Gb/s port draining short packets below its speed, returns answered a cycle after capture, packets shorter than the window), and `speed_write`, `pacing_cap`, `ct_returns`, `saf_rate` and `release_order` fail on that of `3edb7df` | `signoff --only bench` on commit `1eca91e` | met |
 | Store-and-forward rate, backlogged port | its line rate, or what the egress drains if less (bench: within 1%; 20-cell packets at 400 Gb/s at least 0.80) | 400 Gb/s: 20-cell 0.834 (0.515 on `3edb7df`), 8 and 12-cell 0.800 (egress drain 0.800; 0.762 and 0.572 on `668953e`), 16-cell 0.834 (0.552); 200 Gb/s 5, 6, 8-cell 0.416 to 0.417 (0.400, 0.315, 0.296); 100 Gb/s 3 and 5-cell 0.208 (0.167, 0.156); every slice backlogged with 32 to 128-cell packets: 3.957 cells per cycle (3.501 on `3edb7df`) | bench step `saf_rate` on `1eca91e` | met |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, slice 100% and 100%, cta_elig 99.1% and 97.7% | `signoff --only coverage` in CI (figures of `5349016`; the check passed again on `7deddd6`) | met |
-| Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 26 of 30 and 16 of 20 on the repaired RTL (`signoff --only mutants` on `1eca91e`); slice 30 of 30 and 19 of 20 with the testbench of `e014de3` (28 and 19 before); cta_elig 28 of 30 and 20 of 20, its two survivors proved equivalent under its interface rules by `tests/state_gate/run.sh` | `signoff --only mutants` | met at the top on `1eca91e`; the partitions' figures predate the repairs |
+| Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 of 30 and 17 of 20 in CI on `9da7210` (26 and 16 on `1eca91e`, whose survivors now fail the bench); slice 30 of 30 and 19 of 20 with the testbench of `e014de3` (28 and 19 before); cta_elig 28 of 30 and 20 of 20, its two survivors proved equivalent under its interface rules by `tests/state_gate/run.sh` | `signoff --only mutants` in CI | met at the top; the partitions' figures predate the repairs |
 | Setup and hold, slice, both modes, SS, TT and FF | 0 ps | 34 of 36 items met (worst setup +4.1 ps); hold -0.4 ps at FF on one port path (`ct_data[417]`) in both modes (run 6 on run 11: +2.4 ps); on run 14, with the ECO's 10 ps hold margin: `ct_data[417]` met, `scan_in[0]` to `speed[3]` -5.5 ps at FF in both modes, setup +4.0 ps | sign-off run 7 on `cta_slice_backend_12`, sign-off run 10 on `cta_slice_backend_14` | open |
 | Router markers and shorts, slice | 0 | 2 markers on M4, one short of `net3333` to the VDD pin at `g_merge[5]`'s west edge; the nine SRAM clock markers of run 11 gone with the keep-out two tracks above the read clock pin | `cta_slice_backend_12`, sign-off run 7 | open |
 | Electrical, slice | clean | no slew, capacitance or fanout over its limit; every input buffered (sign-off run 5 had 36 slews to 0.395 ns) | sign-off run 7 | met |
@@ -146,7 +146,7 @@ Nothing below is signed off.
 
 ## Using the repository
 
-Test command (what CI runs, about 20 minutes on 15 idle cores):
+Test command (what CI runs, about 20 minutes on 15 idle cores; the dry run of `.ci/run` with an empty HOME on commit `9da7210` passed all 22 steps in 42 minutes beside two partition routes on 15 threads):
 
     make test
 
@@ -281,7 +281,7 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   estimate), so a later clock at those registers (useful skew) is the next thing to try for them; sizing
   belongs before the detailed route, since a reroute of the sized nets on the routed top did not converge
   (run 25).
-- **Mutants.** On the RTL of `1eca91e` the draw at the top catches 26 of 30 and 16 of 20 (`signoff --only mutants`, with the bench of that commit). The step `release_order` holds a 400 Gb/s port due to pass the cap beside 25 Gb/s ports at the cap, which kills the two held-at-the-cap level mutants that survived on `668953e`. That draw's new survivors, the 400 Gb/s held-at-the-cap level read as 48 in the copy for local port 7 of `u_slice3` and, in the control draw, the record of which port holds each outstanding credit never written in `u_slice2`, fail the credits run of the bench of `6bb4b39` in private builds (the 400 and 200 Gb/s cases now on every local port of every slice, the draining-port case on every slice); the draw has not been run again on that bench. Before the repairs, at the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
+- **Mutants.** In CI on `9da7210` the draw at the top catches 27 of 30 and 17 of 20. The step `release_order` holds a 400 Gb/s port due to pass the cap beside 25 Gb/s ports at the cap, and a 200 Gb/s port at the cap beside a due 400 Gb/s port, each on every local port of every slice, and `pacing_cap` runs its draining-port case on every slice; these kill the held-at-the-cap level mutants that survived on `668953e` and `1eca91e` and the never-written record of the ports that hold credits (private builds). The survivors left are those of earlier draws: the port state gate's `touched` of `cta_elig` (proved below), the return FIFO's sideband bit, a queue SRAM's read enable, and, in the control draw, the write control's `late_idle` (two slices) and `count_up[71]`. Before the repairs, at the top 27 of 30 and 17 of 20 (sign-off run 4). Two survivors cannot change a pin, by
   argument and not by proof: a queue SRAM's read enable held on only adds reads whose data is never sampled,
   slice 3's `count_up[71]` held at 0 needs a list of more than 127 cells where the prefetch window allows
   21, and the return FIFO's sideband bit and the write control's `late_idle` (two slices) only move
