@@ -116,3 +116,6 @@ cta_top_26_skew,cta_top,global_route,-10.1,-36.9,6.3,903,,,the commit that adds 
 cta_top_27,cta_top,global_route,-40.7,-158.1,3.7,600,,,the commit that adds this row,"TOP_SKEW=1 (35 of 36 bands a buffer later) on cta_elig run 19's and slice run 16's placed views, 4 threads; 14 endpoints (buffer returns into u_slice3, landing registers of u_broadcast0 and u_broadcast3); not routed in detail"
 cta_slice_backend_16,cta_slice,global_route,-62.5,-1091.0,-15.6,0,,,an uncommitted intermediate RTL,"rotation alone among every ready port at one credit, return limit two, in step once the window was asked; 27,404 cells; stopped after the first detailed pass (16,101 markers), the RTL having failed the bench's one-credit and short-packet rates"
 cta_slice_backend_17,cta_slice,global_route,-51.6,-1745.0,-22.8,0,,,the commit that adds this row,"RTL of 1eca91e (28,227 cells) in the freeze's outline; placer fill 86.3% of the free area; detailed route 24,408 / 10,023 / 9,261 markers, stopped"
+cta_elig_backend_19,cta_elig,global_route,-35.4,-551.7,6.7,0,,,the commit that adds this row,"RTL of 1edcce6; band above the SRAMs 6.48 um (placer fill 72.7%); 9 threads from the route on"
+cta_elig_backend_19,cta_elig,final,8.2,0.0,5.0,0,1794,,the commit that adds this row,"detailed route bounded at six passes (18,501 ... 1,794 markers, 2 h 52 min on 9 threads); ECO 733 flavour swaps, no new cells; shift hold -5.8 ps FF; hold buffers 1.21%"
+cta_slice_backend_18,cta_slice,global_route,-36.6,-939.1,-7.7,0,,,the commit that adds this row,"RTL of 1eca91e, core 61.83 um (placer fill 77.8%); detailed route 15,595 / 2,815 / 2,350 / 74 ... markers"

@@ -91,6 +91,12 @@ The slice of run `cta_slice_backend_12` after its ECO (the layout of sign-off ru
 sign-off run 3): the four descriptor queue SRAMs at the east end, the claim and port logic west of them.
 Drawn by `flow/common/picture.py` from its GDS.
 
+![cta_elig, run 19](doc/images/cta_elig_backend_19.png)
+
+`cta_elig` of run `cta_elig_backend_19`, the repaired RTL: the band above the three western SRAMs now
+holds cells too, and the detailed route is bounded at six passes (1,794 markers, most of them at x 20 to
+40 um among the ports' state). Drawn by `flow/common/picture.py` from its GDS.
+
 ![Assembled cta_top](doc/images/cta_top_routed.png)
 
 The assembled top (run `cta_top_22`, five passes of detailed routing, 137 markers left, fill and the ECO;
@@ -137,7 +143,7 @@ Nothing below is signed off.
 | Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.71 um at 50%; die 248.3 x 356.4 um (88,491 um2), 1.44:1, with a 28 um north margin (85,475 um2 with the 16 um margin of run 19) | specification, *Floorplan*, sign-off runs 2 and 4 | open |
 | Channels between partitions | 10 um | 8 um, strips flush with the east edge | `cta_top_10` | met on the floorplan |
 | SLVT share | 32% of cells | slice 17.4%; top's own cells 13.6% after its ECO | `scripts/vt_share.py` on run 8 and on `cta_top_22` | met in the slice and the top |
-| Hold buffers | 10% of cell area | counted with the ECO's delay cells since commit `0f95174`, and to be measured again on the layouts of the repaired RTL (see *Open items*); before that, by the resizer's names alone, slice 6.03% (run 8) and top 2.91% (2,754 buffers, `cta_top_22`); `cta_elig` never measured | `scripts/hold_buffer_share.py` | open until measured |
+| Hold buffers | 10% of cell area | counted with the ECO's delay cells since commit `0f95174`: `cta_elig` 1.21% on run `cta_elig_backend_19` (the repaired RTL, 464 cells); the slice and the top not yet measured on a layout of the repaired RTL (before, by the resizer's names alone: slice 6.03% on run 8, top 2.91% on `cta_top_22`) | `scripts/hold_buffer_share.py` | met for `cta_elig`; open for the slice and the top |
 | Tap arrival spread | 20 ps | 46.9 ps SS, 45.1 ps FF across the routed levels (`u_elig`'s tap and the top's own root 26 to 47 ps before the slices'; run 21: 31.7 and 46.9 ps) | flat timing of `cta_top_22` | open |
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 677.5 ps and 166.6 ps at SS (run 21: 636.2 and 100.1); every tree below its tap 293 to 441 ps against the window of 270 to 350 | flat timing of `cta_top_22` | open |
 | Scan shift, routed netlists | every chain | 25 of 25 chains of the assembled top (38,967 flops), each partition's 4 chains alone too | `scripts/scan_shift.py` on `cta_top_19`, slice 11, cta_elig 14 | met |
@@ -196,9 +202,12 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   hold at FF after repair, no overflow. `cta_elig`'s run `cta_elig_backend_19`
   (`runs/cta_elig_backend_19.rst`) keeps only 6.48 um above the SRAMs free for the queues' wires (commit
   `bd59d8b`): placer fill 72.7% (77.8% in run 18), global route -35.4 ps at SS (-69.3), no overflow; its
-  detailed route, bounded at five passes for this session, read 18,501 / 8,231 / 7,363 markers after three
-  (run 18: 19,846 / 8,534 / 8,686; run 14: 12,904 / 4,366 / 4,020), end-of-line keep-outs on M2 and M4
-  first. The top's run `cta_top_27` (`runs/cta_top_27.rst`) takes the landing register skew
+  detailed route, bounded at six passes for this session (2 h 52 min on 9 threads), read 18,501 / 8,231 /
+  7,363 / 2,855 / 2,148 / 1,794 markers (run 18: 19,846 / 8,534 / 8,686 / 4,082 / 2,882 / 2,364; run 14
+  reached 6 in seventeen), end-of-line keep-outs and shorts on M2 to M4 first, since the strip's
+  east-west wires have only M2 and M4. Its ECO by flavour gives setup +8.2 ps at SS and hold +5.0 ps at FF
+  in func, -5.8 ps hold at FF in shift (no delay cells, `ECO_NEW_CELLS = 0`), 29 pins over their slew
+  limit, and hold buffers at 1.21% of cell area. The top's run `cta_top_27` (`runs/cta_top_27.rst`) takes the landing register skew
   (`TOP_SKEW=1`) on the repaired partitions' placed views to global route: -40.7 ps at SS on 14 endpoints
   (the buffer returns into `u_slice3`, landing registers), hold met, overflow 600; it was not routed in
   detail. The figures of these runs at this commit are in their records.
