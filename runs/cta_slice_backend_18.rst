@@ -16,8 +16,10 @@ placement                           the placer reads 77.8% of the free area, tar
 tree, after repair                  setup -5.1 ps SS, hold -0.9 ps FF (-14.4, -3.0)
 global route, after repair          setup -36.6 ps SS, TNS -939.1 ps, hold -7.7 ps FF, no
                                     overflow (-51.6, -22.8)
+detailed route, markers by pass     15,595 / 2,815 / 2,350 / 361 / 128 / 85 / 74 / 74 / 11 /
+                                    11 / 11 / 10 / 10 ... (run 17: 24,408 / 10,023 / 9,261)
 ==================================  ==========================================================
 
 The worst setup endpoints at global route are the release scheduler's ``request`` and ``late`` registers
-(-36.6 and -30.6 ps), behind the allowance levels and groups. The detailed route had started when this
-record was written.
+(-36.6 and -30.6 ps), behind the allowance levels and groups. The detailed route was in its fourteenth
+pass when this record was written, the first pass taking 36 minutes and the later ones a few each.

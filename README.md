@@ -199,7 +199,9 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   stood at 24,408 / 10,023 / 9,261 markers after three passes (run 14: 12,327 / 3,536 / 3,136), so it was
   stopped. Run `cta_slice_backend_18` (`runs/cta_slice_backend_18.rst`) takes the core 14 rows taller
   (61.83 um, die 66.15 um, commit `9da7210`): placer fill 77.8%, global route -36.6 ps at SS and -7.7 ps
-  hold at FF after repair, no overflow. `cta_elig`'s run `cta_elig_backend_19`
+  hold at FF after repair, no overflow; its detailed route read 15,595 / 2,815 / 2,350 / 361 / 128 / 85 /
+  74 / 74 / 11 / 11 / 11 / 10 / 10 markers in its first thirteen passes and was still routing at this
+  commit (run 14: 12,327 / 3,536 / 3,136 / 359 ... 2). `cta_elig`'s run `cta_elig_backend_19`
   (`runs/cta_elig_backend_19.rst`) keeps only 6.48 um above the SRAMs free for the queues' wires (commit
   `bd59d8b`): placer fill 72.7% (77.8% in run 18), global route -35.4 ps at SS (-69.3), no overflow; its
   detailed route, bounded at six passes for this session (2 h 52 min on 9 threads), read 18,501 / 8,231 /
