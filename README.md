@@ -107,8 +107,8 @@ GDS by `flow/cta_top/final_picture.py`.
 
 ## Targets and measured results
 
-Bench figures are from the sign-off command's bench runs on commit `836245a` (the RTL and bench are
-unchanged since), mutant figures from its mutants runs on `555614a` (top) and `836245a` (`cta_elig`); the
+Bench figures are from the sign-off command's bench runs on commits `1eca91e` and `6bb4b39` (the RTL is
+unchanged since `1eca91e`), the top's mutant figures from CI on `9da7210`, `cta_elig`'s from `836245a`; the
 slice's rows marked sign-off run 7 come from the layout of run `cta_slice_backend_12` (commit `24b13d2`,
 `runs/cta_slice_signoff_7.txt`; run 8 on the same layout gave the same figures), `cta_elig`'s from its sign-off run
 3 on run `cta_elig_backend_14` (`runs/cta_elig_signoff_3.txt`), and the top's from the whole sign-off run 4 on run `cta_top_22` (the flow of
