@@ -209,7 +209,13 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   reached 6 in seventeen), end-of-line keep-outs and shorts on M2 to M4 first, since the strip's
   east-west wires have only M2 and M4. Its ECO by flavour gives setup +8.2 ps at SS and hold +5.0 ps at FF
   in func, -5.8 ps hold at FF in shift (no delay cells, `ECO_NEW_CELLS = 0`), 29 pins over their slew
-  limit, and hold buffers at 1.21% of cell area. The top's run `cta_top_27` (`runs/cta_top_27.rst`) takes the landing register skew
+  limit, and hold buffers at 1.21% of cell area. Its sign-off run 5 (`runs/cta_elig_signoff_5.txt`) passes 22
+  checks (bench, gate-level, equivalence, coverage, mutants 27 of 30 and 20 of 20, clocks, power, IR among
+  them) and fails on the bounded route's markers (23 routing items, 98 LVS short groups, 104 DRC errors in
+  five M4, M5 and V4 rules in the drawn windows), 29 slews at SS, the notice outputs `dn_port` at -12.4 ps
+  against their budget at SS and one shift hold path at -7.8 ps at FF; the pending rows are its findings.
+  Its new mutant survivor, the 400 Gb/s one-hot egress code of the kept terms with bit 1 set
+  (`elig_terms.sv`), needs a bench step of its own. The top's run `cta_top_27` (`runs/cta_top_27.rst`) takes the landing register skew
   (`TOP_SKEW=1`) on the repaired partitions' placed views to global route: -40.7 ps at SS on 14 endpoints
   (the buffer returns into `u_slice3`, landing registers), hold met, overflow 600; it was not routed in
   detail. The figures of these runs at this commit are in their records.
