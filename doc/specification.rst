@@ -659,7 +659,9 @@ the *Interface* chapter, independently of the RTL. Directed steps also lower por
 station's rotation while a port holds a cut-through packet and a store-and-forward packet behind it (run
 ``mixing``). Five more steps end runs of their own and can run alone (``+test=NAME``): ``speed_write``
 (end of ``config``) writes ``IG_SPEED0`` under a waiting candidate and a descriptor queued behind it, and
-expects store-and-forward with reason 1 for both. ``pacing_cap`` (end of ``credits``) runs a 475 Gb/s
+expects store-and-forward with reason 1 for both. It then raises an egress port to 400 Gb/s under a candidate
+that waits for a table entry, expects that candidate to go store-and-forward for speed, and expects the
+lower-priority candidate of its slice to be charged only the bare 2 cells of a slower candidate's need. ``pacing_cap`` (end of ``credits``) runs a 475 Gb/s
 slice of 400, 50 and 25 Gb/s ports, once with a slow port behind a fast one, once at one credit with
 the buffer answering in exactly 12 cycles, and once on each slice with a 400 Gb/s port fed 2 and 3-cell
 packets that it drains below its speed beside long packets to the others, on a different local port on

@@ -2368,6 +2368,67 @@ module cta_tb;
 
     // a speed write while a candidate waits for a table entry
     run_speed_write();
+
+    // an egress raised to 400G under a waiting candidate
+    table_wait_raised_egress();
+  endtask
+
+  // Four 25G packets hold every table entry of slice 2 while a 160-cell candidate of pipeline 1, 200G to port 20,
+  // waits ahead of a 2-cell one of pipeline 2 for port 21. Port 20 is then raised to 400G at code 6, so the first
+  // candidate goes store-and-forward for speed, and its need in the cycle of the write, formed again from its own
+  // descriptor, is charged to the second as the bare two cells of a slower ingress. The second must keep waiting
+  // with 84 of the 88 merge credits left, and cut through on the first entry returned.
+  task automatic table_wait_raised_egress();
+    cta_packet held[cta_pkg::CT_ENTRIES];
+    cta_packet raised;
+    cta_packet behind;
+    reset_all();
+    for (int k = 0; k < cta_pkg::CT_ENTRIES; k++) begin
+      set_ig_code((k % PIPES) * 8, 0);
+      set_eg_code(16 + k, 0);
+    end
+    set_ig_code(1 * 8 + 3, 3);
+    set_eg_code(20, 3);
+    cycles(6);
+
+    for (int k = 0; k < cta_pkg::CT_ENTRIES; k++) begin
+      held[k] = env.send(k % PIPES, 16 + k, 0, 2, 1);
+      env.expect_decision(held[k], 1, 0, 0);
+      wait_decided(held[k], 100);
+    end
+
+    // pipeline 1 first in the rotation
+    while (rotation() != 1) begin
+      cta_packet single;
+      single = env.send(0, 2, 1, 1);
+      env.expect_decision(single, 1, 0, 0);
+      wait_left(single, 200);
+    end
+    cycles(10);
+
+    raised = env.send(1, 20, 3, 160);
+    env.expect_decision(raised, 0, 1, 0);
+    behind = env.send(2, 21, 1, 2);
+    env.expect_decision(behind, 1, 0, 0);
+    while (raised.desc_edge < 0 || behind.desc_edge < 0) begin
+      @(negedge clk);
+    end
+    cycles(20);
+    if (raised.decided || behind.decided || rotation() != 1) begin
+      fail("setup: the candidates for ports 20 and 21 were not both waiting with pipeline 1 first");
+    end
+
+    set_eg_code(20, 6);
+    wait_decided(raised, 50);
+    cycles(20);
+    if (behind.decided) begin
+      fail("the candidate for port 21 was decided without a free table entry");
+    end
+    env.pipes[held[0].pipe].release_port(held[0].port);
+    wait_decided(behind, 400);
+    env.release_everything();
+    wait_idle(3000, "raised egress under a waiting candidate");
+    all_speeds(1);
   endtask
 
   // A cut-through packet to one local port of every slice, paced at 100G, is lowered to 25G a few cells in, at eight

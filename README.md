@@ -215,7 +215,9 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   five M4, M5 and V4 rules in the drawn windows), 29 slews at SS, the notice outputs `dn_port` at -12.4 ps
   against their budget at SS and one shift hold path at -7.8 ps at FF; the pending rows are its findings.
   Its new mutant survivor, the 400 Gb/s one-hot egress code of the kept terms with bit 1 set
-  (`elig_terms.sv`), needs a bench step of its own. The top's run `cta_top_27` (`runs/cta_top_27.rst`) takes the landing register skew
+  (`elig_terms.sv`), changes the need that a waiting candidate charges to the lower-priority candidates of
+  its slice; the config run of the bench of the commit after this run's record ends with that case and
+  fails on the mutant in a private build. The top's run `cta_top_27` (`runs/cta_top_27.rst`) takes the landing register skew
   (`TOP_SKEW=1`) on the repaired partitions' placed views to global route: -40.7 ps at SS on 14 endpoints
   (the buffer returns into `u_slice3`, landing registers), hold met, overflow 600; it was not routed in
   detail. The figures of these runs at this commit are in their records.
