@@ -143,7 +143,7 @@ Nothing below is signed off.
 | Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.71 um at 50%; die 248.3 x 356.4 um (88,491 um2), 1.44:1, with a 28 um north margin (85,475 um2 with the 16 um margin of run 19) | specification, *Floorplan*, sign-off runs 2 and 4 | open |
 | Channels between partitions | 10 um | 8 um, strips flush with the east edge | `cta_top_10` | met on the floorplan |
 | SLVT share | 32% of cells | slice 17.4%; top's own cells 13.6% after its ECO | `scripts/vt_share.py` on run 8 and on `cta_top_22` | met in the slice and the top |
-| Hold buffers | 10% of cell area | counted with the ECO's delay cells since commit `0f95174`: `cta_elig` 1.21% on run `cta_elig_backend_19` (the repaired RTL, 464 cells); the slice and the top not yet measured on a layout of the repaired RTL (before, by the resizer's names alone: slice 6.03% on run 8, top 2.91% on `cta_top_22`) | `scripts/hold_buffer_share.py` | met for `cta_elig`; open for the slice and the top |
+| Hold buffers | 10% of cell area | counted with the ECO's delay cells since commit `0f95174`: `cta_elig` 1.21% on run `cta_elig_backend_19` (the repaired RTL, 464 cells); slice 6.33% on run `cta_slice_backend_18`'s ECO database with its 284 delay cells placed, before the ECO's route; the top not measured on a layout of the repaired RTL (2.91% on `cta_top_22` by the resizer's names alone) | `scripts/hold_buffer_share.py` | met for `cta_elig`; the slice's final and the top open |
 | Tap arrival spread | 20 ps | 46.9 ps SS, 45.1 ps FF across the routed levels (`u_elig`'s tap and the top's own root 26 to 47 ps before the slices'; run 21: 31.7 and 46.9 ps) | flat timing of `cta_top_22` | open |
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 677.5 ps and 166.6 ps at SS (run 21: 636.2 and 100.1); every tree below its tap 293 to 441 ps against the window of 270 to 350 | flat timing of `cta_top_22` | open |
 | Scan shift, routed netlists | every chain | 25 of 25 chains of the assembled top (38,967 flops), each partition's 4 chains alone too | `scripts/scan_shift.py` on `cta_top_19`, slice 11, cta_elig 14 | met |
@@ -200,8 +200,11 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   stopped. Run `cta_slice_backend_18` (`runs/cta_slice_backend_18.rst`) takes the core 14 rows taller
   (61.83 um, die 66.15 um, commit `9da7210`): placer fill 77.8%, global route -36.6 ps at SS and -7.7 ps
   hold at FF after repair, no overflow; its detailed route read 15,595 / 2,815 / 2,350 / 361 / 128 / 85 /
-  74 / 74 / 11 / 11 / 11 / 10 / 10 markers in its first thirteen passes and was still routing at this
-  commit (run 14: 12,327 / 3,536 / 3,136 / 359 ... 2). `cta_elig`'s run `cta_elig_backend_19`
+  74 / 74 / 11 / 11 / 11 / 10 / 10 / 9 / 9 / 9 / 9 markers in seventeen passes (run 14: 12,327 / 3,536 /
+  3,136 / 359 ... 2). Its ECO swapped 1,462 cells to +0.4 ps at SS and placed 284 delay cells for hold
+  (hold buffers 6.33% of cell area on that database); the ECO's route stopped on a pin without access
+  point and was routing the whole partition from the guides at this commit, so the slice has no final
+  layout or sign-off of the repaired RTL. `cta_elig`'s run `cta_elig_backend_19`
   (`runs/cta_elig_backend_19.rst`) keeps only 6.48 um above the SRAMs free for the queues' wires (commit
   `bd59d8b`): placer fill 72.7% (77.8% in run 18), global route -35.4 ps at SS (-69.3), no overflow; its
   detailed route, bounded at six passes for this session (2 h 52 min on 9 threads), read 18,501 / 8,231 /
