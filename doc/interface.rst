@@ -248,7 +248,8 @@ starts transmitting a packet when four of its cells, or all of them, are in the 
 needs each later cell at the port's speed, as given in the integration notes (*Egress pipelines*). A
 packet that finds the port buffer empty before its last cell has underrun. An underrun must never happen
 while the configured speeds of the slice's active ports sum to at most 480 Gb/s and the egress pipeline
-returns each credit within four cycles of the cell's presentation on ``egn_cell_*``.
+behaves as the integration notes describe (*Egress pipelines*), returning each credit within four cycles of
+the cell's presentation on ``egn_cell_*`` while no cell waits for a full port buffer.
 
 Shared buffer contract
 ----------------------

@@ -741,69 +741,6 @@ What each run measured, and what it did not reach, is in the run records.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``40df14b``. Its last changes came from the layout: the candidate register of
-``cta_elig`` became a recirculating register with its room tests read from registered bases (the clock
-gate's enable missed setup by up to 166 ps after the tree), and the slice's landing register gate takes
-``ct_ready`` alone (``ct_valid`` arrived too late for the gate). From the freeze on, an RTL change needs a
-reason from a report, a review finding or a failing test, and the outline of the *Floorplan* section is
-the one the freeze's netlists give.
-
-One change followed, from a failing test. The mixing run's pacing step (a 400 Gb/s port draining short
-store-and-forward packets beside three 25 Gb/s cut-through ports) underran port 13, because the release
-scheduler's ranking by speed gave every returned credit to the port whose cells held them. The scheduler
-now picks by rotation alone with one credit or none left (*Release and pacing*). The change adds a
-comparison of the credit count and a select of the three-bit rank, both fed from registers, and no
-register. The slice layouts and sign-off figures of this release predate it.
-
-A second change followed from a report. In the slice's sign-off run on the rebuilt layout, 73 of the 544
-egress output registers were clocked up to 90 ps after the mean of the port registers, against a port
-skew limit of 53 ps, and 11 egress outputs missed their budget: one clock gate at the slice's middle
-drove a tree to registers spread along the whole 190 um row. Each bank's part of the egress register
-(64 bits of ``eg_data`` for each data SRAM, and ``eg_sb`` for the sideband SRAM) now has a clock gate of
-its own, all nine enabled by the same ``read_issued`` register, so the gates stand beside their
-registers. The function is unchanged, and all twelve bench runs pass with the same figures.
-
-A third change followed from a report. The top's first sign-off run missed setup by 429 ps at SS on the
-station path: the slice's ``ct_ready`` and ``ct_hungry`` ran through the grant, its fan-out to 545
-selects and the wire back into the same slice's landing register, all in one cycle. The broadcast station
-now ends in a register (*Cut-through cells*), whose data is selected by the rotation alone while
-``ct_ready`` reaches only its clock gate's enable. A cut-through cell takes one cycle more, 7 edges
-against the limit of 8, and the workload's cell rate is 3.819 cells a cycle against 3.831 before. The
-slice is unchanged.
-
-A fourth change followed from a failing test. With all 4,096 sequence numbers of a port in use and one
-packet gone, the 12-bit store-and-forward count had wrapped to zero on the 4,096th decision, so the port
-read free and the next packet cut through ahead of 4,095 stored ones. The count now has 13 bits. The
-store-and-forward run of the bench ends with that case, which failed before the change.
-
-Four more changes followed from failing tests, each a bench step named in *Verification and sign-off*
-that failed before the change. ``cta_elig`` judged a descriptor with the speeds of the cycle in which it
-entered, so a candidate waiting across a speed write cut through from a port that had become slower; the
-queue now holds the descriptor and the terms are formed at the candidate (*Decisions*), which adds about
-1,800 cells and no register stage. The release scheduler ranked ready ports by speed, and at one credit
-by rotation alone, so a ready port could lose allowance at its cap and underrun; it now serves the ports
-about to reach the cap first (*Release and pacing*). The prefetcher asked for a port's cells behind its
-own open cut-through packet up to the window, and the returns, one per cycle, took the write slots that
-the packet needed; it now keeps fewer than four of them outstanding (*Prefetcher*). A store-and-forward
-packet waited for a whole lead at every start, so a backlogged 400 Gb/s port with 20-cell packets sent
-0.515 cells per cycle; a packet in step behind its port's previous one now starts with the window less a
-round trip. The slice grows by about 490 cells.
-
-A fifth change followed from a report. The AHB slave's acknowledge synchronizer had its reset tied high,
-so the top's scan insertion took its two stages for plain flops and stitched them into a chain, against
-the rule that keeps synchronizer stages out of the chains. It now takes the slave's reset, as the request's
-synchronizer does, and both stages stay out of the chains (12 synchronizer stages kept where the
-floorplan's scan step kept 10).
-
-Three more changes followed from failing tests (bench steps ``pacing_cap``, ``ct_returns`` and
-``saf_rate``). A port whose short packets drained below its speed sat at the allowance cap, took every
-returned credit, and the other ports of its slice underran behind its cells; the release scheduler now
-puts a port whose oldest cell holds its credit past the egress bound after every other ready port
-(*Release and pacing*). Behind its own open cut-through packet a port kept up to four cells requested and
-not yet written, and three returns waiting lowered ``ct_ready`` under a 400 Gb/s packet, which underran;
-the limit is now two, counted in a register of its own ahead of the prefetch rotation (*Prefetcher*). A
-port whose store-and-forward packets were shorter than its window never had a whole window in the merge
-buffer, so it never got in step, and a packet that missed the cycle of its predecessor's last cell fell
-back to the full lead (16-cell packets at 400 Gb/s went at 0.552 cells per cycle); a port is now in step a
-round trip after its whole window was requested, and every packet of a port in step starts on the short
-lead. The slice grows by about 300 cells.
+The RTL is frozen at commit ``40df14b``. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, and the outline of the *Floorplan* section is the one the freeze's
+netlists give.
