@@ -7,7 +7,7 @@ in decision order. The block is a top level, `cta_top`, with two hardened partit
 placed four times with nine 128 x 64 SRAMs each, and the eligibility partition `cta_elig` with four 64 x 64 SRAMs.
 
 **Status: not signed off.** RTL was frozen at commit `40df14b`; five changes followed, each with its reason
-in the specification's *RTL freeze* section: the release scheduler's rotation at one credit left (commit
+in its commit message: the release scheduler's rotation at one credit left (commit
 `63a63a6`, a failing test), a clock gate for each bank's egress register (`3b6219b`, sign-off run 3's port
 skew), the broadcast station's output register (`0bea876`, the top's setup miss of 429.4 ps on the station
 path; cut-through latency 7 edges against 8), a 13-bit store-and-forward count in `cta_elig` (`ead6be0`, a
