@@ -280,9 +280,11 @@ The merge buffer holds 128 cells. 96 cells are the cut-through share, which cta_
 of ``max(2, 2**e * 5 / 4)`` cells rounded up (20 at 400 Gb/s, 10 at 200, 5 at 100, 3 at 50, 2 at 25). The
 prefetcher asks for cells of a port only while the port has store-and-forward packets decided and not
 fully returned, while the port's cells requested and not yet sent are fewer than its window, while the
-share has room, and while a store-and-forward table entry is free for every request outstanding. Behind
-an open cut-through packet of the same port it also keeps at most two of the port's cells requested and
-not yet written. It asks for at most one cell per cycle, rotating among the ports that may ask, and
+share has room, and while a store-and-forward table entry is free for every request outstanding. It asks
+for no cell of a port whose open cut-through packet has had a cell sent and still has cells to land, and
+behind any other open cut-through packet of the same port (one that has sent no cell, or whose cells have
+all landed) it keeps at most two of the
+port's cells requested and not yet written. It asks for at most one cell per cycle, rotating among the ports that may ask, and
 keeps no reservation for a port.
 
 A store-and-forward packet starts on the egress once ``min(L, window)`` of its cells are in the merge
@@ -290,9 +292,11 @@ buffer (its lead), or all of them, or, while the store-and-forward share is full
 outstanding, with the cells it has. While the port is in step a packet starts with
 ``min(L, window - R)`` cells, where ``R`` is the cells of an 18-cycle round
 trip at the port's speed (15 cells at 400 Gb/s, 8 at 200, 4 at 100, 2 at 50 and 1 at 25 Gb/s, so the
-in-step lead is 5, 2, 1, 1 and 1 cells). A port is in step from 18 cycles after a cycle in which its
-whole window is requested and not yet sent, until a cycle in which its window has room that it cannot
-fill (no decided cell left to request, or the share or the table full). A window covers 24 cycles of the
+in-step lead is 5, 2, 1, 1 and 1 cells). Below 100 Gb/s the in-step lead serves only a packet that starts
+in the cycle in which its port's previous packet sends its last cell. A port is in step from 18 cycles
+after a cycle in which its whole window is requested and not yet sent, until a cycle in which its window
+has room that it cannot fill (no decided cell left to request, or the share or the table full) or in which
+a request of the port made 14 or more cycles before is still unanswered. A window covers 24 cycles of the
 port's speed, against at most 18 cycles from a request to the merge write (one cycle to the buffer, 12 in
 it, the return register, the return FIFO and at most two cycles of write arbitration), so a started
 packet never runs dry.

@@ -309,10 +309,12 @@ next cell of that port's queue. Each port has a prefetch window of ``max(2, 2**e
 up (20 at 400 Gb/s, 10 at 200, 5 at 100, 3 at 50, 2 at 25). The prefetcher asks for a cell of a port
 while the port has store-and-forward packets decided and not fully returned, its cells requested and not
 yet sent are fewer than its window, the share has room and a table entry is free for every request
-outstanding. Behind an open cut-through packet of the same port it also keeps at most two of the port's
-cells requested and not yet written, because such requests can wait in the buffer and come back one per
-cycle while the open packet needs most write slots, and three returns waiting lower ``ct_ready``. It asks for at most
-one cell per cycle, rotating among the ports that may ask, and reserves the merge space before each
+outstanding. It asks for none of a port's cells while the port's open cut-through packet has had a cell
+sent and still has cells to land: that packet takes write slots at its ingress speed, and a window of
+returns beside it would take those it needs. Behind any other open cut-through packet of the same port
+(one that has sent no cell, or whose cells have all landed), it keeps at most two of the port's cells requested and not yet written, because such
+requests can wait in the buffer and come back one per cycle, and three returns waiting lower
+``ct_ready``. It asks for at most one cell per cycle, rotating among the ports that may ask, and reserves the merge space before each
 request, so a return is never refused.
 
 The window covers 24 cycles of the port's speed. A replacement request made when a cell leaves is written
@@ -338,11 +340,20 @@ does not run dry while the buffer keeps its stated latency.
 A packet of a port in step needs only the window less the cells of one round trip,
 ``min(L, window - R)`` with ``R = ceil(18 * 2**e * 5 / 96)`` (the figures are in the *Interface* chapter,
 section *Store-and-forward in the slice*). A port is in step from a round trip after a cycle in which its
-whole window was requested. From then on every request is made when the cell a window ahead of it
-leaves, and the cells requested before have come back, so every cell of a new packet past its lead was
-requested when the cell a window ahead of it left, as within one packet, whether the packet follows its
-port's previous one at once or later. The port falls out of step in a cycle in which its window has room
-that the prefetcher cannot fill. The lead
+whole window was requested, while none of its requests is overdue. A request is overdue when it has not
+come back 14 cycles after it was made (the request register, ``BF_LATENCY`` and the return register): it
+waits for its packet to become whole, and the port's waiting requests then come back one per cycle. A
+packet started on the short lead would add a request behind them for every cell it sends, the returns
+would take every write slot for several cycles per waiting request, and ``ct_ready`` would stay low under
+the slice's cut-through packets, so the packet waits for its full lead instead. While the port is in step
+every request is made when the cell a window ahead of it leaves, and the cells requested before have come
+back, so every cell of a new packet past its lead was requested when the cell a window ahead of it left,
+as within one packet, whether the packet follows its port's previous one at once or later. The port falls
+out of step in a cycle in which its window has room that the prefetcher cannot fill, or in which one of
+its requests is overdue. Below 100 Gb/s the in-step lead is one cell, which leaves the port needy as soon
+as it has left, so it serves only a packet that starts as its port's previous packet sends its last cell;
+a packet that starts later waits for its full lead of 2 or 3 cells, which covers the round trip, and its
+port's returns stay behind a streaming cut-through packet. The lead
 and the round trip are then covered together, and a backlogged port is sent its cells at its speed
 whatever the packet length. Windows of lead and round trip added (35 cells at 400 Gb/s) would not fit the
 32-cell share.
@@ -669,7 +680,14 @@ each slice, under the underrun check. ``ct_returns`` (end
 of ``mixing``) returns six store-and-forward packets one cell per cycle behind a streaming 120-cell
 cut-through packet of the same port, once as the packets become whole and once with every request
 answered one cycle after capture, and fails if the open packet falls more than a cycle behind its ingress
-speed. ``release_order`` (end of ``credits``) oversubscribes each slice in turn with stored packets to
+speed. Three steps follow it there (``ct_beside_returns``), each under the underrun check and a check that
+every credit of the streaming cut-through packet comes back within four edges of its cell:
+``ct_waiting_window`` streams a 100-cell 50 Gb/s packet on each slice while four 60-cell stored packets
+for a 400 Gb/s port of the slice become whole only 70 cycles after their decisions, so that the port's
+first window waits in the buffer; ``ct_slow_leads`` streams a 120-cell 400 Gb/s packet on slice 0 beside
+a 50 and a 25 Gb/s port whose first windows are answered in a burst and whose short packets then follow
+every 12 cycles; ``ct_own_returns`` opens a 186-cell 200 Gb/s packet on each slice beside two backlogged
+queued ports (200 and 50 Gb/s) and follows it with six stored packets of its own port. ``release_order`` (end of ``credits``) oversubscribes each slice in turn with stored packets to
 ports at 400, 200, 50 and 25 Gb/s, then a 400 Gb/s port beside six 25 Gb/s ports and a 200 Gb/s port
 beside a 400 Gb/s port and five 25 Gb/s ports, each on every local port of every slice, and checks every
 released cell's port against the release order: ports about to pass the cap, then ports held at the cap,

@@ -55,6 +55,8 @@ module cta_slice (
   logic [31:0]           landing_sideband;
   logic                  landing_open;
   logic [7:0]            ct_opened;
+  logic [7:0]            ct_landing;
+  logic [7:0]            ct_leaving;
 
   logic [511:0]          head_data;
   logic [31:0]           head_sideband;
@@ -79,6 +81,7 @@ module cta_slice (
   logic                  fill_stalled;
   logic [7:0]            fetch_break;
   logic [7:0]            window_asked;
+  logic [7:0]            fetch_overdue;
   logic [7:0]            ct_current;
 
   logic                  read_valid;
@@ -158,6 +161,7 @@ module cta_slice (
     .landing_port  (landing_sideband[2:0]),
     .landing_open  (landing_open),
     .ct_opened     (ct_opened),
+    .ct_landing    (ct_landing),
     .arrive_valid  (rel_arrive_valid),
     .arrive_port   (rel_arrive_port)
   );
@@ -266,11 +270,16 @@ module cta_slice (
     .saf_written       (fifo_pop),
     .saf_written_first (head_sideband[5]),
     .saf_write_select  (write_select[15:8]),
+    .return_valid      (return_valid),
+    .return_port       (return_sideband[2:0]),
     .ct_current        (ct_current),
+    .ct_landing        (ct_landing),
+    .ct_leaving        (ct_leaving),
     .window            (window),
     .fill_stalled      (fill_stalled),
     .fetch_break       (fetch_break),
     .window_asked      (window_asked),
+    .fetch_overdue     (fetch_overdue),
     .request_valid     (bf_req_valid),
     .request_port      (bf_req_port)
   );
@@ -291,6 +300,7 @@ module cta_slice (
     .whole_packets (whole_packets),
     .fetch_break   (fetch_break),
     .window_asked  (window_asked),
+    .fetch_overdue (fetch_overdue),
     .read_valid    (read_valid),
     .read_address  (read_address),
     .read_select   (read_select),
@@ -299,7 +309,8 @@ module cta_slice (
     .read_ct       (read_ct),
     .needy         (needy),
     .hungry        (ct_hungry),
-    .ct_current    (ct_current)
+    .ct_current    (ct_current),
+    .ct_leaving    (ct_leaving)
   );
 
   // read in flight

@@ -11,6 +11,7 @@ module slice_ct_table
   input  logic [2:0]  landing_port,
   output logic        landing_open,
   output logic [7:0]  ct_opened,
+  output logic [7:0]  ct_landing,
   output logic        arrive_valid,
   output logic [2:0]  arrive_port
 );
@@ -37,6 +38,16 @@ module slice_ct_table
   end
 
   assign landing_open = |match;
+
+  // ports whose open packet has cells still to land
+  always_comb begin
+    ct_landing = '0;
+    for (int entry = 0; entry < CT_ENTRIES; entry++) begin
+      if (entry_valid[entry]) begin
+        ct_landing[entry_port[entry]] = 1'b1;
+      end
+    end
+  end
 
   // notice lanes take free entries in lane order
   always_comb begin

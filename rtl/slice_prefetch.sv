@@ -15,11 +15,16 @@ module slice_prefetch
   input  logic            saf_written,
   input  logic            saf_written_first,
   input  logic [7:0]      saf_write_select,
+  input  logic            return_valid,
+  input  logic [2:0]      return_port,
   input  logic [7:0]      ct_current,
+  input  logic [7:0]      ct_landing,
+  input  logic [7:0]      ct_leaving,
   output logic [7:0][4:0] window,
   output logic            fill_stalled,
   output logic [7:0]      fetch_break,
   output logic [7:0]      window_asked,
+  output logic [7:0]      fetch_overdue,
   output logic            request_valid,
   output logic [2:0]      request_port
 );
@@ -29,12 +34,20 @@ module slice_prefetch
   localparam int SHARE_BITS = $clog2(SAF_CELLS + 1);
   localparam int ENTRY_BITS = $clog2(SAF_ENTRIES + 1);
 
+  // a request reaches the return register at most 14 cycles after its grant: the request register, 12 in
+  // the buffer and the return register
+  localparam int ANSWER_CYCLES = 14;
+
   logic [7:0][OWED_BITS-1:0] owed;
   logic [7:0]                owed_any;
   logic [7:0][4:0]           pending;
   logic [7:0][4:0]           unwritten;
   logic [7:0][4:0]           asked_cycles;
   logic [7:0]                unwritten_few;
+  logic [7:0][4:0]           unanswered;
+  logic [7:0][3:0]           recent;
+  logic [ANSWER_CYCLES-1:0]  recent_valid;
+  logic [ANSWER_CYCLES-1:0][2:0] recent_port;
   logic [SHARE_BITS-1:0]     share_used;
   logic [ENTRY_BITS-1:0]     entries_used;
   logic [SHARE_BITS-1:0]     in_transit;
@@ -84,20 +97,22 @@ module slice_prefetch
     end
   end
 
-  // Who may ask. Behind an open cut-through packet a port keeps at most two cells asked for and not yet
-  // written: its requests may wait in the buffer and come back in a burst of one per cycle, the open packet
-  // at the port's own speed takes most write slots, and three returns waiting lower ct_ready.
+  // Who may ask. A port whose open cut-through packet has begun to leave and still lands asks for
+  // nothing: the packet takes write slots at its ingress speed, and a window of returns beside it would
+  // take those it needs. Otherwise a port keeps at most two cells asked for and not yet written behind
+  // its open packet, since its requests may come back one per cycle and three returns waiting lower
+  // ct_ready.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      eligible[port] = owed_any[port] && pending[port] < window[port] && (!ct_current[port] || unwritten_few[port]);
+      eligible[port] = owed_any[port] && pending[port] < window[port] && !(ct_landing[port] && ct_leaving[port])
+                    && (!ct_current[port] || unwritten_few[port]);
     end
   end
 
   assign room = share_used < SHARE_BITS'(SAF_CELLS) && entries_used < ENTRY_BITS'(SAF_ENTRIES);
 
   // The window has room that the prefetcher cannot fill, so the port's requests fall out of step. They
-  // are in step again a round trip after the whole window was asked for, once the cells asked for
-  // before it have come back.
+  // are in step again a round trip after the whole window was asked for, while no request is overdue.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
       fetch_break[port] = pending[port] < window[port] && !(owed_any[port] && room);
@@ -181,6 +196,36 @@ module slice_prefetch
         unwritten_next = unwritten[port] + 5'(grant[port]) - 5'(saf_write_select[port]);
         unwritten[port] <= unwritten_next;
         unwritten_few[port] <= unwritten_next < 5'(RETURN_DEPTH - 2);
+      end
+    end
+  end
+
+  // Requests of the last ANSWER_CYCLES cycles. The buffer answers a port in order, so a port with more
+  // requests unanswered than it made in that time has one waiting for its packet to become whole.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      recent_valid <= '0;
+      recent_port <= '0;
+      recent <= '0;
+      unanswered <= '0;
+      fetch_overdue <= '0;
+    end else begin
+      recent_valid <= {recent_valid[ANSWER_CYCLES-2:0], grant_valid};
+      recent_port <= {recent_port[ANSWER_CYCLES-2:0], grant_index};
+      for (int port = 0; port < 8; port++) begin
+        logic       asked;
+        logic       expired;
+        logic       answered;
+        logic [3:0] recent_next;
+        logic [4:0] unanswered_next;
+        asked = grant[port];
+        expired = recent_valid[ANSWER_CYCLES-1] && recent_port[ANSWER_CYCLES-1] == 3'(port);
+        answered = return_valid && return_port == 3'(port);
+        recent_next = recent[port] + 4'(asked) - 4'(expired);
+        unanswered_next = unanswered[port] + 5'(asked) - 5'(answered);
+        recent[port] <= recent_next;
+        unanswered[port] <= unanswered_next;
+        fetch_overdue[port] <= unanswered_next > 5'(recent_next);
       end
     end
   end

@@ -15,6 +15,7 @@ module slice_release
   input  logic [7:0][5:0]  whole_packets,
   input  logic [7:0]       fetch_break,
   input  logic [7:0]       window_asked,
+  input  logic [7:0]       fetch_overdue,
   output logic             read_valid,
   output logic [6:0]       read_address,
   output logic [15:0]      read_select,
@@ -23,7 +24,8 @@ module slice_release
   output logic             read_ct,
   output logic [7:0]       needy,
   output logic [7:0]       hungry,
-  output logic [7:0]       ct_current
+  output logic [7:0]       ct_current,
+  output logic [7:0]       ct_leaving
 );
 
   localparam int CREDIT_BITS = $clog2(EG_CREDITS + 1);
@@ -176,14 +178,16 @@ module slice_release
 
       // A store-and-forward packet starts with its lead or all of its cells. While the port is in step, the
       // window less an 18-cycle round trip of cells will do, as every later cell was asked for when the cell
-      // a window ahead of it left.
-      if (in_step[port]) begin
+      // a window ahead of it left. Below 100 Gb/s that lead is one cell, needy as soon as it has left, so
+      // there it serves only directly behind the port's previous packet: a later start on it would put the
+      // port's returns ahead of a streaming cut-through packet, and the window covers the round trip anyway.
+      start_again[port] = saf_count > (in_step[port] ? next_lead : lead_cells) || whole_packets[port] > 6'd1;
+      if (in_step[port] && speed[3*port +: 3] >= 3'd2) begin
         lead_cells = next_lead;
       end
       start_now[port] = !ct_current[port] && !saf_started[port]
                       && (saf_count >= lead_cells || whole_packets[port] != 6'd0
                           || (fill_stalled && saf_count != 8'd0));
-      start_again[port] = saf_count > lead_cells || whole_packets[port] > 6'd1;
 
       // ready next cycle on that cycle's earning, with and without a cell sent now
       if (ct_current[port]) begin
@@ -317,6 +321,7 @@ module slice_release
       request <= '0;
       pointer <= '0;
       ct_current <= '0;
+      ct_leaving <= '0;
       saf_started <= '0;
       in_step <= '0;
       credits <= CREDIT_BITS'(EG_CREDITS);
@@ -327,6 +332,9 @@ module slice_release
     end else begin
       for (int port = 0; port < 8; port++) begin
         ct_current[port] <= ct_opened[port] || (ct_current[port] && !(grant[port] && current_last[port]));
+
+        // open packets with a cell sent
+        ct_leaving[port] <= ct_current[port] && (ct_leaving[port] || grant[port]) && !(grant[port] && current_last[port]);
         if (grant[port] && !ct_current[port] && current_last[port]) begin
           saf_started[port] <= start_again[port];
         end else begin
@@ -334,8 +342,8 @@ module slice_release
         end
         allowance[port] <= grant[port] ? allowance_sent[port] : allowance_held[port];
 
-        // in step from a whole window asked for until the prefetcher breaks off
-        in_step[port] <= !fetch_break[port] && (in_step[port] || window_asked[port]);
+        // in step from a whole window asked for until the prefetcher breaks off or a request is overdue
+        in_step[port] <= !fetch_break[port] && !fetch_overdue[port] && (in_step[port] || window_asked[port]);
         hungry[port] <= (ct_current[port] && cell_count[port] < 8'd2)
                      || (saf_started[port] && cell_count[8 + port] < 8'd2);
       end

@@ -11,6 +11,10 @@ package cta_pipeline_pkg;
     cta_packet streams[$];
     int early_release[$];
 
+    // cut-through cells whose credits are out, oldest first
+    cta_packet credit_packets[$];
+    longint credit_edges[$];
+
     // pins for the next cycle
     bit cell_valid;
     logic [511:0] cell_payload;
@@ -37,6 +41,8 @@ package cta_pipeline_pkg;
       waiting.delete();
       streams.delete();
       early_release.delete();
+      credit_packets.delete();
+      credit_edges.delete();
       cell_valid = 0;
       desc_valid = 0;
     endfunction
@@ -55,6 +61,15 @@ package cta_pipeline_pkg;
         if (cell_credits > cta_pkg::CELL_CREDITS) begin
           fail($sformatf("ig%0d_cell_credit returned with no cell outstanding", index));
           cell_credits = cta_pkg::CELL_CREDITS;
+        end
+        if (credit_edges.size() != 0) begin
+          cta_packet owner;
+          owner = credit_packets.pop_front();
+          if (now - credit_edges[0] > owner.worst_credit) begin
+            owner.worst_credit = now - credit_edges[0];
+            owner.worst_credit_edge = credit_edges[0];
+          end
+          void'(credit_edges.pop_front());
         end
       end
 
@@ -190,6 +205,8 @@ package cta_pipeline_pkg;
             end
             packet.sent++;
             cell_credits--;
+            credit_packets.push_back(packet);
+            credit_edges.push_back(now + 1);
             cells_sent++;
             if (packet.sent == packet.length) begin
               streams.delete(i);

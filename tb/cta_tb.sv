@@ -2801,6 +2801,9 @@ module cta_tb;
 
     // returns one cycle after their requests beside a streaming cut-through packet
     ct_returns_quick_answers();
+
+    // a first window answered late, slow ports in step and the open port's own returns beside a streaming packet
+    run_ct_beside_returns();
   endtask
 
   // Two cut-through streams into slice 1 pile up in the merge buffer, so neither port is hungry, and a single-cell
@@ -3422,6 +3425,244 @@ module cta_tb;
     env.buffer.exact_latency = 0;
   endtask
 
+  // Without contention a cut-through cell's credit is on ign_cell_credit two edges after the cell. Returns of other
+  // ports may hold ct_ready low under an open packet for two cycles, so a packet alone at its station gets each
+  // credit back at most four edges after the cell.
+  localparam int CT_CREDIT_EDGES = 4;
+
+  // a packet that streamed alone into its station
+  function automatic void check_ct_credits(cta_packet packet, string step);
+    $display("%s: the credits of %s came back up to %0d edges after their cells (cell at edge %0d), cells up to %0d cycles behind its ingress speed",
+             step, packet.name(), packet.worst_credit, packet.worst_credit_edge, packet.worst_lag);
+    if (packet.sent != packet.length) begin
+      fail($sformatf("%s: %s sent %0d of its cells", step, packet.name(), packet.sent));
+    end else if (packet.worst_credit > CT_CREDIT_EDGES) begin
+      fail($sformatf("%s: the credit of the cell of %s at edge %0d came back %0d edges after it, more than %0d",
+                     step, packet.name(), packet.worst_credit_edge, packet.worst_credit, CT_CREDIT_EDGES));
+    end
+  endfunction
+
+  // the returns beside a streaming cut-through packet, each case on its own from reset
+  task automatic run_ct_beside_returns();
+    ct_beside_waiting_window_slices();
+    ct_beside_slow_leads();
+    ct_beside_own_returns_slices();
+  endtask
+
+  task automatic ct_beside_waiting_window_slices();
+    int fast[4];
+    int slow[4];
+    fast = '{0, 4, 7, 2};
+    slow = '{1, 2, 5, 6};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ct_beside_waiting_window(slice, fast[slice], slow[slice]);
+    end
+  endtask
+
+  // A 50G cut-through packet from ingress port 1 of pipeline slice beside a 400G port whose four 60-cell packets
+  // are stored and come into the buffer at 400G. The slice asks for the first packet's window before that packet
+  // is whole, and the buffer answers those requests one per cycle once it is, and later ones one cycle after
+  // capture.
+  task automatic ct_beside_waiting_window(input int slice, input int fast, input int slow);
+    int codes[8];
+    int pipe;
+    int stored_port;
+    cta_packet open_packet;
+    reset_all();
+    pipe = slice;
+    codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+    for (int group = 0; group < 4; group++) begin
+      if (group != pipe) begin
+        set_ig_speeds(group, codes);
+      end
+    end
+    codes[1] = 1;
+    set_ig_speeds(pipe, codes);
+    codes = '{1, 1, 1, 1, 1, 1, 1, 1};
+    codes[fast] = 4;
+    set_eg_speeds(slice, codes);
+    stored_port = slice * 8 + fast;
+    env.buffer.force_queued[stored_port] = 1;
+    env.buffer.latency = 1;
+    env.buffer.exact_latency = 1;
+    cycles(6);
+
+    open_packet = env.send(pipe, slice * 8 + slow, 1, 100);
+    env.expect_decision(open_packet, 1, 0, 0);
+    wait_decided(open_packet, 50);
+    for (int k = 0; k < 4; k++) begin
+      cta_packet packet;
+      packet = env.send((pipe + 1 + k % 3) % PIPES, stored_port, 0, 60, 0, open_packet.dec_edge + 70 + 50 * k);
+      env.expect_decision(packet, 0, 2, k);
+    end
+    wait_idle(3000, "50G cut-through beside a window waiting in the buffer");
+    check_ct_credits(open_packet, "ct_waiting_window");
+    env.buffer.force_queued[stored_port] = 0;
+    env.buffer.latency = BF_LATENCY;
+    env.buffer.exact_latency = 0;
+  endtask
+
+  // A 400G cut-through packet to port 1 of slice 0 beside stored packets for its 50G port 2 and 25G port 3, 475
+  // Gb/s in all. The buffer holds the first two packets of each slow port until eight cells of the open packet are
+  // in, and then answers the five requests of their windows one per cycle. Six more packets follow for each slow
+  // port, whole at their decisions and answered one cycle after capture, while the open packet streams.
+  task automatic ct_beside_slow_leads();
+    int codes[8];
+    int first_lengths[4];
+    int first_ports[4];
+    cta_packet open_packet;
+    longint start;
+    reset_all();
+    codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+    end
+    codes = '{1, 4, 1, 0, 1, 1, 1, 1};
+    set_eg_speeds(0, codes);
+    env.buffer.force_queued[2] = 1;
+    env.buffer.force_queued[3] = 1;
+    env.buffer.hold[2] = 1;
+    env.buffer.hold[3] = 1;
+    env.buffer.whole_delay = 0;
+    env.buffer.latency = 1;
+    env.buffer.exact_latency = 1;
+    cycles(6);
+
+    first_ports = '{2, 2, 3, 3};
+    first_lengths = '{3, 30, 2, 10};
+    for (int k = 0; k < 4; k++) begin
+      cta_packet packet;
+      packet = env.send(1 + k % 3, first_ports[k], 0, first_lengths[k]);
+      env.expect_decision(packet, 0, 2, k % 2);
+    end
+    quiet_decisions(40);
+    open_packet = env.send(0, 1, 0, 120);
+    env.expect_decision(open_packet, 1, 0, 0);
+    wait_decided(open_packet, 50);
+    while (open_packet.sent < 8) begin
+      @(negedge clk);
+    end
+    env.buffer.hold[2] = 0;
+    env.buffer.hold[3] = 0;
+    start = now + 3;
+    for (int k = 0; k < 6; k++) begin
+      cta_packet packet;
+      packet = env.send(1, 2, 0, 12, 0, start + 12 * k);
+      env.expect_decision(packet, 0, 2, 2 + k);
+      packet = env.send(2, 3, 0, 6, 0, start + 12 * k);
+      env.expect_decision(packet, 0, 2, 2 + k);
+    end
+    wait_idle(3000, "400G cut-through beside slow ports in step");
+    check_ct_credits(open_packet, "ct_slow_leads");
+    env.buffer.force_queued[2] = 0;
+    env.buffer.force_queued[3] = 0;
+    env.buffer.whole_delay = -1;
+    env.buffer.latency = BF_LATENCY;
+    env.buffer.exact_latency = 0;
+  endtask
+
+  task automatic ct_beside_own_returns_slices();
+    int busy[4];
+    int open_local[4];
+    int slow[4];
+    busy = '{3, 0, 6, 1};
+    open_local = '{5, 2, 1, 4};
+    slow = '{7, 6, 3, 0};
+    random_seed(seed);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ct_beside_own_returns(slice, busy[slice], open_local[slice], slow[slice]);
+    end
+    reset_all();
+  endtask
+
+  // A 200G cut-through packet of 186 cells from ingress port 0 of pipeline slice, with six stored packets of its
+  // port behind it, beside a 200G and a 50G port backlogged with stored packets, 450 Gb/s in all. Every packet is
+  // whole at its decision and every request is answered one cycle after capture. The step ends once the open
+  // port's stored packets have left, and the next reset discards the backlog.
+  task automatic ct_beside_own_returns(input int slice, input int busy, input int open_local, input int slow);
+    int codes[8];
+    int pipe;
+    int source_pipe[2];
+    int source_port[2];
+    int source_percent[2];
+    longint fed[2];
+    longint start;
+    cta_packet open_packet;
+    cta_packet last;
+    reset_all();
+    pipe = slice;
+    codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+    for (int group = 0; group < 4; group++) begin
+      if (group != pipe) begin
+        set_ig_speeds(group, codes);
+      end
+    end
+    codes[0] = 3;
+    set_ig_speeds(pipe, codes);
+    codes = '{1, 1, 1, 1, 1, 1, 1, 1};
+    codes[busy] = 3;
+    codes[open_local] = 3;
+    codes[slow] = 1;
+    set_eg_speeds(slice, codes);
+    source_pipe = '{(pipe + 1) % PIPES, (pipe + 2) % PIPES};
+    source_port = '{slice * 8 + busy, slice * 8 + slow};
+    source_percent = '{55, 14};
+    env.buffer.force_queued[source_port[0]] = 1;
+    env.buffer.force_queued[source_port[1]] = 1;
+    env.buffer.whole_delay = 0;
+    env.buffer.latency = 1;
+    env.buffer.exact_latency = 1;
+    cycles(6);
+
+    // the two ports fed at a share of a 400G ingress port's line rate until the open port's packets have left
+    fed = '{0, 0};
+    start = now + 3;
+    open_packet = null;
+    last = null;
+    while (last == null || last.leave_edge < 0) begin
+      for (int k = 0; k < 2; k++) begin
+        int earn;
+        if (env.pipes[source_pipe[k]].pending.size() != 0) begin
+          continue;
+        end
+        earn = speed_earn(4) * source_percent[k];
+        if (start + k + (fed[k] * 9600 + earn - 1) / earn <= now + 1) begin
+          cta_packet packet;
+          int length;
+          length = random_range(20, 120);
+          packet = env.send(source_pipe[k], source_port[k], 0, length);
+          env.expect_reason(packet, 2);
+          fed[k] += length;
+        end
+      end
+      if (open_packet == null && now + 1 >= start + 400) begin
+        open_packet = env.send(pipe, slice * 8 + open_local, 0, 186);
+        env.expect_decision(open_packet, 1, 0, 0);
+      end
+      if (open_packet != null && open_packet.decided && last == null) begin
+        for (int k = 0; k < 6; k++) begin
+          last = env.send((pipe + 3) % PIPES, slice * 8 + open_local, 0, random_range(10, 20), 0,
+                          open_packet.dec_edge + 2 + k);
+          env.expect_decision(last, 0, (k == 0) ? 4 : 2, k);
+        end
+      end
+      if (now > start + 3000) begin
+        fail($sformatf("ct_own_returns: the stored packets of port %0d did not leave within 3000 cycles",
+                       slice * 8 + open_local));
+        break;
+      end
+      @(negedge clk);
+    end
+    if (open_packet == null) begin
+      fail("ct_own_returns: the cut-through packet was never presented");
+    end else begin
+      check_ct_credits(open_packet, "ct_own_returns");
+    end
+    env.buffer.whole_delay = -1;
+    env.buffer.latency = BF_LATENCY;
+    env.buffer.exact_latency = 0;
+  endtask
+
   // Backlogged ports with stored packets that are whole at their decisions: one 400G port with 20-cell packets,
   // then the 400G, 50G and 25G ports of every slice with 32 to 128 cells. Each is measured from cycle 400 to 2400
   // of its traffic.
@@ -3654,6 +3895,10 @@ module cta_tb;
         pacing_cap_short_beside_long_slices();
       end
       "ct_quick_returns": ct_returns_quick_answers();
+      "ct_beside_returns": run_ct_beside_returns();
+      "ct_waiting_window": ct_beside_waiting_window_slices();
+      "ct_slow_leads": ct_beside_slow_leads();
+      "ct_own_returns": ct_beside_own_returns_slices();
       "saf_short_rate": begin
         reset_all();
         env.buffer.whole_delay = 0;

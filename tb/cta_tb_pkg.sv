@@ -143,6 +143,10 @@ package cta_tb_pkg;
     longint first_ig_edge = -1;
     int worst_lag;
 
+    // the latest ingress credit, in edges after its cell, and that cell's edge
+    int worst_credit;
+    longint worst_credit_edge = -1;
+
     // buffer
     longint ready_edge = -1;
     longint whole_edge = -1;

@@ -323,10 +323,17 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   for all ports in arrival order; the late rule keeps it from taking credits that another port can use, and
   only per-port credits would remove the rest. The release scheduler times each outstanding cell with a
   6-bit cycle count, so a cell that holds its credit 64 cycles or more leaves its port unmarked as late for
-  8 cycles in every 64. The prefetch limit
-  behind an open cut-through packet holds only the same port's requests: returns of other ports requested
-  before a cut-through packet opened can still lower `ct_ready` under it, estimated at two cycles at most
-  within 480 Gb/s (by reasoning and three stimulus cases, not by a bench step). The bench's start check
+  8 cycles in every 64. Returns of
+  other ports can still lower `ct_ready` under a streaming cut-through packet: at most two cycles in a row
+  in the bench's random, credits and mixing runs and in the three steps of `ct_beside_returns`, wherever the
+  slice's writes fit one per cycle with each streaming packet counted at its ingress speed (measured with a
+  monitor outside the bench on the RTL of this change; the bench itself checks only the three steps, as a
+  credit within four edges of its cell). A packet whose ingress is faster than its egress fills the
+  cut-through share, and `ct_ready` then stays low longer (18 cycles in the mixing run's pacing step)
+  without underrun. A 100 Gb/s port keeps its one-cell in-step lead at any start, where it is needy at
+  once; within 480 Gb/s it stands beside at most 380 Gb/s of cut-through traffic, and no bench step puts
+  it there. The 14-cycle overdue bound of the in-step rule assumes the buffer's 12-cycle answer; a later
+  answer only sends the port back to its full lead. The bench's start check
   bounds the slice's in-step state from the pins and allows the short lead wherever the port may be in
   step, so it is looser than the rule there (in the random run, about 28,000 port-cycles allowed that the
   slice does not count as in step); a 400 Gb/s lead of 2 cells fails 3 of the 12 runs. The
