@@ -573,14 +573,14 @@ if {$new_cells && ([llength $slews] || [llength $func_misses] || [llength $shift
   global_route -end_incremental
 
   # The detailed route runs in a session of its own (eco_route.tcl). The router can stop on a pin without an
-  # access point (DRT-1231), in a later pass, on a cell that the ECO did not touch: a net that was routed
-  # before and that the pass rips up has no access point computed in this session. In the slice's run 11 a
-  # second attempt after destroying that cell's nets routed; in run 12 four attempts stopped on four
-  # different flops' scan pins (landing_data[69], u_release.allowance[24], u_prefetch.owed[105],
-  # eg_sb[26]). So after the first stop every signal net loses its wires, and the second attempt routes the
-  # whole partition from the global route's guides, which the database keeps, with every pin's access
-  # points computed anew.
+  # access point (DRT-1231), on a cell that the ECO did not touch: a net that was routed before and that a
+  # pass rips up finds its access blocked by the kept wires of the nets around it. Each stop takes the wires of
+  # every net on the cells within a micron of the named pins' cells, and the route runs again; a pin named
+  # twice, or a fourth stop, sends the whole partition back to the global route's guides, which the database
+  # keeps, with every pin's access points computed anew.
   set attempt 0
+  set whole 0
+  set named [dict create]
   while {1} {
     incr attempt
     write_db $build/eco_placed.odb
@@ -595,18 +595,67 @@ if {$new_cells && ([llength $slews] || [llength $func_misses] || [llength $shift
       puts "eco: detailed route done in attempt $attempt ($log)"
       break
     }
-    if {$attempt >= 2 || ![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text - pin]} {
+    set pins [lsort -unique [regexp -all -inline {\[ERROR DRT-1231\] Pin \S+ does not have access point} $text]]
+    if {$whole || [llength $pins] == 0} {
       error "eco: the detailed route stopped in attempt $attempt, see $log"
     }
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+    set again 0
+    set nets [dict create]
+    foreach line $pins {
+      regexp {Pin (\S+) does} $line - pin
+      if {[dict exists $named $pin]} {
+        set again 1
+      }
+      dict set named $pin 1
+      set slash [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $pin named in $log"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - 1000}]
+      set x1 [expr {[$box xMax] + 1000}]
+      set y0 [expr {[$box yMin] - 270}]
+      set y1 [expr {[$box yMax] + 270}]
+      foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] <= $x0 || [$near xMin] >= $x1 || [$near yMax] <= $y0 || [$near yMin] >= $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set nets [$net getName] $net
+          }
+        }
       }
     }
-    puts "eco: attempt $attempt stopped, no access point on $pin; the wires of all $destroyed signal nets go,\
-      and the route runs whole from the guides"
+    if {$again || $attempt >= 4} {
+      set whole 1
+      set destroyed 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      puts "eco: attempt $attempt stopped on [llength $pins] pins without an access point; the wires of all\
+        $destroyed signal nets go, and the route runs whole from the guides"
+    } else {
+      dict for {name net} $nets {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: attempt $attempt stopped on [llength $pins] pins without an access point; their\
+        [dict size $nets] nets on and around their cells lose their wires too"
+    }
   }
   file delete $build/eco_placed.odb
   set before_markers [router_markers $input_drc]
