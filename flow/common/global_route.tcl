@@ -66,11 +66,29 @@ detailed_placement
 file delete $congestion.repaired
 global_route -congestion_report_file $congestion.repaired -congestion_iterations 40 -verbose -allow_congestion
 require_no_overflow $congestion.repaired
+estimate_parasitics -global_routing
+
+# The repair above reads the first routes. Detailed placement and the second route move its buffers'
+# wires, which cost the slice 37 ps (run cta_slice_backend_18) and 78 ps (run 19) of setup at SS, long
+# detours on the cell lists' address fan-out among them. Up to two more rounds repair setup on the
+# second routes and route again.
+for {set round 1} {$round <= 2} {incr round} {
+  set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  puts [format "route: setup %.1f ps at SS after the second route, round %d" $worst $round]
+  if {$worst > -5.0} {
+    break
+  }
+  repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffer_removal
+  detailed_placement
+  file delete $congestion.repaired
+  global_route -congestion_report_file $congestion.repaired -congestion_iterations 40 -verbose -allow_congestion
+  require_no_overflow $congestion.repaired
+  estimate_parasitics -global_routing
+}
 global_connect
 if {[info exists buffer_inputs] && $buffer_inputs} {
   require_input_buffers $block $unbuffered_inputs
 }
-estimate_parasitics -global_routing
 report_stage global_route
 
 # the technology LEF has no antenna rules, so the check finds nothing to repair
