@@ -435,7 +435,17 @@ if {$new_cells && ([llength $slews] || [llength $func_misses] || [llength $shift
         set inst [db_instance $block [get_full_name [get_cells -of_objects $load]]]
         lappend loads [list $load [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]]
       }
-      if {$round == 0 && [llength $loads] >= 4} {
+      # a buffer in front of a group of loads costs up to about 110 ps: on slice run 18 one such split on
+      # the merge SRAMs' read address left setup at -72.8 ps, so a net whose driver has less setup slack
+      # than that gets a stronger driver instead
+      set slack 1e9
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set value [get_property $driver slack_max]
+        if {[string is double -strict $value]} {
+          set slack [expr {min($slack, $value)}]
+        }
+      }
+      if {$round == 0 && [llength $loads] >= 4 && $slack >= 120.0} {
         set loads [lsort -integer -index 1 $loads]
         set groups [expr {int(ceil([llength $loads] / 6.0))}]
         set size [expr {int(ceil([llength $loads] / double($groups)))}]
