@@ -30,6 +30,28 @@ hold buffers                        6.33% of cell area on the ECO's placed datab
 
 The worst setup endpoints at global route are the release scheduler's ``request`` and ``late`` registers
 (-36.6 and -30.6 ps), behind the allowance levels and groups. The ECO's incremental route stopped on a pin without access point
-(``u_cell_lists.second_address[44]``'s scan enable, DRT-1231), so it routes the whole partition again from
-the kept guides, as in run 12; that route was running when this record was written, so the run has no
-final layout, timing or sign-off yet.
+(``u_cell_lists.second_address[44]``'s scan enable, DRT-1231), and the route of the
+whole partition from the kept guides that followed stood at 15,616 markers after its first pass when the
+session ended.
+
+The ECO ran again from ``route.odb`` with the flow of commit ``0018b11``, whose second attempt takes the
+wires of the 79 nets on and around the two named cells as well (``make BACKEND_THREADS=6
+PARTITION_THREADS=6 cta_slice-backend``, ``route.odb`` held as made). That route ended in eight passes with
+9 markers, the routed database's own count, so the delay cells stayed (the stage took 4,676 s). The
+repair stage's first round, on the 7 nets of the 9 markers, read 180 / 77 / 81 markers in its first passes
+and was stopped; the final database was made with ``REPAIR_ROUNDS=0`` from the ECO's.
+
+==================================  ==========================================================
+final, func                         setup -72.8 ps SS (TNS -222.9 ps, 5 endpoints: the merge
+                                    SRAMs' read address and write data), hold +5.8 ps FF
+final, shift                        hold +9.7 ps FF
+router markers                      9, those of the detailed route
+hold buffers                        6.33% of cell area on the final database (3,304 cells,
+                                    324.78 of 5,129.67 um2; ``scripts/hold_buffer_share.py``)
+==================================  ==========================================================
+
+The setup loss after the swaps' +0.4 ps is the slew split: the ECO put a BUFx4f in front of a group of
+the read address net's loads (one pin over its slew limit), and that buffer takes 112 ps on the worst
+path, besides the wires of the rerouted nets. The ECO now gives such a net a stronger driver instead when
+its driver has less than 120 ps of setup slack (commit ``9028a57``). The layout is of the RTL of
+``1eca91e``, which the slice's later repairs replace, so it had no sign-off run.
