@@ -16,16 +16,20 @@ through ahead of stored ones) and the reset of the AHB acknowledge synchronizer 
 that found its stages in a chain). The RTL assertions now wait for their module's reset, so that gate-level
 runs from random start states pass (`7b93a29`).
 
-Seven repairs followed, each from a bench step that fails on the RTL before it. `cta_elig` forms its speed
+Ten repairs followed, each from a bench step that fails on the RTL before it. `cta_elig` forms its speed
 check, merge need and rate in every claim cycle from the speeds of that cycle (`1edcce6`). The slice
 releases the ports about to reach their allowance cap first (`24656ed`) and puts a port whose oldest cell
 holds its egress credit past the egress bound after every other ready port; it keeps at most two cells
 requested behind a port's own open cut-through packet; and a port is in step a round trip after its whole
 window was requested, so that every packet of a port in step starts on the window less a round trip,
-whatever its length (`1eca91e`). **Every layout and sign-off figure below comes from the RTL before these
-repairs** (commit `3edb7df` and earlier), unless it names run `cta_slice_backend_16` or later,
-`cta_elig_backend_18` or later, or `cta_top_27`, the layouts of the repaired RTL (see *Open items*; none
-has reached sign-off).
+whatever its length (`1eca91e`). Since `4a3a707` a port is in step only while none of its requests is
+overdue (14 cycles unanswered), the prefetcher asks for none of a port's cells while the port's own open
+cut-through packet has sent a cell and still lands, and below 100 Gb/s the one-cell in-step lead serves
+only a packet directly behind its port's previous one. **Every layout and sign-off figure below comes from
+the RTL before these repairs** (commit `3edb7df` and earlier), unless it names run `cta_slice_backend_16`
+or later, `cta_elig_backend_18` or later, or `cta_top_27`, the layouts of the repaired RTL (see *Open
+items*; none has reached sign-off). Of those, only slice run `cta_slice_backend_19` and later carry the
+RTL of `4a3a707`; `cta_elig`'s RTL is the same in all of them.
 
 The slice (run `cta_slice_backend_12`: the M4 keep-out above each SRAM's read clock pin two tracks
 clear, a 17-pass route, an ECO by flavour with slew buffers and delay cells whose route ran whole from the
@@ -107,8 +111,8 @@ GDS by `flow/cta_top/final_picture.py`.
 
 ## Targets and measured results
 
-Bench figures are from the sign-off command's bench runs on commits `1eca91e` and `6bb4b39` (the RTL is
-unchanged since `1eca91e`), the top's mutant figures from CI on `9da7210`, `cta_elig`'s from `836245a`; the
+Bench figures are from the sign-off command's bench run on the tree of commit `4a3a707` (the workload's
+figures are the same as on `1eca91e`), the top's mutant figures from CI on `9da7210`, `cta_elig`'s from `836245a`; the
 slice's rows marked sign-off run 7 come from the layout of run `cta_slice_backend_12` (commit `24b13d2`,
 `runs/cta_slice_signoff_7.txt`; run 8 on the same layout gave the same figures), `cta_elig`'s from its sign-off run
 3 on run `cta_elig_backend_14` (`runs/cta_elig_signoff_3.txt`), and the top's from the whole sign-off run 4 on run `cta_top_22` (the flow of
@@ -125,7 +129,7 @@ Nothing below is signed off.
 | Cell throughput | 1,920 Gb/s | 1,833 Gb/s | from the cell rate | open |
 | Decision latency | 6 cycles | 5 | bench `latency` | met |
 | Cut-through latency | 8 cycles | 7 (6 before the station register) | bench `latency` | met |
-| Bench runs passing | all 12 | 12 (16 of 16 items); the steps `pacing_cap`, `ct_returns` and `saf_rate` fail on the RTL of `668953e` in their new cases (a 400 Gb/s port draining short packets below its speed, returns answered a cycle after capture, packets shorter than the window), and `speed_write`, `pacing_cap`, `ct_returns`, `saf_rate` and `release_order` fail on that of `3edb7df` | `signoff --only bench` on commit `1eca91e` | met |
+| Bench runs passing | all 12 | 12 (16 of 16 items); the three steps of `ct_beside_returns` (end of `mixing`: a first window waiting in the buffer beside a 50 Gb/s cut-through packet, slow ports in step beside a 400 Gb/s one, a port's own stored packets behind its open 200 Gb/s one) fail on the RTL of `5306f91`; `pacing_cap`, `ct_returns` and `saf_rate` fail on that of `668953e` in their cases, and `speed_write`, `pacing_cap`, `ct_returns`, `saf_rate` and `release_order` on that of `3edb7df` | `signoff --only bench` on the tree of commit `4a3a707` | met |
 | Store-and-forward rate, backlogged port | its line rate, or what the egress drains if less (bench: within 1%; 20-cell packets at 400 Gb/s at least 0.80) | 400 Gb/s: 20-cell 0.834 (0.515 on `3edb7df`), 8 and 12-cell 0.800 (egress drain 0.800; 0.762 and 0.572 on `668953e`), 16-cell 0.834 (0.552); 200 Gb/s 5, 6, 8-cell 0.416 to 0.417 (0.400, 0.315, 0.296); 100 Gb/s 3 and 5-cell 0.208 (0.167, 0.156); every slice backlogged with 32 to 128-cell packets: 3.957 cells per cycle (3.501 on `3edb7df`) | bench step `saf_rate` on `1eca91e` | met |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, slice 100% and 100%, cta_elig 99.1% and 97.7% | `signoff --only coverage` in CI (figures of `5349016`; the check passed again on `7deddd6`) | met |
 | Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 of 30 and 17 of 20 in CI on `9da7210` and `7f15926` (26 and 16 on `1eca91e`, whose survivors now fail the bench); slice 30 of 30 and 19 of 20 with the testbench of `e014de3` (28 and 19 before); cta_elig 28 of 30 and 20 of 20, its two survivors proved equivalent under its interface rules by `tests/state_gate/run.sh` | `signoff --only mutants` in CI | met at the top; the partitions' figures predate the repairs |
@@ -143,7 +147,7 @@ Nothing below is signed off.
 | Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.71 um at 50%; die 248.3 x 356.4 um (88,491 um2), 1.44:1, with a 28 um north margin (85,475 um2 with the 16 um margin of run 19) | specification, *Floorplan*, sign-off runs 2 and 4 | open |
 | Channels between partitions | 10 um | 8 um, strips flush with the east edge | `cta_top_10` | met on the floorplan |
 | SLVT share | 32% of cells | slice 17.4%; top's own cells 13.6% after its ECO | `scripts/vt_share.py` on run 8 and on `cta_top_22` | met in the slice and the top |
-| Hold buffers | 10% of cell area | counted with the ECO's delay cells since commit `0f95174`: `cta_elig` 1.21% on run `cta_elig_backend_19` (the repaired RTL, 464 cells); slice 6.33% on run `cta_slice_backend_18`'s ECO database with its 284 delay cells placed, before the ECO's route; the top not measured on a layout of the repaired RTL (2.91% on `cta_top_22` by the resizer's names alone) | `scripts/hold_buffer_share.py` | met for `cta_elig`; the slice's final and the top open |
+| Hold buffers | 10% of cell area | counted with the ECO's delay cells since commit `0f95174`: `cta_elig` 1.21% on run `cta_elig_backend_19`'s final database (464 cells); slice 6.33% on run `cta_slice_backend_18`'s final database (RTL of `1eca91e`, 3,304 cells with the ECO's 284 delay cells); the top not measured on a layout of the repaired RTL (2.91% on `cta_top_22` by the resizer's names alone) | `scripts/hold_buffer_share.py` | met for both partitions on their latest finals; the top open |
 | Tap arrival spread | 20 ps | 46.9 ps SS, 45.1 ps FF across the routed levels (`u_elig`'s tap and the top's own root 26 to 47 ps before the slices'; run 21: 31.7 and 46.9 ps) | flat timing of `cta_top_22` | open |
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 677.5 ps and 166.6 ps at SS (run 21: 636.2 and 100.1); every tree below its tap 293 to 441 ps against the window of 270 to 350 | flat timing of `cta_top_22` | open |
 | Scan shift, routed netlists | every chain | 25 of 25 chains of the assembled top (38,967 flops), each partition's 4 chains alone too | `scripts/scan_shift.py` on `cta_top_19`, slice 11, cta_elig 14 | met |
@@ -193,37 +197,37 @@ SymbiYosys with Yices (the state-gate proof), and Rumur for `make model`. Only `
 
 Every item stands here and, where the sign-off command judges it, in `signoff/pending`.
 
-- **Layouts of the repaired RTL.** None has reached sign-off. The slice's run `cta_slice_backend_17`
-  (`runs/cta_slice_backend_17.rst`, RTL of `1eca91e`, the freeze's outline) filled 86.3% of the placer's
-  free area, the rows under the north edge at 90 to 102% cell area in 5.4 um tiles, and its detailed route
-  stood at 24,408 / 10,023 / 9,261 markers after three passes (run 14: 12,327 / 3,536 / 3,136), so it was
-  stopped. Run `cta_slice_backend_18` (`runs/cta_slice_backend_18.rst`) takes the core 14 rows taller
-  (61.83 um, die 66.15 um, commit `9da7210`): placer fill 77.8%, global route -36.6 ps at SS and -7.7 ps
-  hold at FF after repair, no overflow; its detailed route read 15,595 / 2,815 / 2,350 / 361 / 128 / 85 /
-  74 / 74 / 11 / 11 / 11 / 10 / 10 / 9 / 9 / 9 / 9 markers in seventeen passes (run 14: 12,327 / 3,536 /
-  3,136 / 359 ... 2). Its ECO swapped 1,462 cells to +0.4 ps at SS and placed 284 delay cells for hold
-  (hold buffers 6.33% of cell area on that database); the ECO's route stopped on a pin without access
-  point and was routing the whole partition from the guides at this commit, so the slice has no final
-  layout or sign-off of the repaired RTL. `cta_elig`'s run `cta_elig_backend_19`
-  (`runs/cta_elig_backend_19.rst`) keeps only 6.48 um above the SRAMs free for the queues' wires (commit
-  `bd59d8b`): placer fill 72.7% (77.8% in run 18), global route -35.4 ps at SS (-69.3), no overflow; its
-  detailed route, bounded at six passes for this session (2 h 52 min on 9 threads), read 18,501 / 8,231 /
-  7,363 / 2,855 / 2,148 / 1,794 markers (run 18: 19,846 / 8,534 / 8,686 / 4,082 / 2,882 / 2,364; run 14
-  reached 6 in seventeen), end-of-line keep-outs and shorts on M2 to M4 first, since the strip's
-  east-west wires have only M2 and M4. Its ECO by flavour gives setup +8.2 ps at SS and hold +5.0 ps at FF
-  in func, -5.8 ps hold at FF in shift (no delay cells, `ECO_NEW_CELLS = 0`), 29 pins over their slew
-  limit, and hold buffers at 1.21% of cell area. Its sign-off run 5 (`runs/cta_elig_signoff_5.txt`) passes 22
-  checks (bench, gate-level, equivalence, coverage, mutants 27 of 30 and 20 of 20, clocks, power, IR among
-  them) and fails on the bounded route's markers (23 routing items, 98 LVS short groups, 104 DRC errors in
-  five M4, M5 and V4 rules in the drawn windows), 29 slews at SS, the notice outputs `dn_port` at -12.4 ps
-  against their budget at SS and one shift hold path at -7.8 ps at FF; the pending rows are its findings.
-  Its new mutant survivor, the 400 Gb/s one-hot egress code of the kept terms with bit 1 set
-  (`elig_terms.sv`), changes the need that a waiting candidate charges to the lower-priority candidates of
-  its slice; the config run of the bench of the commit after this run's record ends with that case and
-  fails on the mutant in a private build. The top's run `cta_top_27` (`runs/cta_top_27.rst`) takes the landing register skew
-  (`TOP_SKEW=1`) on the repaired partitions' placed views to global route: -40.7 ps at SS on 14 endpoints
-  (the buffer returns into `u_slice3`, landing registers), hold met, overflow 600; it was not routed in
-  detail. The figures of these runs at this commit are in their records.
+- **Layouts of the repaired RTL.** None has reached sign-off.
+  - Slice run `cta_slice_backend_18` (`runs/cta_slice_backend_18.rst`, RTL of `1eca91e`, core 14 rows
+    taller than the freeze's, 61.83 um, commit `9da7210`): global route -36.6 ps at SS, seventeen passes of
+    detailed route to 9 markers, an ECO of 1,462 flavour swaps (+0.4 ps at SS) and 284 delay cells whose
+    route, on its second attempt (commit `0018b11`), ended at the same 9 markers. Its final reads -72.8 ps
+    at SS on 5 merge SRAM inputs, since the ECO's slew split of the SRAM read address put 112 ps into the
+    path (now barred where the driver has under 120 ps of slack, commit `9028a57`); hold met; hold buffers
+    6.33%. Its RTL is superseded, so it had no sign-off run. The repair stage's first round on its markers
+    read 180 / 77 / 81 markers and was stopped; slice runs now make the final with `REPAIR_ROUNDS=0`.
+  - Slice run `cta_slice_backend_19` (`runs/cta_slice_backend_19.rst`, RTL of `4a3a707`, 28,693 cells, the
+    same outline): the new rounds of setup repair after the second global route (commit `1fae4d3`) took it
+    from -77.6 to -9.6 ps at SS, hold -7.3 ps at FF, no overflow. Its detailed route was running at this
+    commit; see the record.
+  - `cta_elig` run `cta_elig_backend_19` (`runs/cta_elig_backend_19.rst`) keeps only 6.48 um above the
+    SRAMs free for the queues' wires (commit `bd59d8b`): global route -35.4 ps at SS, no overflow; a detailed
+    route bounded at six passes (18,501 ... 1,794 markers, end-of-line keep-outs and shorts on M2 to M4,
+    since the strip's east-west wires have only M2 and M4); an ECO by flavour to +8.2 ps at SS and +5.0 ps
+    hold at FF in func, -5.8 ps hold at FF in shift, 29 pins over their slew limit, hold buffers 1.21%. Its
+    sign-off run 5 (`runs/cta_elig_signoff_5.txt`) passes 22 checks (bench, gate-level, equivalence,
+    coverage, mutants 27 of 30 and 20 of 20, clocks, power, IR among them) and fails on the bounded route's
+    markers (23 routing items, 98 LVS short groups, 104 DRC errors in five M4, M5 and V4 rules), 29 slews at
+    SS, the notice outputs `dn_port` at -12.4 ps against their budget at SS and one shift hold path at -7.8
+    ps at FF; the pending rows are its findings. Run `cta_elig_backend_20` (`runs/cta_elig_backend_20.rst`)
+    tried a core 23 rows taller: the placer spread the cells, the horizontal demand grew more than the
+    capacity and the first SRAM's west channel overflowed (1,236 in a five-pass diagnosis), so the outline
+    was not kept. Cutting the east-west demand of the ports' state at x 20 to 50 um is the next step.
+  - The top's run `cta_top_27` (`runs/cta_top_27.rst`) takes the landing register skew (`TOP_SKEW=1`) on
+    the placed views of `cta_elig` run 19 and slice run 16 to global route: -40.7 ps at SS on 14 endpoints
+    (the buffer returns into `u_slice3`, landing registers), hold met, overflow 600; it was not routed in
+    detail. The slice's taller outline moves the top's floorplan, so the top starts again from the
+    partitions' final views.
 
 - **Cell rate.** The workload run measures 3.819 cells per cycle (3.831 before the station register) against the limit of 4.0. The specification's
   rate admission lets a slice stream at most 19 units of 25 Gb/s (475 Gb/s), which caps four slices at 3.958
