@@ -698,7 +698,13 @@ old or more is not judged and is counted. ``saf_rate`` (end of ``saf``) measures
 port with 20-cell packets (at least 0.80 cells per cycle), every slice backlogged with 32 to 128-cell
 packets (at least 3.819 cells per cycle), and ports backlogged with packets shorter than their windows
 (400 Gb/s with 8, 12 and 16 cells, 200 Gb/s with 5, 6 and 8, 100 Gb/s with 3 and 5), each within 1% of
-its line rate or of what the egress drains if that is less (0.800 for 8 and 12 cells at 400 Gb/s).
+its line rate or of what the egress drains if that is less (0.800 for 8 and 12 cells at 400 Gb/s). Those
+ports run one per slice, on local ports 0 to 3 and then 4 to 7, and once idle each is sent one packet of
+its window, which the start check holds to the full lead. ``stalled_start`` (end of ``saf``) overfills
+slice 0's share with two 400 Gb/s ports, each local port in turn holding the open packet: one holds a cut-through packet whose cells are withheld, with a
+40-cell stored packet behind it, and the other fills the share until it stalls with no request
+outstanding; the stored packet must start with its 20-cell lead, or on a stall seen after the cut-through
+packet has left.
 
 =============  ==================================================  ===========================================
 Run            Stimulus                                            Figure and target

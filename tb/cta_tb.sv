@@ -1980,6 +1980,8 @@ module cta_tb;
 
     // backlogged ports at their line rates
     run_saf_rate();
+
+    stalled_share_behind_open_ports();
   endtask
 
   // merge-credit and rate boundaries, the 200G stream among 50G streams, and a full prefetch share
@@ -3763,7 +3765,9 @@ module cta_tb;
   // Ports backlogged with packets shorter than their windows, one port per slice in two rounds, are measured from
   // cycle 400 to 2400 of their traffic. Each must reach its line rate, or what the egress drains if that is less:
   // a packet starts with its first cell and takes the others one period apart, so 8 and 12-cell packets at 400G
-  // drain 0.800. A rate 1% short fails.
+  // drain 0.800. A rate 1% short fails. The first round runs on local ports 0 to 3 and the second on 4 to 7, as
+  // each port's in-step state is its own. Once idle, each port is sent one packet of its window, which must wait
+  // for its full lead: the backlog left the port in step, and the drain must end that.
   task automatic saf_rate_short_packets();
     int codes[8];
     int rounds[2][4][2];
@@ -3772,9 +3776,11 @@ module cta_tb;
     for (int round = 0; round < 2; round++) begin
       longint start;
       longint cells_before[SLICES];
+      int ports[SLICES];
       for (int slice = 0; slice < SLICES; slice++) begin
+        ports[slice] = slice * 8 + round * 4 + slice;
         codes = '{1, 1, 1, 1, 1, 1, 1, 1};
-        codes[0] = rounds[round][slice][0];
+        codes[ports[slice] % 8] = rounds[round][slice][0];
         set_eg_speeds(slice, codes);
       end
       cycles(6);
@@ -3787,13 +3793,13 @@ module cta_tb;
         packets = (2440 * speed_earn(rounds[round][slice][0]) / 96 + length - 1) / length;
         for (int k = 0; k < packets; k++) begin
           cta_packet packet;
-          packet = env.send(slice, slice * 8, k % 8, length);
+          packet = env.send(slice, ports[slice], k % 8, length);
           env.expect_reason(packet, 7);
         end
       end
       until_edge(start + 400);
       for (int slice = 0; slice < SLICES; slice++) begin
-        cells_before[slice] = env.egress[slice].port_cells_out[0];
+        cells_before[slice] = env.egress[slice].port_cells_out[ports[slice] % 8];
       end
       until_edge(start + 2400);
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -3810,16 +3816,113 @@ module cta_tb;
         line = earn / 96.0;
         drained = real'(length) / real'((96 * (length - 1) + earn - 1) / earn + 1);
         wanted = (drained < line) ? drained : line;
-        rate = real'(env.egress[slice].port_cells_out[0] - cells_before[slice]) / 2000.0;
+        rate = real'(env.egress[slice].port_cells_out[ports[slice] % 8] - cells_before[slice]) / 2000.0;
         $display("saf_rate: port %0d at %0d Gb/s sent %0.3f cells per cycle with %0d-cell packets, expected %0.3f",
-                 slice * 8, 25 * speed_units(code), rate, length, wanted);
+                 ports[slice], 25 * speed_units(code), rate, length, wanted);
         if (rate < 0.99 * wanted) begin
           fail($sformatf("backlogged %0dG port %0d sent %0.3f cells per cycle with %0d-cell packets, below %0.3f",
-                         25 * speed_units(code), slice * 8, rate, length, wanted));
+                         25 * speed_units(code), ports[slice], rate, length, wanted));
         end
       end
       wait_idle(3000, "ports backlogged with short packets");
+
+      // one packet of the window to each idle port
+      for (int slice = 0; slice < SLICES; slice++) begin
+        cta_packet packet;
+        packet = env.send(slice, ports[slice], 0, prefetch_window(rounds[round][slice][0]));
+        env.expect_reason(packet, 7);
+      end
+      wait_idle(600, "packets to idle ports");
     end
+  endtask
+
+  // Two 400G ports of slice 0 whose windows overfill the 32-cell share, 800 Gb/s in all, so neither is judged
+  // for underruns. Port 1 holds a cut-through packet whose cells are withheld, with a 40-cell stored packet
+  // behind it that is asked for at most two cells at a time. Once 14 of those cells are asked for, a 255-cell
+  // stored packet to port 2 fills the share short of both leads, the share stalls with nothing outstanding,
+  // and port 2 starts with what it has. The cut-through packet is let go in that cycle. The stored packet
+  // behind it may start only with its lead of 20 cells or on a stall after the open packet has left, which
+  // port 2's streaming requests keep away.
+  task automatic stalled_share_behind_open_ports();
+    for (int port = 0; port < 8; port++) begin
+      stalled_share_behind_open(port, (port + 1) % 8);
+    end
+  endtask
+
+  task automatic stalled_share_behind_open(input int open_port, input int busy_port);
+    int codes[8];
+    int share;
+    int outstanding;
+    longint stall_edge;
+    longint released;
+    cta_packet open_packet;
+    cta_packet behind;
+    cta_packet busy;
+    reset_all();
+    codes = '{4, 4, 4, 4, 4, 4, 4, 4};
+    for (int group = 0; group < 4; group++) begin
+      set_ig_speeds(group, codes);
+    end
+    codes = '{0, 0, 0, 0, 0, 0, 0, 0};
+    codes[open_port] = 4;
+    codes[busy_port] = 4;
+    set_eg_speeds(0, codes);
+    reg_write(REG_CTRL, 1);
+    force_queued(busy_port, 1);
+    env.buffer.whole_delay = 0;
+    env.buffer.exact_latency = 1;
+    env.egress[0].exempt[open_port] = 1;
+    env.egress[0].exempt[busy_port] = 1;
+
+    open_packet = env.send(0, open_port, 0, 8, 1);
+    env.expect_decision(open_packet, 1, 0, 0);
+    wait_decided(open_packet, 100);
+    behind = env.send(1, open_port, 0, 40);
+    env.expect_decision(behind, 0, 4, 0);
+    wait_decided(behind, 100);
+    for (int waited = 0; env.buffer.requested_cells[open_port] < 14 && waited < 400; waited++) begin
+      @(negedge clk);
+    end
+    busy = env.send(2, busy_port, 0, 255);
+    env.expect_reason(busy, 2);
+
+    // share in use and outstanding as the buffer pins show them
+    stall_edge = -1;
+    released = -1;
+    while (behind.first_eg_edge < 0 && now < behind.dec_edge + 2000) begin
+      share = 0;
+      outstanding = 0;
+      for (int port = 0; port < 8; port++) begin
+        share += env.buffer.outstanding_port[port] + env.buffer.in_slice_port[port];
+        outstanding += env.buffer.outstanding_port[port];
+      end
+      if (share >= 32 && outstanding == 0) begin
+        stall_edge = now;
+      end
+      if (released < 0 && stall_edge >= 0) begin
+        released = now;
+        env.pipes[0].release_port(open_port);
+      end
+      @(negedge clk);
+    end
+    if (released < 0 || behind.first_eg_edge < 0) begin
+      fail($sformatf("stalled_start: the share did not stall, or the stored packet of port %0d did not start within 2000 cycles", open_port));
+    end else if (env.count_before(behind.return_edges, behind.first_eg_edge - 6) < 20 &&
+                 stall_edge < open_packet.leave_edge - 4) begin
+      fail($sformatf("stalled_start: %s started with %0d of its first 20 cells returned, last stall at %0d, open packet left at %0d",
+                     behind.name(), env.count_before(behind.return_edges, behind.first_eg_edge - 6), stall_edge,
+                     open_packet.leave_edge));
+    end else begin
+      $display("stalled_start: %s started at %0d with %0d cells returned, open packet left at %0d, last stall at %0d",
+               behind.name(), behind.first_eg_edge, env.count_before(behind.return_edges, behind.first_eg_edge - 6),
+               open_packet.leave_edge, stall_edge);
+    end
+    wait_idle(3000, "ports of the stalled share");
+    env.egress[0].exempt[open_port] = 0;
+    env.egress[0].exempt[busy_port] = 0;
+    force_queued(busy_port, 0);
+    env.buffer.whole_delay = -1;
+    env.buffer.exact_latency = 0;
   endtask
 
   function automatic longint egress_cells();
@@ -3899,6 +4002,7 @@ module cta_tb;
       "ct_waiting_window": ct_beside_waiting_window_slices();
       "ct_slow_leads": ct_beside_slow_leads();
       "ct_own_returns": ct_beside_own_returns_slices();
+      "stalled_start": stalled_share_behind_open_ports();
       "saf_short_rate": begin
         reset_all();
         env.buffer.whole_delay = 0;
