@@ -132,7 +132,7 @@ Nothing below is signed off.
 | Bench runs passing | all 12 | 12 (16 of 16 items); the three steps of `ct_beside_returns` (end of `mixing`: a first window waiting in the buffer beside a 50 Gb/s cut-through packet, slow ports in step beside a 400 Gb/s one, a port's own stored packets behind its open 200 Gb/s one) fail on the RTL of `5306f91`; `pacing_cap`, `ct_returns` and `saf_rate` fail on that of `668953e` in their cases, and `speed_write`, `pacing_cap`, `ct_returns`, `saf_rate` and `release_order` on that of `3edb7df` | `signoff --only bench` on the tree of commit `4a3a707` | met |
 | Store-and-forward rate, backlogged port | its line rate, or what the egress drains if less (bench: within 1%; 20-cell packets at 400 Gb/s at least 0.80) | 400 Gb/s: 20-cell 0.834 (0.515 on `3edb7df`), 8 and 12-cell 0.800 (egress drain 0.800; 0.762 and 0.572 on `668953e`), 16-cell 0.834 (0.552); 200 Gb/s 5, 6, 8-cell 0.416 to 0.417 (0.400, 0.315, 0.296); 100 Gb/s 3 and 5-cell 0.208 (0.167, 0.156); every slice backlogged with 32 to 128-cell packets: 3.957 cells per cycle (3.501 on `3edb7df`) | bench step `saf_rate` on `1eca91e` | met |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, slice 100% and 100%, cta_elig 99.1% and 97.7% | `signoff --only coverage` in CI (figures of `5349016`; the check passed again on `7deddd6`) | met |
-| Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 of 30 and 17 of 20 in CI on `9da7210` and `7f15926` (26 and 16 on `1eca91e`, whose survivors now fail the bench); slice 30 of 30 and 19 of 20 with the testbench of `e014de3` (28 and 19 before); cta_elig 28 of 30 and 20 of 20, its two survivors proved equivalent under its interface rules by `tests/state_gate/run.sh` | `signoff --only mutants` in CI | met at the top; the partitions' figures predate the repairs |
+| Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 of 30 and 17 of 20 in CI on `9da7210`, `7f15926` and `332d77e` (26 and 16 on `1eca91e`, whose survivors now fail the bench); slice 30 of 30 and 19 of 20 on the RTL of `4a3a707` with the testbench of `9696422` (28 and 18 with that of `4a3a707`; `signoff --only mutants` on the slice); cta_elig 28 of 30 and 20 of 20, its two survivors proved equivalent under its interface rules by `tests/state_gate/run.sh` | `signoff --only mutants` in CI | met at the top; the partitions' figures predate the repairs |
 | Setup and hold, slice, both modes, SS, TT and FF | 0 ps | 34 of 36 items met (worst setup +4.1 ps); hold -0.4 ps at FF on one port path (`ct_data[417]`) in both modes (run 6 on run 11: +2.4 ps); on run 14, with the ECO's 10 ps hold margin: `ct_data[417]` met, `scan_in[0]` to `speed[3]` -5.5 ps at FF in both modes, setup +4.0 ps | sign-off run 7 on `cta_slice_backend_12`, sign-off run 10 on `cta_slice_backend_14` | open |
 | Router markers and shorts, slice | 0 | 2 markers on M4, one short of `net3333` to the VDD pin at `g_merge[5]`'s west edge; the nine SRAM clock markers of run 11 gone with the keep-out two tracks above the read clock pin | `cta_slice_backend_12`, sign-off run 7 | open |
 | Electrical, slice | clean | no slew, capacitance or fanout over its limit; every input buffered (sign-off run 5 had 36 slews to 0.395 ns) | sign-off run 7 | met |
@@ -156,7 +156,7 @@ Nothing below is signed off.
 
 ## Using the repository
 
-Test command (what CI runs, about 20 minutes on 15 idle cores; the dry run of `.ci/run` with an empty HOME passed all 22 steps on commit `9da7210` in 42 minutes beside two partition routes on 15 threads, and on `7f15926` in 27 minutes beside one):
+Test command (what CI runs, about 20 minutes on 15 idle cores; the dry run of `.ci/run` with an empty HOME passed all 22 steps on commit `332d77e` in 40 minutes beside a partition route on 8 threads, and on `7f15926` in 27 minutes beside one on 6):
 
     make test
 
