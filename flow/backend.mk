@@ -7,8 +7,10 @@ cta_slice_DROUTE_END_ITER = 16
 cta_elig_DROUTE_END_ITER = 16
 # rounds of the repair stage (repair.tcl): cta_elig's first round had not ended after two hours, its late
 # passes taking half an hour each in the ports' state region (run cta_elig_backend_15), so it keeps the
-# ECO's database and its markers stand in the sign-off's pending list
-cta_slice_REPAIR_ROUNDS = 3
+# ECO's database and its markers stand in the sign-off's pending list; the slice's first round on the 7
+# nets of run cta_slice_backend_18's 9 markers read 180, 77 and 81 markers in its first passes and was
+# stopped, so the slice keeps its ECO's database too
+cta_slice_REPAIR_ROUNDS = 0
 cta_elig_REPAIR_ROUNDS = 0
 BACKEND_PYTHON ?= python3
 # ECO_NEW_CELLS = 0 keeps the ECO to its flavour swaps (eco.tcl), a level's own unless set on the command

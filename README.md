@@ -205,7 +205,7 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
     at SS on 5 merge SRAM inputs, since the ECO's slew split of the SRAM read address put 112 ps into the
     path (now barred where the driver has under 120 ps of slack, commit `9028a57`); hold met; hold buffers
     6.33%. Its RTL is superseded, so it had no sign-off run. The repair stage's first round on its markers
-    read 180 / 77 / 81 markers and was stopped; slice runs now make the final with `REPAIR_ROUNDS=0`.
+    read 180 / 77 / 81 markers and was stopped; the slice now runs no repair round (`flow/backend.mk`).
   - Slice run `cta_slice_backend_19` (`runs/cta_slice_backend_19.rst`, RTL of `4a3a707`, 28,693 cells, the
     same outline): the new rounds of setup repair after the second global route (commit `1fae4d3`) took it
     from -77.6 to -9.6 ps at SS, hold -7.3 ps at FF, no overflow. Its detailed route was running at this
@@ -240,8 +240,9 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
   threshold flavour (setup at SS from -108.0 to -9.6 ps), 18 buffers in front of groups of loads on the
   two nets over their slew limit and 32 delay cells in front of 29 hold endpoints. The ECO's incremental
   route stopped on a pin without access point (DRT-1231) four times on four flops' scan pins, which it had
-  not touched; after the first stop it now routes the whole partition from the kept guides (nine passes,
-  2 markers), and the repair stage's partial route stops the same way, so it could not take the last
+  not touched; after the first stop it routed the whole partition from the kept guides (nine passes,
+  2 markers; since commit `0018b11` a stop first routes again with the nets on and around the named cells
+  unrouted too), and the repair stage's partial route stops the same way, so it could not take the last
   short back (`runs/cta_slice_backend_12.rst`). Sign-off run 7 passes 24 checks and fails on that short
   (`net3333` against the VDD pin that begins 48 nm inside `g_merge[5]`'s west edge, also in LVS), on a
   hold miss of 0.4 ps at FF on the port path `ct_data[417]` and on the recorded figures (cut-through
