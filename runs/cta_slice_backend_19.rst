@@ -19,9 +19,22 @@ global route, after repair          setup -77.6 ps SS with the flow of ``4a3a707
                                     rounds of commit ``1fae4d3``: -15.9 after the first, -9.6
                                     ps after the second (TNS -20.4 ps), hold -7.3 ps FF, no
                                     overflow (-36.6, -7.7); 833 s
+detailed route, markers by pass     16,618 / 3,976 / 3,317 / 433 / 168 / 120 / 115 / 86 / 86 /
+                                    44 / 35 / 35 / 16 / 16 / 15 / 15 / 11, seventeen passes in
+                                    9,294 s on 8 threads, beside the CI dry run for 40 minutes
+                                    (run 18: ... 9 in 7,717 s on 6)
+ECO                                 routed database -51.7 ps SS (TNS -1,891.2), hold -6.4 ps
+                                    FF; 710 flavour swaps to +8.1 ps SS; 33 buffers one
+                                    flavour slower for hold (-0.7 ps FF); two slew drivers made
+                                    stronger, no net split (commit ``9028a57``), 2 pins over
+                                    their slew limit left (one driver has no stronger size);
+                                    106 delay cells in front of 106 hold endpoints under the
+                                    10 ps margin
 ==================================  ==========================================================
 
 At the flow of ``4a3a707`` the worst path ran from ``u_cell_lists.refill_address[0]`` through two
 buffers whose wires took 196 and 102 ps to ``refill_address[3]`` (-77.6 ps): the repair had met setup on
 the first routes (+0.3 ps), and detailed placement and the second route moved its buffers' wires. The
 rounds of setup repair on the second routes (``flow/common/global_route.tcl``) recover it.
+
+The ECO's route of the 108 new or resized cells (214 nets) was running when this record was written.
