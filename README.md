@@ -208,8 +208,10 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
     read 180 / 77 / 81 markers and was stopped; the slice now runs no repair round (`flow/backend.mk`).
   - Slice run `cta_slice_backend_19` (`runs/cta_slice_backend_19.rst`, RTL of `4a3a707`, 28,693 cells, the
     same outline): the new rounds of setup repair after the second global route (commit `1fae4d3`) took it
-    from -77.6 to -9.6 ps at SS, hold -7.3 ps at FF, no overflow. Its detailed route was running at this
-    commit; see the record.
+    from -77.6 to -9.6 ps at SS, hold -7.3 ps at FF, no overflow. Seventeen passes of detailed route
+    left 11 markers (9,294 s on 8 threads); the ECO's 710 flavour swaps took the routed -51.7 ps to +8.1 ps
+    at SS, and it put 106 delay cells in front of hold endpoints, with no slew split. The ECO's route of
+    those cells was running at this commit; see the record.
   - `cta_elig` run `cta_elig_backend_19` (`runs/cta_elig_backend_19.rst`) keeps only 6.48 um above the
     SRAMs free for the queues' wires (commit `bd59d8b`): global route -35.4 ps at SS, no overflow; a detailed
     route bounded at six passes (18,501 ... 1,794 markers, end-of-line keep-outs and shorts on M2 to M4,
