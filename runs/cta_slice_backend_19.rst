@@ -37,4 +37,19 @@ buffers whose wires took 196 and 102 ps to ``refill_address[3]`` (-77.6 ps): the
 the first routes (+0.3 ps), and detailed placement and the second route moved its buffers' wires. The
 rounds of setup repair on the second routes (``flow/common/global_route.tcl``) recover it.
 
-The ECO's route of the 108 new or resized cells (214 nets) was running when this record was written.
+The ECO's route of the 108 new or resized cells (214 nets) stopped in its first attempt on a pin without
+access point (the scan enable of ``return_data[438]``); the second attempt, with the 30 nets on and around
+that cell unrouted too, routed in eight passes (1,247 / 295 / 209 / 23 / 14 / 13 / 13 / 10) to 10 markers
+against the detailed route's 11, so the delay cells stay. The stage took about 80 minutes; no repair round
+follows (``flow/backend.mk``).
+
+==================================  ==========================================================
+final, func                         setup +8.5 ps SS, hold +8.1 ps FF (flow's own extraction)
+final, shift                        hold +9.2 ps FF
+router markers                      10
+hold buffers                        5.88% of cell area on the final database (3,022 cells,
+                                    303.70 of 5,168.48 um2; ``scripts/hold_buffer_share.py``)
+==================================  ==========================================================
+
+``doc/images/cta_slice_backend_19.png`` is the final layout, drawn by ``flow/common/picture.py`` from its
+GDS. Sign-off run 11 on this layout is recorded in ``runs/cta_slice_signoff_11.txt``.

@@ -121,3 +121,5 @@ cta_elig_backend_19,cta_elig,final,8.2,0.0,5.0,0,1794,,the commit that adds this
 cta_slice_backend_18,cta_slice,global_route,-36.6,-939.1,-7.7,0,,,the commit that adds this row,"RTL of 1eca91e, core 61.83 um (placer fill 77.8%); detailed route 15,595 / 2,815 / 2,350 / 74 ... markers"
 cta_elig_backend_20,cta_elig,place,4.4,0.0,-0.3,,,,the commit that adds this row,"core 51.84 um (44.0%); global route did not end in an hour; five-pass diagnosis: overflow 1236 (M2 68.9%, M4 57.6%), at the first SRAM's west channel; outline not kept"
 cta_slice_backend_18,cta_slice,final,-72.8,-222.9,5.8,0,9,5129.67,the commit that adds this row,"ECO again with the flow of 0018b11: second attempt routed to 9 markers, 284 delay cells kept; repair round stopped, REPAIR_ROUNDS=0; setup lost to the slew split on the SRAM read address; hold buffers 6.33% on final"
+cta_slice_backend_19,cta_slice,global_route,-9.6,-20.4,-7.3,0,,,the commit that adds this row,"RTL of 4a3a707 (28,693 cells); -77.6 before the new setup repair rounds"
+cta_slice_backend_19,cta_slice,final,8.5,0.0,8.1,0,10,5168.48,the commit that adds this row,"seventeen passes to 11 markers; ECO 710 swaps, no slew split, 106 delay cells routed on the second attempt to 10 markers; shift hold +9.2 FF; hold buffers 5.88%"
