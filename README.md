@@ -89,6 +89,11 @@ The slice of run `cta_slice_backend_12` after its ECO (the layout of sign-off ru
 (hatched) along the south edge, the logic in the band above them and in their west gaps. Drawn by
 `flow/common/picture.py` from its GDS.
 
+![Routed cta_slice, run 19](doc/images/cta_slice_backend_19.png)
+
+The slice of run `cta_slice_backend_19`, the RTL of `4a3a707`, in the core 14 rows taller than the freeze's:
+seventeen passes of detailed route and the ECO (10 markers). Drawn by `flow/common/picture.py` from its GDS.
+
 ![Routed cta_elig](doc/images/cta_elig_routed.png)
 
 `cta_elig` of run `cta_elig_backend_14` (seventeen passes and the ECO by flavour, the layout of its
@@ -147,7 +152,7 @@ Nothing below is signed off.
 | Outline | 56% utilization, 1.3:1; die 82,420 um2 (goal) | slice 193.0 x 62.37 um at 56%; cta_elig 193.0 x 46.71 um at 50%; die 248.3 x 356.4 um (88,491 um2), 1.44:1, with a 28 um north margin (85,475 um2 with the 16 um margin of run 19) | specification, *Floorplan*, sign-off runs 2 and 4 | open |
 | Channels between partitions | 10 um | 8 um, strips flush with the east edge | `cta_top_10` | met on the floorplan |
 | SLVT share | 32% of cells | slice 17.4%; top's own cells 13.6% after its ECO | `scripts/vt_share.py` on run 8 and on `cta_top_22` | met in the slice and the top |
-| Hold buffers | 10% of cell area | counted with the ECO's delay cells since commit `0f95174`: `cta_elig` 1.21% on run `cta_elig_backend_19`'s final database (464 cells); slice 6.33% on run `cta_slice_backend_18`'s final database (RTL of `1eca91e`, 3,304 cells with the ECO's 284 delay cells); the top not measured on a layout of the repaired RTL (2.91% on `cta_top_22` by the resizer's names alone) | `scripts/hold_buffer_share.py` | met for both partitions on their latest finals; the top open |
+| Hold buffers | 10% of cell area | counted with the ECO's delay cells since commit `0f95174`: `cta_elig` 1.21% on run `cta_elig_backend_19`'s final database (464 cells); slice 5.88% on run `cta_slice_backend_19`'s final database (RTL of `4a3a707`, 3,022 cells with the ECO's 106 delay cells; 6.33% on run 18's); the top not measured on a layout of the repaired RTL (2.91% on `cta_top_22` by the resizer's names alone) | `scripts/hold_buffer_share.py` | met for both partitions on their latest finals; the top open |
 | Tap arrival spread | 20 ps | 46.9 ps SS, 45.1 ps FF across the routed levels (`u_elig`'s tap and the top's own root 26 to 47 ps before the slices'; run 21: 31.7 and 46.9 ps) | flat timing of `cta_top_22` | open |
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 677.5 ps and 166.6 ps at SS (run 21: 636.2 and 100.1); every tree below its tap 293 to 441 ps against the window of 270 to 350 | flat timing of `cta_top_22` | open |
 | Scan shift, routed netlists | every chain | 25 of 25 chains of the assembled top (38,967 flops), each partition's 4 chains alone too | `scripts/scan_shift.py` on `cta_top_19`, slice 11, cta_elig 14 | met |
@@ -210,8 +215,10 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
     same outline): the new rounds of setup repair after the second global route (commit `1fae4d3`) took it
     from -77.6 to -9.6 ps at SS, hold -7.3 ps at FF, no overflow. Seventeen passes of detailed route
     left 11 markers (9,294 s on 8 threads); the ECO's 710 flavour swaps took the routed -51.7 ps to +8.1 ps
-    at SS, and it put 106 delay cells in front of hold endpoints, with no slew split. The ECO's route of
-    those cells was running at this commit; see the record.
+    at SS, and it put 106 delay cells in front of hold endpoints, with no slew split; their route, on its
+    second attempt, left 10 markers. Final, in the flow's own extraction: setup +8.5 ps at SS, hold +8.1 ps
+    at FF in func and +9.2 ps in shift, hold buffers 5.88%. This is the slice's layout of record for the
+    repaired RTL; its sign-off run is `runs/cta_slice_signoff_11.txt`.
   - `cta_elig` run `cta_elig_backend_19` (`runs/cta_elig_backend_19.rst`) keeps only 6.48 um above the
     SRAMs free for the queues' wires (commit `bd59d8b`): global route -35.4 ps at SS, no overflow; a detailed
     route bounded at six passes (18,501 ... 1,794 markers, end-of-line keep-outs and shorts on M2 to M4,
