@@ -28,8 +28,9 @@ cut-through packet has sent a cell and still lands, and below 100 Gb/s the one-c
 only a packet directly behind its port's previous one. **Every layout and sign-off figure below comes from
 the RTL before these repairs** (commit `3edb7df` and earlier), unless it names run `cta_slice_backend_16`
 or later, `cta_elig_backend_18` or later, or `cta_top_27`, the layouts of the repaired RTL (see *Open
-items*; none has reached sign-off). Of those, only slice run `cta_slice_backend_19` and later carry the
-RTL of `4a3a707`; `cta_elig`'s RTL is the same in all of them.
+items*; none is signed off). Of those, only slice run `cta_slice_backend_19` and later carry the
+RTL of `4a3a707`; its sign-off run 11 meets setup and hold at every corner and fails on 10 router markers
+and 44 slews; `cta_elig`'s RTL is the same in all of them.
 
 The slice (run `cta_slice_backend_12`: the M4 keep-out above each SRAM's read clock pin two tracks
 clear, a 17-pass route, an ECO by flavour with slew buffers and delay cells whose route ran whole from the
@@ -138,9 +139,9 @@ Nothing below is signed off.
 | Store-and-forward rate, backlogged port | its line rate, or what the egress drains if less (bench: within 1%; 20-cell packets at 400 Gb/s at least 0.80) | 400 Gb/s: 20-cell 0.834 (0.515 on `3edb7df`), 8 and 12-cell 0.800 (egress drain 0.800; 0.762 and 0.572 on `668953e`), 16-cell 0.834 (0.552); 200 Gb/s 5, 6, 8-cell 0.416 to 0.417 (0.400, 0.315, 0.296); 100 Gb/s 3 and 5-cell 0.208 (0.167, 0.156); every slice backlogged with 32 to 128-cell packets: 3.957 cells per cycle (3.501 on `3edb7df`) | bench step `saf_rate` on `1eca91e` | met |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, slice 100% and 100%, cta_elig 99.1% and 97.7% | `signoff --only coverage` in CI (figures of `5349016`; the check passed again on `7deddd6`) | met |
 | Mutants, all and control | top 26 of 30 and 14 of 20; 85% at a partition | top 27 of 30 and 17 of 20 in CI on `9da7210`, `7f15926` and `332d77e` (26 and 16 on `1eca91e`, whose survivors now fail the bench); slice 30 of 30 and 19 of 20 on the RTL of `4a3a707` with the testbench of `9696422` (28 and 18 with that of `4a3a707`; `signoff --only mutants` on the slice); cta_elig 28 of 30 and 20 of 20, its two survivors proved equivalent under its interface rules by `tests/state_gate/run.sh` | `signoff --only mutants` in CI | met at the top; the partitions' figures predate the repairs |
-| Setup and hold, slice, both modes, SS, TT and FF | 0 ps | 34 of 36 items met (worst setup +4.1 ps); hold -0.4 ps at FF on one port path (`ct_data[417]`) in both modes (run 6 on run 11: +2.4 ps); on run 14, with the ECO's 10 ps hold margin: `ct_data[417]` met, `scan_in[0]` to `speed[3]` -5.5 ps at FF in both modes, setup +4.0 ps | sign-off run 7 on `cta_slice_backend_12`, sign-off run 10 on `cta_slice_backend_14` | open |
-| Router markers and shorts, slice | 0 | 2 markers on M4, one short of `net3333` to the VDD pin at `g_merge[5]`'s west edge; the nine SRAM clock markers of run 11 gone with the keep-out two tracks above the read clock pin | `cta_slice_backend_12`, sign-off run 7 | open |
-| Electrical, slice | clean | no slew, capacitance or fanout over its limit; every input buffered (sign-off run 5 had 36 slews to 0.395 ns) | sign-off run 7 | met |
+| Setup and hold, slice, both modes, SS, TT and FF | 0 ps | met at every corner and mode on the repaired RTL: setup +3.5 ps at SS (`bf_rd_data[443]`), hold +8.1 ps at FF; before, on run 14 (RTL of `3edb7df`), `scan_in[0]` to `speed[3]` -5.5 ps at FF | sign-off run 11 on `cta_slice_backend_19` (`runs/cta_slice_signoff_11.txt`), sign-off run 10 on `cta_slice_backend_14` | met on run 19 |
+| Router markers and shorts, slice | 0 | 10 router markers after the ECO's route; the routing check reads 2 M4 spacings and 8 shorts on M2 to M4, all but one at `g_merge[3]`'s west edge (x 98.2 to 98.9 um), 4 shorted nets (run 12: 2 markers, one short) | `cta_slice_backend_19`, sign-off run 11 | open |
+| Electrical, slice | clean | 44 pins over 0.32 ns at SS (worst 0.400 ns, behind a driver with no stronger size, which the ECO left), 3 at TT and 26 at FF just over (0.3203 to 0.3239 ns); run 12 was clean | sign-off run 11 | open |
 | Global route without overflow | 0 | slice 0 (runs 8b, 9b, 11 and 12), cta_elig 0; top 937 after repair (flow's count 569) in run 22, against 932 (625) in run 21 and 2,186 (1,903) with the 16 um margin | `cta_slice_backend_12`, `cta_elig_backend_9a`, `cta_top_22`, `cta_top_21`, `cta_top_19` | open for the top |
 | Detailed route, cta_elig | 0 markers | 6 after seventeen passes (12,904 after the first, 768 after the fifth); two M2 shorts among them; a repair round on their 8 nets routed the whole partition and stood at 20 or more after two hours | `cta_elig_backend_14`, its sign-off run 3, `cta_elig_backend_15` | open |
 | Detailed route, slice, committed flow | 0 markers | 15,972 after the first pass, 2 from the seventh on; 2 after the ECO's whole route from the guides (run 11: 12) | `cta_slice_backend_12` | open |
@@ -157,7 +158,7 @@ Nothing below is signed off.
 | Insertion, whole, and skew across the hierarchy | 595 ps, 100 ps | 677.5 ps and 166.6 ps at SS (run 21: 636.2 and 100.1); every tree below its tap 293 to 441 ps against the window of 270 to 350 | flat timing of `cta_top_22` | open |
 | Scan shift, routed netlists | every chain | 25 of 25 chains of the assembled top (38,967 flops), each partition's 4 chains alone too | `scripts/scan_shift.py` on `cta_top_19`, slice 11, cta_elig 14 | met |
 | Static IR drop | 1% per level | slice and cta_elig pass (ideal supplies on their M5 pins); top 0.85% VDD and 0.94% VSS in `scripts/partition_ir.py`, which stands in because the sign-off command draws each partition's whole current at one node (4.15% and 3.69% there, `tool:` rows) | sign-off run 7 of the slice, run 1 of `cta_elig`, `partition_ir.py` and sign-off run 4 on `cta_top_22` | open (tool) for the top |
-| DRC, LVS | clean | slice: DRC clean, one shorted net (`net3333` to VDD, sign-off run 7); cta_elig: one V4 spacing error beside its markers, two shorted net pairs (sign-off run 3); top: 5 shorted net groups among `u_slice1`'s egress wires at its east end and the same 2,721 n-wells without a tap inside `u_slice1`'s outline (cause not found); DRC on the 180 of the die's 900 windows that the command draws, 20 M6 width errors in the west column by the H-tree's centre buffers, and none of run 3's M7 width and bent M6 errors | `runs/cta_slice_signoff_7.txt`, `runs/cta_elig_signoff_3.txt`, `runs/cta_top_signoff_4.txt` | open |
+| DRC, LVS | clean | slice: 4 M4 spacing errors and 4 shorted nets at the router's markers (sign-off run 11 on run 19); cta_elig: one V4 spacing error beside its markers, two shorted net pairs (sign-off run 3); top: 5 shorted net groups among `u_slice1`'s egress wires at its east end and the same 2,721 n-wells without a tap inside `u_slice1`'s outline (cause not found); DRC on the 180 of the die's 900 windows that the command draws, 20 M6 width errors in the west column by the H-tree's centre buffers, and none of run 3's M7 width and bent M6 errors | `runs/cta_slice_signoff_7.txt`, `runs/cta_elig_signoff_3.txt`, `runs/cta_top_signoff_4.txt` | open |
 
 ## Using the repository
 
@@ -202,7 +203,7 @@ SymbiYosys with Yices (the state-gate proof), and Rumur for `make model`. Only `
 
 Every item stands here and, where the sign-off command judges it, in `signoff/pending`.
 
-- **Layouts of the repaired RTL.** None has reached sign-off.
+- **Layouts of the repaired RTL.** None is signed off.
   - Slice run `cta_slice_backend_18` (`runs/cta_slice_backend_18.rst`, RTL of `1eca91e`, core 14 rows
     taller than the freeze's, 61.83 um, commit `9da7210`): global route -36.6 ps at SS, seventeen passes of
     detailed route to 9 markers, an ECO of 1,462 flavour swaps (+0.4 ps at SS) and 284 delay cells whose
@@ -218,7 +219,12 @@ Every item stands here and, where the sign-off command judges it, in `signoff/pe
     at SS, and it put 106 delay cells in front of hold endpoints, with no slew split; their route, on its
     second attempt, left 10 markers. Final, in the flow's own extraction: setup +8.5 ps at SS, hold +8.1 ps
     at FF in func and +9.2 ps in shift, hold buffers 5.88%. This is the slice's layout of record for the
-    repaired RTL; its sign-off run is `runs/cta_slice_signoff_11.txt`.
+    repaired RTL. Its sign-off run 11 (`runs/cta_slice_signoff_11.txt`) passes 22 checks, among them setup
+    and hold at every corner and mode (+3.5 ps setup at SS, +8.1 ps hold at FF), bench, gate-level,
+    equivalence, coverage, mutants (30 of 30, 19 of 20), clocks, power and IR, and fails on the router's 10
+    markers at `g_merge[3]`'s west edge and at `g_merge[5]` (routing, 4 M4 DRC spacings, 4 LVS shorts), 44
+    slews at SS, and the record rows that the taller outline and the repairs move; the pending rows are its
+    findings.
   - `cta_elig` run `cta_elig_backend_19` (`runs/cta_elig_backend_19.rst`) keeps only 6.48 um above the
     SRAMs free for the queues' wires (commit `bd59d8b`): global route -35.4 ps at SS, no overflow; a detailed
     route bounded at six passes (18,501 ... 1,794 markers, end-of-line keep-outs and shorts on M2 to M4,
